@@ -1,0 +1,328 @@
+Ulverston-CRF interface
+=======================
+
+Ulverston-CRF reads up to 64 boxes of an RGB888 frame from memory over an AXI4
+read port, resizes each box bilinearly, normalizes the pixels to INT8 and sends
+them as planar rows on an AXI4-Stream port. Software programs it over APB. A
+288-bit pass-through bus crosses the block with a fixed latency of two cycles.
+This page gives everything that is seen at the ports and registers. You can
+verify the block from it.
+
+Parameters
+----------
+
+========= ======= ==================================================
+Name      Value   Meaning
+========= ======= ==================================================
+``LANES`` 4       Resize lanes. The chosen value is given in the specification.
+========= ======= ==================================================
+
+Ports
+-----
+
+All functional ports except the APB port, the interrupt and ``presetn`` belong
+to ``core_clk``. Outputs are driven from flip-flops.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== === ===== =====================================================
+Port           Dir Width Description
+============== === ===== =====================================================
+``core_clk``   in  1     Core clock, 1.0 GHz
+``core_rst_n`` in  1     Core domain reset, active low, asynchronous
+``pclk``       in  1     APB clock, 200 MHz, asynchronous to ``core_clk``
+``presetn``    in  1     APB domain reset, active low, asynchronous
+``scan_en``    in  1     Scan shift enable. Hold at 0 in functional mode.
+``scan_mode``  in  1     Test mode. Hold at 0 in functional mode.
+``scan_in``    in  8     Scan chain inputs
+``scan_out``   out 8     Scan chain outputs, 0 while ``scan_mode`` is 0
+============== === ===== =====================================================
+
+AXI4 read master
+~~~~~~~~~~~~~~~~
+
+================== === ===== ====================================================
+Port               Dir Width Description
+================== === ===== ====================================================
+``m_axi_arvalid``  out 1     Address valid
+``m_axi_arready``  in  1     Address ready
+``m_axi_araddr``   out 40    Byte address, a multiple of 16
+``m_axi_arlen``    out 8     Beats minus one, 0 to 11
+``m_axi_arsize``   out 3     Always 4 (16 bytes a beat)
+``m_axi_arburst``  out 2     Always 1 (INCR)
+``m_axi_rvalid``   in  1     Read data valid
+``m_axi_rready``   out 1     Read data ready
+``m_axi_rdata``    in  128   Read data, byte 0 in bits 7:0
+``m_axi_rresp``    in  2     Response. Anything but OKAY is an error.
+``m_axi_rlast``    in  1     Last beat of a burst
+================== === ===== ====================================================
+
+The port has no ID signals. Every burst uses one ID, so data returns in the
+order of the requests.
+
+AXI4-Stream master
+~~~~~~~~~~~~~~~~~~
+
+================== === ===== ====================================================
+Port               Dir Width Description
+================== === ===== ====================================================
+``m_axis_tvalid``  out 1     Beat valid
+``m_axis_tready``  in  1     Beat accepted
+``m_axis_tdata``   out 128   Sixteen INT8 samples of one plane, byte 0 in bits 7:0
+``m_axis_tkeep``   out 16    Valid bytes of the beat
+``m_axis_tlast``   out 1     Last beat of a packet (one output row)
+``m_axis_tuser``   out 16    Box, row, plane and end-of-frame, see below
+================== === ===== ====================================================
+
+Pass-through
+~~~~~~~~~~~~
+
+================== === ===== ====================================================
+Port               Dir Width Description
+================== === ===== ====================================================
+``pt_in_valid``    in  1     Valid from the ISP
+``pt_in_data``     in  256   Data from the ISP
+``pt_in_ctrl``     in  32    Control from the ISP
+``pt_out_valid``   out 1     ``pt_in_valid`` two ``core_clk`` cycles earlier
+``pt_out_data``    out 256   ``pt_in_data`` two cycles earlier
+``pt_out_ctrl``    out 32    ``pt_in_ctrl`` two cycles earlier
+================== === ===== ====================================================
+
+APB slave and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================== === ===== ====================================================
+Port               Dir Width Description
+================== === ===== ====================================================
+``apb_psel``       in  1     Select
+``apb_penable``    in  1     Access phase
+``apb_pwrite``     in  1     Write
+``apb_paddr``      in  12    Byte address, bits 1:0 ignored
+``apb_pwdata``     in  32    Write data
+``apb_prdata``     out 32    Read data, valid in the cycle with ``apb_pready`` high
+``apb_pready``     out 1     Transfer ends
+``apb_pslverr``    out 1     Transfer failed, with ``apb_pready``
+``irq``            out 1     Level interrupt, ``pclk`` domain
+================== === ===== ====================================================
+
+Registers
+---------
+
+Registers are 32 bits wide. Bits that are not listed read as 0 and ignore
+writes. An address that is not listed reads as 0, ignores writes and ends
+without error. Most accesses end in their first access cycle (no wait state);
+the exceptions are given with CTRL and BOX_COMMIT.
+
+======= ================ ====== ========= ==========================================
+Offset  Name             Access Reset     Fields
+======= ================ ====== ========= ==========================================
+0x000   CTRL             W      0         [0] START: write 1 to run a frame
+0x004   STATUS           R/W1C  0         [0] BUSY (read only), [1] DONE,
+                                          [2] AXI_ERROR, [3] STRAY_BEAT,
+                                          [4] ABORTED, [5] CORE_IN_RESET (read only)
+0x008   IRQ_ENABLE       RW     0         [4:1] enable for STATUS bits 4 to 1
+0x00C   BOX_COUNT        RW     0         [6:0] boxes in the frame, 0 to 64
+0x010   FRAME_BASE_LO    RW     0         [31:4] frame base address bits 31:4
+0x014   FRAME_BASE_HI    RW     0         [7:0] frame base address bits 39:32
+0x018   FRAME_WIDTH      RW     0         [13:4] width in pixels, 16 to 8192
+0x01C   FRAME_HEIGHT     RW     0         [13:0] height in pixels, 1 to 8192
+0x020   LINE_STRIDE      RW     0         [23:4] bytes from one frame row to the next
+0x030   MEAN_R           RW     0         [11:0] red mean, unsigned Q8.4
+0x034   MEAN_G           RW     0         [11:0] green mean, unsigned Q8.4
+0x038   MEAN_B           RW     0         [11:0] blue mean, unsigned Q8.4
+0x040   SCALE_R          RW     0x4000    [15:0] red scale, signed Q1.14
+0x044   SCALE_G          RW     0x4000    [15:0] green scale, signed Q1.14
+0x048   SCALE_B          RW     0x4000    [15:0] blue scale, signed Q1.14
+0x080   BOX_WORD0..7     RW     0         Staged box descriptor, word n at 0x080 + 4n
+0x0A0   BOX_COMMIT       W      0         [5:0] box store entry to write the staged descriptor to
+0x0FC   ID               R      see text  [7:0] ``LANES``, [31:8] 0x435246
+======= ================ ====== ========= ==========================================
+
+STATUS bits 1 to 4 are sticky. Each is cleared by writing 1 to it. ``irq`` is
+high while any of them is set together with its IRQ_ENABLE bit.
+
+========== ===================================================================
+Bit        Set when
+========== ===================================================================
+BUSY       From the end of an accepted START until the frame is done or aborted
+DONE       The last beat of the frame has been accepted on the stream port
+AXI_ERROR  A read beat came with a response other than OKAY, or ``m_axi_rlast``
+           disagreed with the burst length
+STRAY_BEAT A read beat came while no burst was outstanding
+ABORTED    ``core_rst_n`` was asserted while BUSY was set
+========== ===================================================================
+
+Frame and box geometry
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frame is packed RGB888. Pixel (x, y) starts at byte address
+``FRAME_BASE + y * LINE_STRIDE + 3 * x``, with red first, then green, then
+blue. FRAME_BASE and LINE_STRIDE are multiples of 16, and LINE_STRIDE is at
+least three times FRAME_WIDTH. FRAME_WIDTH is a multiple of 16. For other values
+the block still finishes the frame, but the output is not specified.
+
+Writing a box
+~~~~~~~~~~~~~
+
+A box descriptor has eight 32-bit words. You write them to BOX_WORD0 to
+BOX_WORD7 in any order, then write the entry number to BOX_COMMIT. The
+BOX_COMMIT transfer waits (``apb_pready`` low) until the descriptor is in the
+box store, which takes a few ``pclk`` cycles. The staged words keep their values
+and can be reused. A frame uses entries 0 to BOX_COUNT - 1.
+
+===== ========= ==============================================================
+Word  Bits      Field
+===== ========= ==============================================================
+0     [28:0]    SRC_X: source x of output pixel 0, unsigned Q13.16
+1     [28:0]    SRC_Y: source y of output row 0, unsigned Q13.16
+2     [28:0]    STEP_X: source step per output pixel, unsigned Q13.16
+3     [28:0]    STEP_Y: source step per output row, unsigned Q13.16
+4     [6:0]     OUT_WIDTH minus one (1 to 128 pixels)
+4     [22:16]   OUT_HEIGHT minus one (1 to 128 rows)
+5..7            Reserved, ignored
+===== ========= ==============================================================
+
+Running a frame
+~~~~~~~~~~~~~~~
+
+Write the frame registers, the means and scales and the boxes, then write 1 to
+CTRL.START. The START transfer waits until the core domain has taken the
+configuration, and then BUSY is set. The core domain keeps its own copy of
+every frame register for the whole frame. When the last beat of the frame has
+been accepted, BUSY clears and DONE is set. A frame with BOX_COUNT 0 sends
+nothing and sets DONE at once.
+
+Computation
+-----------
+
+For output pixel i (0 to OUT_WIDTH - 1) of output row j (0 to OUT_HEIGHT - 1) of
+a box, the source position is
+
+* ``sx = min(SRC_X + i * STEP_X, 2^29 - 1)`` and
+* ``sy = min(SRC_Y + j * STEP_Y, 2^29 - 1)``,
+
+so a coordinate saturates at 8191.99998 instead of wrapping. With ``W`` and
+``H`` the frame width and height, the neighbourhood is
+
+* ``x0 = min(sx >> 16, W - 1)``, ``x1 = min((sx >> 16) + 1, W - 1)``,
+* ``y0 = min(sy >> 16, H - 1)``, ``y1 = min((sy >> 16) + 1, H - 1)``,
+* ``wx = (sx >> 8) & 255`` and ``wy = (sy >> 8) & 255``.
+
+A box may reach past the frame, and the edge pixels then repeat. For each
+channel c, with ``p(x, y)`` the 8-bit source sample,
+
+* ``top = p(x0, y0) * (256 - wx) + p(x1, y0) * wx``,
+* ``bottom = p(x0, y1) * (256 - wx) + p(x1, y1) * wx``,
+* ``v = top * (256 - wy) + bottom * wy``,
+* ``q = (v + 2048) >> 12``, the interpolated sample in unsigned Q8.4 (0 to 4080).
+
+The normalizer then computes
+
+* ``d = q - MEAN_c`` (signed Q8.4),
+* ``m = d * SCALE_c`` (signed, 18 fraction bits),
+* ``r = m / 2^18`` rounded to the nearest integer, ties to even,
+* the output sample, ``r`` saturated to -128 to 127, as a two's complement byte.
+
+Stream format
+-------------
+
+Each output row of a box is one packet. The packet holds the row's red samples,
+then its green samples, then its blue samples. Each plane takes
+``ceil(OUT_WIDTH / 16)`` beats. Byte k of beat n of a plane holds the sample of
+output pixel ``16 n + k``. Bytes past the end of the row are 0, with their
+``m_axis_tkeep`` bits low. All other ``m_axis_tkeep`` bits are high.
+``m_axis_tlast`` is high on the last blue beat.
+
+================ =========================================================
+``m_axis_tuser`` Field
+================ =========================================================
+[5:0]            Box store entry of the box
+[12:6]           Output row j
+[13]             End of frame: high on every beat of the frame's last packet
+[15:14]          Plane: 0 red, 1 green, 2 blue
+================ =========================================================
+
+The rows of one box come in ascending order. Packets of different boxes may
+interleave, one whole packet at a time, and the order between boxes is free.
+The port keeps to the AXI4-Stream rules: once ``m_axis_tvalid`` is high, it and
+the beat stay unchanged until ``m_axis_tready`` is high.
+
+Memory reads
+------------
+
+The block fetches 16 x 16 pixel tiles. For each source row of a run of one to
+four adjacent tiles of one tile row it issues one INCR burst of 16-byte beats,
+three beats for each tile, so ``m_axi_arlen`` is at most 11. A burst that would
+cross a 4 KB boundary is split in two at the boundary. No burst reads a frame
+row at or below FRAME_HEIGHT, and none reads past the frame's right edge. At
+most 16 bursts are outstanding. ``m_axi_rready`` is low while the fill buffer is
+full.
+
+A beat with a response other than OKAY sets AXI_ERROR, and its data is used as
+it came, so the frame still finishes. A beat that comes with no burst
+outstanding is taken and dropped, and sets STRAY_BEAT.
+
+Pass-through
+------------
+
+``pt_out_valid``, ``pt_out_data`` and ``pt_out_ctrl`` repeat the pass-through
+inputs of two ``core_clk`` cycles earlier, in every cycle. The two stages have
+no reset, so neither reset changes them.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its port, released through a two-stage
+synchronizer in its own domain, and used synchronously by the logic of that
+domain. While ``scan_mode`` is 1 the synchronizers are bypassed.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``core_rst_n`` is low, ``m_axi_arvalid``, ``m_axi_rready`` and
+``m_axis_tvalid`` are low, and the frame in progress is abandoned. The AXI
+read port and the stream port are reset with the core domain, as the AXI
+protocol requires of an interface reset, so the NoC port and the NPU DMA port
+must share ``core_rst_n``. Read data of bursts issued before the reset is not
+expected after it.
+
+On the APB side, STATUS.CORE_IN_RESET is 1 while the core domain is in reset.
+If a frame was running, BUSY clears and ABORTED is set. A START or BOX_COMMIT
+transfer that is waiting, or that starts while the core domain is in reset,
+ends with ``apb_pslverr``. All other registers keep their values and work as
+usual. The first access after ``core_rst_n`` rises works normally, except
+that a START or BOX_COMMIT ends with ``apb_pslverr`` until CORE_IN_RESET reads
+0. The box store keeps its contents through a core reset.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+While ``presetn`` is low the APB port accepts no transfer (``apb_pready`` and
+``apb_pslverr`` low, ``irq`` low), and every register returns to its reset
+value. A frame that is running in the core domain runs to its end, and its
+completion is dropped. The next START waits until it has ended. The first
+transfer after ``presetn`` rises works normally.
+
+Where requests meet
+-------------------
+
+================================== ==================================================
+Case                               Outcome
+================================== ==================================================
+START while BUSY                   Ends with ``apb_pslverr``, no effect
+START or BOX_COMMIT while the core Ends with ``apb_pslverr``, no effect
+domain is in reset
+Write to BOX_COUNT to SCALE_B or   Ends with ``apb_pslverr``, no effect. The frame
+to BOX_COMMIT while BUSY           uses the values of its START.
+Write to BOX_WORD0..7 while BUSY   Accepted; the staged words do not reach the frame
+Two commits to one entry           The later one holds
+Read of STATUS while a bit is set  The read returns the bit; the W1C of the same bit
+and written                        in a later transfer clears it
+Fill write and lane reads on one   Lanes win; the fill writes into banks that no lane
+bank in one cycle                  was granted and waits otherwise
+Two lanes on one bank              The lane with the higher rotating priority wins
+                                   and the other retries the next cycle
+A read beat with an error response The data is used and AXI_ERROR is set
+A beat with no burst outstanding   Dropped, STRAY_BEAT is set
+================================== ==================================================
