@@ -301,8 +301,10 @@ APB reset alone
 While ``presetn`` is low the APB port accepts no transfer (``apb_pready`` and
 ``apb_pslverr`` low, ``irq`` low), and every register returns to its reset
 value. A frame that is running in the core domain runs to its end, and its
-completion is dropped. The next START waits until it has ended. The first
-transfer after ``presetn`` rises works normally.
+completion is dropped. The next START waits until it has ended. The reset's
+release is synchronized, so a transfer that starts within two ``pclk`` cycles
+after ``presetn`` rises waits (``apb_pready`` low) until the APB logic has left
+reset, and then ends normally. Every later transfer has no extra wait state.
 
 Where requests meet
 -------------------
