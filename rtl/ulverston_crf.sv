@@ -1,7 +1,7 @@
 // Ulverston-CRF top
 
 module ulverston_crf #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // clocks, resets and scan
   input  logic          core_clk,

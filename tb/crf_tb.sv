@@ -1,0 +1,930 @@
+// Ulverston-CRF testbench
+
+module crf_tb;
+  import crf_tb_pkg::*;
+
+  localparam real APB_PERIOD = 5.0;
+  localparam real APB_PHASE = 1.3;
+
+  // Run settings
+  string       test_name;
+  string       case_name;
+  string       case_folder;
+  real         core_period;
+  longint      cycle_limit;
+
+  // Case files
+  logic [63:0] frame_words [9];
+  logic [63:0] setup_words [1024];
+  int          setup_length;
+  int          box_count;
+  int          total_beats;
+
+  // Bench state
+  int          errors;
+  int          lanes;
+  logic [31:0] irq_enable;
+  realtime     start_time;
+  int          error_beats_at_start;
+  longint      core_cycles;
+  longint      last_progress;
+  longint      progress_cycle;
+
+  // Clocks and resets
+  logic core_clk;
+  logic pclk;
+  logic core_rst_n;
+  logic presetn;
+
+  initial begin
+    core_period = 1.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(APB_PHASE);
+    forever begin
+      pclk = 1'b1;
+      #(APB_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(APB_PERIOD / 2.0);
+    end
+  end
+
+  // Design ports
+  logic         scan_en;
+  logic         scan_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [15:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic [15:0]  m_axis_tuser;
+  logic         pt_in_valid;
+  logic [255:0] pt_in_data;
+  logic [31:0]  pt_in_ctrl;
+  logic         pt_out_valid;
+  logic [255:0] pt_out_data;
+  logic [31:0]  pt_out_ctrl;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+
+  int apb_errors;
+  int memory_errors;
+  int stream_errors;
+  int passthrough_errors;
+
+  ulverston_crf dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .pt_in_valid   (pt_in_valid),
+    .pt_in_data    (pt_in_data),
+    .pt_in_ctrl    (pt_in_ctrl),
+    .pt_out_valid  (pt_out_valid),
+    .pt_out_data   (pt_out_data),
+    .pt_out_ctrl   (pt_out_ctrl),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq)
+  );
+
+  crf_tb_apb_driver u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr),
+    .irq     (irq),
+    .errors  (apb_errors)
+  );
+
+  crf_tb_axi_memory u_memory (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .errors  (memory_errors)
+  );
+
+  crf_tb_stream_sink u_sink (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready),
+    .tdata  (m_axis_tdata),
+    .tkeep  (m_axis_tkeep),
+    .tlast  (m_axis_tlast),
+    .tuser  (m_axis_tuser),
+    .errors (stream_errors)
+  );
+
+  crf_tb_passthrough u_pt (
+    .clk       (core_clk),
+    .in_valid  (pt_in_valid),
+    .in_data   (pt_in_data),
+    .in_ctrl   (pt_in_ctrl),
+    .out_valid (pt_out_valid),
+    .out_data  (pt_out_data),
+    .out_ctrl  (pt_out_ctrl),
+    .errors    (passthrough_errors)
+  );
+
+  // Reporting
+  function automatic void note(input string message);
+    $display("%10.1f ns  %s", $realtime, message);
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $error("%0.3f ns  %s: %s", $realtime, test_name, message);
+  endtask
+
+  function automatic int total_errors();
+    return errors + apb_errors + memory_errors + stream_errors + passthrough_errors;
+  endfunction
+
+  task automatic finish_run();
+    note($sformatf("pass-through: %0d cycles checked, %0d with valid", u_pt.words_checked, u_pt.valid_words));
+    note($sformatf("stream: %0d beats accepted, %0d cycles held by tready", u_sink.beats_accepted,
+                   u_sink.stalled_cycles));
+    note($sformatf("memory: %0d bursts, at most %0d outstanding, %0d beats, %0d with SLVERR, %0d gap cycles",
+                   u_memory.accepted_bursts, u_memory.peak_outstanding, u_memory.accepted_beats,
+                   u_memory.error_beats, u_memory.gap_cycles));
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog: a cycle limit for the run and a limit without any progress
+  always @(posedge core_clk) begin
+    longint progress;
+    core_cycles++;
+    progress = u_sink.beats_accepted + longint'(u_memory.accepted_beats) + longint'(u_memory.accepted_bursts) +
+               longint'(u_apb.transfers);
+    if (progress != last_progress) begin
+      last_progress = progress;
+      progress_cycle = core_cycles;
+    end
+    if (core_cycles > cycle_limit || core_cycles - progress_cycle > 20000) begin
+      fail($sformatf("watchdog after %0d core cycles, last progress at cycle %0d", core_cycles, progress_cycle));
+      note($sformatf("%0d of %0d beats, %0d bursts and %0d beats taken from memory, %0d bursts outstanding",
+                     u_sink.beats_done, total_beats, u_memory.accepted_bursts, u_memory.accepted_beats,
+                     u_memory.outstanding));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Scan outputs stay at 0 in functional mode
+  always @(posedge core_clk)
+    if (core_cycles > 20 && scan_out !== 8'h00)
+      fail($sformatf("scan_out %b with scan_mode 0", scan_out));
+
+  // APB access helpers
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          slave_error;
+    int          waits;
+    u_apb.transfer(1'b1, address, data, unused, slave_error, waits);
+    if (slave_error)
+      fail($sformatf("write of %08h to %03h ended with PSLVERR", data, address));
+  endtask
+
+  task automatic write_refused(input logic [11:0] address, input logic [31:0] data, input string reason);
+    logic [31:0] unused;
+    bit          slave_error;
+    int          waits;
+    u_apb.transfer(1'b1, address, data, unused, slave_error, waits);
+    if (!slave_error)
+      fail($sformatf("write of %08h to %03h (%s) ended without PSLVERR", data, address, reason));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit slave_error;
+    int waits;
+    u_apb.transfer(1'b0, address, '0, data, slave_error, waits);
+    if (slave_error)
+      fail($sformatf("read of %03h ended with PSLVERR", address));
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address, data,
+                     expected, mask));
+  endtask
+
+  // Poll STATUS until all bits of want are as in value, for at most a number of reads
+  task automatic poll_status(input logic [31:0] want, input logic [31:0] value, input int reads,
+                             input string what, output logic [31:0] status);
+    for (int n = 0; n < reads; n++) begin
+      read_register(STATUS, status);
+      if ((status & want) == value)
+        return;
+    end
+    fail($sformatf("%s: STATUS reads %08h after %0d reads", what, status, reads));
+  endtask
+
+  // Check irq against STATUS once the interrupt flop has followed
+  task automatic check_irq(input logic [31:0] status, input string what);
+    logic expected;
+    repeat (3) @(posedge pclk);
+    expected = |(status & irq_enable & STICKY);
+    if (irq !== expected)
+      fail($sformatf("%s: irq %b with STATUS %08h and IRQ_ENABLE %08h", what, irq, status, irq_enable));
+  endtask
+
+  task automatic set_irq_enable(input logic [31:0] value);
+    irq_enable = value;
+    write_register(IRQ_ENABLE, value);
+  endtask
+
+  task automatic wait_core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Case files
+  task automatic load_case();
+    int file;
+    case_folder = {"tests/cases/", case_name};
+    foreach (frame_words[n])
+      frame_words[n] = '0;
+    file = $fopen({case_folder, "/frame.memh"}, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s not found under tests/cases", case_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(file);
+    $readmemh({case_folder, "/frame.memh"}, frame_words);
+    foreach (setup_words[n])
+      setup_words[n] = '1;
+    $readmemh({case_folder, "/setup.memh"}, setup_words);
+    setup_length = 0;
+    while (setup_length < $size(setup_words) && setup_words[setup_length] !== '1)
+      setup_length++;
+    box_count = int'(frame_words[4]);
+    total_beats = int'(frame_words[5]);
+    u_sink.load(case_folder, box_count, total_beats);
+
+    u_memory.frame_base = frame_words[0][39:0];
+    u_memory.frame_width = longint'(frame_words[1]);
+    u_memory.frame_height = longint'(frame_words[2]);
+    u_memory.line_stride = longint'(frame_words[3]);
+    u_memory.error_low = frame_words[6][39:0];
+    u_memory.error_high = frame_words[7][39:0];
+    note($sformatf("case %s: frame %0d x %0d at %010h, %0d boxes, %0d beats, %0d setup writes", case_name,
+                   frame_words[1], frame_words[2], frame_words[0], box_count, total_beats, setup_length));
+  endtask
+
+  // Program the frame registers and the boxes of the case
+  task automatic program_case();
+    logic [63:0] word;
+    note($sformatf("programming %0d registers and boxes", setup_length));
+    for (int n = 0; n < setup_length; n++) begin
+      word = setup_words[n];
+      if (word[63:32] > 32'hFFF)
+        fail($sformatf("setup.memh line %0d: address %08h", n, word[63:32]));
+      write_register(word[43:32], word[31:0]);
+    end
+  endtask
+
+  // Program the frame registers alone, leaving the box store as it is
+  task automatic program_frame_registers();
+    logic [63:0] word;
+    for (int n = 0; n < setup_length; n++) begin
+      word = setup_words[n];
+      if (word[43:32] < BOX_WORD0)
+        write_register(word[43:32], word[31:0]);
+    end
+  endtask
+
+  // Look up the value that the case writes to a register
+  function automatic logic [31:0] case_value(input logic [11:0] address);
+    logic [31:0] value;
+    value = '0;
+    for (int n = 0; n < setup_length; n++)
+      if (setup_words[n][43:32] == address)
+        value = setup_words[n][31:0];
+    return value;
+  endfunction
+
+  // Frame steps
+  task automatic start_frame();
+    logic [31:0] status;
+    u_sink.arm();
+    error_beats_at_start = u_memory.error_beats;
+    write_register(CTRL, 32'h1);
+    start_time = u_apb.setup_time;
+    note("START accepted");
+    read_register(STATUS, status);
+    if (box_count > 0 && !u_sink.complete && (status & BUSY) == 0)
+      fail($sformatf("BUSY clear after START, STATUS %08h", status));
+  endtask
+
+  task automatic wait_frame_end();
+    logic [31:0] status;
+    int          reported;
+    reported = 0;
+    while (!u_sink.complete) begin
+      repeat (64) @(posedge pclk);
+      if (u_sink.complete)
+        break;
+      read_register(STATUS, status);
+      if (!u_sink.complete && (status & DONE) != 0)
+        fail($sformatf("DONE set before the last beat, STATUS %08h", status));
+      if (!u_sink.complete && (status & BUSY) == 0)
+        fail($sformatf("BUSY clear before the last beat, STATUS %08h", status));
+      if (u_sink.beats_done >= reported + total_beats / 4 && u_sink.beats_done < total_beats) begin
+        reported = u_sink.beats_done;
+        note($sformatf("%0d of %0d beats", u_sink.beats_done, total_beats));
+      end
+    end
+    note($sformatf("last beat after %0.0f core cycles", (u_sink.last_beat_time - start_time) / core_period));
+  endtask
+
+  // End a frame: DONE and the error bits that this frame should have set, irq, then clear them
+  task automatic finish_frame();
+    logic [31:0] status;
+    logic [31:0] expected;
+    wait_frame_end();
+    poll_status(DONE, DONE, 20, "DONE after the last beat", status);
+    expected = DONE;
+    if (u_memory.error_beats > error_beats_at_start)
+      expected |= AXI_ERROR;
+    if (status !== expected)
+      fail($sformatf("STATUS %08h at the end of the frame, expected %08h", status, expected));
+    check_irq(status, "end of frame");
+    write_register(STATUS, status & STICKY);
+    check_register(STATUS, 32'h0, '1, "STATUS after clearing");
+    check_irq(32'h0, "after clearing STATUS");
+  endtask
+
+  task automatic run_frame();
+    start_frame();
+    finish_frame();
+  endtask
+
+  // Register values after presetn
+  task automatic check_defaults(input string what);
+    check_register(STATUS, 32'h0, '1, what);
+    check_register(IRQ_ENABLE, 32'h0, '1, what);
+    check_register(BOX_COUNT, 32'h0, '1, what);
+    check_register(FRAME_BASE_LO, 32'h0, '1, what);
+    check_register(FRAME_BASE_HI, 32'h0, '1, what);
+    check_register(FRAME_WIDTH, 32'h0, '1, what);
+    check_register(FRAME_HEIGHT, 32'h0, '1, what);
+    check_register(LINE_STRIDE, 32'h0, '1, what);
+    check_register(MEAN_R, 32'h0, '1, what);
+    check_register(MEAN_G, 32'h0, '1, what);
+    check_register(MEAN_B, 32'h0, '1, what);
+    check_register(SCALE_R, 32'h4000, '1, what);
+    check_register(SCALE_G, 32'h4000, '1, what);
+    check_register(SCALE_B, 32'h4000, '1, what);
+    for (int w = 0; w < 8; w++)
+      check_register(BOX_WORD0 + 12'(4 * w), 32'h0, '1, what);
+    check_register(ID, {ID_CODE, 8'(lanes)}, '1, what);
+  endtask
+
+  // Assert the core reset between core clock edges, asynchronously to both clocks
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+  endtask
+
+  // Release a reset early in a pclk cycle, so that the next transfer starts in the first cycle after it
+  task automatic release_core_reset();
+    @(posedge pclk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic assert_apb_reset();
+    @(posedge pclk);
+    #(APB_PERIOD * 0.22);
+    presetn = 1'b0;
+  endtask
+
+  task automatic release_apb_reset();
+    @(posedge pclk);
+    #(APB_PERIOD * 0.22);
+    presetn = 1'b1;
+  endtask
+
+  // Both resets from the start, then an access in the first pclk cycle after presetn
+  task automatic initial_reset();
+    logic [31:0] id;
+    logic [31:0] status;
+    #0.2;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_core_cycles(10);
+    release_core_reset();
+    repeat (3) @(posedge pclk);
+    release_apb_reset();
+    read_register(ID, id);
+    if (id[31:8] !== ID_CODE)
+      fail($sformatf("ID %08h in the first access after presetn", id));
+    lanes = int'(id[7:0]);
+    if (lanes < 3 || lanes > 5)
+      fail($sformatf("ID gives %0d lanes", lanes));
+    poll_status('1, 32'h0, 10, "STATUS after reset", status);
+    note($sformatf("out of reset, ID %08h, %0d lanes", id, lanes));
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int    pixels;
+    real   cycles;
+    program_case();
+    set_irq_enable(DONE);
+    run_frame();
+    pixels = u_sink.output_pixels();
+    cycles = (u_sink.last_beat_time - start_time) / core_period;
+    note($sformatf("%0d output pixels in %0.0f core cycles from the START write, %0d lanes", pixels, cycles, lanes));
+    $display("FIGURE pixels_per_lane_cycle %0.4f", real'(pixels) / (real'(lanes) * cycles));
+    $display("FIGURE cycles %0d", longint'(cycles + 0.5));
+  endtask
+
+  task automatic test_frame();
+    program_case();
+    run_frame();
+  endtask
+
+  task automatic test_backpressure();
+    u_sink.ready_percent = 60;
+    u_memory.gap_percent = 30;
+    u_memory.arready_percent = 70;
+    note("random tready, rvalid gaps and arready");
+    program_case();
+    run_frame();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] status;
+    bit          slave_error;
+    int          waits;
+    int          bound;
+
+    program_case();
+    set_irq_enable(ABORTED);
+    u_sink.stop_mid_packet = 1'b1;
+    start_frame();
+
+    // Stop the stream in the middle of a packet, then wait for bursts in flight
+    wait (u_sink.stall || u_sink.complete);
+    bound = 0;
+    while (u_memory.outstanding == 0 && bound < 3000) begin
+      @(posedge core_clk);
+      bound++;
+    end
+
+    // Failing that, let the stream go and take the first cycle with a burst in flight
+    if (u_memory.outstanding == 0) begin
+      note("no burst in flight with the stream stopped, waiting for one with the stream running");
+      u_sink.stall = 1'b0;
+      while (u_memory.outstanding == 0 && !u_sink.complete)
+        @(posedge core_clk);
+    end
+    if (u_sink.complete)
+      fail("the frame ended before the core reset");
+    assert_core_reset();
+    note($sformatf("core_rst_n asserted with %0d bursts outstanding, packet of box %0d row %0d %s", u_memory.outstanding,
+                   u_sink.packet_box, u_sink.packet_row,
+                   u_sink.in_packet ? $sformatf("cut after %0d beats", u_sink.packet_beat) : "not started"));
+
+    // Abort seen on the APB side while the core is in reset
+    poll_status(CORE_IN_RESET | ABORTED | BUSY, CORE_IN_RESET | ABORTED, 12, "abort in core reset", status);
+    if ((status & ~AXI_ERROR) !== (CORE_IN_RESET | ABORTED))
+      fail($sformatf("STATUS %08h in core reset, expected CORE_IN_RESET and ABORTED", status));
+    check_irq(status, "ABORTED");
+    write_refused(CTRL, 32'h1, "START while CORE_IN_RESET");
+    for (int w = 0; w < 8; w++)
+      write_register(BOX_WORD0 + 12'(4 * w), 32'hDEAD0000 | 32'(w));
+    write_refused(BOX_COMMIT, 32'h0, "BOX_COMMIT while CORE_IN_RESET");
+    check_register(MEAN_R, case_value(MEAN_R), '1, "MEAN_R in core reset");
+    check_register(SCALE_B, case_value(SCALE_B), '1, "SCALE_B in core reset");
+    check_register(BOX_WORD0 + 12'h4, 32'hDEAD0001, 32'h1FFFFFFF, "BOX_WORD1 in core reset");
+    wait_core_cycles(20);
+
+    // Release between edges, then access in the first pclk cycle after
+    release_core_reset();
+    u_apb.transfer(1'b0, STATUS, '0, status, slave_error, waits);
+    if (slave_error)
+      fail("first access after core_rst_n rose ended with PSLVERR");
+    if ((status & ~(CORE_IN_RESET | AXI_ERROR)) !== ABORTED)
+      fail($sformatf("STATUS %08h in the first access after core_rst_n rose", status));
+    poll_status(CORE_IN_RESET, 32'h0, 10, "CORE_IN_RESET clears", status);
+    write_register(STATUS, STICKY);
+    check_register(STATUS, 32'h0, '1, "STATUS after clearing ABORTED");
+    check_irq(32'h0, "after clearing ABORTED");
+
+    // The whole frame again from the box store that the reset kept
+    note("restarting the frame");
+    run_frame();
+
+    // A core reset while idle aborts nothing
+    assert_core_reset();
+    poll_status(CORE_IN_RESET, CORE_IN_RESET, 12, "core reset while idle", status);
+    if (status !== CORE_IN_RESET)
+      fail($sformatf("STATUS %08h in a core reset while idle", status));
+    wait_core_cycles(30);
+    release_core_reset();
+    poll_status('1, 32'h0, 12, "after a core reset while idle", status);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] status;
+    bit          start_ended;
+    realtime     start_end_time;
+    realtime     old_frame_end;
+
+    // Turn the case's SLVERR range off, so that no AXI_ERROR arrives after presetn
+    u_memory.error_low = '0;
+    u_memory.error_high = '0;
+
+    // Leave DONE set and enabled, so that irq is high when presetn falls
+    program_case();
+    set_irq_enable(DONE);
+    start_frame();
+    wait_frame_end();
+    poll_status(DONE, DONE, 20, "DONE of the first frame", status);
+
+    // Reset the APB domain a third of the way through the next frame
+    u_sink.arm();
+    write_register(CTRL, 32'h1);
+    wait (u_sink.beats_done >= total_beats / 3);
+    if (irq !== 1'b1)
+      fail("irq low before presetn with DONE set and enabled");
+    assert_apb_reset();
+    note($sformatf("presetn asserted after %0d of %0d beats", u_sink.beats_done, total_beats));
+    repeat (5) @(posedge pclk);
+    release_apb_reset();
+    check_register(STATUS, 32'h0, '1, "first access after presetn rose");
+    check_defaults("register after presetn");
+    irq_enable = '0;
+
+    // The frame runs to its end, and its completion is dropped
+    wait (u_sink.complete);
+    note("frame ended after the APB reset");
+    repeat (20) @(posedge pclk);
+    check_register(STATUS, 32'h0, '1, "STATUS after a frame whose completion was dropped");
+    check_irq(32'h0, "after the dropped completion");
+
+    // Next frame, reset again in mid-frame with the stream held, and START while it still runs
+    program_case();
+    set_irq_enable(DONE);
+    start_frame();
+    wait (u_sink.beats_done >= total_beats / 2);
+    u_sink.stall = 1'b1;
+    assert_apb_reset();
+    note($sformatf("presetn asserted again after %0d beats, stream held", u_sink.beats_done));
+    repeat (4) @(posedge pclk);
+    release_apb_reset();
+    check_register(STATUS, 32'h0, '1, "first access after the second presetn");
+    program_frame_registers();
+    set_irq_enable(DONE);
+    start_ended = 1'b0;
+    fork
+      begin
+        write_register(CTRL, 32'h1);
+        start_time = u_apb.setup_time;
+        start_end_time = u_apb.end_time;
+        start_ended = 1'b1;
+      end
+      begin
+        wait_core_cycles(300);
+        if (start_ended)
+          fail("START ended while the frame before it was still running");
+        u_sink.stall = 1'b0;
+        wait (u_sink.complete);
+        old_frame_end = u_sink.last_beat_time;
+        u_sink.arm();
+        error_beats_at_start = u_memory.error_beats;
+      end
+    join
+    if (start_end_time < old_frame_end)
+      fail("START ended before the last beat of the frame before it");
+    note("START ended after the running frame");
+    read_register(STATUS, status);
+    if ((status & (BUSY | DONE)) !== BUSY)
+      fail($sformatf("STATUS %08h after the waiting START", status));
+    finish_frame();
+  endtask
+
+  task automatic test_axi_error();
+    logic [31:0] status;
+    int          bound;
+    if (u_memory.error_high <= u_memory.error_low)
+      fail("the case has no error range");
+    program_case();
+    set_irq_enable(AXI_ERROR);
+    start_frame();
+
+    // AXI_ERROR and irq during the frame, which still completes bit-exact
+    wait (u_memory.error_beats > error_beats_at_start || u_sink.complete);
+    if (u_memory.error_beats == error_beats_at_start)
+      fail("no beat in the error range was read");
+    poll_status(AXI_ERROR, AXI_ERROR, 10, "AXI_ERROR after an SLVERR beat", status);
+    note("SLVERR beat taken, AXI_ERROR set");
+    check_irq(status, "AXI_ERROR");
+    finish_frame();
+
+    // A stray beat with no burst outstanding
+    bound = 0;
+    while (u_memory.outstanding != 0 && bound < 2000) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (u_memory.outstanding != 0)
+      fail("bursts still outstanding after the frame");
+    set_irq_enable(STRAY_BEAT);
+    u_memory.stray_request = 1'b1;
+    bound = 0;
+    while (u_memory.stray_request && bound < 1000) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (u_memory.stray_request)
+      fail("the stray beat was not taken");
+    poll_status(STRAY_BEAT, STRAY_BEAT, 10, "STRAY_BEAT after a stray beat", status);
+    if ((status & ~AXI_ERROR) !== STRAY_BEAT)
+      fail($sformatf("STATUS %08h after a stray beat", status));
+    note("stray beat taken, STRAY_BEAT set");
+    check_irq(status, "STRAY_BEAT");
+    write_register(STATUS, STICKY);
+    check_register(STATUS, 32'h0, '1, "STATUS after clearing STRAY_BEAT");
+    check_irq(32'h0, "after clearing STRAY_BEAT");
+
+    // The next frame without errors
+    u_memory.error_low = '0;
+    u_memory.error_high = '0;
+    run_frame();
+  endtask
+
+  // Field masks of the RW registers
+  task automatic check_read_write(input logic [11:0] address, input logic [31:0] mask, input string name);
+    logic [31:0] pattern;
+    write_register(address, 32'hFFFFFFFF);
+    check_register(address, mask, '1, {name, " after writing ones"});
+    write_register(address, 32'h0);
+    check_register(address, 32'h0, '1, {name, " after writing zeros"});
+    pattern = 32'hA5C3_5A3C ^ {20'h0, address};
+    write_register(address, pattern);
+    check_register(address, pattern & mask, '1, {name, " after writing a pattern"});
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] status;
+    logic [31:0] saved [12];
+    logic [31:0] saved_enable;
+    logic [11:0] config_addresses [12];
+    logic [11:0] unmapped [14];
+    int          bursts;
+
+    // Reset values, then each RW register and its fields
+    note("reset values");
+    check_defaults("reset value");
+    note("read and write");
+    check_read_write(IRQ_ENABLE, 32'h1E, "IRQ_ENABLE");
+    check_read_write(BOX_COUNT, 32'h7F, "BOX_COUNT");
+    check_read_write(FRAME_BASE_LO, 32'hFFFFFFF0, "FRAME_BASE_LO");
+    check_read_write(FRAME_BASE_HI, 32'hFF, "FRAME_BASE_HI");
+    check_read_write(FRAME_WIDTH, 32'h3FF0, "FRAME_WIDTH");
+    check_read_write(FRAME_HEIGHT, 32'h3FFF, "FRAME_HEIGHT");
+    check_read_write(LINE_STRIDE, 32'hFFFFF0, "LINE_STRIDE");
+    check_read_write(MEAN_R, 32'hFFF, "MEAN_R");
+    check_read_write(MEAN_G, 32'hFFF, "MEAN_G");
+    check_read_write(MEAN_B, 32'hFFF, "MEAN_B");
+    check_read_write(SCALE_R, 32'hFFFF, "SCALE_R");
+    check_read_write(SCALE_G, 32'hFFFF, "SCALE_G");
+    check_read_write(SCALE_B, 32'hFFFF, "SCALE_B");
+
+    // Staged descriptor words: only the descriptor's fields are compared
+    for (int w = 0; w < 8; w++) begin
+      logic [31:0] mask;
+      mask = (w < 4) ? 32'h1FFFFFFF : (w == 4) ? 32'h007F007F : 32'h0;
+      write_register(BOX_WORD0 + 12'(4 * w), 32'hFFFFFFFF);
+      check_register(BOX_WORD0 + 12'(4 * w), 32'hFFFFFFFF, mask, $sformatf("BOX_WORD%0d after writing ones", w));
+      write_register(BOX_WORD0 + 12'(4 * w), 32'h13579BDF ^ 32'(w));
+      check_register(BOX_WORD0 + 12'(4 * w), 32'h13579BDF ^ 32'(w), mask, $sformatf("BOX_WORD%0d", w));
+    end
+
+    // Address bits 1:0 are ignored
+    write_register(BOX_COUNT | 12'h3, 32'h25);
+    check_register(BOX_COUNT | 12'h2, 32'h25, '1, "BOX_COUNT through address bits 1:0");
+
+    // Read-only bits and registers
+    write_register(ID, 32'h0);
+    check_register(ID, {ID_CODE, 8'(lanes)}, '1, "ID after a write");
+    write_register(STATUS, 32'hFFFFFFFF);
+    check_register(STATUS, 32'h0, '1, "STATUS after writing ones with nothing set");
+
+    // Unmapped addresses read 0, end without error and change nothing
+    note("unmapped addresses");
+    unmapped = '{12'h024, 12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h050, 12'h07C, 12'h0A4, 12'h0F8,
+                 12'h104, 12'h10C, 12'h180, 12'h800, 12'hFFC};
+    config_addresses = '{BOX_COUNT, FRAME_BASE_LO, FRAME_BASE_HI, FRAME_WIDTH, FRAME_HEIGHT, LINE_STRIDE,
+                         MEAN_R, MEAN_G, MEAN_B, SCALE_R, SCALE_G, SCALE_B};
+    foreach (config_addresses[n])
+      read_register(config_addresses[n], saved[n]);
+    read_register(IRQ_ENABLE, saved_enable);
+    foreach (unmapped[n]) begin
+      check_register(unmapped[n], 32'h0, '1, "unmapped address");
+      write_register(unmapped[n], 32'hFFFFFFFE);
+      check_register(unmapped[n], 32'h0, '1, "unmapped address after a write");
+    end
+    foreach (config_addresses[n])
+      check_register(config_addresses[n], saved[n], '1, "register after writes to unmapped addresses");
+    check_register(STATUS, 32'h0, '1, "STATUS after writes to unmapped addresses");
+    check_register(IRQ_ENABLE, saved_enable, '1, "IRQ_ENABLE after writes to unmapped addresses");
+    set_irq_enable(32'h0);
+
+    // A later commit to an entry replaces an earlier one
+    note("boxes committed twice");
+    for (int w = 0; w < 8; w++)
+      write_register(BOX_WORD0 + 12'(4 * w), 32'h0A5A5A5A ^ 32'(w << 4));
+    write_register(BOX_COMMIT, 32'h0);
+    write_register(BOX_COMMIT, 32'(box_count - 1));
+    program_case();
+
+    // Refused and accepted writes while BUSY, with the stream held in mid-packet
+    note("writes while BUSY");
+    set_irq_enable(DONE);
+    u_sink.stop_mid_packet = 1'b1;
+    start_frame();
+    wait (u_sink.stall);
+    write_refused(CTRL, 32'h1, "START while BUSY");
+    foreach (config_addresses[n]) begin
+      write_refused(config_addresses[n], ~case_value(config_addresses[n]), "configuration write while BUSY");
+      check_register(config_addresses[n], case_value(config_addresses[n]), '1, "register after a refused write");
+    end
+    for (int w = 0; w < 8; w++)
+      write_register(BOX_WORD0 + 12'(4 * w), 32'h01234567 + 32'(w));
+    check_register(BOX_WORD0 + 12'h8, 32'h01234569, 32'h1FFFFFFF, "BOX_WORD2 written while BUSY");
+    write_refused(BOX_COMMIT, 32'h0, "BOX_COMMIT while BUSY");
+    set_irq_enable(STICKY);
+    check_register(IRQ_ENABLE, STICKY, '1, "IRQ_ENABLE written while BUSY");
+    set_irq_enable(DONE);
+    read_register(STATUS, status);
+    if (status !== BUSY && status !== (BUSY | AXI_ERROR))
+      fail($sformatf("STATUS %08h while the stream is held", status));
+    u_sink.stall = 1'b0;
+
+    // DONE, irq enable and clear by W1C
+    wait_frame_end();
+    poll_status(DONE, DONE, 20, "DONE after the last beat", status);
+    check_irq(status, "DONE enabled");
+    set_irq_enable(32'h0);
+    check_irq(status, "DONE with its enable clear");
+    set_irq_enable(DONE);
+    check_irq(status, "DONE enabled again");
+    write_register(STATUS, 32'h0);
+    check_register(STATUS, status, '1, "STATUS after writing 0");
+    write_register(STATUS, ~DONE);
+    check_register(STATUS, DONE, DONE, "DONE after writing 1 to the other bits");
+    write_register(STATUS, DONE);
+    check_register(STATUS, 32'h0, DONE, "DONE after writing 1 to it");
+    write_register(STATUS, STICKY);
+    check_register(STATUS, 32'h0, '1, "STATUS after clearing");
+    check_irq(32'h0, "after clearing DONE");
+
+    // The refused START has no frame behind it: the sink is disarmed and would flag any beat
+    wait_core_cycles(1500);
+    check_register(STATUS, 32'h0, '1, "STATUS after the refused START");
+
+    // The box store kept what was committed before the frame
+    note("frame after the refused commit");
+    run_frame();
+
+    // BOX_COUNT 0 sends nothing and sets DONE at once
+    note("frame with no boxes");
+    write_register(BOX_COUNT, 32'h0);
+    bursts = u_memory.accepted_bursts;
+    write_register(CTRL, 32'h1);
+    poll_status('1, DONE, 10, "DONE of a frame with no boxes", status);
+    wait_core_cycles(500);
+    if (u_memory.accepted_bursts != bursts)
+      fail("a frame with no boxes read memory");
+    write_register(STATUS, DONE);
+    check_register(STATUS, 32'h0, '1, "STATUS after the frame with no boxes");
+    check_irq(32'h0, "after the frame with no boxes");
+  endtask
+
+  // Main sequence
+  initial begin
+    errors = 0;
+    lanes = 0;
+    irq_enable = '0;
+    core_cycles = 0;
+    last_progress = 0;
+    progress_cycle = 0;
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    test_name = "workload";
+    case_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    cycle_limit = (test_name == "workload") ? 120000 : 80000;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    note($sformatf("test %s, case %s, core clock %0.3f ns, APB clock %0.3f ns", test_name, case_name,
+                   core_period, APB_PERIOD));
+
+    load_case();
+    initial_reset();
+
+    case (test_name)
+      "workload":     test_workload();
+      "random":       test_frame();
+      "edges":        test_frame();
+      "scattered":    test_frame();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "axi_error":    test_axi_error();
+      "registers":    test_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
