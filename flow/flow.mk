@@ -1,0 +1,166 @@
+# Layout flow: OpenROAD-flow-scripts stages on the synthesized netlist
+# Each stage reruns only when the content of its inputs changes.
+
+PYTHON3 ?= python3
+FLOW_WORK := $(abspath build/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ulverston_crf/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/ulverston_crf/base
+FLOW_KEYS := $(FLOW_WORK)/keys
+FLOW_THREADS := 8
+FLOW_COMMON := flow/config.mk@Design flow/config.mk@Libraries flow/config.mk@Run flow/layer_rc.tcl
+
+# The platform sets its own list of cells to leave out, so it is given here.
+# DFFHQx4 has no scan twin; SDFH stays free so that repair can size the scan flops.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_KEY = $(PYTHON3) flow/stage_key.py $(FLOW_KEYS)/$(1).key $(2) $(FLOW_COMMON) \
+	DONT_USE="$(FLOW_DONT_USE)" THREADS=$(FLOW_THREADS)
+
+# stage name, its inputs, its sections of the settings; the stage writes RESULTS/name.odb
+define flow_stage
+$(FLOW_KEYS)/$(1).key: $(2) flow/config.mk FORCE
+	@$$(call FLOW_KEY,$(1),$(2) $(foreach section,$(3),flow/config.mk@$(section)))
+
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_KEYS)/$(1).key
+	@echo "flow: $(1)"
+	@$$(ORFS) do-$(1) > /dev/null 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@grep -E "^(Floorplan|Bank row|Scan|Chain|Region)" $(FLOW_LOGS)/$(1).log || true
+endef
+
+# Synthesized netlist, with scan flops, and constraints as the flow's first results
+$(FLOW_KEYS)/1_synth.key: $(SYNTH_NETLIST) constraints/func.sdc flow/scan_swap.py FORCE
+	@$(call FLOW_KEY,1_synth,$(SYNTH_NETLIST) constraints/func.sdc flow/scan_swap.py)
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_KEYS)/1_synth.key
+	@mkdir -p $(FLOW_RESULTS)
+	@$(PYTHON3) flow/scan_swap.py $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	@$(ORFS) do-1_synth > /dev/null 2>&1 || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
+
+# Floorplan
+$(eval $(call flow_stage,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl,Floorplan))
+$(eval $(call flow_stage,2_2_floorplan_macro,$(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/regions.tcl,Floorplan))
+$(eval $(call flow_stage,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl,Floorplan))
+$(eval $(call flow_stage,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl,Floorplan))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
+	@$(ORFS) do-2_floorplan do-2_floorplan.sdc > /dev/null
+
+# Placement
+$(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb,Placement))
+$(eval $(call flow_stage,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl,Placement))
+$(eval $(call flow_stage,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl,Placement))
+$(eval $(call flow_stage,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb flow/port_buffers.tcl,Placement))
+$(eval $(call flow_stage,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb,Placement))
+$(eval $(call flow_stage,3_6_place_repair_timing,$(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.sdc flow/repair_place.tcl,Repair))
+
+$(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/2_floorplan.odb
+	@$(ORFS) do-3_place.sdc > /dev/null
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	cp $< $@
+
+# Clock tree, with repair behind it
+$(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc constraints/func.sdc flow/cts_pre.tcl flow/cts_post.tcl,Repair Clock))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
+	cp $< $@
+
+# Global route, with repair on its wires
+$(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl $(ROUTE_HOOK_TCL),Repair Routing))
+
+# DEF of a stage, for sign-off and the checks
+$(FLOW_WORK)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_splash flow/write_def.tcl > $(FLOW_WORK)/$*.def.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/$*.def.log; exit 1; }
+
+.PHONY: flow-floorplan flow-global-place flow-place flow-cts flow-grt FORCE
+FORCE:
+flow-floorplan: $(FLOW_WORK)/2_floorplan.def
+flow-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+flow-place: $(FLOW_WORK)/3_place.def
+flow-cts: $(FLOW_WORK)/4_cts.def
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Checks of the placed design
+# CI takes the flow through detailed placement, a few seconds past global placement,
+# so that the keep-outs are judged on legal places.
+FLOW_CI_STAGE := 3_5_place_dp
+FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: check-flow check-layout early-def flow-ci
+check-flow: $(FLOW_RESULTS)/$(FLOW_CI_STAGE).odb
+	@mkdir -p $(FLOW_WORK)/check
+	@echo "check: constraints, SRAMs and supplies of $(FLOW_CI_STAGE)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$< SDC_FILE=constraints/func.sdc WORK_DIR=$(FLOW_WORK)/check \
+	  $(LAYOUT_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/check_flow.tcl > $(FLOW_WORK)/check/flow.log 2>&1; \
+	  status=$$?; grep -E "^(  ok|  FAIL|    |PASS|FAIL)" $(FLOW_WORK)/check/flow.log; \
+	  grep -q "^PASS: flow checks" $(FLOW_WORK)/check/flow.log && [ $$status -eq 0 ]
+	@dropped=$$(grep -l "exception(s) are left out" $(FLOW_LOGS)/[23]_*.log); \
+	  if [ -n "$$dropped" ]; then echo "  FAIL: the flow dropped constraints in $$dropped"; exit 1; fi; \
+	  echo "  ok: no stage dropped a constraint"
+
+check-layout: $(FLOW_WORK)/$(FLOW_CI_STAGE).def $(FLOW_WORK)/2_floorplan.def
+	@echo "check: floorplan, pins and scan of $(FLOW_CI_STAGE)"
+	@$(PYTHON3) scripts/check_layout.py --def $< --floorplan $(FLOW_WORK)/2_floorplan.def \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+
+early-def: $(FLOW_WORK)/$(FLOW_CI_STAGE).def
+	@echo "early sign-off input: $<"
+
+flow-ci: check-flow check-layout early-def
+
+# Picture of a stage
+$(FLOW_WORK)/%.png: $(FLOW_WORK)/%.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -exit -no_splash -no_init flow/image.tcl > $(FLOW_WORK)/$*.png.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/$*.png.log; exit 1; }
+
+# Netlist of a stage, without taps, for the equivalence check
+$(FLOW_WORK)/%.v: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_EXE) -exit -no_splash flow/write_netlist.tcl > $(FLOW_WORK)/$*.v.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/$*.v.log; exit 1; }
+
+# Each project check, fed a wrong input, must fail
+SELFTEST := $(FLOW_WORK)/selftest
+CI_DEF := $(FLOW_WORK)/$(FLOW_CI_STAGE).def
+CI_ODB := $(FLOW_RESULTS)/$(FLOW_CI_STAGE).odb
+LAYOUT_CHECK = $(PYTHON3) scripts/check_layout.py --floorplan $(FLOW_WORK)/2_floorplan.def \
+	$(foreach lef,$(FLOW_LEFS),--lef $(lef))
+FLOW_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(SELFTEST) $(LAYOUT_EXE) -exit -no_splash \
+	-threads $(FLOW_THREADS) scripts/check_flow.tcl
+GRANT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TREE_BUILT=0 openroad -exit -no_splash -no_init \
+	-threads $(FLOW_THREADS) scripts/grant_loop.tcl
+
+# label, command; the command must exit 1
+define expect_failure
+	@echo "selftest: $(1)"
+	@$(2) > $(SELFTEST)/$(subst $(space),_,$(1)).log 2>&1; status=$$?; \
+	  grep -E "FAIL" $(SELFTEST)/$(subst $(space),_,$(1)).log | head -3; \
+	  if [ $$status -ne 1 ]; then echo "selftest: $(1) gave exit $$status, not a failure"; exit 1; fi
+endef
+space := $(subst ,, )
+
+.PHONY: check-selftest
+check-selftest: $(CI_DEF) $(CI_ODB) $(FLOW_WORK)/2_floorplan.def
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@$(PYTHON3) scripts/bad_inputs.py $(SELFTEST) $(CI_DEF) $(FLOW_RESULTS)/scan_chains.tsv flow/config.mk constraints/func.sdc
+	@OUT_DIR=$(SELFTEST) ODB_FILE=$(CI_ODB) $(LAYOUT_EXE) -exit -no_splash scripts/break_layout.tcl > $(SELFTEST)/break.log 2>&1
+	$(call expect_failure,layout bank flipped,$(LAYOUT_CHECK) --def $(SELFTEST)/bank_flipped.def --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk)
+	$(call expect_failure,layout pin south,$(LAYOUT_CHECK) --def $(SELFTEST)/pin_south.def --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk)
+	$(call expect_failure,layout chain short,$(LAYOUT_CHECK) --def $(CI_DEF) --chains $(SELFTEST)/chains_short.tsv --settings flow/config.mk)
+	$(call expect_failure,layout settings,$(LAYOUT_CHECK) --def $(CI_DEF) --chains $(FLOW_RESULTS)/scan_chains.tsv --settings $(SELFTEST)/config_full.mk)
+	$(call expect_failure,flow unmatched query,ODB_FILE=$(CI_ODB) SDC_FILE=$(SELFTEST)/unmatched.sdc $(FLOW_CHECK))
+	$(call expect_failure,flow input without delay,ODB_FILE=$(CI_ODB) SDC_FILE=$(SELFTEST)/no_apb_delay.sdc $(FLOW_CHECK))
+	$(call expect_failure,flow open supply,ODB_FILE=$(SELFTEST)/supply_open.odb SDC_FILE=constraints/func.sdc $(FLOW_CHECK))
+	$(call expect_failure,flow SRAM overlap,ODB_FILE=$(SELFTEST)/sram_overlap.odb SDC_FILE=constraints/func.sdc $(FLOW_CHECK))
+	$(call expect_failure,slvt share,$(PYTHON3) scripts/vt_share.py $(SELFTEST)/slvt_heavy.def)
+	$(call expect_failure,grant loop group,DEF_FILE=$(CI_DEF) SDC_FILE=$(SELFTEST)/no_group.sdc $(GRANT_CHECK))
+	@echo "selftest: every check failed on its wrong input"

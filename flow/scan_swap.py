@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+"""Scan flop swap in the synthesized netlist, ahead of the layout.
+
+usage: scan_swap.py NETLIST_IN NETLIST_OUT
+
+Each DFFHQNx<n> becomes the SDFHx<n> of the same threshold voltage, with SE on
+scan_en and SI left open for the stitch after global placement. Both cells store D
+and drive QN, so the logic keeps its polarity. The swap is made on the text, before
+the layout reads the constraints, so that no exception names a replaced instance.
+The flops with an asynchronous reset (DFFASRHQN, the reset synchronizers) have no
+scan twin and stay.
+"""
+
+import re
+import sys
+
+FLOP = re.compile(r"^(\s*)DFFHQNx(\d)_ASAP7_75t_(R|L|SL)(\s+\S+\s*\()\s*$")
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__.strip())
+    swapped, kept = 0, 0
+    out = []
+    with open(sys.argv[1]) as stream:
+        for line in stream:
+            match = FLOP.match(line.rstrip("\n"))
+            if match:
+                indent, drive, vt, rest = match.groups()
+                out.append(f"{indent}SDFHx{drive}_ASAP7_75t_{vt}{rest}\n")
+                out.append(f"{indent}  .SE(scan_en),\n")
+                swapped += 1
+                continue
+            if re.match(r"^\s*DFF\w+_ASAP7_75t_\w+\s", line):
+                kept += 1
+            out.append(line)
+    if swapped == 0:
+        sys.exit(f"scan_swap.py: no DFFHQN flop in {sys.argv[1]}")
+    with open(sys.argv[2], "w") as stream:
+        stream.writelines(out)
+    print(f"Scan swap: {swapped} flops replaced, {kept} flops left without scan")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+"""Holds a layout and the flow's settings to the floorplan and scan targets.
+
+usage: check_layout.py --def PLACED.def --floorplan FLOORPLAN.def --chains CHAINS.tsv
+                       --settings flow/config.mk --lef FILE [--lef FILE ...]
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION = (0.535, 0.545)
+ASPECT = (1.55, 1.65)
+HALO = (1.08, 0.54)
+LEAST_CHANNEL = 9.0
+CHAINS = 8
+CHAIN_CLOCKS = {**{index: "core_clk" for index in range(7)}, 7: "pclk"}
+PORT_SIDES = [
+    (r"m_axi_", "N", None),
+    (r"m_axis_", "E", None),
+    (r"pt_out_", "E", "north"),
+    (r"pt_in_", "W", "north"),
+    (r"(apb_|irq$)", "S", None),
+    (r"(scan_|core_clk$|pclk$|core_rst_n$|presetn$)", "S", None),
+]
+SETTINGS = {
+    "FLOOR_UTILIZATION": "0.54",
+    "FLOOR_ASPECT": "1.6",
+    "SCAN_CHAINS": "8",
+    "MIN_ROUTING_LAYER": "M2",
+    "MAX_ROUTING_LAYER": "M7",
+}
+SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+SUPPLY_LAYERS = {"M1", "M2", "M4", "M5", "M8", "M9"}
+
+failures = []
+
+
+def check(condition, message):
+    if condition:
+        print(f"  ok: {message}")
+    else:
+        print(f"  FAIL: {message}")
+        failures.append(message)
+
+
+def read_lef(paths):
+    sizes, outputs, scale = {}, defaultdict(set), {}
+    for path in paths:
+        macro = pin = None
+        direction = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin, direction = words[1], None
+                elif words[0] == "DIRECTION" and pin:
+                    direction = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if pin and words[1] == pin:
+                        if direction == "OUTPUT":
+                            outputs[macro].add(pin)
+                        pin = None
+                    elif macro and words[1] == macro:
+                        macro = None
+    if not sizes:
+        sys.exit("check_layout.py: no cell sizes in the LEF files")
+    return sizes, outputs
+
+
+def statements(path, section):
+    """Yield the statements of one DEF section, each as one string."""
+    inside, text = False, []
+    with open(path) as stream:
+        for line in stream:
+            stripped = line.strip()
+            if not inside:
+                if stripped.startswith(section + " "):
+                    inside = True
+                continue
+            if stripped.startswith("END " + section):
+                return
+            text.append(stripped)
+            if stripped.endswith(";"):
+                yield " ".join(text)
+                text = []
+    if not inside:
+        raise ValueError(f"{path} has no {section} section")
+
+
+def read_def(path, sizes):
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "wire_layers": set()}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                design["dbu"] = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                design["die"] = numbers[:4]
+            elif line.startswith("COMPONENTS"):
+                break
+    dbu = design["dbu"]
+    design["die"] = [value / dbu for value in design["die"]]
+    for text in statements(path, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        if not match:
+            words = text.split()
+            if len(words) >= 3 and words[0] == "-" and not re.search(r"\+ (PLACED|FIXED|FIRM|COVER)", text):
+                design["components"][words[1]] = (words[2], None, None, "UNPLACED", None)
+                continue
+            raise ValueError(f"unparsed component: {text[:120]}")
+        name, master, status, x, y, orient = match.groups()
+        design["components"][name] = (master, float(x) / dbu, float(y) / dbu, status, orient)
+    for text in statements(path, "PINS"):
+        name = text.split()[1]
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+        layer = re.search(r"\+ LAYER (\S+)", text)
+        design["pins"][name] = (
+            (float(place.group(1)) / dbu, float(place.group(2)) / dbu) if place else None,
+            layer.group(1) if layer else None,
+        )
+    for text in statements(path, "NETS"):
+        name = text.split()[1]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
+        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", text))
+    for text in statements(path, "SPECIALNETS"):
+        for layer, width, shape in re.findall(r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE (\w+)", text):
+            if width != "0" and shape != "DRCFILL":
+                design["special_layers"].add(layer)
+    core = None
+    with open(path) as stream:
+        rows = [line.split() for line in stream if line.startswith("ROW ")]
+    if rows:
+        xs = [float(row[3]) / dbu for row in rows]
+        ys = [float(row[4]) / dbu for row in rows]
+        ends = [float(row[3]) / dbu + int(row[7]) * float(row[11]) / dbu for row in rows]
+        design["rows"] = (min(xs), min(ys), max(ends), max(ys))
+    return design
+
+
+def box(component, sizes):
+    master, x, y, status, orient = component
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def core_box(design, macros, sizes):
+    """The core spans the rows and the SRAMs that stand on its edges."""
+    left, bottom, right, top = design["rows"]
+    top += 0.27
+    for component in macros.values():
+        x0, y0, x1, y1 = box(component, sizes)
+        left, bottom, right, top = min(left, x0), min(bottom, y0), max(right, x1), max(top, y1)
+    return left, bottom, right, top
+
+
+def check_floorplan(floorplan, sizes):
+    print("floorplan")
+    macros = {n: c for n, c in floorplan["components"].items() if c[0].startswith("fakeram")}
+    left, bottom, right, top = core_box(floorplan, macros, sizes)
+    width, height = right - left, top - bottom
+    area = 0.0
+    for name, component in floorplan["components"].items():
+        master = component[0]
+        if master.startswith("TAPCELL") or master not in sizes:
+            continue
+        if re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master):
+            master = re.sub(r"^DFFHQNx", "SDFHx", master)
+        area += sizes[master][0] * sizes[master][1]
+    utilization = area / (width * height)
+    print(f"  core {width:.2f} x {height:.2f} um, cells and macros {area:.0f} um2")
+    check(UTILIZATION[0] <= utilization <= UTILIZATION[1], f"starting utilization {100 * utilization:.1f}% (54%)")
+    check(ASPECT[0] <= width / height <= ASPECT[1], f"aspect {width / height:.2f} (1.6, long side east-west)")
+
+
+def check_macros(design, sizes):
+    print("macros")
+    macros = {n: c for n, c in design["components"].items() if c[0].startswith("fakeram")}
+    left, bottom, right, top = core_box(design, macros, sizes)
+    banks = sorted((c[1], n, c) for n, c in macros.items() if c[0] == "fakeram_256x64")
+    buffers = [c for c in macros.values() if c[0] == "fakeram_256x128"]
+    stores = [c for c in macros.values() if c[0] == "fakeram7_64x256"]
+    check(len(banks) == 8 and len(buffers) == 1 and len(stores) == 1, f"{len(banks)} banks, {len(buffers)} output buffer, {len(stores)} box store")
+    check(all(c[3] in ("FIXED", "FIRM") for c in macros.values()), "SRAMs fixed")
+    if len(banks) == 8:
+        check(len({round(c[2], 3) for _, _, c in banks}) == 1, "banks in one row")
+        band = top - max(box(c, sizes)[3] for _, _, c in banks)
+        check(band <= 15.0, f"bank row under the north edge, {band:.2f} um below it")
+        orients = [c[4] for _, _, c in banks]
+        check(orients == ["FN", "N"] * 4, f"banks in mirrored pairs MY R0 ({' '.join(orients)})")
+        channels = [box(banks[2 * k + 1][2], sizes)[0] - box(banks[2 * k][2], sizes)[2] for k in range(4)]
+        check(min(channels) >= LEAST_CHANNEL, f"pin channels {min(channels):.2f} to {max(channels):.2f} um")
+    if buffers:
+        x0, y0, x1, y1 = box(buffers[0], sizes)
+        east_of_banks = all(x0 >= box(c, sizes)[2] for _, _, c in banks)
+        check(buffers[0][4] == "N" and east_of_banks and right - x1 <= 0.15 * (right - left),
+              f"output buffer R0 east of the banks, {right - x1:.2f} um from the east edge")
+    if stores:
+        x0, y0, x1, y1 = box(stores[0], sizes)
+        check(y0 - bottom <= 1.0, "box store on the south edge")
+    boxes = [box(c, sizes) for c in macros.values()]
+    overlaps = sum(1 for i, a in enumerate(boxes) for b in boxes[i + 1:]
+                   if a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3)
+    check(overlaps == 0, f"SRAMs overlap nothing ({overlaps} overlaps)")
+    inside = all(left - 1e-3 <= b[0] and b[2] <= right + 1e-3 and bottom - 1e-3 <= b[1] and b[3] <= top + 1e-3 for b in boxes)
+    check(inside, "SRAMs inside the core")
+    keep_out = 0
+    for name, component in design["components"].items():
+        if component[0].startswith("fakeram") or component[1] is None or component[0] not in sizes:
+            continue
+        x0, y0, x1, y1 = box(component, sizes)
+        for b in boxes:
+            if x0 < b[2] + HALO[0] - 1e-3 and b[0] - HALO[0] + 1e-3 < x1 and y0 < b[3] + HALO[1] - 1e-3 and b[1] - HALO[1] + 1e-3 < y1:
+                keep_out += 1
+                if keep_out <= 5:
+                    print(f"    {name} ({component[0]}) inside an SRAM keep-out")
+    check(keep_out == 0, f"no cell in the SRAM keep-outs of {HALO[0]} x {HALO[1]} um ({keep_out} inside)")
+
+
+def check_pins(design):
+    print("pins")
+    x0, y0, x1, y1 = design["die"]
+    wrong = []
+    for name, (place, layer) in design["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        rule = next(((side, part) for pattern, side, part in PORT_SIDES if re.match(pattern, name)), None)
+        if rule is None:
+            wrong.append(f"{name} has no side")
+            continue
+        if place is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y = place
+        side = min((abs(y - y1), "N"), (abs(x - x1), "E"), (abs(y - y0), "S"), (abs(x - x0), "W"))[1]
+        if side != rule[0] or (rule[1] == "north" and y < (y0 + y1) / 2 - 25.0):
+            wrong.append(f"{name} on {side} at ({x:.1f}, {y:.1f})")
+    for line in wrong[:10]:
+        print(f"    {line}")
+    check(not wrong, f"{len(design['pins']) - 2} pins on their edges ({len(wrong)} wrong)")
+    layers = {layer for name, (_, layer) in design["pins"].items() if name not in ("VDD", "VSS")}
+    check(layers <= {"M4", "M5", "M6", "M7"}, f"signal pins on M4 to M7 ({' '.join(sorted(layers))})")
+
+
+def check_chains(design, outputs, chains_path):
+    print("scan chains")
+    chains = defaultdict(list)
+    clocks = {}
+    with open(chains_path) as stream:
+        for line in stream:
+            if line.startswith("#") or line.startswith("chain\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise ValueError(f"unparsed chain line: {line.strip()}")
+            index, clock, position, inst = fields
+            chains[int(index)].append(inst)
+            clocks.setdefault(int(index), set()).add(clock)
+    check(sorted(chains) == list(range(CHAINS)), f"{len(chains)} chains ({CHAINS})")
+    check(all(clocks[k] == {CHAIN_CLOCKS.get(k)} for k in chains), "chains 0 to 6 on core_clk, chain 7 on pclk, none mixed")
+    components = design["components"]
+    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    listed = [inst for order in chains.values() for inst in order]
+    check(len(listed) == len(set(listed)) and set(listed) == scan_flops,
+          f"every scan flop in one chain ({len(scan_flops)} flops, {len(listed)} listed)")
+
+    # Index the nets: driver of each net, the net on each pin
+    pin_net, driver = {}, {}
+    for name, pins in design["nets"].items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = name
+            master = components.get(inst, (None,))[0]
+            if inst == "PIN" or (master and pin in outputs.get(master, ())):
+                driver[name] = (inst, pin)
+
+    def source(inst, pin, cells=r"(BUF|INV|HB|CKINV)", depth=64):
+        net = pin_net.get((inst, pin))
+        for _ in range(depth):
+            if net is None or net not in driver:
+                return None
+            cell, out = driver[net]
+            if cell == "PIN":
+                return ("PIN", net)
+            master = components[cell][0]
+            if not re.match(cells, master):
+                return (cell, out)
+            net = pin_net.get((cell, "A")) or pin_net.get((cell, "CLK"))
+        return None
+
+    def clock_of(inst):
+        found = source(inst, "CLK", cells=r"(BUF|INV|HB|ICG|CKINV)")
+        return found[1] if found and found[0] == "PIN" else None
+
+    def plain(found):
+        return tuple(part.replace("\\", "") for part in found) if found else None
+
+    broken, mixed = 0, 0
+    for index, order in sorted(chains.items()):
+        expected = ("PIN", f"scan_in[{index}]")
+        for inst in order:
+            found = plain(source(inst, "SI"))
+            if found != expected:
+                broken += 1
+                if broken <= 5:
+                    print(f"    chain {index}: {inst} SI from {found}, expected {expected}")
+            if clock_of(inst) != CHAIN_CLOCKS[index]:
+                mixed += 1
+            expected = (inst.replace("\\", ""), "QN")
+        gate = f"scan_out_gate_{index}"
+        if plain(source(gate, "A")) != expected:
+            broken += 1
+            print(f"    chain {index}: {gate} A from {source(gate, 'A')}")
+        out_net = pin_net.get((gate, "Y"))
+        ports = [p.replace("\\", "") for i, p in design["nets"].get(out_net, []) if i == "PIN"]
+        gated = components.get(gate, ("",))[0].startswith("AND2") and plain(source(gate, "B")) == ("PIN", "scan_mode")
+        if not gated or ports != [f"scan_out[{index}]"]:
+            broken += 1
+            print(f"    chain {index}: scan_out not gated by scan_mode ({components.get(gate, ('missing',))[0]}, {ports})")
+        last = order[-1]
+        first_stage = source(last, "D")
+        if first_stage and first_stage[0] != "PIN" and components[first_stage[0]][0].startswith(("SDFH", "DFF")):
+            if clock_of(first_stage[0]) != CHAIN_CLOCKS[index]:
+                broken += 1
+                print(f"    chain {index} ends on a synchronizer's first stage, {last}")
+    check(broken == 0, f"chains stitched from scan_in through SI and QN to an AND with scan_mode ({broken} faults)")
+    check(mixed == 0, f"every flop on its chain's clock ({mixed} on another)")
+    unscanned = [n for n, c in components.items() if re.match(r"(DFF|DHL|DLL)", c[0]) and not c[0].startswith("DFFASRHQN")]
+    check(not unscanned, f"no flop without scan but the reset synchronizers ({len(unscanned)})")
+    leaf_nets = {pin_net.get((n, "SE")) for n in scan_flops}
+    roots = {plain(source(n, "SE")) for n in scan_flops}
+    direct = sum(1 for n in scan_flops if plain(source(n, "SE", cells=r"$^")) == ("PIN", "scan_en"))
+    check(roots == {("PIN", "scan_en")} and direct == 0 and len(leaf_nets) > 1,
+          f"scan_en reaches every scan flop through a buffer tree ({len(leaf_nets)} leaf nets, {direct} flops on the port's net)")
+
+
+def check_settings(path, design):
+    print("settings")
+    values = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
+    for name, value in SETTINGS.items():
+        check(values.get(name) == value, f"{name} = {values.get(name)} ({value})")
+    check(design["wire_layers"] <= SIGNAL_LAYERS, f"signal wires on M1 to M7 ({' '.join(sorted(design['wire_layers'])) or 'none yet'})")
+    check(design["special_layers"] <= SUPPLY_LAYERS and {"M8", "M9"} <= design["special_layers"],
+          f"supply grid on {' '.join(sorted(design['special_layers']))} (rails, M5 straps, M8 and M9 mesh)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+    try:
+        sizes, outputs = read_lef(args.lef)
+        print(f"reading {args.floorplan}")
+        floorplan = read_def(args.floorplan, sizes)
+        check_floorplan(floorplan, sizes)
+        print(f"reading {args.placed}")
+        design = read_def(args.placed, sizes)
+        check_macros(design, sizes)
+        check_pins(design)
+        check_chains(design, outputs, args.chains)
+        check_settings(args.settings, design)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL: could not check: {error!r}")
+        sys.exit(2)
+    if failures:
+        print(f"FAIL: {len(failures)} of the layout checks")
+        sys.exit(1)
+    print("PASS: layout checks")
+
+
+if __name__ == "__main__":
+    main()

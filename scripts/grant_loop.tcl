@@ -1,0 +1,55 @@
+# Grant loop slack at the slow corner
+
+set platform $::env(PLATFORM_DIR)
+set libs $platform/lib/NLDM
+
+# Read the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+    read_lef $platform/lef/$macro.lef
+}
+foreach vt {RVT LVT SLVT} {
+    foreach file [glob $libs/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] { read_liberty $file }
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+    read_liberty $libs/$macro.lib
+}
+read_def $::env(DEF_FILE)
+
+# Read the constraints, behind the tree once it is built
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_spef $::env(SPEF_FILE)
+    set wires "extracted"
+} else {
+    estimate_parasitics -placement
+    set wires "estimated from placement"
+}
+
+# Report the group and the design
+# A group that the constraints lack is passed over, so check where the path runs.
+set paths [find_timing_paths -path_group grant_loop -group_path_count 1 -sort_by_slack]
+set start [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] startpoint]] : ""}]
+set end [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] endpoint]] : ""}]
+if {![string match "u_lane*loop_mask_q*" $start] || ![string match "u_lane*loop_*" $end]} {
+    puts "FAIL grant_loop: no grant loop path in the group (worst path from '$start' to '$end')"
+    exit 1
+}
+set loop_slack [get_property [lindex $paths 0] slack]
+set worst [sta::worst_slack_cmd max]
+puts "Wires: $wires; DEF [file tail $::env(DEF_FILE)]"
+report_checks -path_group grant_loop -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+puts [format "grant_loop worst slack: %.1f ps (design worst %.1f ps)" $loop_slack [sta::time_sta_ui $worst]]
+
+# Fail below the least slack asked for
+set least [expr {[info exists ::env(LEAST_SLACK)] ? $::env(LEAST_SLACK) : 0}]
+if {$loop_slack < $least} {
+    puts [format "FAIL grant_loop: %.1f ps is under %.1f ps" $loop_slack $least]
+    exit 1
+}
+puts "PASS grant_loop"
