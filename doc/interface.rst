@@ -168,8 +168,9 @@ Writing a box
 A box descriptor has eight 32-bit words. You write them to BOX_WORD0 to
 BOX_WORD7 in any order, then write the entry number to BOX_COMMIT. The
 BOX_COMMIT transfer waits (``apb_pready`` low) until the descriptor is in the
-box store, which takes a few ``pclk`` cycles. The staged words keep their values
-and can be reused. A frame uses entries 0 to BOX_COUNT - 1.
+box store, which takes a few ``pclk`` cycles. The staged words keep all 32
+bits, which read back as written, and can be reused. A frame uses entries 0 to
+BOX_COUNT - 1.
 
 ===== ========= ==============================================================
 Word  Bits      Field
@@ -260,8 +261,10 @@ most 16 bursts are outstanding. ``m_axi_rready`` is low while the fill buffer is
 full.
 
 A beat with a response other than OKAY sets AXI_ERROR, and its data is used as
-it came, so the frame still finishes. A beat that comes with no burst
-outstanding is taken and dropped, and sets STRAY_BEAT.
+it came, so the frame still finishes. The block counts the beats of a burst
+from ``m_axi_arlen``. A beat whose ``m_axi_rlast`` disagrees with that count
+also sets AXI_ERROR, and its data is used in the same way. A beat that comes
+with no burst outstanding is taken and dropped, and sets STRAY_BEAT.
 
 Pass-through
 ------------
@@ -300,11 +303,13 @@ APB reset alone
 
 While ``presetn`` is low the APB port accepts no transfer (``apb_pready`` and
 ``apb_pslverr`` low, ``irq`` low), and every register returns to its reset
-value. A frame that is running in the core domain runs to its end, and its
-completion is dropped. The next START waits until it has ended. The reset's
-release is synchronized, so a transfer that starts within two ``pclk`` cycles
-after ``presetn`` rises waits (``apb_pready`` low) until the APB logic has left
-reset, and then ends normally. Every later transfer has no extra wait state.
+value, so STATUS reads 0, BUSY included, even while a frame still runs. The box
+store keeps its contents. A frame that is running in the core domain runs to
+its end, and its completion is dropped. The next START or BOX_COMMIT waits
+until it has ended. The reset's release is synchronized, so a transfer that
+starts within two ``pclk`` cycles after ``presetn`` rises waits (``apb_pready``
+low) until the APB logic has left reset, and then ends normally. Every later
+transfer has no extra wait state.
 
 Where requests meet
 -------------------
