@@ -7,6 +7,7 @@ JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/sim.mk
 
 .PHONY: help model cases check-cases check-model bench mutants coverage early ci signoff
 
