@@ -21,7 +21,10 @@ Ports
 -----
 
 All functional ports except the APB port, the interrupt and ``presetn`` belong
-to ``core_clk``. Outputs are driven from flip-flops.
+to ``core_clk``. Outputs are driven from flip-flops. ``apb_pready``,
+``apb_pslverr`` and ``irq`` are also held low while ``presetn`` is low, and
+``m_axis_tvalid`` while ``core_rst_n`` is low, from the moment the reset is
+asserted.
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,6 +329,9 @@ Write to BOX_WORD0..7 while BUSY   Accepted; the staged words do not reach the f
 Two commits to one entry           The later one holds
 Read of STATUS while a bit is set  The read returns the bit; the W1C of the same bit
 and written                        in a later transfer clears it
+W1C of a STATUS bit in the cycle   The bit stays set
+its event arrives
+BOX_COUNT of 65 to 127             Taken as 64
 Fill write and lane reads on one   Lanes win; the fill writes into banks that no lane
 bank in one cycle                  was granted and waits otherwise
 Two lanes on one bank              The lane with the higher rotating priority wins

@@ -1,5 +1,4 @@
-# Layout flow: OpenROAD-flow-scripts stages on the synthesized netlist
-# Each stage reruns only when the content of its inputs changes.
+# Layout flow
 
 PYTHON3 ?= python3
 FLOW_WORK := $(abspath build/flow)
@@ -18,6 +17,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# A stage's key holds a digest of its inputs and its settings, and is rewritten only
+# when that changes, so a stage reruns only when the content of its inputs changes.
 FLOW_KEY = $(PYTHON3) flow/stage_key.py $(FLOW_KEYS)/$(1).key $(2) $(FLOW_COMMON) \
 	DONT_USE="$(FLOW_DONT_USE)" THREADS=$(FLOW_THREADS)
 

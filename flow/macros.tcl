@@ -89,3 +89,4 @@ place_macro -macro_name [$box_store getName] -location [list $store_x $core_bott
 foreach inst [concat $banks [list $output_buffer $box_store]] {
     $inst setPlacementStatus FIRM
 }
+

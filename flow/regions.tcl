@@ -16,10 +16,12 @@ foreach inst [$block getInsts] {
     set bank_right [expr {max($bank_right, [$box xMax])}]
 }
 
-# Keep each stage within 16 um of its edge, beside the bank row
-set depth [expr {16 * $dbu}]
-set west_box [list [$core xMin] $bank_bottom [expr {min([$core xMin] + $depth, $bank_left)}] [$core yMax]]
-set east_box [list [expr {max([$core xMax] - $depth, $bank_right)}] $bank_bottom [$core xMax] [$core yMax]]
+# Give each stage the column beside the bank row, reaching 20 um below it
+# The input side needs room for the port buffers and hold buffers of 289 bits.
+set gap [expr {2 * $dbu}]
+set below [expr {$bank_bottom - 20 * $dbu}]
+set west_box [list [$core xMin] $below [expr {$bank_left - $gap}] [$core yMax]]
+set east_box [list [expr {$bank_right + $gap}] $below [$core xMax] [$core yMax]]
 
 # Hold each stage of u_pt by its own pins
 foreach {stage box} [list stage1 $west_box stage2 $east_box] {

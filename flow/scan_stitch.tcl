@@ -76,19 +76,22 @@ puts "Scan flops: [join [lmap clock [dict keys $flops] {format "%s %d" $clock [l
     [dict size $first_stages] synchronizer first stages"
 
 # Order one stripe up its west half and down its east half, so both ends lie south
+# Each half is walked in bands 5 um high, snaking east and west, so that neighbours
+# in the chain are neighbours on the die.
 proc stripe_order {insts} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set band [expr {5 * $dbu}]
     set xs [lsort -integer [lmap inst $insts {lindex [$inst getLocation] 0}]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
     set keyed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        if {$x < $middle} {
-            lappend keyed [list 0 $y $x $inst]
-        } else {
-            lappend keyed [list 1 [expr {-$y}] $x $inst]
-        }
+        set half [expr {$x < $middle ? 0 : 1}]
+        set row [expr {$half == 0 ? $y / $band : 100000 - $y / $band}]
+        set along [expr {$row % 2 == 0 ? $x : 100000000 - $x}]
+        lappend keyed [list [expr {$half * 10**15 + $row * 10**9 + $along}] $inst]
     }
-    lmap entry [lsort -index 0 -integer [lsort -index 2 -integer [lsort -index 1 -integer $keyed]]] {lindex $entry 3}
+    lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}
 }
 
 # Split each domain into stripes by x, one chain a stripe

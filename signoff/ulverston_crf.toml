@@ -32,6 +32,6 @@ model = ["model/macros/fakeram_256x128.sv"]
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in after the floorplan; scan_out is tied low in the RTL"
+reason = "scan flops, chains and the scan_out gates are put in by the layout flow; the RTL ties scan_out low and reads no scan_in"
