@@ -60,3 +60,8 @@ eqcheck: $(SYNTH_NETLIST) tools/eqcheck.py
 .SECONDEXPANSION:
 eqcheck-place: $$(FLOW_WORK)/$$(FLOW_CI_STAGE).v tools/eqcheck.py
 	$(call eq_job,$<,$(realpath build)/eq/place,$(abspath $(SYNTH_DIR))/stages)
+
+# Tool-neutral names of the equivalence targets
+.PHONY: equiv equiv-place
+equiv: eqcheck
+equiv-place: eqcheck-place
