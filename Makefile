@@ -17,7 +17,7 @@ help:
 	@echo "make bench          sign-off checks lock, design and bench on the RTL"
 	@echo "make synth          synthesis"
 	@echo "make flow-ci        layout through placement with the placed-design checks"
-	@echo "make eqcheck        synthesized netlist against the RTL"
+	@echo "make equiv          synthesized netlist against the RTL"
 	@echo "make early          early sign-off on the placed design"
 	@echo "make ci             everything CI runs"
 	@echo "make signoff        every level to GDS, then the whole sign-off"

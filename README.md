@@ -51,7 +51,7 @@ The project needs the tools of tools/README.rst, OpenROAD-flow-scripts in
 | `make bench` | Sign-off checks `lock`, `design` and `bench` on the RTL |
 | `make synth` | Synthesis |
 | `make flow-ci` | Layout through placement, with the placed-design checks |
-| `make eqcheck` | Equivalence of the synthesized netlist with the RTL |
+| `make equiv` | Equivalence of the synthesized netlist with the RTL |
 | `make early` | Early sign-off on the placed design |
 | `bash .ci/run` | Everything CI runs |
 
