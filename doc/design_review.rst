@@ -7,7 +7,9 @@ for faults in ordinary operation, one at limits, errors and mode changes, and
 one against the budgets. Each pass worked concrete cases through the plan.
 Findings DR-1 to DR-10 were fixed in the plan before the RTL was written.
 DR-11 to DR-15 were found later, by the protocol models and in simulation, and
-were fixed in the RTL or in the interface specification. The last column names
+were fixed in the RTL or in the interface specification. DR-16 to DR-24 were
+found by a second review of the documents as they stood after those changes,
+by a pass that saw only the requirements, the plan and these documents. The last column names
 the test or run that covers each finding, and its state. A check marked shown
 passed in the first bench run at three lanes or in the last run of
 ``make model``. A check marked open has not yet run, or does not yet exist.
@@ -119,9 +121,8 @@ passed in the first bench run at three lanes or in the last run of
        Requests can deadlock whenever SLOTS <= LANES x (MAX_HELD - 1) and
        there are more tiles than slots.
      - medium
-     - The specification states the rule SLOTS > LANES x (MAX_HELD - 1). With
-       16 slots and four tiles a lane it holds up to five lanes, which covers
-       every allowed size.
+     - The specification states the rule SLOTS > LANES x (MAX_HELD - 1). DR-16
+       showed it too weak for the RTL, which caps ``LANES`` at 4.
      - Murphi configurations ``residency_oversized`` (must deadlock) and
        ``residency`` (passes), shown. An elaboration-time check of the rule
        in the RTL, open.
@@ -158,3 +159,91 @@ passed in the first bench run at three lanes or in the last run of
      - Every bench run (an ID read in the first ``pclk`` cycle after
        ``presetn``) and ``test=apb_reset`` (the first access after each APB
        reset), which accept those wait states and check the data, shown.
+   * - DR-16
+     - At five lanes, with 16 slots, one lane on box V reserved tile (12, 0)
+       and four lanes on boxes with steps of 1/64 each held four tiles. All
+       16 slots were reserved. V then needed tile (13, 0) and waited, while
+       the other lanes stalled for output room behind V's open row. No lane
+       could release a slot. The slot rule of DR-12 allowed this size.
+     - medium
+     - The RTL's rule is SLOTS >= LANES x MAX_HELD, so ``LANES`` is 3 or 4 with
+       16 slots. Five lanes would need 20 slots and already reopen the plan
+       for bank rate.
+     - An elaboration-time check of 16 >= 4 x ``LANES``, open.
+   * - DR-17
+     - ``core_rst_n`` rose just after a ``pclk`` edge. A stray beat came in the
+       first core cycle after the release, and its request was high before
+       the ``pclk`` side left reset. The ``pclk`` receiver takes a request only
+       after it has seen the line low while live, so it never took this one,
+       and STRAY_BEAT was never set until the next core reset.
+     - medium
+     - The receiving synchronizer and its seen-low flag of each event
+       handshake are held cleared while the ``pclk`` side is not live.
+     - A stray beat in the first cycle after the core reset at several
+       ``pclk`` phases, in bench run ``test=core_reset``, open.
+   * - DR-18
+     - ``core_rst_n`` fell about 20 ps before a ``pclk`` edge while BUSY was
+       set. The reset view reached the BUSY clear in time and missed the
+       ABORTED set, so BUSY cleared, ABORTED stayed 0 and software waited for
+       ever. An APB reset at a START fire could split the configuration load
+       in the same way.
+     - medium
+     - Each reset view is registered once more in its receiving domain before
+       it qualifies state that it does not reset. BUSY clear and ABORTED set
+       come from that one flop, and every START-fire register from one
+       registered fire signal.
+     - Zero-delay simulation cannot show a setup-window split, so the fix is
+       argued in the specification's crossing section. The crossings check
+       of the sign-off on the final netlist, open.
+   * - DR-19
+     - After an APB reset alone during a frame of 64 boxes of 128 x 128
+       pixels, a BOX_COMMIT waited for the rest of the frame, about 0.69 ms,
+       or for ever while the NPU held ``m_axis_tready`` low. No register
+       showed why.
+     - medium
+     - STATUS.FRAME_RUNNING shows a frame in the core domain. START and
+       BOX_COMMIT end with ``apb_pslverr`` while it is 1 and BUSY is 0, and
+       the unowned frame's events are dropped.
+     - Bench run ``test=apb_reset``, open.
+   * - DR-20
+     - Software committed one box and wrote START with FRAME_HEIGHT at its
+       reset value 0. The clamp to H - 1 wrapped, the fill read no row, the
+       slot never became resident and the lane waited for ever.
+     - medium
+     - START ends with ``apb_pslverr`` and has no effect while FRAME_WIDTH or
+       FRAME_HEIGHT is 0.
+     - Bench run ``test=registers``, open.
+   * - DR-21
+     - The interface's table of colliding requests left out the fill's urgent
+       cycles, a BOX_COMMIT cut by a core reset, the events of a frame that
+       outlived an APB reset, the read-back of BOX_COUNT above 64 and a CTRL
+       write of 0, and named a range of offsets where only registers were
+       meant.
+     - low
+     - Each case now has a row in the interface specification.
+     - Bench run ``test=registers`` for the register cases, open.
+   * - DR-22
+     - The interface gave ``LANES`` as 4 while the design is built with 3, so
+       a testbench written from it expected the ID 0x43524604.
+     - low
+     - The interface gives 3, and the range 3 to 4.
+     - Every bench run reads ID and accepts the lanes it gives, shown.
+   * - DR-23
+     - DR-11 was marked as covered by a model with forwarding, but the RTL
+       writes the tags at the end of the lookup cycle and stalls the
+       registered victim for one cycle, which no model configuration has.
+     - low
+     - The coverage of DR-11 rests on the bench runs and on a hand check of
+       the stall. A model configuration of the registered victim is open.
+     - A Murphi configuration with the registered victim and the stall, and
+       one without the stall that must fail, open.
+   * - DR-24
+     - Requirement 3 names the accumulator update, the mask of the new sum,
+       the conflict test and the grant in one cycle. The plan keeps the
+       accumulator three stages ahead of the loop, throttled by queue space,
+       and the ``grant_loop`` group covers only the paths from ``loop_mask_q``.
+     - low
+     - The specification states the restructured loop and its reason (no
+       lost cycle after a grant), and the slack of every path from
+       ``loop_mask_q`` is reported beside the group's own figure.
+     - The grant loop slack report on the routed layout, open.

@@ -14,7 +14,7 @@ Parameters
 ========= ======= ==================================================
 Name      Value   Meaning
 ========= ======= ==================================================
-``LANES`` 4       Resize lanes. The chosen value is given in the specification.
+``LANES`` 3       Resize lanes, 3 or 4 (16 tile slots hold the tiles of at most four lanes)
 ========= ======= ==================================================
 
 Ports
@@ -123,7 +123,8 @@ Offset  Name             Access Reset     Fields
 0x000   CTRL             W      0         [0] START: write 1 to run a frame
 0x004   STATUS           R/W1C  0         [0] BUSY (read only), [1] DONE,
                                           [2] AXI_ERROR, [3] STRAY_BEAT,
-                                          [4] ABORTED, [5] CORE_IN_RESET (read only)
+                                          [4] ABORTED, [5] CORE_IN_RESET (read only),
+                                          [6] FRAME_RUNNING (read only)
 0x008   IRQ_ENABLE       RW     0         [4:1] enable for STATUS bits 4 to 1
 0x00C   BOX_COUNT        RW     0         [6:0] boxes in the frame, 0 to 64
 0x010   FRAME_BASE_LO    RW     0         [31:4] frame base address bits 31:4
@@ -155,6 +156,10 @@ AXI_ERROR  A read beat came with a response other than OKAY, or ``m_axi_rlast``
 STRAY_BEAT A read beat came while no burst was outstanding
 ABORTED    ``core_rst_n`` was asserted while BUSY was set
 ========== ===================================================================
+
+FRAME_RUNNING is 1 while a frame runs in the core domain, whether or not it was
+started since the last APB reset. It follows the core domain through a
+synchronizer, so it lags by a few ``pclk`` cycles.
 
 Frame and box geometry
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -308,8 +313,9 @@ While ``presetn`` is low the APB port accepts no transfer (``apb_pready`` and
 ``apb_pslverr`` low, ``irq`` low), and every register returns to its reset
 value, so STATUS reads 0, BUSY included, even while a frame still runs. The box
 store keeps its contents. A frame that is running in the core domain runs to
-its end, and its completion is dropped. The next START or BOX_COMMIT waits
-until it has ended. The reset's release is synchronized, so a transfer that
+its end, and its DONE, AXI_ERROR and STRAY_BEAT events are dropped. While it
+runs, FRAME_RUNNING reads 1 with BUSY at 0, and a START or BOX_COMMIT ends with
+``apb_pslverr`` and has no effect. The reset's release is synchronized, so a transfer that
 starts within two ``pclk`` cycles after ``presetn`` rises waits (``apb_pready``
 low) until the APB logic has left reset, and then ends normally. Every later
 transfer has no extra wait state.
@@ -323,19 +329,32 @@ Case                               Outcome
 START while BUSY                   Ends with ``apb_pslverr``, no effect
 START or BOX_COMMIT while the core Ends with ``apb_pslverr``, no effect
 domain is in reset
-Write to BOX_COUNT to SCALE_B or   Ends with ``apb_pslverr``, no effect. The frame
-to BOX_COMMIT while BUSY           uses the values of its START.
+Write to BOX_COUNT, FRAME_BASE_LO, Ends with ``apb_pslverr``, no effect. The frame
+FRAME_BASE_HI, FRAME_WIDTH,        uses the values of its START. Offsets that are
+FRAME_HEIGHT, LINE_STRIDE, MEAN_R  not registers keep the general rule.
+to MEAN_B, SCALE_R to SCALE_B or
+BOX_COMMIT while BUSY
+START or BOX_COMMIT while          Ends with ``apb_pslverr``, no effect
+FRAME_RUNNING is 1 and BUSY is 0
+START while FRAME_WIDTH or         Ends with ``apb_pslverr``, no effect
+FRAME_HEIGHT is 0
+CTRL written with bit 0 at 0       No effect, no error, at any time
+BOX_COMMIT waiting when            Ends with ``apb_pslverr``; the entry holds either
+``core_rst_n`` falls               its old or its new descriptor
 Write to BOX_WORD0..7 while BUSY   Accepted; the staged words do not reach the frame
 Two commits to one entry           The later one holds
 Read of STATUS while a bit is set  The read returns the bit; the W1C of the same bit
 and written                        in a later transfer clears it
 W1C of a STATUS bit in the cycle   The bit stays set
 its event arrives
-BOX_COUNT of 65 to 127             Taken as 64
+BOX_COUNT of 65 to 127             Reads back as written and is taken as 64
 Fill write and lane reads on one   Lanes win; the fill writes into banks that no lane
-bank in one cycle                  was granted and waits otherwise
+bank in one cycle                  was granted and waits otherwise. While the fill
+                                   buffer is nearly full and a lane waits for a
+                                   tile, the fill wins and the lanes wait.
 Two lanes on one bank              The lane with the higher rotating priority wins
                                    and the other retries the next cycle
 A read beat with an error response The data is used and AXI_ERROR is set
-A beat with no burst outstanding   Dropped, STRAY_BEAT is set
+A beat with no burst outstanding   Dropped, STRAY_BEAT is set, also in the first
+                                   cycle after ``core_rst_n`` rises
 ================================== ==================================================

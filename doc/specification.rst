@@ -331,9 +331,11 @@ The modelling forced these decisions, and each item says how the RTL meets it:
 * A tag lookup must see the tag write still in flight, by forwarding or by a
   stall. The plan stated neither. The RTL stalls the victim for a cycle, as
   described above.
-* Requests cannot deadlock while SLOTS > LANES x (MAX_HELD - 1). With 16 slots
-  and four tiles a lane this holds up to five lanes, and six lanes could
-  deadlock. The RTL does not check the rule at elaboration.
+* In the models, requests cannot deadlock while SLOTS > LANES x
+  (MAX_HELD - 1). In the RTL a lane that holds all its tiles can still stall
+  for output room behind another lane's open row, so the RTL needs
+  SLOTS >= LANES x MAX_HELD. With 16 slots and four tiles a lane, ``LANES`` is
+  3 or 4 (design review, DR-16).
 
 Each counterexample is a test:
 
@@ -349,7 +351,7 @@ Each counterexample is a test:
      - Case ``scattered`` (16 boxes that share no tile, so every request competes with the prefetch for slots) must finish bit-exact within the testbench's watchdog (DR-4).
    * - ``residency_oversized``
      - Lane 0 gets tile 0 and lane 1 tile 1, one slot each. Each keeps its tile and requests tile 2. Both slots are reserved, no victim exists, and both lanes wait for ever.
-     - No simulation applies, because ``LANES`` is limited to 3 to 5. An elaboration-time check of 16 > 3 x ``LANES`` in the RTL is open (DR-12).
+     - No simulation applies at three lanes. The RTL checks 16 >= 4 x ``LANES`` at elaboration (DR-12, DR-16).
    * - ``pipeline_unforwarded``
      - In cycle 1 a prefetch of tile 0 finds slot 0 free and picks it. In cycle 2 that write lands, but a second prefetch of tile 0 read the array before it and also picked slot 0. In cycle 3 the second write evicts a filling tile.
      - Two lanes start boxes on the same origin tiles while the prefetch runs. Case ``small`` (its box 5 starts on box 0's origin) and the workload's clusters do this, bit-exact (DR-11).

@@ -59,6 +59,12 @@ module ulverston_crf #(
 
   localparam int LANE_BITS = $clog2(LANES);
 
+  // Stop at elaboration beyond four lanes. Each lane reserves up to four of the 16 tile slots, and a
+  // lane that holds its tiles can still wait for output room, so more lanes can deadlock.
+  if (LANES < 3 || LANES > 4) begin : g_lanes_check
+    $error("LANES must be 3 or 4");
+  end
+
   logic rst_n;
   logic prst_n;
 
