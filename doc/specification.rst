@@ -614,6 +614,10 @@ Clock-domain crossings
      - ``u_cdc.u_stray_beat.u_req_sync`` and ``u_ack_sync``
      - Synchronizer
      - One level, four-phase
+   * - ``u_cdc.frame_active_q`` (core)
+     - ``u_cdc.u_running_sync`` (``pclk``)
+     - Synchronizer
+     - One level, shown as STATUS.FRAME_RUNNING
    * - ``u_regs`` frame registers (``pclk``)
      - ``u_cdc.cfg_*`` (core)
      - Qualified by the START request
@@ -632,14 +636,15 @@ Clock-domain crossings
      - As ``core_rst_n``
 
 The constraints bound every path between the two clocks to one core period,
-with clock latency ignored, and cut them for hold. Two cases lie outside what a
-structural crossing check judges. A ``presetn`` assertion in the cycle of a
-START fire is stopped by the core view of the APB reset, which asserts at once,
-while the APB registers reset only at the next ``pclk`` edge. The stability of
-the data during the handshakes rests on the waiting APB transfer. Both were
-checked in a unit testbench of the registers and the crossing that is not part
-of this repository. The sign-off's crossing check has not yet run on this
-design.
+with clock latency ignored, and cut them for hold. The stability of the data
+during the handshakes rests on the waiting APB transfer, which a structural
+crossing check does not judge. It was checked in a unit testbench of the
+registers and the crossing that is not part of this repository. One window
+stays. If ``presetn`` falls within about one ``pclk`` period before a START
+load, the frame registers can take a mix of old and reset values. Such a frame
+has no owner, its events are dropped, and STATUS.FRAME_RUNNING shows it until it
+ends. The box store entry of a commit fire in that window is exposed in the same
+way.
 
 Resets
 ~~~~~~
@@ -659,18 +664,29 @@ The crossing logic has two reset views. ``u_cdc.u_core_view`` is a reset
 synchronizer on ``pclk`` fed by the raw ``core_rst_n``, and STATUS.CORE_IN_RESET
 is its inverse. ``u_cdc.u_apb_view`` is a reset synchronizer on ``core_clk`` fed
 by the raw ``presetn``. Both assert at once and release after two edges of
-their own clock. The ``pclk`` side of every handshake is live only while the
+their own clock. Each view is registered once more in its receiving domain
+(``core_alive_q`` on ``pclk``, ``apb_alive_q`` on ``core_clk``) before any use,
+so that every cone that a view qualifies changes at one clock edge (design
+review, DR-18). BUSY clear, ABORTED set and STATUS.CORE_IN_RESET come from
+``core_alive_q``. The START fire is registered once (``start_load_q``), and the
+frame registers, ``frame_active_q``, ``frame_owner_q`` and ``frame_start`` load
+from it alone. The ``pclk`` side of every handshake is live only while the
 APB reset and the ``pclk`` view of the core reset are both released. The core
 side is live only while the core reset and the core view of the APB reset are
 both released. Either reset therefore returns both halves of every handshake
-to idle, and a handshake never resumes half done.
+to idle, and a handshake never resumes half done. The receiving synchronizer
+of each event handshake (DONE, AXI_ERROR, STRAY_BEAT) is held cleared while the
+``pclk`` side is not live, so that an event raised in the first core cycles
+after a core reset is taken once the ``pclk`` side is live (DR-17).
 
 The core domain keeps ``frame_active_q``, set by the START fire and cleared by
 the end of the frame, and ``frame_owner_q``, which an APB reset also clears. The
 end of a frame reaches DONE only while ``frame_owner_q`` is set, so the
-completion of a frame started before an APB reset is dropped. The core side
-accepts a START or a commit only while no frame is active, so after an APB
-reset alone both wait for the running frame. What each reset does at the ports
+completion of a frame started before an APB reset is dropped, and so are its
+AXI_ERROR and STRAY_BEAT events. STATUS.FRAME_RUNNING shows ``frame_active_q``
+through a synchronizer, and START and BOX_COMMIT end with ``apb_pslverr`` while
+it is 1 with BUSY at 0, so neither waits for a frame that outlived an APB reset
+(DR-19). What each reset does at the ports
 and registers is given in the interface specification, Resets.
 
 Scan and clock gating
@@ -878,7 +894,7 @@ after ``presetn`` rises.
      - Core reset alone with bursts outstanding and a packet cut, then the frame again from the kept box store
      - DR-6, DR-7, DR-11
    * - ``apb_reset`` (small)
-     - APB reset alone in mid-frame, the dropped completion, a START that waits for the running frame
+     - APB reset alone in mid-frame, the dropped completion, FRAME_RUNNING and the refused START and BOX_COMMIT while the old frame runs
      - DR-11, DR-15
    * - ``backpressure`` (random3)
      - Random ``m_axis_tready`` and ``m_axi_arready``, and gaps in ``m_axi_rvalid``
