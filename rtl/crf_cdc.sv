@@ -32,6 +32,7 @@ module crf_cdc (
   output logic         axi_error_event,
   output logic         stray_beat_event,
   output logic         core_in_reset,
+  output logic         frame_running,
 
   // Core side
   output logic [39:4]  cfg_base,
@@ -56,13 +57,17 @@ module crf_cdc (
 
   logic core_alive_p;
   logic apb_alive_c;
+  logic core_alive_q;
+  logic apb_alive_q;
   logic live_p;
   logic live_c;
   logic frame_active_q;
   logic frame_owner_q;
   logic start_fire;
+  logic start_load_q;
   logic commit_fire;
   logic frame_start_q;
+  logic frame_unowned;
 
   // See the other domain's reset in each domain, asserted at once
   crf_reset_sync u_core_view (
@@ -79,11 +84,23 @@ module crf_cdc (
     .rst_sync_n  (apb_alive_c)
   );
 
-  // Keep every handshake idle while either side is in reset
-  assign live_p = prst_n & core_alive_p;
-  assign live_c = rst_n & apb_alive_c;
+  // Register each view once more in its own domain. A view asserts
+  // asynchronously, and every cone that it qualifies must see it change at
+  // the same edge (BUSY clear and ABORTED set, the START load). Both flops
+  // keep no reset, so that a view stays high through the other reset.
+  always_ff @(posedge pclk) begin
+    core_alive_q <= core_alive_p;
+  end
 
-  assign core_in_reset = ~core_alive_p;
+  always_ff @(posedge clk) begin
+    apb_alive_q <= apb_alive_c;
+  end
+
+  // Keep every handshake idle while either side is in reset
+  assign live_p = prst_n & core_alive_q;
+  assign live_c = rst_n & apb_alive_q;
+
+  assign core_in_reset = ~core_alive_q;
 
   // START request
   crf_cdc_request u_start (
@@ -109,25 +126,46 @@ module crf_cdc (
     .dst_fire    (commit_fire)
   );
 
+  // Register the START fire once, and load every frame register from it.
+  // The held APB registers stay stable for this extra cycle, because the
+  // START transfer waits for the acknowledge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_load_q <= 1'b0;
+    end else begin
+      start_load_q <= start_fire & apb_alive_q;
+    end
+  end
+
   // Track the running frame. It survives an APB reset, which only drops
-  // its completion, so a later START or commit waits for it.
+  // its events, and the APB side refuses START and commit while it runs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_active_q <= 1'b0;
       frame_owner_q  <= 1'b0;
     end else begin
-      if (start_fire) begin
+      if (start_load_q) begin
         frame_active_q <= 1'b1;
       end else if (frame_done) begin
         frame_active_q <= 1'b0;
       end
-      if (start_fire) begin
+      if (start_load_q) begin
         frame_owner_q <= 1'b1;
-      end else if (frame_done || !apb_alive_c) begin
+      end else if (frame_done || !apb_alive_q) begin
         frame_owner_q <= 1'b0;
       end
     end
   end
+
+  assign frame_unowned = frame_active_q & ~frame_owner_q;
+
+  // Show the running frame on the APB side
+  crf_sync u_running_sync (
+    .clk   (pclk),
+    .clear (1'b0),
+    .d     (frame_active_q),
+    .q     (frame_running)
+  );
 
   // Capture the frame configuration once at START
   always_ff @(posedge clk) begin
@@ -143,7 +181,7 @@ module crf_cdc (
       cfg_scale_r   <= 16'h4000;
       cfg_scale_g   <= 16'h4000;
       cfg_scale_b   <= 16'h4000;
-    end else if (start_fire) begin
+    end else if (start_load_q) begin
       cfg_base      <= reg_base;
       cfg_width     <= reg_width;
       cfg_height    <= reg_height;
@@ -162,7 +200,7 @@ module crf_cdc (
     if (!rst_n) begin
       frame_start_q <= 1'b0;
     end else begin
-      frame_start_q <= start_fire;
+      frame_start_q <= start_load_q;
     end
   end
 
@@ -184,11 +222,11 @@ module crf_cdc (
     .dst_pulse  (done_event)
   );
 
-  // Read port events
+  // Read port events, dropped for a frame that lost its owner
   crf_cdc_event u_axi_error (
     .src_clk    (clk),
     .src_live   (live_c),
-    .src_pulse  (evt_axi_error),
+    .src_pulse  (evt_axi_error & ~frame_unowned),
     .dst_clk    (pclk),
     .dst_live   (live_p),
     .dst_accept (1'b1),
@@ -198,7 +236,7 @@ module crf_cdc (
   crf_cdc_event u_stray_beat (
     .src_clk    (clk),
     .src_live   (live_c),
-    .src_pulse  (evt_stray_beat),
+    .src_pulse  (evt_stray_beat & ~frame_unowned),
     .dst_clk    (pclk),
     .dst_live   (live_p),
     .dst_accept (1'b1),

@@ -19,16 +19,22 @@ module crf_cdc_event (
   logic launch;
   logic fire;
 
+  // Clear the request synchronizer while this side is not live, so that its
+  // first live sample is 0 and a request raised before then is still taken.
+  // The source drops its request as soon as either reset asserts, so the
+  // line can't carry a request from before the reset.
   crf_sync u_req_sync (
-    .clk (dst_clk),
-    .d   (req_q),
-    .q   (req_sync)
+    .clk   (dst_clk),
+    .clear (~dst_live),
+    .d     (req_q),
+    .q     (req_sync)
   );
 
   crf_sync u_ack_sync (
-    .clk (src_clk),
-    .d   (ack_q),
-    .q   (ack_sync)
+    .clk   (src_clk),
+    .clear (1'b0),
+    .d     (ack_q),
+    .q     (ack_sync)
   );
 
   // Launch a request once the previous one has returned to zero
@@ -45,8 +51,8 @@ module crf_cdc_event (
     end
   end
 
-  // Accept a request only after its line was seen low, so that a request
-  // left high across a reset of this side is never taken twice
+  // Accept a request only after its line was seen low, so that one request
+  // is never taken twice
   assign fire = armed_q & req_sync & ~ack_q & dst_accept;
 
   always_ff @(posedge dst_clk) begin

@@ -19,15 +19,17 @@ module crf_cdc_request (
   logic fire;
 
   crf_sync u_req_sync (
-    .clk (dst_clk),
-    .d   (req_q),
-    .q   (req_sync)
+    .clk   (dst_clk),
+    .clear (1'b0),
+    .d     (req_q),
+    .q     (req_sync)
   );
 
   crf_sync u_ack_sync (
-    .clk (src_clk),
-    .d   (ack_q),
-    .q   (ack_sync)
+    .clk   (src_clk),
+    .clear (1'b0),
+    .d     (ack_q),
+    .q     (ack_sync)
   );
 
   // Raise the request after the last one has returned to zero

@@ -43,7 +43,8 @@ module crf_regs #(
   input  logic         done_event,
   input  logic         axi_error_event,
   input  logic         stray_beat_event,
-  input  logic         core_in_reset
+  input  logic         core_in_reset,
+  input  logic         frame_running
 );
 
   localparam logic [9:0] ADDR_CTRL       = 10'h000;
@@ -73,6 +74,7 @@ module crf_regs #(
   logic [2:0]  box_slot;
   logic        start_write;
   logic        commit_write;
+  logic        size_zero;
   logic        refuse;
   logic        do_write;
   logic [31:0] read_data;
@@ -117,9 +119,13 @@ module crf_regs #(
   assign start_write  = write & (word_addr == ADDR_CTRL) & apb_pwdata[0];
   assign commit_write = write & (word_addr == ADDR_BOX_COMMIT);
 
-  // Refuse core requests during a frame or a core reset, and frame
-  // registers during a frame
-  assign refuse = ((start_write | commit_write) & (busy_q | core_in_reset))
+  // Refuse START and commit while any frame runs or the core is in reset,
+  // START of an empty frame, and frame registers while BUSY. FRAME_RUNNING
+  // without BUSY is a frame left over from an APB reset.
+  assign size_zero = (reg_width == '0) | (reg_height == '0);
+
+  assign refuse = ((start_write | commit_write) & (busy_q | frame_running | core_in_reset))
+                | (start_write & size_zero)
                 | (write & frame_reg & busy_q);
 
   assign do_write = write & ~refuse;
@@ -160,7 +166,7 @@ module crf_regs #(
   always_comb begin
     read_data = 32'h0;
     case (word_addr)
-      ADDR_STATUS:     read_data = {26'h0, core_in_reset, aborted_q, stray_beat_q, axi_error_q, done_q, busy_q};
+      ADDR_STATUS:     read_data = {25'h0, frame_running, core_in_reset, aborted_q, stray_beat_q, axi_error_q, done_q, busy_q};
       ADDR_IRQ_ENABLE: read_data = {27'h0, irq_enable_q, 1'b0};
       ADDR_BOX_COUNT:  read_data = {25'h0, reg_box_count};
       ADDR_BASE_LO:    read_data = {reg_base[31:4], 4'h0};

@@ -4,6 +4,7 @@ module crf_sync #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
+  input  logic             clear,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -13,8 +14,13 @@ module crf_sync #(
 
   // Sample, then resolve
   always_ff @(posedge clk) begin
-    meta_q <= d;
-    sync_q <= meta_q;
+    if (clear) begin
+      meta_q <= '0;
+      sync_q <= '0;
+    end else begin
+      meta_q <= d;
+      sync_q <= meta_q;
+    end
   end
 
   assign q = sync_q;

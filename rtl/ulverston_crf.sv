@@ -112,6 +112,7 @@ module ulverston_crf #(
   logic         axi_error_event;
   logic         stray_beat_event;
   logic         core_in_reset;
+  logic         frame_running;
 
   logic [39:4]  cfg_base;
   logic [13:4]  cfg_width;
@@ -167,7 +168,8 @@ module ulverston_crf #(
     .done_event       (done_event),
     .axi_error_event  (axi_error_event),
     .stray_beat_event (stray_beat_event),
-    .core_in_reset    (core_in_reset)
+    .core_in_reset    (core_in_reset),
+    .frame_running    (frame_running)
   );
 
   crf_cdc u_cdc (
@@ -200,6 +202,7 @@ module ulverston_crf #(
     .axi_error_event  (axi_error_event),
     .stray_beat_event (stray_beat_event),
     .core_in_reset    (core_in_reset),
+    .frame_running    (frame_running),
     .cfg_base         (cfg_base),
     .cfg_width        (cfg_width),
     .cfg_height       (cfg_height),
