@@ -70,7 +70,9 @@ module crf_fill (
   logic [3:0]            tile_slot_q [TILE_DEPTH];
   logic [3:0]            tile_count_q;
   logic                  tile_push;
-  logic [TILE_DEPTH-1:0] tile_taken;
+  logic [TILE_DEPTH-1:0] tile_taken_q;
+  logic [2:0]            tile_gap_q [TILE_DEPTH];
+  logic [3:0]            tile_drop_q;
 
   assign tile_ready = tile_count_q != 4'(TILE_DEPTH);
   assign tile_push  = tile_valid && tile_ready;
@@ -80,21 +82,14 @@ module crf_fill (
     if (!rst_n) begin
       tile_count_q <= '0;
     end else begin
-      tile_count_q <= tile_count_q + 4'(tile_push) - 4'($countones(tile_taken));
+      tile_count_q <= tile_count_q + 4'(tile_push) - tile_drop_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [2:0] gap [TILE_DEPTH];
-    for (int e = 0; e < TILE_DEPTH; e++) begin
-      gap[e] = '0;
-      for (int f = 0; f < e; f++) begin
-        gap[e] = gap[e] + 3'(tile_taken[f]);
-      end
-    end
     for (int p = 0; p < TILE_DEPTH; p++) begin
       for (int e = p; e < TILE_DEPTH; e++) begin
-        if (!tile_taken[e] && gap[e] == 3'(e - p)) begin
+        if (!tile_taken_q[e] && tile_gap_q[e] == 3'(e - p)) begin
           tile_x_q[p]    <= tile_x_q[e];
           tile_y_q[p]    <= tile_y_q[e];
           tile_slot_q[p] <= tile_slot_q[e];
@@ -102,9 +97,9 @@ module crf_fill (
       end
     end
     if (tile_push) begin
-      tile_x_q[3'(tile_count_q - 4'($countones(tile_taken)))]    <= tile_x;
-      tile_y_q[3'(tile_count_q - 4'($countones(tile_taken)))]    <= tile_y;
-      tile_slot_q[3'(tile_count_q - 4'($countones(tile_taken)))] <= tile_slot;
+      tile_x_q[3'(tile_count_q - tile_drop_q)]    <= tile_x;
+      tile_y_q[3'(tile_count_q - tile_drop_q)]    <= tile_y;
+      tile_slot_q[3'(tile_count_q - tile_drop_q)] <= tile_slot;
     end
   end
 
@@ -133,6 +128,7 @@ module crf_fill (
   logic [TILE_DEPTH-1:0] gather_members;
   logic [15:0] gather_slots;
   logic [4:0]  gather_q;
+  logic [4:0]  burst_count_q;
   logic [TILE_DEPTH-1:0] run_members;
   logic        run_capture;
   logic [35:0] run_start;
@@ -202,7 +198,30 @@ module crf_fill (
   // long enough, so that tiles allocated a few cycles apart share bursts
   assign run_capture = run_state_q == RUN_MULTIPLY && multiply_step_q == 4'd9 && burst_count_q != 5'(BURSTS)
                        && (run_extra == 2'd3 || gather_q == 5'(GATHER));
-  assign tile_taken  = run_capture ? run_members : '0;
+
+  // Drop the run's tiles from the queue a cycle after the capture, with the
+  // count of dropped tiles below each entry ready in registers. The queue is
+  // not read again until the run has issued its first burst.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_taken_q <= '0;
+      tile_drop_q  <= '0;
+      for (int e = 0; e < TILE_DEPTH; e++) begin
+        tile_gap_q[e] <= '0;
+      end
+    end else begin
+      logic [TILE_DEPTH-1:0] taken;
+      logic [3:0]            below;
+      taken = run_capture ? run_members : '0;
+      below = '0;
+      for (int e = 0; e < TILE_DEPTH; e++) begin
+        tile_gap_q[e] <= below[2:0];
+        below = below + 4'(taken[e]);
+      end
+      tile_taken_q <= taken;
+      tile_drop_q  <= below;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (run_state_q != RUN_MULTIPLY) begin
@@ -234,7 +253,6 @@ module crf_fill (
   logic [35:0] issue_addr;
   logic        issue;
   logic        issue_row_end;
-  logic [4:0]  burst_count_q;
   logic        burst_pop;
   logic        row_pop;
 

@@ -209,6 +209,15 @@ module crf_lane #(
   logic [6:0]  out_row_q;
   logic        out_pop;
 
+  // pair on offer to the normalizer
+  logic        send_valid_q;
+  logic [35:0] send_pix0_q;
+  logic [35:0] send_pix1_q;
+  logic        send_pair_q;
+  logic        send_row_last_q;
+  logic        send_box_last_q;
+  logic        send_load;
+
   // ---------------------------------------------------------------------------
   // Clock gate
 
@@ -425,8 +434,10 @@ module crf_lane #(
     end
   end
 
+  // Load the held set in every cycle of a request, so that the late response
+  // drives no enable here. The set is read only after the response.
   always_ff @(posedge gclk) begin
-    if (tile_state_q == TILE_REQUEST && tile_response) begin
+    if (tile_state_q == TILE_REQUEST) begin
       held_tx0_q   <= request_coords_q[8:0];
       held_tx1_q   <= request_coords_q[17:9];
       held_ty0_q   <= request_coords_q[26:18];
@@ -542,14 +553,32 @@ module crf_lane #(
   assign head_slot  = queue_slot_q[loop_read_q];
   assign head_place = queue_place_q[loop_read_q];
 
+  logic [11:0] head_banks;
+  logic [7:0]  head_word [4];
+
+  assign head_banks   = corner_banks({head_place[12], head_place[8], head_place[6:5], head_place[2:1]});
+  assign head_word[0] = {head_slot[3:0], head_place[11:9], head_place[3]};
+  assign head_word[1] = {head_slot[7:4], head_place[11:9], head_place[7]};
+  assign head_word[2] = {head_slot[11:8], head_place[15:13], head_place[3]};
+  assign head_word[3] = {head_slot[15:12], head_place[15:13], head_place[7]};
+
+  // Give each bank its slice by compare, not by a part-select write at a
+  // computed offset, which the elaborated copy turned into a negative shift
+  // that one simulator read as zero. Corners that share a bank share the word.
   always_comb begin
-    logic [11:0] banks;
-    banks = corner_banks({head_place[12], head_place[8], head_place[6:5], head_place[2:1]});
-    loop_addr = '0;
-    loop_addr[banks[11:9]*8 +: 8] = {head_slot[15:12], head_place[15:13], head_place[7]};
-    loop_addr[banks[8:6]*8 +: 8]  = {head_slot[11:8], head_place[15:13], head_place[3]};
-    loop_addr[banks[5:3]*8 +: 8]  = {head_slot[7:4], head_place[11:9], head_place[7]};
-    loop_addr[banks[2:0]*8 +: 8]  = {head_slot[3:0], head_place[11:9], head_place[3]};
+    for (int b = 0; b < 8; b++) begin
+      if (head_banks[2:0] == 3'(b)) begin
+        loop_addr[b*8 +: 8] = head_word[0];
+      end else if (head_banks[5:3] == 3'(b)) begin
+        loop_addr[b*8 +: 8] = head_word[1];
+      end else if (head_banks[8:6] == 3'(b)) begin
+        loop_addr[b*8 +: 8] = head_word[2];
+      end else if (head_banks[11:9] == 3'(b)) begin
+        loop_addr[b*8 +: 8] = head_word[3];
+      end else begin
+        loop_addr[b*8 +: 8] = 8'd0;
+      end
+    end
   end
 
   // Mark the slots that queued fetches still read
@@ -735,44 +764,68 @@ module crf_lane #(
     end
   end
 
-  assign out_pop = out_valid && out_ready;
+  // Move the oldest pair into the send register when it is empty or taken
+  assign out_pop   = send_valid_q && out_ready;
+  assign send_load = out_full_q[out_read_q] && (!send_valid_q || out_ready);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       out_full_q <= '0;
+      out_read_q <= '0;
     end else begin
       for (int k = 0; k < OUT_DEPTH; k++) begin
         if (result_valid_q && OUT_PTR'(k) == out_write_q && !(result_flags_q[0] && !result_flags_q[1])) begin
           out_full_q[k] <= 1'b1;
-        end else if (out_pop && OUT_PTR'(k) == out_read_q) begin
+        end else if (send_load && OUT_PTR'(k) == out_read_q) begin
           out_full_q[k] <= 1'b0;
         end
       end
+      if (send_load) begin
+        out_read_q <= out_read_q == OUT_PTR'(OUT_DEPTH - 1) ? '0 : out_read_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      send_valid_q <= 1'b0;
+    end else if (send_load) begin
+      send_valid_q <= 1'b1;
+    end else if (out_pop) begin
+      send_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (send_load) begin
+      send_pix0_q     <= out_pix0_q[out_read_q];
+      send_pix1_q     <= out_pix1_q[out_read_q];
+      send_pair_q     <= out_pair_q[out_read_q];
+      send_row_last_q <= out_row_last_q[out_read_q];
+      send_box_last_q <= out_box_last_q[out_read_q];
     end
   end
 
   // Count the columns and rows of the pairs sent
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      out_read_q <= '0;
-      out_col_q  <= 7'd0;
-      out_row_q  <= 7'd0;
+      out_col_q <= 7'd0;
+      out_row_q <= 7'd0;
     end else if (out_pop) begin
-      out_read_q <= out_read_q == OUT_PTR'(OUT_DEPTH - 1) ? '0 : out_read_q + 1'b1;
-      if (out_row_last_q[out_read_q]) begin
+      if (send_row_last_q) begin
         out_col_q <= 7'd0;
-        out_row_q <= out_box_last_q[out_read_q] ? 7'd0 : out_row_q + 7'd1;
+        out_row_q <= send_box_last_q ? 7'd0 : out_row_q + 7'd1;
       end else begin
         out_col_q <= out_col_q + 7'd2;
       end
     end
   end
 
-  assign out_valid    = out_full_q[out_read_q];
-  assign out_pix0     = out_pix0_q[out_read_q];
-  assign out_pix1     = out_pix1_q[out_read_q];
-  assign out_pair     = out_pair_q[out_read_q];
-  assign out_row_last = out_row_last_q[out_read_q];
+  assign out_valid    = send_valid_q;
+  assign out_pix0     = send_pix0_q;
+  assign out_pix1     = send_pix1_q;
+  assign out_pair     = send_pair_q;
+  assign out_row_last = send_row_last_q;
   assign out_col      = out_col_q;
   assign out_row      = out_row_q;
   assign out_box      = info_box_q[info_read_q];
@@ -788,10 +841,10 @@ module crf_lane #(
       if (gen_load) begin
         info_write_q <= !info_write_q;
       end
-      if (out_pop && out_box_last_q[out_read_q]) begin
+      if (out_pop && send_box_last_q) begin
         info_read_q <= !info_read_q;
       end
-      info_count_q <= info_count_q + 2'(gen_load) - 2'(out_pop && out_box_last_q[out_read_q]);
+      info_count_q <= info_count_q + 2'(gen_load) - 2'(out_pop && send_box_last_q);
     end
   end
 
@@ -810,6 +863,6 @@ module crf_lane #(
                 || read1_valid_q || read2_valid_q || read3_valid_q
                 || pixel_valid_q || difference_valid_q || horizontal_valid_q || vertical_valid_q
                 || result_valid_q
-                || out_full_q != '0 || out_open_q;
+                || out_full_q != '0 || out_open_q || send_valid_q;
 
 endmodule

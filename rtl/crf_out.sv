@@ -121,8 +121,10 @@ module crf_out #(
 
   logic                 request_any;
   logic [LANE_BITS-1:0] request_lane;
-  logic [2:0]           request_words_m1;
   logic [5:0]           request_need;
+  logic [5:0]           lane_need [LANES];
+  logic [LANES-1:0]     lane_fits;
+  entry_t               request_entry;
   logic                 fill_open;
   logic                 fits;
   logic                 reserve;
@@ -146,14 +148,38 @@ module crf_out #(
     end
   end
 
-  // Reserve three planes of ceil(width / 16) words in the filling half
-  assign request_words_m1 = room_width_m1[7*request_lane+4 +: 3];
-  assign request_need     = 6'({request_words_m1, 1'b0}) + 6'(request_words_m1) + 6'd3;
-  assign fill_open        = running_q & (state_q[fill_half_q] == HALF_FILL);
-  assign fits             = ({1'b0, fill_words_q} + {3'h0, request_need} <= 9'd128)
-                          & (rows_q[fill_half_q] != 5'(ROWS));
-  assign reserve          = request_any & fill_open & fits;
-  assign close_full       = request_any & fill_open & ~fits;
+  // Size the row of every lane, three planes of ceil(width / 16) words, and
+  // test it against the filling half in parallel with the pick
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_need[l] = 6'({room_width_m1[7*l+4 +: 3], 1'b0}) + 6'(room_width_m1[7*l+4 +: 3]) + 6'd3;
+      lane_fits[l] = {1'b0, fill_words_q} + {3'h0, lane_need[l]} <= 9'd128;
+    end
+  end
+
+  // Select the picked lane's row by compare
+  always_comb begin
+    request_need  = '0;
+    request_entry = '0;
+    fits          = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (request_lane == LANE_BITS'(l)) begin
+        request_need  = lane_need[l];
+        request_entry = '{
+          words_m1: room_width_m1[7*l+4 +: 3],
+          box:      room_box[6*l +: 6],
+          row:      room_row[7*l +: 7],
+          width_m1: room_width_m1[7*l +: 4]
+        };
+        fits = lane_fits[l] & (rows_q[fill_half_q] != 5'(ROWS));
+      end
+    end
+  end
+
+  // Reserve in the filling half
+  assign fill_open  = running_q & (state_q[fill_half_q] == HALF_FILL);
+  assign reserve    = request_any & fill_open & fits;
+  assign close_full = request_any & fill_open & ~fits;
 
   // Close the last half once the lanes are done. Ignore lanes_done just
   // after START, while the sequencer may still show the last frame's.
@@ -248,12 +274,7 @@ module crf_out #(
   // Row table
   always_ff @(posedge clk) begin
     if (reserve) begin
-      table_q[fill_half_q][rows_q[fill_half_q][3:0]] <= '{
-        words_m1: request_words_m1,
-        box:      room_box[6*request_lane +: 6],
-        row:      room_row[7*request_lane +: 7],
-        width_m1: room_width_m1[7*request_lane +: 4]
-      };
+      table_q[fill_half_q][rows_q[fill_half_q][3:0]] <= request_entry;
     end
   end
 
@@ -370,13 +391,21 @@ module crf_out #(
   assign write_now  = write_red_q.valid | write_green_q.valid | write_blue_valid_q;
   assign read_ready = ~write_now;
 
+  // Select the word by compare, so that a lane number past LANES reads 0
   always_comb begin
-    if (write_red_q.valid) begin
-      write_data = pack_red_q[write_red_q.lane];
-    end else if (write_green_q.valid) begin
-      write_data = pack_green_q[write_green_q.lane];
-    end else begin
-      write_data = pack_blue_q[write_blue_lane_q];
+    write_data = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (write_red_q.valid) begin
+        if (write_red_q.lane == LANE_BITS'(l)) begin
+          write_data = pack_red_q[l];
+        end
+      end else if (write_green_q.valid) begin
+        if (write_green_q.lane == LANE_BITS'(l)) begin
+          write_data = pack_green_q[l];
+        end
+      end else if (write_blue_lane_q == LANE_BITS'(l)) begin
+        write_data = pack_blue_q[l];
+      end
     end
   end
 

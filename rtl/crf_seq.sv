@@ -208,6 +208,10 @@ module crf_seq #(
   logic [AHEAD_BITS-1:0] ahead_write_q;
   logic [AHEAD_BITS:0]   ahead_count_q;
   logic           ahead_push;
+  logic [8:0]     box_tx_first;
+  logic [8:0]     box_tx_last;
+  logic [8:0]     box_ty_first;
+  logic [8:0]     box_ty_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -414,10 +418,6 @@ module crf_seq #(
   logic [12:0] width_last;
   logic [12:0] height_last;
   logic [12:4] width_units;
-  logic [8:0]  box_tx_first;
-  logic [8:0]  box_tx_last;
-  logic [8:0]  box_ty_first;
-  logic [8:0]  box_ty_last;
 
   assign width_units = 9'(cfg_width - 10'd1);
   assign width_last  = {width_units[12:4], 4'hf};
@@ -490,6 +490,8 @@ module crf_seq #(
   logic [1:0]        need [SLOTS];
   logic [1:0]        touch_need;
   logic [PAIRS-1:0]  older_q;
+  logic              allocate;
+  logic [1:0]        candidate_need_q;
 
   logic [SLOTS-1:0]  any_reserved;
   logic [SLOTS-1:0]  evictable;
@@ -501,6 +503,13 @@ module crf_seq #(
   logic [3:0]        victim;
   logic              victim_found;
   logic [SLOTS-1:0]  touch;
+
+  // Rows of a tile row inside the frame, at most 16
+  function automatic logic [4:0] tile_rows(logic [13:0] height, logic [8:0] tile_y);
+    logic [13:0] below;
+    below = height - {1'b0, tile_y, 4'd0};
+    return below > 14'd16 ? 5'd16 : below[4:0];
+  endfunction
 
   function automatic int pair_index(int i, int j);
     return i * (2 * SLOTS - 1 - i) / 2 + (j - i - 1);
@@ -602,11 +611,12 @@ module crf_seq #(
   logic [SLOTS-1:0]     position_hit [4];
   logic [1:0]           open_position;
   logic                 open_found;
-  logic                 allocate;
   logic [8:0]           allocate_x;
   logic [8:0]           allocate_y;
-  logic [13:0]          allocate_rows_below;
   logic [4:0]           allocate_rows;
+  logic [4:0]           rows_top_q;
+  logic [4:0]           rows_bottom_q;
+  logic [4:0]           probe_rows_q;
   logic                 probe_valid;
   logic [8:0]           probe_x;
   logic [8:0]           probe_y;
@@ -618,7 +628,6 @@ module crf_seq #(
   logic                 candidate_valid_q;
   logic [8:0]           candidate_x_q;
   logic [8:0]           candidate_y_q;
-  logic [1:0]           candidate_need_q;
   logic                 candidate_last_q;
   logic [1:0]           candidate_age_q;
   logic                 segment_valid_q;
@@ -698,8 +707,9 @@ module crf_seq #(
                     || (tag_state_q == TAG_PROBE && probe_hit == '0 && victim_found && fill_tile_ready);
   assign allocate_x = tag_state_q == TAG_PROBE ? probe_x_q : position_x[open_position];
   assign allocate_y = tag_state_q == TAG_PROBE ? probe_y_q : position_y[open_position];
-  assign allocate_rows_below = cfg_height - {1'b0, allocate_y, 4'd0};
-  assign allocate_rows = allocate_rows_below > 14'd16 ? 5'd16 : allocate_rows_below[4:0];
+  assign allocate_rows = tag_state_q == TAG_PROBE ? probe_rows_q
+                       : open_position[1] ? rows_bottom_q
+                       : rows_top_q;
 
   assign fill_tile_valid = allocate;
   assign fill_tile_x     = allocate_x;
@@ -757,10 +767,19 @@ module crf_seq #(
     if (tag_state_q == TAG_IDLE) begin
       probe_x_q    <= candidate_x_q;
       probe_y_q    <= candidate_y_q;
+      probe_rows_q <= tile_rows(cfg_height, candidate_y_q);
       probe_need_q <= candidate_need_q;
       for (int k = 0; k < SLOTS; k++) begin
         probe_hit[k] <= slot_valid_q[k] && tag_x_q[k] == candidate_x_q && tag_y_q[k] == candidate_y_q;
       end
+    end
+  end
+
+  // Count the rows of both tile rows of the request ahead of any allocation
+  always_ff @(posedge clk) begin
+    if (tag_state_q == TAG_LOOK) begin
+      rows_top_q    <= tile_rows(cfg_height, position_y[0]);
+      rows_bottom_q <= tile_rows(cfg_height, position_y[2]);
     end
   end
 
@@ -856,8 +875,8 @@ module crf_seq #(
       end
     end else begin
       if (allocate) begin
-        slot_valid_q[victim]   <= 1'b1;
-        slot_filling_q[victim] <= 1'b1;
+        slot_valid_q   <= slot_valid_q | victim_onehot;
+        slot_filling_q <= slot_filling_q | victim_onehot;
       end
       for (int s = 0; s < SLOTS; s++) begin
         logic [4:0] done;
@@ -879,7 +898,7 @@ module crf_seq #(
     for (int s = 0; s < SLOTS; s++) begin
       logic [4:0] done;
       done = 5'(done_q[0] && done_slot_q[3:0] == 4'(s)) + 5'(done_q[1] && done_slot_q[7:4] == 4'(s));
-      if (allocate && victim == 4'(s)) begin
+      if (allocate && victim_onehot[s]) begin
         tag_x_q[s]     <= allocate_x;
         tag_y_q[s]     <= allocate_y;
         rows_left_q[s] <= allocate_rows;
@@ -1064,7 +1083,7 @@ module crf_seq #(
       for (int k = 0; k < SLOTS; k++) begin
         logic [1:0] raised;
         raised = touch[k] && touch_need > need_q[k] ? touch_need : need_q[k];
-        if (allocate && victim == 4'(k)) begin
+        if (allocate && victim_onehot[k]) begin
           raised = touch_need;
         end
         if (scan_wrap) begin
