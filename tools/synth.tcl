@@ -38,6 +38,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Give each constant output a tie cell of its own, so that no two ports share a net
+set_tie_cells -per_port
+
 # Read the design
 read_rtl -top $::env(SYNTH_TOP) -parameter LANES=$::env(SYNTH_LANES) {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
