@@ -69,6 +69,7 @@
    "+test=edges +case=edges",
    "+test=scattered +case=scattered",
    "+test=core_reset +case=small",
+   "+test=commit_reset +case=small",
    "+test=apb_reset +case=small",
    "+test=backpressure +case=random3 +seed=3",
    "+test=axi_error +case=small",

@@ -247,3 +247,17 @@ passed in the first bench run at three lanes or in the last run of
        lost cycle after a grant), and the slack of every path from
        ``loop_mask_q`` is reported beside the group's own figure.
      - The grant loop slack report on the routed layout, open.
+   * - DR-25
+     - The bench cut a waiting BOX_COMMIT with ``core_rst_n`` at 32 times,
+       0.5 ns apart. When the reset fell 12.8 to 15.8 ns into the access
+       phase, the commit ended normally 6.7 to 9.7 ns later. The core domain
+       had already written the entry, and its acknowledge reached the APB
+       side before the registered reset view did, while the interface asked
+       for PSLVERR.
+     - low
+     - The interface now allows such a commit to end normally up to three
+       ``pclk`` cycles after the reset fell, with its entry holding the new
+       descriptor. The bench holds the design to that bound.
+     - Bench run ``test=commit_reset``, shown. The bench stages the same
+       descriptor again, so it does not tell a written entry from an
+       unwritten one after a normal end.

@@ -339,8 +339,12 @@ FRAME_RUNNING is 1 and BUSY is 0
 START while FRAME_WIDTH or         Ends with ``apb_pslverr``, no effect
 FRAME_HEIGHT is 0
 CTRL written with bit 0 at 0       No effect, no error, at any time
-BOX_COMMIT waiting when            Ends with ``apb_pslverr``; the entry holds either
-``core_rst_n`` falls               its old or its new descriptor
+BOX_COMMIT waiting when            Ends with ``apb_pslverr``, and the entry holds
+``core_rst_n`` falls               either its old or its new descriptor. A commit
+                                   that the core domain had already written before
+                                   the reset can still end normally, up to three
+                                   ``pclk`` cycles after ``core_rst_n`` fell, and
+                                   its entry then holds the new descriptor.
 Write to BOX_WORD0..7 while BUSY   Accepted; the staged words do not reach the frame
 Two commits to one entry           The later one holds
 Read of STATUS while a bit is set  The read returns the bit; the W1C of the same bit

@@ -26,6 +26,7 @@ module crf_tb;
   logic [31:0] irq_enable;
   realtime     start_time;
   int          error_beats_at_start;
+  int          rlast_faults_at_start;
   longint      core_cycles;
   longint      last_progress;
   longint      progress_cycle;
@@ -381,11 +382,31 @@ module crf_tb;
     return value;
   endfunction
 
+  // Stage the descriptor that the case commits to an entry
+  task automatic stage_case_box(input int entry);
+    logic [31:0] staged [8];
+    logic [11:0] address;
+    foreach (staged[w])
+      staged[w] = '0;
+    for (int n = 0; n < setup_length; n++) begin
+      address = setup_words[n][43:32];
+      if (address >= BOX_WORD0 && address < BOX_COMMIT)
+        staged[(address - BOX_WORD0) / 4] = setup_words[n][31:0];
+      if (address == BOX_COMMIT && int'(setup_words[n][31:0]) == entry) begin
+        for (int w = 0; w < 8; w++)
+          write_register(BOX_WORD0 + 12'(4 * w), staged[w]);
+        return;
+      end
+    end
+    fail($sformatf("the case commits no box to entry %0d", entry));
+  endtask
+
   // Frame steps
   task automatic start_frame();
     logic [31:0] status;
     u_sink.arm();
     error_beats_at_start = u_memory.error_beats;
+    rlast_faults_at_start = u_memory.rlast_faults;
     write_register(CTRL, 32'h1);
     start_time = u_apb.setup_time;
     note("START accepted");
@@ -407,6 +428,8 @@ module crf_tb;
         fail($sformatf("DONE set before the last beat, STATUS %08h", status));
       if (!u_sink.complete && (status & BUSY) == 0)
         fail($sformatf("BUSY clear before the last beat, STATUS %08h", status));
+      if (!u_sink.complete && (status & FRAME_RUNNING) == 0)
+        fail($sformatf("FRAME_RUNNING clear before the last beat, STATUS %08h", status));
       if (u_sink.beats_done >= reported + total_beats / 4 && u_sink.beats_done < total_beats) begin
         reported = u_sink.beats_done;
         note($sformatf("%0d of %0d beats", u_sink.beats_done, total_beats));
@@ -421,8 +444,9 @@ module crf_tb;
     logic [31:0] expected;
     wait_frame_end();
     poll_status(DONE, DONE, 20, "DONE after the last beat", status);
+    poll_status(FRAME_RUNNING, 32'h0, 8, "FRAME_RUNNING after the last beat", status);
     expected = DONE;
-    if (u_memory.error_beats > error_beats_at_start)
+    if (u_memory.error_beats > error_beats_at_start || u_memory.rlast_faults > rlast_faults_at_start)
       expected |= AXI_ERROR;
     if (status !== expected)
       fail($sformatf("STATUS %08h at the end of the frame, expected %08h", status, expected));
@@ -437,9 +461,9 @@ module crf_tb;
     finish_frame();
   endtask
 
-  // Register values after presetn
+  // Register values after presetn. FRAME_RUNNING follows the core domain, so it is left to the caller.
   task automatic check_defaults(input string what);
-    check_register(STATUS, 32'h0, '1, what);
+    check_register(STATUS, 32'h0, ~FRAME_RUNNING, what);
     check_register(IRQ_ENABLE, 32'h0, '1, what);
     check_register(BOX_COUNT, 32'h0, '1, what);
     check_register(FRAME_BASE_LO, 32'h0, '1, what);
@@ -470,6 +494,30 @@ module crf_tb;
     @(posedge pclk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+  endtask
+
+  // Release the core reset at a delay after a pclk edge, and offer a stray read beat for the first core
+  // cycle after it or a number of cycles later
+  task automatic release_core_reset_with_stray(input real delay, input int cycles);
+    @(posedge pclk);
+    #(delay);
+    core_rst_n = 1'b1;
+    if (cycles > 0) begin
+      repeat (cycles) @(posedge core_clk);
+      #(core_period * 0.25);
+    end
+    u_memory.offer_stray();
+  endtask
+
+  task automatic wait_stray_taken(input int stray_beats, input string what);
+    int bound;
+    bound = 0;
+    while (u_memory.stray_beats == stray_beats && bound < 200) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (u_memory.stray_beats == stray_beats)
+      fail($sformatf("%s not taken in 200 core cycles", what));
   endtask
 
   task automatic assert_apb_reset();
@@ -568,11 +616,14 @@ module crf_tb;
                    u_sink.in_packet ? $sformatf("cut after %0d beats", u_sink.packet_beat) : "not started"));
 
     // Abort seen on the APB side while the core is in reset
-    poll_status(CORE_IN_RESET | ABORTED | BUSY, CORE_IN_RESET | ABORTED, 12, "abort in core reset", status);
+    poll_status(CORE_IN_RESET | ABORTED | BUSY | FRAME_RUNNING, CORE_IN_RESET | ABORTED, 12, "abort in core reset",
+                status);
     if ((status & ~AXI_ERROR) !== (CORE_IN_RESET | ABORTED))
       fail($sformatf("STATUS %08h in core reset, expected CORE_IN_RESET and ABORTED", status));
     check_irq(status, "ABORTED");
     write_refused(CTRL, 32'h1, "START while CORE_IN_RESET");
+    write_register(CTRL, 32'h0);
+    write_register(CTRL, 32'hFFFFFFFE);
     for (int w = 0; w < 8; w++)
       write_register(BOX_WORD0 + 12'(4 * w), 32'hDEAD0000 | 32'(w));
     write_refused(BOX_COMMIT, 32'h0, "BOX_COMMIT while CORE_IN_RESET");
@@ -605,89 +656,239 @@ module crf_tb;
     wait_core_cycles(30);
     release_core_reset();
     poll_status('1, 32'h0, 12, "after a core reset while idle", status);
+
+    // Stray beats from the first core cycle after the release to the sixteenth, with the release in each
+    // core cycle of the pclk period. None of the release times falls on a rising edge of either clock.
+    note("stray beats after core resets");
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int cycles = 0; cycles < 16; cycles++) begin
+        bit enable_first;
+        int stray_beats;
+        enable_first = (cycles % 2 == 0);
+        set_irq_enable(enable_first ? STRAY_BEAT : 32'h0);
+        stray_beats = u_memory.stray_beats;
+        assert_core_reset();
+        wait_core_cycles(20);
+        release_core_reset_with_stray(0.05 + phase, cycles);
+        wait_stray_taken(stray_beats, $sformatf("stray beat %0d cycles after a release %0.2f ns after a pclk edge",
+                                                cycles, 0.05 + phase));
+        poll_status(STRAY_BEAT | CORE_IN_RESET, STRAY_BEAT, 12, "STRAY_BEAT after a stray beat at the release",
+                    status);
+        if (status !== STRAY_BEAT)
+          fail($sformatf("STATUS %08h after a stray beat %0d cycles after a release %0.2f ns after a pclk edge",
+                         status, cycles, 0.05 + phase));
+        check_irq(status, "STRAY_BEAT after a release");
+        if (!enable_first) begin
+          set_irq_enable(STRAY_BEAT);
+          check_irq(status, "STRAY_BEAT after a release, enabled afterwards");
+        end
+        write_register(STATUS, STRAY_BEAT);
+        check_register(STATUS, 32'h0, '1, "STATUS after clearing STRAY_BEAT");
+        check_irq(32'h0, "after clearing STRAY_BEAT");
+      end
+      note($sformatf("16 stray beats after releases %0.2f ns after a pclk edge", 0.05 + phase));
+    end
+
+    // A stray beat in the first cycle after core_rst_n rises while presetn is still low may be dropped, but
+    // must not block the next one
+    note("stray beats while presetn is low");
+    for (int phase = 0; phase < 5; phase++) begin
+      int stray_beats;
+      assert_apb_reset();
+      irq_enable = '0;
+      assert_core_reset();
+      wait_core_cycles(20);
+      stray_beats = u_memory.stray_beats;
+      release_core_reset_with_stray(0.05 + phase, 0);
+      wait_stray_taken(stray_beats, "stray beat while presetn is low");
+      repeat (phase) @(posedge pclk);
+      release_apb_reset();
+      repeat (30) @(posedge pclk);
+      write_register(STATUS, STICKY);
+      check_register(STATUS, 32'h0, '1, "STATUS after presetn and clearing");
+      set_irq_enable(STRAY_BEAT);
+      stray_beats = u_memory.stray_beats;
+      u_memory.stray_request = 1'b1;
+      wait_stray_taken(stray_beats, "stray beat after presetn");
+      poll_status(STRAY_BEAT, STRAY_BEAT, 12, "STRAY_BEAT after a stray beat while presetn was low", status);
+      check_irq(status, "STRAY_BEAT after presetn");
+      write_register(STATUS, STRAY_BEAT);
+      check_register(STATUS, 32'h0, '1, "STATUS after clearing STRAY_BEAT");
+    end
+
+    // Restore the registers that presetn cleared
+    program_frame_registers();
+
+    // A frame after the stray beats
+    note("frame after the stray beats");
+    set_irq_enable(DONE);
+    run_frame();
+  endtask
+
+  task automatic test_commit_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit          slave_error;
+    int          waits;
+
+    program_case();
+
+    // Core resets while idle abort nothing. Each falls at a later time in a BOX_COMMIT, which must end
+    // with PSLVERR if it was still waiting three pclk cycles after the reset fell. The entry is staged with its own descriptor, so that either
+    // outcome the interface allows leaves the frame's boxes as they were.
+    note("core resets during a BOX_COMMIT");
+    stage_case_box(box_count - 1);
+    for (int step = 0; step < 32; step++) begin
+      realtime reset_time;
+      fork
+        u_apb.transfer(1'b1, BOX_COMMIT, 32'(box_count - 1), data, slave_error, waits);
+        begin
+          @(posedge apb_penable);
+          #(0.3 + 0.5 * step);
+          core_rst_n = 1'b0;
+          reset_time = $realtime;
+        end
+      join
+      // The core may have written the entry before the reset, and its acknowledge then reaches the APB
+      // side up to three pclk cycles after core_rst_n fell
+      if (u_apb.end_time > reset_time + 3 * APB_PERIOD && !slave_error)
+        fail($sformatf("BOX_COMMIT waiting when core_rst_n fell %0.1f ns into its access phase ended %0.1f ns later, %s",
+                       0.3 + 0.5 * step, u_apb.end_time - reset_time,
+                       $sformatf("after %0d wait states, without PSLVERR", waits)));
+      if (u_apb.end_time < reset_time && slave_error)
+        fail($sformatf("BOX_COMMIT ended with PSLVERR before core_rst_n fell, %0.1f ns into its access phase",
+                       0.3 + 0.5 * step));
+      poll_status(CORE_IN_RESET, CORE_IN_RESET, 12, "core reset while idle", status);
+      if (status !== CORE_IN_RESET)
+        fail($sformatf("STATUS %08h in a core reset while idle", status));
+      wait_core_cycles(20);
+      release_core_reset();
+      poll_status('1, 32'h0, 12, "after a core reset while idle", status);
+      if (step % 8 == 7)
+        note($sformatf("%0d BOX_COMMITs cut, the last after %0d wait states", step + 1, waits));
+    end
+
+    // START and BOX_COMMIT in the first pclk cycle after the release end with PSLVERR, as CORE_IN_RESET
+    // still reads 1, and work once it reads 0
+    note("START and BOX_COMMIT right after a core reset");
+    for (int kind = 0; kind < 2; kind++) begin
+      assert_core_reset();
+      wait_core_cycles(20);
+      release_core_reset();
+      if (kind == 0)
+        write_refused(BOX_COMMIT, 32'(box_count - 1), "BOX_COMMIT in the first pclk cycle after core_rst_n rose");
+      else
+        write_refused(CTRL, 32'h1, "START in the first pclk cycle after core_rst_n rose");
+      poll_status('1, 32'h0, 12, "after the core reset", status);
+    end
+    write_register(BOX_COMMIT, 32'(box_count - 1));
+
+    // The entries hold the case's boxes
+    note("frame after the cut commits");
+    set_irq_enable(DONE);
+    run_frame();
   endtask
 
   task automatic test_apb_reset();
     logic [31:0] status;
-    bit          start_ended;
-    realtime     start_end_time;
-    realtime     old_frame_end;
-
-    // Turn the case's SLVERR range off, so that no AXI_ERROR arrives after presetn
-    u_memory.error_low = '0;
-    u_memory.error_high = '0;
+    int          bursts;
+    int          error_beats;
+    int          beats;
+    int          bound;
 
     // Leave DONE set and enabled, so that irq is high when presetn falls
+    u_memory.error_low = '0;
+    u_memory.error_high = '0;
     program_case();
     set_irq_enable(DONE);
     start_frame();
     wait_frame_end();
     poll_status(DONE, DONE, 20, "DONE of the first frame", status);
 
-    // Reset the APB domain a third of the way through the next frame
+    // Answer every beat of the next frame with SLVERR, so that AXI_ERROR events keep coming after presetn.
+    // The small frame is read well ahead of its stream, so the stream is held and presetn is asserted
+    // soon after the first read beats.
+    u_memory.error_low = u_memory.frame_base;
+    u_memory.error_high = '1;
+    u_sink.stall = 1'b1;
     u_sink.arm();
+    beats = u_memory.accepted_beats;
     write_register(CTRL, 32'h1);
-    wait (u_sink.beats_done >= total_beats / 3);
+    wait (u_memory.accepted_beats >= beats + 4);
     if (irq !== 1'b1)
       fail("irq low before presetn with DONE set and enabled");
     assert_apb_reset();
-    note($sformatf("presetn asserted after %0d of %0d beats", u_sink.beats_done, total_beats));
+    note($sformatf("presetn asserted after %0d read beats of the frame, stream held",
+                   u_memory.accepted_beats - beats));
     repeat (5) @(posedge pclk);
     release_apb_reset();
-    check_register(STATUS, 32'h0, '1, "first access after presetn rose");
+    error_beats = u_memory.error_beats;
+    check_register(STATUS, 32'h0, ~FRAME_RUNNING, "first access after presetn rose");
     check_defaults("register after presetn");
     irq_enable = '0;
 
-    // The frame runs to its end, and its completion is dropped
-    wait (u_sink.complete);
-    note("frame ended after the APB reset");
-    repeat (20) @(posedge pclk);
-    check_register(STATUS, 32'h0, '1, "STATUS after a frame whose completion was dropped");
-    check_irq(32'h0, "after the dropped completion");
+    // The old frame shows as FRAME_RUNNING without BUSY
+    poll_status(FRAME_RUNNING, FRAME_RUNNING, 8, "FRAME_RUNNING while the old frame runs", status);
+    if (status !== FRAME_RUNNING)
+      fail($sformatf("STATUS %08h while the old frame runs, expected FRAME_RUNNING alone", status));
 
-    // Next frame, reset again in mid-frame with the stream held, and START while it still runs
-    program_case();
-    set_irq_enable(DONE);
-    start_frame();
-    wait (u_sink.beats_done >= total_beats / 2);
-    u_sink.stall = 1'b1;
-    assert_apb_reset();
-    note($sformatf("presetn asserted again after %0d beats, stream held", u_sink.beats_done));
-    repeat (4) @(posedge pclk);
-    release_apb_reset();
-    check_register(STATUS, 32'h0, '1, "first access after the second presetn");
+    // Refuse START and BOX_COMMIT while it runs; CTRL with bit 0 clear is still accepted
+    note("START and BOX_COMMIT while the old frame runs");
     program_frame_registers();
-    set_irq_enable(DONE);
-    start_ended = 1'b0;
-    fork
-      begin
-        write_register(CTRL, 32'h1);
-        start_time = u_apb.setup_time;
-        start_end_time = u_apb.end_time;
-        start_ended = 1'b1;
-      end
-      begin
-        wait_core_cycles(300);
-        if (start_ended)
-          fail("START ended while the frame before it was still running");
-        u_sink.stall = 1'b0;
-        wait (u_sink.complete);
-        old_frame_end = u_sink.last_beat_time;
-        u_sink.arm();
-        error_beats_at_start = u_memory.error_beats;
-      end
-    join
-    if (start_end_time < old_frame_end)
-      fail("START ended before the last beat of the frame before it");
-    note("START ended after the running frame");
-    read_register(STATUS, status);
-    if ((status & (BUSY | DONE)) !== BUSY)
-      fail($sformatf("STATUS %08h after the waiting START", status));
-    finish_frame();
+    set_irq_enable(STICKY);
+    write_register(CTRL, 32'h0);
+    write_refused(CTRL, 32'h1, "START while the old frame runs");
+    for (int w = 0; w < 8; w++)
+      write_register(BOX_WORD0 + 12'(4 * w), 32'h00C0FFEE ^ 32'(w << 20));
+    write_refused(BOX_COMMIT, 32'h0, "BOX_COMMIT while the old frame runs");
+    write_refused(BOX_COMMIT, 32'(box_count - 1), "BOX_COMMIT while the old frame runs");
+    check_register(STATUS, FRAME_RUNNING, '1, "STATUS after the refused START and BOX_COMMIT");
+
+    // Send a stray beat once the old frame has no burst outstanding
+    u_memory.stray_request = 1'b1;
+    bound = 0;
+    while (u_memory.stray_request && bound < 3000) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (u_memory.stray_request)
+      fail("the stray beat was not taken while the old frame held its stream");
+    else
+      note("stray beat taken while the old frame runs");
+
+    // Its AXI_ERROR and STRAY_BEAT events are dropped
+    wait_core_cycles(300);
+    check_register(STATUS, FRAME_RUNNING, '1, "STATUS with the old frame's events dropped");
+    check_irq(32'h0, "with the old frame's events dropped");
+
+    // The old frame ends bit-exact, and its DONE is dropped too
+    u_sink.stall = 1'b0;
+    wait (u_sink.complete);
+    note($sformatf("old frame ended, %0d SLVERR beats after presetn", u_memory.error_beats - error_beats));
+    if (u_memory.error_beats == error_beats)
+      fail("no SLVERR beat came after presetn");
+    u_memory.error_low = '0;
+    u_memory.error_high = '0;
+    poll_status(FRAME_RUNNING, 32'h0, 8, "FRAME_RUNNING after the old frame ended", status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %08h after the old frame ended, expected 0", status));
+    check_irq(32'h0, "after the old frame ended");
+
+    // The refused START left no frame behind
+    bursts = u_memory.accepted_bursts;
+    wait_core_cycles(1500);
+    if (u_memory.accepted_bursts != bursts)
+      fail("memory read after the old frame ended, with no START accepted");
+    check_register(STATUS, 32'h0, '1, "STATUS after the refused START");
+
+    // A new START runs from the box store that the refused commits left alone
+    note("new frame after the old one");
+    run_frame();
   endtask
 
   task automatic test_axi_error();
     logic [31:0] status;
+    int          beats;
     int          bound;
     if (u_memory.error_high <= u_memory.error_low)
       fail("the case has no error range");
@@ -730,9 +931,32 @@ module crf_tb;
     check_register(STATUS, 32'h0, '1, "STATUS after clearing STRAY_BEAT");
     check_irq(32'h0, "after clearing STRAY_BEAT");
 
-    // The next frame without errors
+    // An rlast that disagrees with arlen, early in one frame and missing in the next
     u_memory.error_low = '0;
     u_memory.error_high = '0;
+    set_irq_enable(AXI_ERROR);
+    for (int missing = 0; missing < 2; missing++) begin
+      string what;
+      what = (missing != 0) ? "rlast missing on a last beat" : "rlast on a beat before the last";
+      note(what);
+      beats = u_memory.accepted_beats;
+      start_frame();
+      wait (u_memory.accepted_beats >= beats + 30);
+      if (missing != 0)
+        u_memory.missing_rlast_request = 1'b1;
+      else
+        u_memory.early_rlast_request = 1'b1;
+      wait (u_memory.rlast_faults > rlast_faults_at_start || u_sink.complete);
+      if (u_memory.rlast_faults == rlast_faults_at_start)
+        fail($sformatf("%s: no beat was sent", what));
+      poll_status(AXI_ERROR, AXI_ERROR, 10, what, status);
+      check_irq(status, what);
+      finish_frame();
+      u_memory.early_rlast_request = 1'b0;
+      u_memory.missing_rlast_request = 1'b0;
+    end
+
+    // The next frame without errors
     run_frame();
   endtask
 
@@ -754,11 +978,18 @@ module crf_tb;
     logic [31:0] saved_enable;
     logic [11:0] config_addresses [12];
     logic [11:0] unmapped [14];
+    logic [31:0] high_counts [4] = '{32'd64, 32'd65, 32'd100, 32'd127};
     int          bursts;
 
     // Reset values, then each RW register and its fields
     note("reset values");
     check_defaults("reset value");
+
+    // START with the reset values is refused, as both frame sizes are 0
+    write_refused(CTRL, 32'h1, "START with FRAME_WIDTH and FRAME_HEIGHT 0 and BOX_COUNT 0");
+    wait_core_cycles(100);
+    check_register(STATUS, 32'h0, '1, "STATUS after START with no frame size");
+
     note("read and write");
     check_read_write(IRQ_ENABLE, 32'h1E, "IRQ_ENABLE");
     check_read_write(BOX_COUNT, 32'h7F, "BOX_COUNT");
@@ -787,6 +1018,12 @@ module crf_tb;
     // Address bits 1:0 are ignored
     write_register(BOX_COUNT | 12'h3, 32'h25);
     check_register(BOX_COUNT | 12'h2, 32'h25, '1, "BOX_COUNT through address bits 1:0");
+
+    // BOX_COUNT of 64 to 127 reads back as written
+    foreach (high_counts[n]) begin
+      write_register(BOX_COUNT, high_counts[n]);
+      check_register(BOX_COUNT, high_counts[n], '1, "BOX_COUNT of 64 to 127");
+    end
 
     // Read-only bits and registers
     write_register(ID, 32'h0);
@@ -822,6 +1059,24 @@ module crf_tb;
     write_register(BOX_COMMIT, 32'(box_count - 1));
     program_case();
 
+    // START with a frame width or height of 0, and CTRL with bit 0 clear, start nothing
+    note("START with a zero frame size");
+    bursts = u_memory.accepted_bursts;
+    write_register(FRAME_WIDTH, 32'h0);
+    write_refused(CTRL, 32'h1, "START with FRAME_WIDTH 0");
+    write_register(FRAME_WIDTH, 32'hF);
+    write_refused(CTRL, 32'h1, "START with FRAME_WIDTH written as 15, which reads 0");
+    write_register(FRAME_WIDTH, case_value(FRAME_WIDTH));
+    write_register(FRAME_HEIGHT, 32'h0);
+    write_refused(CTRL, 32'h1, "START with FRAME_HEIGHT 0");
+    write_register(FRAME_HEIGHT, case_value(FRAME_HEIGHT));
+    write_register(CTRL, 32'h0);
+    write_register(CTRL, 32'hFFFFFFFE);
+    wait_core_cycles(1000);
+    if (u_memory.accepted_bursts != bursts)
+      fail("memory read after a refused START or a CTRL write of 0");
+    check_register(STATUS, 32'h0, '1, "STATUS after refused STARTs and CTRL writes of 0");
+
     // Refused and accepted writes while BUSY, with the stream held in mid-packet
     note("writes while BUSY");
     set_irq_enable(DONE);
@@ -840,9 +1095,19 @@ module crf_tb;
     set_irq_enable(STICKY);
     check_register(IRQ_ENABLE, STICKY, '1, "IRQ_ENABLE written while BUSY");
     set_irq_enable(DONE);
+
+    // Offsets off the refused list end without error while BUSY
+    write_register(CTRL, 32'h0);
+    write_register(CTRL, 32'hFFFFFFFE);
+    write_register(STATUS, BUSY | DONE | CORE_IN_RESET | FRAME_RUNNING);
+    write_register(ID, 32'h0);
+    foreach (unmapped[n]) begin
+      write_register(unmapped[n], 32'hFFFFFFFE);
+      check_register(unmapped[n], 32'h0, '1, "unmapped address written while BUSY");
+    end
     read_register(STATUS, status);
-    if (status !== BUSY && status !== (BUSY | AXI_ERROR))
-      fail($sformatf("STATUS %08h while the stream is held", status));
+    if ((status & ~AXI_ERROR) !== (BUSY | FRAME_RUNNING))
+      fail($sformatf("STATUS %08h while the stream is held, expected BUSY and FRAME_RUNNING", status));
     u_sink.stall = 1'b0;
 
     // DONE, irq enable and clear by W1C
@@ -871,10 +1136,37 @@ module crf_tb;
     note("frame after the refused commit");
     run_frame();
 
-    // BOX_COUNT 0 sends nothing and sets DONE at once
+    // Commit one descriptor to two entries back to back, with START right after the second, and no
+    // idle cycle between the transfers
+    note("commits back to back");
+    stage_case_box(0);
+    u_apb.chain = 1'b1;
+    write_register(BOX_COMMIT, 32'(box_count - 1));
+    u_apb.chain = 1'b1;
+    write_register(BOX_COMMIT, 32'(box_count - 2));
+    u_sink.copy_box(box_count - 1, 0);
+    u_sink.copy_box(box_count - 2, 0);
+    total_beats = u_sink.total_beats;
+    u_apb.chain = 1'b1;
+    run_frame();
+
+    // Put the case's boxes back
+    for (int b = box_count - 2; b < box_count; b++) begin
+      stage_case_box(b);
+      write_register(BOX_COMMIT, 32'(b));
+      u_sink.restore_box(b);
+    end
+    total_beats = u_sink.total_beats;
+
+    // BOX_COUNT 0 sends nothing and sets DONE at once, but still needs a frame size
     note("frame with no boxes");
     write_register(BOX_COUNT, 32'h0);
     bursts = u_memory.accepted_bursts;
+    write_register(FRAME_HEIGHT, 32'h0);
+    write_refused(CTRL, 32'h1, "START with FRAME_HEIGHT 0 and BOX_COUNT 0");
+    wait_core_cycles(100);
+    check_register(STATUS, 32'h0, '1, "STATUS after START with FRAME_HEIGHT 0 and BOX_COUNT 0");
+    write_register(FRAME_HEIGHT, case_value(FRAME_HEIGHT));
     write_register(CTRL, 32'h1);
     poll_status('1, DONE, 10, "DONE of a frame with no boxes", status);
     wait_core_cycles(500);
@@ -918,6 +1210,7 @@ module crf_tb;
       "scattered":    test_frame();
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();
+      "commit_reset": test_commit_reset();
       "apb_reset":    test_apb_reset();
       "axi_error":    test_axi_error();
       "registers":    test_registers();

@@ -27,6 +27,8 @@ module crf_tb_apb_driver (
   logic        presetn_sampled = 1'b1;
   int          edges_since_release = 0;
   bit          early_transfer;
+  bit          chain = 1'b0;
+  bit          chained = 1'b0;
 
   initial begin
     int seed;
@@ -53,10 +55,14 @@ module crf_tb_apb_driver (
   endfunction
 
   // One transfer. Inputs change at the falling edge and pready is sampled at the rising edge, so
-  // that no input moves at an edge where the design samples it.
+  // that no input moves at an edge where the design samples it. With chain set, the transfer leaves
+  // psel high and the next one must be called at once, so that its setup phase follows without an
+  // idle cycle.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output bit slave_error, output int waits);
-    @(negedge pclk);
+    if (!chained)
+      @(negedge pclk);
+    chained = 1'b0;
     setup_time = $realtime;
     early_transfer = edges_since_release < 2;
     psel = 1'b1;
@@ -92,9 +98,14 @@ module crf_tb_apb_driver (
       fail($sformatf("%s of %03h took %0d wait states", write ? "write" : "read", address, waits));
 
     @(negedge pclk);
-    psel = 1'b0;
     penable = 1'b0;
-    pwrite = 1'b0;
+    if (chain) begin
+      chain = 1'b0;
+      chained = 1'b1;
+    end else begin
+      psel = 1'b0;
+      pwrite = 1'b0;
+    end
   endtask
 
   // Count pclk edges since presetn rose

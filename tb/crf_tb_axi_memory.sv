@@ -59,6 +59,9 @@ module crf_tb_axi_memory (
   bit          stray_request = 1'b0;
   bit          presenting_stray = 1'b0;
   int          stray_beats = 0;
+  bit          early_rlast_request = 1'b0;
+  bit          missing_rlast_request = 1'b0;
+  int          rlast_faults = 0;
   longint      gap_cycles = 0;
 
   initial begin
@@ -128,6 +131,17 @@ module crf_tb_axi_memory (
     rdata_next = mem_beat(address);
     rlast_next = (beat_index == bursts[0].beats - 1);
     rresp_next = (address >= error_low && address < error_high) ? 2'b10 : 2'b00;
+
+    // Corrupt rlast on one beat when asked, keeping the burst's length and data
+    if (early_rlast_request && !rlast_next) begin
+      early_rlast_request = 1'b0;
+      rlast_next = 1'b1;
+      rlast_faults++;
+    end else if (missing_rlast_request && rlast_next) begin
+      missing_rlast_request = 1'b0;
+      rlast_next = 1'b0;
+      rlast_faults++;
+    end
   endtask
 
   // Fill the data lines with noise while no beat is offered
@@ -210,8 +224,21 @@ module crf_tb_axi_memory (
     end
   end
 
+  // Offer a stray beat at once. The test calls this as it releases core_rst_n between clock edges, so
+  // that the design sees the beat at its first rising edge after the release.
+  event stray_offered;
+
+  task automatic offer_stray();
+    presenting_stray = 1'b1;
+    rvalid_next = 1'b1;
+    rdata_next = mem_beat(40'h0);
+    rlast_next = 1'b1;
+    rresp_next = 2'b00;
+    -> stray_offered;
+  endtask
+
   // Change the inputs of the design at the falling edge, away from the edge where it samples them
-  always @(negedge clk) begin
+  always @(negedge clk or stray_offered) begin
     arready <= arready_next;
     rvalid <= rvalid_next;
     rdata <= rdata_next;

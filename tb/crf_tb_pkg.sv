@@ -29,6 +29,7 @@ package crf_tb_pkg;
   localparam logic [31:0] STRAY_BEAT    = 32'h08;
   localparam logic [31:0] ABORTED       = 32'h10;
   localparam logic [31:0] CORE_IN_RESET = 32'h20;
+  localparam logic [31:0] FRAME_RUNNING = 32'h40;
   localparam logic [31:0] STICKY        = 32'h1E;
 
   localparam logic [23:0] ID_CODE = 24'h435246;

@@ -105,6 +105,27 @@ module crf_tb_stream_sink (
       fail($sformatf("boxes.memh gives %0d beats, frame.memh %0d", sum, beats));
   endtask
 
+  // Expect the rows of another box for an entry, after that box's descriptor was committed to it
+  function automatic void copy_box(input int entry, input int source);
+    box_offset[entry] = int'(box_words[source][63:32]);
+    box_height[entry] = int'(box_words[source][31:16]);
+    box_width[entry] = int'(box_words[source][15:0]);
+    count_frame();
+  endfunction
+
+  function automatic void restore_box(input int entry);
+    copy_box(entry, entry);
+  endfunction
+
+  function automatic void count_frame();
+    total_beats = 0;
+    total_packets = 0;
+    for (int b = 0; b < box_count; b++) begin
+      total_beats += 3 * ((box_width[b] + 15) / 16) * box_height[b];
+      total_packets += box_height[b];
+    end
+  endfunction
+
   // Expect a whole frame from now on
   function automatic void arm();
     for (int b = 0; b < MAX_BOXES; b++)
