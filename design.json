@@ -68,6 +68,7 @@
    "+test=random +case=random2 +seed=2",
    "+test=edges +case=edges",
    "+test=scattered +case=scattered",
+   "+test=random +case=wide +seed=4",
    "+test=core_reset +case=small",
    "+test=commit_reset +case=small",
    "+test=apb_reset +case=small",

@@ -164,6 +164,55 @@ def small():
     return case(frame, boxes, error_range=(error_low, error_low + 16))
 
 
+# Full box store on a wide frame
+def wide():
+    rng = random.Random(64)
+    frame = m.Frame(0x0_4800_0000, 8192, 64, 3 * 8192,
+                    mean=(0x7A0, 0x760, 0x6C0), scale=(0x2400, -0x2600, 0x3000))
+
+    def step():
+        return rng.choice([q16(1.0), q16(0.5), rng.randint(q16(0.1), q16(2.5))])
+
+    def out_side():
+        return rng.randint(4, 8)
+
+    # Line up boxes on tile rows 0 and 1, 64 and 256 tile columns apart. No other box starts on these rows,
+    # so neighbours in the sort, and the tiles that the lanes ask for together, differ in column bits 6 and 8.
+    boxes = []
+    for tile_row in range(2):
+        first = rng.randint(4, 56)
+        for offset in (0, 64, 128, 384, 448):
+            column = first + offset + rng.randint(-1, 1)
+            boxes.append(m.Box(
+                (16 * column + rng.randint(0, 4)) * ONE + rng.randrange(ONE),
+                (16 * tile_row + rng.randint(0, 4)) * ONE + rng.randrange(ONE),
+                rng.randint(q16(0.25), q16(1.25)),
+                rng.randint(q16(0.25), q16(1.25)),
+                out_side(), out_side()))
+
+    # Place boxes past the right edge, the bottom edge and the far corner
+    boxes += [
+        m.Box(q16(8188.5), q16(36.25), q16(1.0), q16(0.5), 8, 6),
+        m.Box(q16(8190.75), q16(44.0), q16(2.0), q16(1.0), 7, 5),
+        m.Box(q16(3000.25), q16(61.5), q16(0.75), q16(1.5), 6, 8),
+        m.Box(q16(5500.0), q16(62.75), q16(3.0), q16(4.0), 8, 4),
+        m.Box(q16(8187.0), q16(60.5), q16(1.5), q16(1.25), 5, 7),
+        m.Box(q16(8191.5), q16(63.5), 0, 0, 4, 4),
+    ]
+
+    # Scatter the rest over tile rows 2 and 3, across the whole width
+    while len(boxes) < 64:
+        boxes.append(m.Box(
+            rng.randrange(0, 8180 * ONE),
+            rng.randrange(32 * ONE, 60 * ONE),
+            step(), step(), out_side(), out_side()))
+
+    rng.shuffle(boxes)
+    order = list(range(len(boxes)))
+    rng.shuffle(order)
+    return case(frame, boxes, order)
+
+
 CASE_LIST = {
     "workload": workload,
     "random1": lambda: random_case(1),
@@ -172,6 +221,7 @@ CASE_LIST = {
     "edges": edges,
     "scattered": scattered,
     "small": small,
+    "wide": wide,
 }
 
 
