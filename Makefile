@@ -45,3 +45,27 @@ coverage:
 
 early: $(FLOW_WORK)/$(FLOW_CI_STAGE).def
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $< --out build/signoff/early
+
+# Whole sign-off and the project's own checks on the routed layout
+SIGNOFF_OUT := build/signoff/ulverston_crf
+FINAL_DEF := $(FLOW_WORK)/final.def
+
+.PHONY: signoff own-checks grant-loop vt-share layout-check
+signoff: flow-final views
+	$(SIGNOFF) run $(CONFIG) -j 15 --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks
+
+own-checks: grant-loop vt-share layout-check four-state
+	$(MAKE) scan-shift SCAN_STAGE=6_final
+
+grant-loop: $(FINAL_DEF)
+	@echo "grant loop: worst slack at SS from the signed-off parasitics"
+	DEF_FILE=$< SDC_FILE=constraints/func.sdc SPEF_FILE=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_TREE_BUILT=1 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) scripts/grant_loop.tcl
+
+vt-share: $(FINAL_DEF)
+	$(PYTHON3) scripts/vt_share.py $<
+
+layout-check: $(FINAL_DEF) $(FLOW_WORK)/2_floorplan.def
+	$(PYTHON3) scripts/check_layout.py --def $< --floorplan $(FLOW_WORK)/2_floorplan.def \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef))

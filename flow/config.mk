@@ -60,6 +60,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# Finish
+# Fill after routing with the platform's RVT fillers and decaps. M1 is no routing
+# layer, so the decaps' M1 shapes meet no wire.
+export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+	DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
 # Run
 export SKIP_REPORT_METRICS = 1
 export OR_SEED = 7

@@ -14,3 +14,8 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "Clock tree: [llength $::sram_clocks] SRAM clock pins held back"
+
+# Hold the clock pins to sign-off's slew limit
+# The limit is 60 ps at the typical corner. The tree is built at the slow corner, so
+# the same number there leaves a margin.
+set_max_transition 60 -clock_path [all_clocks]

@@ -75,18 +75,98 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 # Global route, with repair on its wires
 $(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl $(ROUTE_HOOK_TCL),Repair Routing))
 
+# Detailed route, then fill cells in every free site
+$(eval $(call flow_stage,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,Repair Routing))
+$(eval $(call flow_stage,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,Finish))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	@$(ORFS) do-5_route do-5_route.sdc > /dev/null
+
+# Final database, netlist, parasitics and the flow's own timing and drop reports
+$(FLOW_KEYS)/6_final.key: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl flow/config.mk FORCE
+	@$(call FLOW_KEY,6_final,$(FLOW_RESULTS)/5_route.odb flow/final_report.tcl flow/config.mk@Finish)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_KEYS)/6_final.key
+	@echo "flow: 6_final"
+	@$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > /dev/null 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/6_report.log; exit 1; }
+	@grep -E "^Final" $(FLOW_LOGS)/6_report.log || true
+
+# GDS, merged from the flow's own DEF of the final database
+# The merge's layer file finds the LEFs from the DEF's folder, so it streams the DEF in
+# the results folder, not a copy elsewhere.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	@echo "flow: GDS"
+	@$(ORFS) do-gds > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/6_gds.log; exit 1; }
+
+$(FLOW_WORK)/final.def: $(FLOW_WORK)/6_final.def
+	cp $< $@
+
+$(FLOW_WORK)/final.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+# Hand-off views: GDS, LEF, netlist, constraints, and a timing view and parasitics for
+# each corner, each corner in a session of its own. The platform's extraction rules
+# hold one set, so the two corners' parasitics are the same extraction.
+VIEWS := $(FLOW_WORK)/views
+VIEW_CORNERS := slow fast
+LIB_CORNER_slow := SS
+LIB_CORNER_fast := FF
+VIEW_LIBS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+$(VIEWS)/ulverston_crf.gds: $(FLOW_WORK)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/ulverston_crf.v: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(VIEWS)/ulverston_crf_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/ulverston_crf.lef: $(FLOW_RESULTS)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	@echo "views: abstract"
+	@ODB_FILE=$< LEF_FILE=$@ $(LAYOUT_EXE) -exit -no_splash flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+# The timing views read the constraints without their driving cells.
+$(VIEWS)/views.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS)/ulverston_crf_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views.sdc flow/timing_model.tcl
+	@echo "views: timing and parasitics at $*"
+	@ODB_FILE=$< VIEW_SDC=$(VIEWS)/views.sdc VIEW_LIBS="$(call VIEW_LIBS,$(LIB_CORNER_$*))" \
+	  VIEW_NAME=ulverston_crf_$* DESIGN_NAME=ulverston_crf LIB_FILE=$@ SPEF_FILE=$(VIEWS)/ulverston_crf_$*.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -exit -no_splash -threads $(FLOW_THREADS) flow/timing_model.tcl \
+	  > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
+	@grep -E "^worst slack" $(VIEWS)/timing_$*.log | sed "s/^/views: $* /"
+
+.PHONY: views
+views: $(VIEWS)/ulverston_crf.gds $(VIEWS)/ulverston_crf.lef $(VIEWS)/ulverston_crf.v \
+	$(foreach mode,func shift,$(VIEWS)/ulverston_crf_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulverston_crf_$(corner).lib)
+
 # DEF of a stage, for sign-off and the checks
 $(FLOW_WORK)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_splash flow/write_def.tcl > $(FLOW_WORK)/$*.def.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/$*.def.log; exit 1; }
 
-.PHONY: flow-floorplan flow-global-place flow-place flow-cts flow-grt FORCE
+.PHONY: flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final FORCE
 FORCE:
 flow-floorplan: $(FLOW_WORK)/2_floorplan.def
 flow-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_WORK)/3_place.def
 flow-cts: $(FLOW_WORK)/4_cts.def
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_WORK)/5_route.def
+flow-final: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds
 
 # Checks of the placed design
 # CI takes the flow through detailed placement, a few seconds past global placement,

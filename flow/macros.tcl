@@ -67,6 +67,10 @@ puts [format "Bank row: channels %.2f um, west column %.2f um, east column %.2f 
 
 # Place the bank row
 # place_macro puts the pins on tracks, so each bank starts from where the last one ended.
+# The backs of neighbouring pairs stay apart by M4's wide-metal spacing, because their
+# M4 blockages and supply pins run to the edge. Snapping to the site grid alone would
+# leave them 20 nm apart.
+set back_gap 0.072
 set x [expr {$core_left + $west_column}]
 foreach pair {0 1 2 3} {
     set left [lindex $banks [expr {2 * $pair}]]
@@ -74,7 +78,7 @@ foreach pair {0 1 2 3} {
     place_macro -macro_name [$left getName] -location [list [snap_up $x $site_width] $bank_bottom] -orientation MY
     set x [expr {[[$left getBBox] xMax] / double($dbu) + $channel}]
     place_macro -macro_name [$right getName] -location [list [snap_up $x $site_width] $bank_bottom] -orientation R0
-    set x [expr {[[$right getBBox] xMax] / double($dbu)}]
+    set x [expr {[[$right getBBox] xMax] / double($dbu) + $back_gap}]
 }
 
 # Place the output buffer at the east edge, its pins facing west

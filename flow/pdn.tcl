@@ -6,13 +6,25 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Centre the M5 straps on the core
+# With a fixed offset the east edge's rails ran 6.7 um past the last strap, and the
+# pass-through's output buffers there drew the worst static drop. The offset keeps its
+# place on the M5 tracks (0.300 plus whole tracks).
+set core [[ord::get_db_block] getCoreArea]
+set core_width [expr {[$core dx] / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+set strap_pair 0.312
+set strap_span [expr {10.8 * floor(($core_width - $strap_pair) / 10.8) + $strap_pair}]
+set strap_offset [expr {0.300 + 0.048 * round((($core_width - $strap_span) / 2 - 0.300) / 0.048)}]
+puts [format "Floorplan: M5 straps from %.3f um, %.2f um short of the core's east edge" $strap_offset \
+    [expr {$core_width - $strap_offset - $strap_span}]]
+
 # Core grid: rails, M5 straps for the via stack, M8 and M9 mesh
 # Each M5 to M8 via stack blocks M6 over the width of the M8 strap, so M8 straps are
 # narrow and VDD and VSS are spread evenly; the wide M9 straps carry the current.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 

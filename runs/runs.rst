@@ -7,24 +7,48 @@ uncertainties; hold is at the fast corner. Up to the clock tree, wires are estim
 from placement and clocks are ideal; after it, clocks are propagated; at global route,
 wires are estimated from the routes. Cells count standard cells without taps, fill and
 SRAMs. Figures of paths through the SRAMs rest on typical-only views and are estimates.
-Detailed routing has not been run, so no DRC count is given.
+The DRC count is that of the router's checker after detailed routing; the drc check of
+the GDS belongs to the whole sign-off.
 
-===== ============ ====== ======= ====== ===== ===== ======== ====== ========= ===========================
-Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow Cells  Cell area Record
-                          cells   (ps)   (ps)  (ps)  (tracks)        (um2)
-===== ============ ====== ======= ====== ===== ===== ======== ====== ========= ===========================
-1     3_place      4      85,550  +21.7  0     n/j   n/r      96,263 n/m       placement-dont-use.rst
-2     3_place      4      89,660  +27.0  0     n/j   n/r      102k   n/m       placement-dont-use.rst
-3     4_cts        4      89,660  +18.6  0     +20.0 n/r      110k   n/m       cts-hold-margin.rst
-4     4_cts        4      89,660  n/a    n/a   +10.0 n/r      n/m    n/m       cts-hold-margin.rst
-5     3_5 (early)  4      93,806  n/j    n/j   n/j   n/r      n/m    n/m       early-scan-ports.rst
-6     5_1_grt      4      92,985  +25.2  0     +10.0 520      n/m    n/m       grt-congestion.rst
-7     5_1_grt      3      83,540  +39.7  0     +10.2 56       n/m    n/m       grt-congestion.rst
-8     5_1_grt      3      83,540  +16.8  0     +10.3 181      n/m    n/m       grt-congestion.rst
-9     5_1_grt      3      83,540  +16.2  0     +10.1 8        n/m    n/m       grt-congestion.rst
-10    5_1_grt      3      80,828  +11.2  0     +10.0 9        87,396 13,218    grt-congestion.rst
-===== ============ ====== ======= ====== ===== ===== ======== ====== ========= ===========================
+===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
+Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell area Record
+                          cells   (ps)   (ps)  (ps)  (tracks)              (um2)
+===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
+1     3_place      4      85,550  +21.7  0     n/j   n/r      n/r   96,263 n/m       placement-dont-use.rst
+2     3_place      4      89,660  +27.0  0     n/j   n/r      n/r   102k   n/m       placement-dont-use.rst
+3     4_cts        4      89,660  +18.6  0     +20.0 n/r      n/r   110k   n/m       cts-hold-margin.rst
+4     4_cts        4      89,660  n/a    n/a   +10.0 n/r      n/r   n/m    n/m       cts-hold-margin.rst
+5     3_5 (early)  4      93,806  n/j    n/j   n/j   n/r      n/r   n/m    n/m       early-scan-ports.rst
+6     5_1_grt      4      92,985  +25.2  0     +10.0 520      n/r   n/m    n/m       grt-congestion.rst
+7     5_1_grt      3      83,540  +39.7  0     +10.2 56       n/r   n/m    n/m       grt-congestion.rst
+8     5_1_grt      3      83,540  +16.8  0     +10.3 181      n/r   n/m    n/m       grt-congestion.rst
+9     5_1_grt      3      83,540  +16.2  0     +10.1 8        n/r   n/m    n/m       grt-congestion.rst
+10    5_1_grt      3      80,828  +11.2  0     +10.0 9        n/r   87,396 13,218    grt-congestion.rst
+11    5_1_grt      3      80,828  +22.6  0     +10.0 15       n/r   n/m    n/m       grt-reserve.rst
+12    5_1_grt      3      80,828  +23.4  0     +10.2 15       n/r   n/m    n/m       grt-reserve.rst
+13    5_1_grt      3      80,828  +11.4  0     +10.0 2        n/r   n/m    n/m       grt-reserve.rst
+14    5_1_grt      3      80,828  +33.8  0     +10.1 116      n/r   n/m    n/m       grt-reserve.rst
+15    5_1_grt      3      80,828  +11.2  0     +10.0 9        n/r   n/m    n/m       grt-reserve.rst
+16    5_1_grt      3      80,828  +27.1  0     +10.2 61       n/r   n/m    n/m       grt-reserve.rst
+17    5_1_grt      3      80,828  +14.1  0     +10.2 33       n/r   n/m    n/m       grt-reserve.rst
+18    5_1_grt      3      80,828  +11.5  0     +10.0 3        n/r   n/m    n/m       grt-reserve.rst
+19    5_1_grt      3      80,828  +14.0  0     +10.0 11       n/r   n/m    n/m       grt-reserve.rst
+20    5_1_grt      3      80,828  +26.7  0     +10.1 31       n/r   n/m    n/m       grt-reserve.rst
+21    6_final      3      80,828  +16.8  0     n/m   2        3     n/m    n/m       route-first.rst
+22    6_final      3      80,828  +20.1  0     +5.8  4        0     n/m    n/m       route-first.rst
+23    6_final      3      84,678  +16.9  0     +8.8  1        0     98,357 14,620    route-first.rst
+24    6_final      3      84,678  +28.1  0     +7.2  0        0     98,252 14,597    static-drop.rst
+25    6_final      3      84,678  +26.7  0     +9.3  0        0     97,630 14,543    route-first.rst
+26    6_final      3      84,678  +23.9  0     +9.2  1        0     97,389 14,485    static-drop.rst
+27    6_final      3      84,678  +27.9  0     +8.8  0        0     97,523 14,555    static-drop.rst
+28    6_final      3      84,678  +24.4  0     +9.2  1        n/m   n/m    n/m       grt-reserve.rst
+===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
 constraint edit between stages (see the record). Run 10's cells are those placed at
-3_place; its cell area is that of the floorplan, with scan flops, before repair.
+3_place; its cell area is that of the floorplan, with scan flops, before repair. Runs 11
+to 20 are trials at global route. From run 21 on, WNS is the flow's own at SS on the
+extracted routed design, hold is at FF in a session that holds that corner alone, and
+cells and cell area are those of the final database without fill, taps and SRAMs. The
+sign-off figures of runs 23 to 27 are in their records. The layout of run 26 is the one
+in the build folder.

@@ -320,6 +320,10 @@ def check_chains(design, outputs, chains_path):
             broken += 1
             print(f"    chain {index}: {gate} A from {source(gate, 'A')}")
         out_net = pin_net.get((gate, "Y"))
+        # Follow the port buffer, if the gate drives nothing else
+        loads = [(i, p) for i, p in design["nets"].get(out_net, []) if i != gate]
+        if len(loads) == 1 and re.match(r"(BUF|HB)", components.get(loads[0][0], ("",))[0]):
+            out_net = pin_net.get((loads[0][0], "Y"))
         ports = [p.replace("\\", "") for i, p in design["nets"].get(out_net, []) if i == "PIN"]
         gated = components.get(gate, ("",))[0].startswith("AND2") and plain(source(gate, "B")) == ("PIN", "scan_mode")
         if not gated or ports != [f"scan_out[{index}]"]:

@@ -1,0 +1,4 @@
+# Abstract of the block
+
+read_db $::env(ODB_FILE)
+write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
