@@ -14,6 +14,7 @@ Run                                      All (of 30) Control (20) Verdict
 ======================================== =========== ============ =================
 RTL 2979c4a, bench of ten runs           22          16           fail (26 needed)
 RTL 2979c4a, bench of eleven runs        23          16           fail (26 needed)
+RTL 2979c4a, bench of twelve runs        23          16           fail (26 needed)
 ======================================== =========== ============ =================
 
 The second row is ``signoff run signoff/ulverston_crf.toml --only mutants`` on
@@ -23,6 +24,8 @@ its mutants.csv:
 ========== ============================================================ =====================================
 Survivor   Mutant                                                       Why no bench run fails
 ========== ============================================================ =====================================
+2          crf_cdc_request.sv:42, ~ack_sync stuck at 1 in the commit    Ends like the correct design in every
+           request                                                      sequence the bench reaches
 3          crf_seq.sv:1085, need_q bit stuck at 1 in the need order     Only slows the workload (0.535)
 12         crf_clock_gate.sv:10, scan_en stuck at 1 at one lane's gate  Holds the gate open; no port changes
 18         ulverston_crf.sv:332, busy slot mask bit 3 stuck at 0        No wrong write seen in any case
@@ -32,7 +35,9 @@ Survivor   Mutant                                                       Why no b
 ========== ============================================================ =====================================
 
 The case ``wide`` (64 boxes on an 8,192-pixel frame, tiles 64 and 256 columns
-apart on one tile row) was added for survivors 25 and 26 after this run. The
+apart on one tile row) was added for survivors 25 and 26. The third row is the
+CI run on commit 372c838, which includes it: 25 and 26 still survive, so the
+queued runs it forms are not yet the ones these mutants change. The
 control draw passes (97, 99, 103 and 112 survive). Survivors 3 and 19 keep the
 workload above the specification's 0.4 pixels per lane per cycle, so no check
 taken from the specification can catch them, and survivor 12 changes only

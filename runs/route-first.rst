@@ -105,10 +105,10 @@ Global route overflow          2         4         1         0         1        
 Router markers after route     3 (+660)  0         0         0         0         0
 Setup WNS, SS, flow (ps)       +16.8     +20.1     +16.9     +26.7     +23.9     +27.9
 Hold WNS, FF session (ps)      n/m       +5.8      +8.8      +9.3      +9.2      +8.8
-Setup WNS, SS, sign-off (ps)   n/r       n/r       +23.7     +35.8     n/r       +33.5
-Hold WNS, FF, sign-off (ps)    n/r       n/r       +9.4      +9.6      n/r       +8.4
-Shift hold, SS, sign-off (ps)  n/r       n/r       -53.5     +25.0     n/r       +22.1
-Clock pin slew, TT (ps)        n/r       n/r       85.7      43.1      n/r       43.3
+Setup WNS, SS, sign-off (ps)   n/r       n/r       +23.7     +35.8     +31.2     +33.5
+Hold WNS, FF, sign-off (ps)    n/r       n/r       +9.4      +9.6      +7.7      +8.4
+Shift hold, SS, sign-off (ps)  n/r       n/r       -53.5     +25.0     +25.5     +22.1
+Clock pin slew, TT (ps)        n/r       n/r       85.7      43.1      43.3      43.3
 Signal wire length (m)         0.614     0.615     0.617     0.615     0.604     0.615
 Standard cells                 n/m       n/m       98,357    97,630    97,389    97,523
 Cell area (um2)                n/m       n/m       14,620    14,543    14,485    14,555
@@ -121,7 +121,19 @@ one session and the extraction read once for each corner. The FF hold figure is 
 the view-writing session, which holds the fast corner alone and reads the constraints
 without driving cells.
 
-Sign-off timing of run 27, worst slack by mode and corner::
+Runs 26 and 27 passed all eight timing groups of sign-off (slack, electrical, clocks,
+sdc, constrained, exceptions, corners, parasitics). Run 26 is the layout in the build
+folder, and differs from run 27 only in the M8 width. Its worst slack by mode and
+corner::
+
+    func  SS  setup +0.0312 ns  u_norm.s3_high_q[2][19]/D        hold +0.0255 ns
+    func  TT  setup +0.2150 ns                                  hold +0.0164 ns
+    func  FF  setup +0.2770 ns                                  hold +0.0077 ns  u_out.u_ram/addr_in[0]
+    func  SS  grant loop +0.3461 ns  u_lane[0].loop_mask_q[6] to u_lane[1].loop_mask_q[5]
+    shift SS  setup +0.6485 ns                                  hold +0.0255 ns
+
+The FF hold end of run 26 is an SRAM address pin, whose view is typical only, so that
+figure is an estimate. Run 27's worst slack by mode and corner::
 
     func  SS  setup +0.0335 ns  u_norm.s3_low_q[3][20]/D         hold +0.0221 ns
     func  TT  setup +0.2218 ns                                  hold +0.0158 ns
@@ -134,7 +146,7 @@ Run times on 8 threads, from synthesis to the views: synthesis 1 to 2 min, floor
 16 s, global placement 42 s, repair after placement 18 s, clock tree 39 s, global route
 15 s, detailed route 17 s, fill 3 s, final report 10 s, GDS merge 19 s, views 40 s. A
 pass from changed RTL to the views took 5.5 min, and one from the floorplan 4 to 5 min.
-The sign-off timing groups took 9 to 10 min for slack and electrical and 33 min with the
-constraint audits, on a shared machine.
+The sign-off timing groups took 9 to 11 min for slack and electrical and 33 to 41 min
+with the constraint audits, and the layout groups 21 to 25 min, on a shared machine.
 
 Not checked here: drc and lvs of the GDS, which the whole sign-off runs.

@@ -66,11 +66,19 @@ Figure              run 24           run 27           run 26
 =================== ================ ================ ================
 M5 straps           0.3 um offset    centred          centred
 M8 straps           0.8 um           0.4 um           0.8 um
-Power               86.9 mW          86.9 mW          see below
-VDD drop            16.0 mV, 2.28%   21.5 mV, 3.07%   see below
-VSS drop            21.9 mV, 3.13%   23.4 mV, 3.34%   see below
-Worst place         east edge        bank row         see below
+Power               86.9 mW          86.9 mW          86.7 mW
+VDD drop            16.0 mV, 2.28%   21.5 mV, 3.07%   14.8 mV, 2.12%
+VSS drop            21.9 mV, 3.13%   23.4 mV, 3.34%   15.6 mV, 2.23%
+Worst place         east edge        bank row         bank row
 =================== ================ ================ ================
 
-The drop is static, at the typical corner, with the workload's activity and each SRAM
-taken as 2 mW, since their views carry no power. It is an estimate for that reason.
+Run 26, the layout in the build folder, passed every layout group of sign-off
+(placement, macros, grid, routing, power, ir; the kit has no antenna rules)::
+
+    PASS  ir           2 of 2 items passed, 1503 s
+    figures: die_area_um2=41737 core_area_um2=40835 cell_area_um2=14485 wire_length_um=6.0422e+05 power_mw=86.71
+
+Its worst drops are at banks 3 (VDD) and 2 (VSS), in the middle of the bank row. The
+drop is static, at the typical corner, with the workload's activity and each SRAM taken
+as 2 mW, since their views carry no power. It is an estimate for that reason. A drop
+that the top adds on its own way to the bumps is not in these figures.
