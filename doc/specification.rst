@@ -763,6 +763,25 @@ layouts, at four lanes, had 15,036 um2 of cells and gave a core of
 264.5 x 165.2 um. The outline is fixed at RTL freeze from the three-lane
 netlist.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 2979c4a. Its netlist, with scan flops in place,
+has 13,451.3 um2 of cells, and with the 8,578.5 um2 of macros the core takes
+22,029.8 / 0.54 = 40,796 um2. At 1.6:1, on the site and row grid (0.054 um
+sites, rows in pairs of 0.270 um), that gives the outline below, which every
+layout uses from then on. A margin of 1.08 um on every side holds the pins.
+
+============== ================= ============== ============
+Outline        Width (um)        Height (um)    Area (um2)
+============== ================= ============== ============
+Core           255.474           159.840        40,834.96
+Die            257.634           162.000        41,736.71
+============== ================= ============== ============
+
+The starting utilization is 53.9% and the aspect ratio 1.60. Later RTL
+changes need a reason from a report, a review or a failing test.
+
 =============================== ======================= ==============================
 Macros                          Area (um2)              Note
 =============================== ======================= ==============================

@@ -27,6 +27,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FLOOR_UTILIZATION = 0.54
 export FLOOR_ASPECT = 1.6
+# Core width and height fixed at RTL freeze (commit 2979c4a), in um
+export FROZEN_CORE = 255.474 159.840
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

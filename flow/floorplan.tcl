@@ -29,6 +29,19 @@ set row_height 0.270
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {2 * $row_height * round($core_area / $core_width / $row_height / 2)}]
 
+# Hold the outline fixed at RTL freeze
+# The settings give the core that the frozen netlist gave; a netlist that would size it
+# differently is reported, and the frozen outline is kept.
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+    lassign $::env(FROZEN_CORE) frozen_width frozen_height
+    if {abs($frozen_width - $core_width) > 0.001 || abs($frozen_height - $core_height) > 0.001} {
+        puts [format "Floorplan: this netlist would give %.3f x %.3f um; the frozen outline is kept" \
+            $core_width $core_height]
+    }
+    set core_width $frozen_width
+    set core_height $frozen_height
+}
+
 # Leave a margin for the pins
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
