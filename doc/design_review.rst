@@ -31,7 +31,8 @@ passed in the first bench run at three lanes or in the last run of
      - Lanes are tested against the masks already granted. Figures corrected.
        Five lanes reopen the plan.
      - Bench run ``test=workload`` (FIGURE pixels_per_lane_cycle), shown.
-       The grant loop slack report on the routed layout, open.
+       The grant loop slack report on the routed layout (+346.1 ps at SS,
+       ``make grant-loop``), shown.
    * - DR-2
      - Fill writes took all four banks of a row parity and stalled every lane,
        about 3,700 cycles of 30,720 in the workload.
@@ -70,7 +71,8 @@ passed in the first bench run at three lanes or in the last run of
      - high
      - The two stages have no reset.
      - The bench's every-cycle latency check through the ``test=core_reset``
-       run, shown on the RTL. The same run on both netlists, open.
+       run, shown on the RTL. The same run on both netlists, in the sign-off's
+       gate-level check (24 of 24 items), shown.
    * - DR-7
      - With 16 bursts outstanding, a 20-cycle core reset let old beats be
        written as new tiles, and a packet was cut without ``m_axis_tlast``.
@@ -99,7 +101,7 @@ passed in the first bench run at three lanes or in the last run of
      - high
      - The enable includes the synchronized core reset.
      - The four-state simulation after reset, and gate-level simulation from
-       random starts, open.
+       random starts, shown (``make four-state``, sign-off gatesim).
    * - DR-11
      - In the pipeline model without forwarding, a prefetch of tile 0 picked
        the free slot 0 in cycle 1. A second prefetch of tile 0 read the tags
@@ -125,7 +127,7 @@ passed in the first bench run at three lanes or in the last run of
        showed it too weak for the RTL, which caps ``LANES`` at 4.
      - Murphi configurations ``residency_oversized`` (must deadlock) and
        ``residency`` (passes), shown. An elaboration-time check of the rule
-       in the RTL, open.
+       in the RTL (16 >= 4 x ``LANES``, see DR-16), shown.
    * - DR-13
      - Case ``random3`` deadlocked when lanes took their output entries at
        the grant. Lanes whose queued fetches waited for output room waited for an
@@ -169,7 +171,8 @@ passed in the first bench run at three lanes or in the last run of
      - The RTL's rule is SLOTS >= LANES x MAX_HELD, so ``LANES`` is 3 or 4 with
        16 slots. Five lanes would need 20 slots and already reopen the plan
        for bank rate.
-     - An elaboration-time check of 16 >= 4 x ``LANES``, open.
+     - An elaboration-time check of 16 >= 4 x ``LANES`` in the top, shown
+       (a five-lane build stops at elaboration).
    * - DR-17
      - ``core_rst_n`` rose just after a ``pclk`` edge. A stray beat came in the
        first core cycle after the release, and its request was high before
@@ -180,7 +183,10 @@ passed in the first bench run at three lanes or in the last run of
      - The receiving synchronizer and its seen-low flag of each event
        handshake are held cleared while the ``pclk`` side is not live.
      - A stray beat in the first cycle after the core reset at several
-       ``pclk`` phases, in bench run ``test=core_reset``, open.
+       ``pclk`` phases, in bench run ``test=core_reset``, passes. The bench
+       could not make the old RTL fail from the ports, so that it catches the
+       fault is not shown (a unit testbench of the crossing did, at 2 of 11
+       release phases).
    * - DR-18
      - ``core_rst_n`` fell about 20 ps before a ``pclk`` edge while BUSY was
        set. The reset view reached the BUSY clear in time and missed the
@@ -194,7 +200,7 @@ passed in the first bench run at three lanes or in the last run of
        registered fire signal.
      - Zero-delay simulation cannot show a setup-window split, so the fix is
        argued in the specification's crossing section. The crossings check
-       of the sign-off on the final netlist, open.
+       of the sign-off on the final netlist, shown (structure only).
    * - DR-19
      - After an APB reset alone during a frame of 64 boxes of 128 x 128
        pixels, a BOX_COMMIT waited for the rest of the frame, about 0.69 ms,
@@ -204,7 +210,8 @@ passed in the first bench run at three lanes or in the last run of
      - STATUS.FRAME_RUNNING shows a frame in the core domain. START and
        BOX_COMMIT end with ``apb_pslverr`` while it is 1 and BUSY is 0, and
        the unowned frame's events are dropped.
-     - Bench run ``test=apb_reset``, open.
+     - Bench run ``test=apb_reset``, shown (it failed on the RTL before the
+       fix).
    * - DR-20
      - Software committed one box and wrote START with FRAME_HEIGHT at its
        reset value 0. The clamp to H - 1 wrapped, the fill read no row, the
@@ -212,7 +219,8 @@ passed in the first bench run at three lanes or in the last run of
      - medium
      - START ends with ``apb_pslverr`` and has no effect while FRAME_WIDTH or
        FRAME_HEIGHT is 0.
-     - Bench run ``test=registers``, open.
+     - Bench run ``test=registers``, shown (it failed on the RTL before the
+       fix).
    * - DR-21
      - The interface's table of colliding requests left out the fill's urgent
        cycles, a BOX_COMMIT cut by a core reset, the events of a frame that
@@ -221,7 +229,7 @@ passed in the first bench run at three lanes or in the last run of
        meant.
      - low
      - Each case now has a row in the interface specification.
-     - Bench run ``test=registers`` for the register cases, open.
+     - Bench run ``test=registers`` for the register cases, shown.
    * - DR-22
      - The interface gave ``LANES`` as 4 while the design is built with 3, so
        a testbench written from it expected the ID 0x43524604.
@@ -246,7 +254,8 @@ passed in the first bench run at three lanes or in the last run of
      - The specification states the restructured loop and its reason (no
        lost cycle after a grant), and the slack of every path from
        ``loop_mask_q`` is reported beside the group's own figure.
-     - The grant loop slack report on the routed layout, open.
+     - The grant loop slack report on the routed layout, +346.1 ps at SS,
+       shown. The slack of every path from ``loop_mask_q`` beside it is open.
    * - DR-25
      - The bench cut a waiting BOX_COMMIT with ``core_rst_n`` at 32 times,
        0.5 ns apart. When the reset fell 12.8 to 15.8 ns into the access
