@@ -51,4 +51,5 @@ to 20 are trials at global route. From run 21 on, WNS is the flow's own at SS on
 extracted routed design, hold is at FF in a session that holds that corner alone, and
 cells and cell area are those of the final database without fill, taps and SRAMs. The
 sign-off figures of runs 23 to 27 are in their records. The layout of run 26 is the one
-in the build folder.
+in the build folder. Its first whole sign-off found 158 markers of M6.W.2 with the
+kit's DRC deck, which the router's own check does not see (signoff-first.rst).

@@ -70,6 +70,23 @@ Power and IR drop rest on the SRAMs' abstract views and on 2 mW for each
 SRAM, so they are estimates. The SRAMs' 48.3 mW is more than 10 x 2 mW, and
 where the rest comes from was not checked.
 
+Pass-through latency on the netlists
+------------------------------------
+
+The bench checks ``pt_out`` against ``pt_in`` of exactly two cycles earlier in
+every cycle of every run, including the core reset run. The gate-level check
+ran all twelve runs on the synthesized and on the final netlist, each from
+three random starts and from all ones, and all passed::
+
+    final/test=core_reset,case=small pass passes from seed1, seed2, seed3, ones
+    final/test=workload,case=workload pass passes from seed1, seed2, seed3, ones
+    synth/test=core_reset,case=small pass passes from seed1, seed2, seed3, ones
+
+From the final netlist's core reset run, starting from all ones::
+
+    22761.3 ns  pass-through: 22759 cycles checked, 11399 with valid
+    BENCH PASS
+
 Checks that passed
 ------------------
 
