@@ -1,4 +1,4 @@
-# Ulverston-CRF limits, from the requirements. The outline joins at RTL freeze.
+# Ulverston-CRF limits, from the requirements, with the outline fixed at RTL freeze.
 kind = "block"
 kit = "asap7"
 cells = 100000                 # ceiling: twice the planned 50,000 placed cells
@@ -85,3 +85,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_lane_cycle"
 min = 0.4
+
+# Outline fixed at RTL freeze: 54% starting utilization at 1.6:1,
+# die 257.634 x 162.000 um
+[[goal]]
+figure = "die_area_um2"
+min = 41736.0
+max = 41737.5
