@@ -36,7 +36,9 @@ def main():
         path, _, section = item.partition("@")
         if not os.path.isfile(path):
             sys.exit(f"stage_key.py: missing input {path}")
-        digest.update(item.encode() + b"\0")
+        # Name the input by its path from the project root, so that a copied build keeps its keys
+        name = os.path.relpath(os.path.abspath(path)) + ("@" + section if section else "")
+        digest.update(name.encode() + b"\0")
         if section:
             digest.update(section_text(path, section))
             continue
