@@ -79,8 +79,26 @@ $(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
 $(eval $(call flow_stage,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,Repair Routing))
 $(eval $(call flow_stage,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,Finish))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
-	@$(ORFS) do-5_route do-5_route.sdc > /dev/null
+# Post-route ECO on the extracted layout, in both modes at both corners
+# The stage clears ECO_EXTRA_SDC, which only a trial sets.
+ECO_INPUTS := $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc \
+	flow/global_route.tcl $(ROUTE_HOOK_TCL)
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) \
+	ODB_FILE=$(FLOW_RESULTS)/5_3_fillcell.odb
+
+$(FLOW_KEYS)/5_4_eco.key: $(ECO_INPUTS) flow/config.mk FORCE
+	@$(call FLOW_KEY,5_4_eco,$(ECO_INPUTS) $(foreach section,Repair Routing Finish,flow/config.mk@$(section)))
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_KEYS)/5_4_eco.key
+	@echo "flow: 5_4_eco"
+	@mkdir -p $(FLOW_WORK)/reports
+	@$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ECO_EXTRA_SDC= ECO_ODB_FILE=$@ ECO_REPORT_FILE=$(FLOW_WORK)/reports/eco.txt \
+	  > /dev/null 2>&1 || { tail -30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	@grep -E "^ECO: " $(FLOW_LOGS)/5_4_eco.log | grep -vE "^ECO: (slack|changed)"
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+	@$(ORFS) do-5_route.sdc > /dev/null
+	cp $< $@
 
 # Final database, netlist, parasitics and the flow's own timing and drop reports
 $(FLOW_KEYS)/6_final.key: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl flow/config.mk FORCE
