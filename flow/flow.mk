@@ -80,7 +80,7 @@ $(eval $(call flow_stage,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,Repair Routing))
 $(eval $(call flow_stage,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,Finish))
 
 # Post-route ECO on the extracted layout, in both modes at both corners
-# The stage clears ECO_EXTRA_SDC, which only a trial sets.
+# The stage clears ECO_EXTRA_SDC, which only eco-trial sets.
 ECO_INPUTS := $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc \
 	flow/global_route.tcl $(ROUTE_HOOK_TCL)
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) \
@@ -99,6 +99,19 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_KEYS)/5_4_eco.key
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
 	@$(ORFS) do-5_route.sdc > /dev/null
 	cp $< $@
+
+# ECO trial on tighter constraints, in a folder of its own
+ECO_TRIAL := $(FLOW_WORK)/eco_trial
+ECO_TRIAL_SDC := tests/eco/tight.sdc
+
+.PHONY: eco-trial
+eco-trial: $(ECO_INPUTS) $(ECO_TRIAL_SDC)
+	@rm -rf $(ECO_TRIAL) && mkdir -p $(ECO_TRIAL)
+	@echo "flow: ECO trial with $(ECO_TRIAL_SDC)"
+	@$(ECO_RUN) RUN_LOG_NAME_STEM=eco_trial ECO_EXTRA_SDC=$(abspath $(ECO_TRIAL_SDC)) \
+	  ECO_ODB_FILE=$(ECO_TRIAL)/5_4_eco.odb ECO_REPORT_FILE=$(ECO_TRIAL)/eco.txt \
+	  > /dev/null 2>&1 || { tail -30 $(FLOW_LOGS)/eco_trial.log; exit 1; }
+	@grep -E "^ECO: " $(FLOW_LOGS)/eco_trial.log | grep -vE "^ECO: (slack|changed)"
 
 # Final database, netlist, parasitics and the flow's own timing and drop reports
 $(FLOW_KEYS)/6_final.key: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl flow/config.mk FORCE
