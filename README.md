@@ -66,7 +66,7 @@ Open:
 | model/ | Python reference model, case generator, Murphi models of tile residency, macro and cell simulation models |
 | tests/ | Generated cases (tests/cases/), scan shift and four-state harnesses |
 | constraints/ | One SDC for each mode (`func`, `shift`) |
-| flow/ | Layout settings and hook scripts: floorplan, macros, pins, power grid, scan, clock tree, repair, routing, views |
+| flow/ | Layout settings and hook scripts: floorplan, macros, pins, power grid, scan, clock tree, repair, routing, post-route ECO, views |
 | scripts/ | The project's own checks |
 | tools/ | Everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | signoff/ | Sign-off configuration, the specification's limits, and the open items (signoff/pending) |
@@ -92,7 +92,8 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make flow-ci` | Layout through placement, with the placed-design checks |
 | `make equiv` | Equivalence of the synthesized netlist with the RTL |
 | `make early` | Early sign-off on the placed design |
-| `make flow-final` | Layout to the final DEF and GDS |
+| `make flow-final` | Layout to the final DEF and GDS, through the post-route ECO stage (record "Post-route ECO stage" in runs/) |
+| `make eco-trial` | The ECO stage on tighter clocks, into build/flow/eco_trial |
 | `make scan-shift` | Scan shift through every chain of a placed netlist |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC (runs/views.rst) |
 | `make own-checks` | Grant loop, SLVT share, layout check, four-state run and scan shift on the routed layout |
