@@ -83,6 +83,47 @@ scheme = "qualified"
 from = ["u_regs.reg_base", "u_regs.reg_width", "u_regs.reg_height", "u_regs.reg_stride", "u_regs.reg_box_count", "u_regs.reg_mean_r", "u_regs.reg_mean_g", "u_regs.reg_mean_b", "u_regs.reg_scale_r", "u_regs.reg_scale_g", "u_regs.reg_scale_b", "u_regs.box_words_q", "u_regs.reg_box_index"]
 reason = "the frame registers and the staged box are taken into the core domain only on a START or commit fire, which follows the synchronized request, and the APB transfer waits for the acknowledge, so they are stable while taken"
 
+# Planted faults, one for each review finding that the bench catches
+[[fault]]
+name = "fill_wrap"
+patch = "tests/faults/fill_wrap.patch"
+fails = "bench:run/test=edges,case=edges,case2=last_column"
+
+[[fault]]
+name = "frame_bottom"
+patch = "tests/faults/frame_bottom.patch"
+fails = "bench:run/test=edges,case=edges,case2=last_column"
+
+[[fault]]
+name = "page_cross"
+patch = "tests/faults/page_cross.patch"
+fails = "bench:run/test=edges,case=edges,case2=last_column"
+
+[[fault]]
+name = "coordinate_wrap"
+patch = "tests/faults/coordinate_wrap.patch"
+fails = "bench:run/test=edges,case=edges,case2=last_column"
+
+[[fault]]
+name = "unpinned"
+patch = "tests/faults/unpinned.patch"
+fails = "bench:run/test=scattered,case=scattered"
+
+[[fault]]
+name = "victim_unstalled"
+patch = "tests/faults/victim_unstalled.patch"
+fails = "bench:run/test=workload,case=workload"
+
+[[fault]]
+name = "pt_reset"
+patch = "tests/faults/pt_reset.patch"
+fails = "bench:run/test=core_reset,case=small"
+
+[[fault]]
+name = "stray_taken"
+patch = "tests/faults/stray_taken.patch"
+fails = "bench:run/test=axi_error,case=small"
+
 # Supply feed points
 # Bump pads of 16 um on a 50 um pitch for each rail, VDD and VSS interleaved, as points on
 # the M9 straps under each pad; written by scripts/power_sources.py from build/flow/final.def.
