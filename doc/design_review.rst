@@ -15,6 +15,10 @@ and DR-27 from a bench probe of the fill's run gathering after freeze. The last 
 the test or run that covers each finding, and its state. A check marked shown
 passed in the first bench run at three lanes or in the last run of
 ``make model``. A check marked open has not yet run, or does not yet exist.
+A fault named there is planted by the sign-off's faults check, which restores
+the finding in a copy of the RTL and passes only if the named bench run then
+fails. Such a fault is marked shown where that run was seen to fail (run
+record Planted faults for the review findings).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +38,9 @@ passed in the first bench run at three lanes or in the last run of
        Five lanes reopen the plan.
      - Bench run ``test=workload`` (FIGURE pixels_per_lane_cycle), shown.
        The grant loop slack report on the routed layout (+346.1 ps at SS,
-       ``make grant-loop``), shown.
+       ``make grant-loop``), shown. With lanes tested against requests again
+       (``request_conflict.patch``) the workload reads 0.5096, above the
+       specification's 0.4, so no check catches that fault and none is planted.
    * - DR-2
      - Fill writes took all four banks of a row parity and stalled every lane,
        about 3,700 cycles of 30,720 in the workload.
@@ -44,14 +50,19 @@ passed in the first bench run at three lanes or in the last run of
        priority only when the buffer is nearly full and a lane waits.
      - Bench run ``test=workload``, bit-exact with all lanes busy, shown. A
        check that a fill completes while all lanes fetch is open, because the
-       bench stays at the ports.
+       bench stays at the ports. With the fill's writes above the lanes again
+       (``fill_first.patch``) the workload reads 0.4932 (33,223 cycles against
+       30,375), above the specification's 0.4, so the goals check cannot catch
+       it and no fault is planted.
    * - DR-3
      - Sixteen outstanding 3-beat bursts at 120 cycles of latency gave 0.39
        beat a cycle, and modelled runs reached 0.34 to 0.40 per lane.
      - high
      - One burst covers a source row of up to four adjacent tiles (up to 12
        beats), and each lane's next band is prefetched.
-     - Bench run ``test=workload``, shown.
+     - Bench run ``test=workload``, shown. With one tile a burst and no
+       prefetch again (``one_tile_no_prefetch.patch``) the workload reads
+       0.4282, above the specification's 0.4, so no fault is planted.
    * - DR-4
      - A requested tile that was resident was not pinned, so LRU or prefetch
        evicted it while its lane waited (0.031 pixels per lane per cycle).
@@ -59,14 +70,16 @@ passed in the first bench run at three lanes or in the last run of
      - A request reserves all its tiles at once. Reserved and filling tiles
        are never evicted. Prefetch takes only free or unreserved slots.
      - Murphi model (``make model``, progress and eviction properties) and
-       bench run ``test=scattered``, shown.
+       bench run ``test=scattered``, shown. Fault ``unpinned`` fails
+       ``test=scattered`` on a stream beat, shown.
    * - DR-5
      - A 48-byte tile row crosses a 4 KB boundary when its address mod 4096 is
        4064 or 4080 (tile column 85 at a 4 KB-aligned base).
      - high
      - Such a burst is split in two.
      - Assertion in the bench's memory on every burst, and the ``edges`` case
-       at tile column 85, shown.
+       at tile column 85, shown. Fault ``page_cross`` fails ``test=edges`` at
+       the memory's 4 KB check, shown.
    * - DR-6
      - With the pass-through stages under the core reset, a reset of N cycles
        lost about N + 4 words.
@@ -74,7 +87,9 @@ passed in the first bench run at three lanes or in the last run of
      - The two stages have no reset.
      - The bench's every-cycle latency check through the ``test=core_reset``
        run, shown on the RTL. The same run on both netlists, in the sign-off's
-       gate-level check (24 of 24 items), shown.
+       gate-level check (24 of 24 items), shown. Fault ``pt_reset`` fails
+       ``test=core_reset`` at the latency check, shown, though in the reset at
+       the start of the run and not in the one in mid-frame.
    * - DR-7
      - With 16 bursts outstanding, a 20-cycle core reset let old beats be
        written as new tiles, and a packet was cut without ``m_axis_tlast``.
@@ -82,7 +97,9 @@ passed in the first bench run at three lanes or in the last run of
      - ``core_rst_n`` resets the AXI read and stream ports at both ends. A beat
        with no burst outstanding is dropped and flagged.
      - Bench runs ``test=core_reset`` (access in the first cycle after) and
-       ``test=axi_error`` (stray beat), shown.
+       ``test=axi_error`` (stray beat), shown. Fault ``stray_taken`` fails
+       ``test=axi_error``, where STRAY_BEAT stays clear after a stray beat,
+       shown.
    * - DR-8
      - Origin 1900.5, step 1.0, width 20 reached tile column 120, which does
        not exist. Origin 1900.0, step 100.0, width 128 wrapped to 8.0.
@@ -90,13 +107,15 @@ passed in the first bench run at three lanes or in the last run of
      - Coordinates saturate, and x, x + 1, y and y + 1 are clamped to the
        frame before the mask, tiles and addresses are derived. The model
        clamps the same way.
-     - The ``edges`` case, bit-exact against the model, shown.
+     - The ``edges`` case, bit-exact against the model, shown. Fault
+       ``coordinate_wrap`` fails ``test=edges`` on a stream beat, shown.
    * - DR-9
      - 1080 = 67 x 16 + 8, so tile row 67 read rows 1080 to 1087.
      - medium
      - Rows at or below the frame height are not read.
      - The bench's memory flags any read outside the frame, and the ``edges``
-       case has a box on the bottom tile row, shown.
+       case has a box on the bottom tile row, shown. Fault ``frame_bottom``
+       fails ``test=edges`` with a read outside the frame, shown.
    * - DR-10
      - The lane clock gates' enable was 0 or unknown during reset, so lane
        flops never saw the synchronous reset and ``m_axis_tvalid`` was X.
@@ -119,7 +138,9 @@ passed in the first bench run at three lanes or in the last run of
        victim ``registered_victim`` and ``registered_victim_unstalled``
        (DR-23), shown. Bench runs on case
        ``small``, whose box 5 starts on box 0's origin, and the workload's
-       clusters, bit-exact, shown.
+       clusters, bit-exact, shown. Fault ``victim_unstalled``, which uses the
+       registered victim in the cycle after a lookup or an allocation, fails
+       ``test=workload`` on a stream beat, shown.
    * - DR-12
      - With two slots and two tiles a lane, lane 0 held tile 0 and lane 1
        tile 1, and each requested tile 2 while keeping its own. Both slots
@@ -141,16 +162,19 @@ passed in the first bench run at three lanes or in the last run of
      - A lane takes its pair-queue entry when it queues a fetch, so a queued
        fetch waits only for the arbiter and its slot leaves the queue in
        bounded time.
-     - Bench run ``test=backpressure`` on case ``random3``, shown. Whether
-       that run would catch the fault again has not been checked, so the
-       coverage is open.
+     - Bench run ``test=backpressure`` on case ``random3``, shown. With the
+       entry taken at the grant again (``late_entry.patch``) that run still
+       passes, also with seeds 1 to 40 and with DR-14's eight row entries
+       added. No run is known to catch the fault, so the coverage is open.
    * - DR-14
      - With eight row table entries in each output half, case ``scattered``
        ran past the testbench's watchdog. A slow lane held its row in a
        closed half while every other lane waited for room.
      - high
      - Each half has 16 row table entries.
-     - Bench run ``test=scattered``, shown.
+     - Bench run ``test=scattered``, shown. With eight entries again
+       (``short_row_table.patch``) every run passes, ``scattered`` included, so
+       the bench no longer shows this finding and it has no fault.
    * - DR-15
      - The interface promised no wait state on the first access after
        ``presetn`` rises, but the APB logic leaves reset two ``pclk`` edges
@@ -303,4 +327,5 @@ passed in the first bench run at three lanes or in the last run of
        after RTL freeze (the specification's RTL freeze section).
      - Bench run ``test=edges`` with its second frame of case
        ``last_column``, shown (it failed on the frozen RTL with a read
-       outside the frame).
+       outside the frame). Fault ``fill_wrap`` fails that run with the same
+       read, shown.
