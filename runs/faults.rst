@@ -60,8 +60,10 @@ Fault                   Message of the named run
 ======================= ==========================================================================================
 
 The whole command took 4 min 33 s of wall time, and the faults check alone
-206 s at four threads, so it adds about three and a half minutes to every
-whole sign-off. Each fault rebuilds the bench and runs all twelve runs.
+206 s at four threads. The same command on commit bfa1f18 passed again, with
+226 s for the faults check in 4 min 46 s, so the check adds about four minutes
+to every whole sign-off. Each fault rebuilds the bench and runs all twelve
+runs.
 
 Note that ``pt_reset`` fails at the third core edge of every run, while
 ``core_rst_n`` is still low from the start. It therefore does not show that
