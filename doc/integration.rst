@@ -9,6 +9,33 @@ passes through it from west to east. The SoC carries two instances, one for
 each NPU cluster. The ports and registers are specified in doc/interface.rst,
 and the design in doc/specification.rst.
 
+Placing the block
+-----------------
+
+The block is a rectangle of 257.634 x 162.000 um (41,736.7 um2), long side east
+to west, with its origin at the lower left corner. It was signed off in the R0
+orientation. You can also place it mirrored about its vertical axis (MY), which
+swaps the east and west edges and keeps the rows and the M8 and M9 straps on
+the ASAP7 grids. Do not rotate it (R90, R270), because every routing layer has
+a fixed preferred direction. Place the origin on the 0.054 um placement grid
+and the M9 straps on your bump columns (see Power).
+
+The pins lie on four edges, on the layers below. The LEF of the release gives
+each shape.
+
+=========== ============================================ ====== ================= =====================
+Edge        Ports                                        Pins   Layers            Span along the edge
+=========== ============================================ ====== ================= =====================
+North       ``m_axi_*``                                  188    M5 (117), M7 (71) x 65.1 to 175.9 um
+East        ``pt_out_*``                                 289    M4 (162), M6 (127) y 107.3 to 159.9 um
+East        ``m_axis_*``                                 163    M4 (95), M6 (68)  y 2.0 to 35.1 um
+West        ``pt_in_*``                                  289    M4 (167), M6 (122) y 107.3 to 159.9 um
+South       ``apb_*``, ``irq``                           82     M5 (49), M7 (33)  x 2.0 to 63.9 um
+South       ``core_clk``, ``pclk``                       2      M5, M7            x 103.5, 108.8 um
+South       ``scan_*``                                   18     M5 (10), M7 (8)   x 99.2 to 128.2 um
+South       ``core_rst_n``, ``presetn``                  2      M7, M5            x 120.8, 120.7 um
+=========== ============================================ ====== ================= =====================
+
 Clocks
 ------
 

@@ -875,14 +875,15 @@ Power
 -----
 
 The grid has followpins on M1 and M2, straps on M5 where the via stack needs
-them, and a mesh on M8 and M9 that carries the current (straps 1.6 um wide at a
-10.8 um pitch on both layers). Signals route on M1 to M7. Each macro's M4
+them, and a mesh on M8 and M9 that carries the current (straps at a 10.8 um
+pitch on both layers, 0.8 um wide on M8 and 1.6 um wide on M9). Signals route on M1 to M7. Each macro's M4
 supply pins are reached by the M5 straps over it. The static IR drop is judged
 at 3% of the supply on each rail, with each SRAM taken as 2 mW, and with the
 supply fed at bump sites on a 50 um pitch for each rail, as points on the M9
 straps under each pad, not over the whole top layer. The SRAM figure rests on
-the abstract views, so the power and IR-drop figures are estimates. Neither has
-been measured yet.
+the abstract views, so the power and IR-drop figures are estimates. The
+sign-off measures both on the routed layout, and the integration notes give
+the figures.
 
 Verification
 ------------
