@@ -6,6 +6,11 @@ module crf_tb;
   localparam real APB_PERIOD = 5.0;
   localparam real APB_PHASE = 1.3;
 
+  // Memory latency and rvalid gaps of the random, edges and backpressure runs
+  localparam int  LATENCY_MIN = 1;
+  localparam int  LATENCY_MAX = 250;
+  localparam int  GAP_PERCENT = 20;
+
   // Run settings
   string       test_name;
   string       case_name;
@@ -217,6 +222,8 @@ module crf_tb;
     note($sformatf("memory: %0d bursts, at most %0d outstanding, %0d beats, %0d with SLVERR, %0d gap cycles",
                    u_memory.accepted_bursts, u_memory.peak_outstanding, u_memory.accepted_beats,
                    u_memory.error_beats, u_memory.gap_cycles));
+    note($sformatf("memory: latency %0d to %0d core cycles drawn", u_memory.shortest_latency,
+                   u_memory.longest_latency));
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -568,6 +575,19 @@ module crf_tb;
     $display("FIGURE cycles %0d", longint'(cycles + 0.5));
   endtask
 
+  // Draw each burst's latency from the stated range and leave seeded gaps in rvalid. Plusargs can set
+  // other values, to repeat a run against other memory timing.
+  task automatic vary_memory(input int gap_percent);
+    u_memory.latency_min = LATENCY_MIN;
+    u_memory.latency_max = LATENCY_MAX;
+    u_memory.gap_percent = gap_percent;
+    void'($value$plusargs("latency_min=%d", u_memory.latency_min));
+    void'($value$plusargs("latency_max=%d", u_memory.latency_max));
+    void'($value$plusargs("gap_percent=%d", u_memory.gap_percent));
+    note($sformatf("memory latency %0d to %0d core cycles a burst, rvalid gaps %0d%%", u_memory.latency_min,
+                   u_memory.latency_max, u_memory.gap_percent));
+  endtask
+
   task automatic test_frame();
     program_case();
     run_frame();
@@ -575,8 +595,8 @@ module crf_tb;
 
   task automatic test_backpressure();
     u_sink.ready_percent = 60;
-    u_memory.gap_percent = 30;
     u_memory.arready_percent = 70;
+    vary_memory(30);
     note("random tready, rvalid gaps and arready");
     program_case();
     run_frame();
@@ -1232,8 +1252,10 @@ module crf_tb;
 
     case (test_name)
       "workload":     test_workload();
-      "random":       test_frame();
-      "edges":        test_frame();
+      "random", "edges": begin
+        vary_memory(GAP_PERCENT);
+        test_frame();
+      end
       "scattered":    test_frame();
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();

@@ -34,7 +34,8 @@ module crf_tb_axi_memory (
   longint      line_stride = 1;
   logic [39:0] error_low = '0;
   logic [39:0] error_high = '0;
-  int          latency = 120;
+  int          latency_min = 120;
+  int          latency_max = 120;
   int          gap_percent = 0;
   int          arready_percent = 100;
   logic [31:0] random_state;
@@ -63,6 +64,8 @@ module crf_tb_axi_memory (
   bit          missing_rlast_request = 1'b0;
   int          rlast_faults = 0;
   longint      gap_cycles = 0;
+  int          shortest_latency = 0;
+  int          longest_latency = 0;
 
   initial begin
     int seed;
@@ -90,6 +93,20 @@ module crf_tb_axi_memory (
 
   function automatic bit chance(input int percent);
     return (draw() % 100) < 32'(percent);
+  endfunction
+
+  // Draw a burst's latency in core cycles. Bursts still answer in order, so a short draw behind a long
+  // one waits for it.
+  function automatic int burst_latency();
+    int value;
+    value = latency_min;
+    if (latency_max > latency_min)
+      value += int'(draw() % 32'(latency_max - latency_min + 1));
+    if (accepted_bursts == 0 || value < shortest_latency)
+      shortest_latency = value;
+    if (accepted_bursts == 0 || value > longest_latency)
+      longest_latency = value;
+    return value;
   endfunction
 
   function automatic bit inside_frame(input logic [39:0] address);
@@ -190,7 +207,7 @@ module crf_tb_axi_memory (
       // Address handshake
       if (arvalid === 1'b1 && arready) begin
         check_burst(araddr, int'(arlen) + 1);
-        bursts.push_back('{address: araddr, beats: int'(arlen) + 1, due: cycle + longint'(latency)});
+        bursts.push_back('{address: araddr, beats: int'(arlen) + 1, due: cycle + longint'(burst_latency())});
         accepted_bursts++;
       end
       outstanding = bursts.size();
