@@ -74,7 +74,7 @@
    "+test=apb_reset +case=small",
    "+test=backpressure +case=random3 +seed=3",
    "+test=axi_error +case=small",
-   "+test=registers +case=small"
+   "+test=registers +case=small +seed=5"
   ]
  },
  "spec": "doc/specification.rst",

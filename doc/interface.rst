@@ -42,6 +42,11 @@ Port           Dir Width Description
 ``scan_out``   out 8     Scan chain outputs, 0 while ``scan_mode`` is 0
 ============== === ===== =====================================================
 
+``pclk`` can run at any period of 5 ns or more and at any phase to ``core_clk``,
+because the two clock domains meet only through four-phase handshakes and
+synchronized levels. The testbench exercises ``pclk`` periods from 5 ns to
+20 ns.
+
 AXI4 read master
 ~~~~~~~~~~~~~~~~
 

@@ -3,8 +3,10 @@
 module crf_tb;
   import crf_tb_pkg::*;
 
+  // APB clock of most runs, and the periods that the random and registers runs draw from
   localparam real APB_PERIOD = 5.0;
   localparam real APB_PHASE = 1.3;
+  localparam int  APB_PERIOD_MAX_PS = 20000;
 
   // Memory latency and rvalid gaps of the random, edges and backpressure runs
   localparam int  LATENCY_MIN = 1;
@@ -49,14 +51,34 @@ module crf_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  real apb_period = 0.0;
+  real apb_phase;
+
+  // Draw the APB period in steps of 2 ps, so that each half is a whole number of picoseconds, and the
+  // phase of the first edge anywhere in the period
   initial begin
+    string       name;
+    int          seed;
+    logic [31:0] state;
+    apb_period = APB_PERIOD;
+    apb_phase = APB_PHASE;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    if (name == "random" || name == "registers") begin
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      state = next_state(seed_state(seed, 4));
+      apb_period = APB_PERIOD + 0.002 * real'(state % 32'((APB_PERIOD_MAX_PS - 5000) / 2 + 1));
+      state = next_state(state);
+      apb_phase = 0.001 * real'(state % 32'($rtoi(apb_period * 1000.0 + 0.5)));
+    end
     pclk = 1'b0;
-    #(APB_PHASE);
+    #(apb_phase);
     forever begin
       pclk = 1'b1;
-      #(APB_PERIOD / 2.0);
+      #(apb_period / 2.0);
       pclk = 1'b0;
-      #(APB_PERIOD / 2.0);
+      #(apb_period / 2.0);
     end
   end
 
@@ -529,13 +551,13 @@ module crf_tb;
 
   task automatic assert_apb_reset();
     @(posedge pclk);
-    #(APB_PERIOD * 0.22);
+    #(apb_period * 0.22);
     presetn = 1'b0;
   endtask
 
   task automatic release_apb_reset();
     @(posedge pclk);
-    #(APB_PERIOD * 0.22);
+    #(apb_period * 0.22);
     presetn = 1'b1;
   endtask
 
@@ -771,7 +793,7 @@ module crf_tb;
       join
       // The core may have written the entry before the reset, and its acknowledge then reaches the APB
       // side up to three pclk cycles after core_rst_n fell
-      if (u_apb.end_time > reset_time + 3 * APB_PERIOD && !slave_error)
+      if (u_apb.end_time > reset_time + 3 * apb_period && !slave_error)
         fail($sformatf("BOX_COMMIT waiting when core_rst_n fell %0.1f ns into its access phase ended %0.1f ns later, %s",
                        0.3 + 0.5 * step, u_apb.end_time - reset_time,
                        $sformatf("after %0d wait states, without PSLVERR", waits)));
@@ -1179,13 +1201,13 @@ module crf_tb;
     end
     total_beats = u_sink.total_beats;
 
-    // Commit one descriptor to three entries back to back with the core clock ten times slower. The
+    // Commit one descriptor to three entries back to back with the core clock at twice the APB period. The
     // acknowledge of a commit then falls some pclk cycles after its transfer ends, and the next request
     // must wait for it, or the next entry keeps its old box.
     note("commits back to back with a slow core clock");
     stage_case_box(0);
     fast_period = core_period;
-    core_period = 10.0 * fast_period;
+    core_period = 2.0 * apb_period;
     wait_core_cycles(2);
     for (int b = box_count - 1; b >= box_count - 3; b--) begin
       u_apb.chain = (b != box_count - 3);
@@ -1242,10 +1264,14 @@ module crf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     cycle_limit = (test_name == "workload") ? 120000 : 80000;
+
+    // Give a run with a slow APB clock as many pclk cycles as one at 5 ns
+    wait (apb_period != 0.0);
+    cycle_limit = longint'(real'(cycle_limit) * apb_period / APB_PERIOD);
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
-    note($sformatf("test %s, case %s, core clock %0.3f ns, APB clock %0.3f ns", test_name, case_name,
-                   core_period, APB_PERIOD));
+    note($sformatf("test %s, case %s, core clock %0.3f ns, APB clock %0.3f ns, first pclk edge at %0.3f ns",
+                   test_name, case_name, core_period, apb_period, apb_phase));
 
     load_case();
     initial_reset();
