@@ -736,6 +736,14 @@ fetch or a fetch in any read or interpolation stage, or has a full or
 half-filled entry in its pair queue. The reset term lets the lane's flops see
 the synchronous reset. The gate's test enable is ``scan_en``.
 
+The offer and busy terms come from flip-flops and change only at rising edges
+of ``core_clk``, and the gate latches its enable while ``core_clk`` is low. The
+lane's clock therefore has an edge at a rising edge of ``core_clk`` exactly
+when a term was high in the cycle before it. Its last edge is the one at which
+the lane becomes idle, and it stops from the next rising edge on. The reset term
+is the exception, because the core reset is asserted between edges, so the edge
+that follows its assertion may or may not come.
+
 Sizing
 ------
 

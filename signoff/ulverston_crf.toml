@@ -83,6 +83,14 @@ scheme = "qualified"
 from = ["u_regs.reg_base", "u_regs.reg_width", "u_regs.reg_height", "u_regs.reg_stride", "u_regs.reg_box_count", "u_regs.reg_mean_r", "u_regs.reg_mean_g", "u_regs.reg_mean_b", "u_regs.reg_scale_r", "u_regs.reg_scale_g", "u_regs.reg_scale_b", "u_regs.box_words_q", "u_regs.reg_box_index"]
 reason = "the frame registers and the staged box are taken into the core domain only on a START or commit fire, which follows the synchronized request, and the APB transfer waits for the acknowledge, so they are stable while taken"
 
+# Lane clock gates, checked from inside the lanes, which design.json's bench may not reach
+[[extra_bench]]
+top = "crf_tb"
+files = ["tb/crf_tb_pkg.sv", "tb/crf_tb_apb_driver.sv", "tb/crf_tb_axi_memory.sv", "tb/crf_tb_stream_sink.sv",
+         "tb/crf_tb_passthrough.sv", "tb/crf_tb.sv", "tb/crf_tb_lane_clock.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +case=random1 +seed=1", "+test=core_reset +case=small"]
+
 # Supply feed points
 # Bump pads of 16 um on a 50 um pitch for each rail, VDD and VSS interleaved, as points on
 # the M9 straps under each pad; written by scripts/power_sources.py from build/flow/final.def.
