@@ -945,7 +945,7 @@ after ``presetn`` rises.
      - The fixed workload with ``m_axis_tready`` high, and the figure ``pixels_per_lane_cycle``
      - DR-1, DR-2, DR-3, DR-11
    * - ``random`` (random1, random2, wide)
-     - Random frames and boxes, a base address above 4 GB, all 64 entries of the box store
+     - Random frames and boxes, a base address above 4 GB, all 64 entries of the box store, drawn memory latency and APB clock
      - 
    * - ``edges`` (edges, last_column)
      - Edges, coordinate limit, 4 KB split, last tile row, then a run from tile column 511 with columns 0 and 1 queued
@@ -960,7 +960,7 @@ after ``presetn`` rises.
      - APB reset alone in mid-frame, the dropped completion, FRAME_RUNNING and the refused START and BOX_COMMIT while the old frame runs
      - DR-11, DR-15
    * - ``backpressure`` (random3)
-     - Random ``m_axis_tready`` and ``m_axi_arready``, and gaps in ``m_axi_rvalid``
+     - Random ``m_axis_tready`` and ``m_axi_arready``, gaps in ``m_axi_rvalid`` and drawn memory latency
      - DR-13
    * - ``axi_error`` (small)
      - An SLVERR beat, a stray beat, then a clean frame

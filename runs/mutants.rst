@@ -131,3 +131,119 @@ fill row wait on the busy mask, for any slot, in the workload, random1,
 random3 (with its backpressure), edges, scattered and wide cases, also with
 the memory latency cut from 120 cycles to 30, 8 and 2. The control draw keeps
 99 and 112.
+
+Memory timing, APB clock and lane clock gates
+---------------------------------------------
+
+The bench now draws the memory latency of each burst (1 to 250 core cycles)
+and leaves gaps in ``m_axi_rvalid`` in the ``random``, ``edges`` and
+``backpressure`` runs, and draws the APB period (5 to 20 ns) and phase in the
+``random`` and ``registers`` runs (tb/README.rst, Drawn timing). The
+``workload`` run keeps its fixed timing and its figure of 0.5394. A lane clock
+checker runs in an extra bench of the sign-off configuration. Each mutant below
+was applied by hand to a copy of the RTL outside the repository, with a
+plusarg to switch it on, and built with the bench of this commit::
+
+    verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module crf_tb \
+        -Mdir COPY_tb tb/crf_tb_pkg.sv tb/crf_tb_apb_driver.sv tb/crf_tb_axi_memory.sv \
+        tb/crf_tb_stream_sink.sv tb/crf_tb_passthrough.sv tb/crf_tb.sv COPY/*.sv \
+        model/macros/*.sv model/cells/ICGx1_ASAP7_75t_R.sv tb/crf_tb_lane_clock.sv
+    COPY_tb/Vcrf_tb +test=random +case=random1 +seed=1 +m12 +period_ns=1.0
+
+========== ============================================================ ======================================
+Mutant     Change                                                       Result with this bench
+========== ============================================================ ======================================
+3          crf_seq.sv:1085, need_q bit stuck at 1 in the need order     Not rerun, survives (below)
+12         crf_clock_gate.sv:10, scan_en stuck at 1 at one lane's gate  Caught by the lane clock check
+18         ulverston_crf.sv:332, busy slot mask bit 3 stuck at 0        Survives in every run and seed tried
+19         crf_lane.sv:452, tile wait state compare                     Not rerun, survives (below)
+========== ============================================================ ======================================
+
+Mutant 18
+~~~~~~~~~
+
+With bit 3 of ``busy_slots`` held at 0, the twelve runs pass with the drawn
+latency, with every latency set to 1 (``+latency_min=1 +latency_max=1
++gap_percent=0``, the first beat at the first edge after the address
+handshake) and with latencies of 0 to 8. So do 56 runs of the cases random1,
+random2, random3 (backpressure), wide, edges, scattered and workload under
+seeds 1 to 8, both at the drawn latency and at latency 1. A probe in the fill
+unit of the same copy counted the cycles in which a tile row waited on the
+busy mask, for any slot, and found none in any of these runs. It also measured
+the cycles from a slot's last cycle in any lane's ``queued_slots`` to the
+arrival of the first tile row of its next tile. The shortest was 28 cycles at
+latency 1, and 35 at the drawn latency.
+
+The mask can only matter when a lane's queued fetches still name a slot that
+has been given to a new tile, and that tile's first row has already come. The
+new tile needs a victim allocation, the fill's run with its nine-cycle row
+address, a burst and three beats before its first row exists. Queued fetches
+wait only for the arbiter, because a lane takes its output entry before it
+queues a fetch, so ``m_axis_tready`` does not hold them. Memory timing can only
+lengthen the fill's side, and the port has one ID, so the memory may not
+return a later burst first (interface specification, AXI4 read master). No
+port-level stimulus the bench may apply shortens that path, and mutant 18 is
+left as a survivor that the mask's margin hides.
+
+Mutant 12
+~~~~~~~~~
+
+``tb/crf_tb_lane_clock.sv`` is bound into every lane by the sign-off's
+``[[extra_bench]]`` entry. Its bound is the sentence added to the
+specification's Scan and clock gating section. With ``scan_en`` held at 1 at
+every lane's gate, both runs of the extra bench fail on the first idle cycle
+after the core reset, at 24.0 ns (random1) and 15.0 ns (core_reset)::
+
+    %Error: crf_tb_lane_clock.sv:40: ... crf_tb.dut.u_lane[2].u_lane_clock_check:
+        lane clock ran a cycle after the lane went idle
+
+All three lanes close their gate at those times in the runs without the
+mutant, so a gate held open at any one lane fails there too. With every
+mutant switched off, the checker passes in all twelve runs of design.json on
+the copy, with 72 reports of gates closing, and it passes on the RTL itself in
+both runs of the extra bench (below). Its first version also judged the cycle in which ``core_rst_n`` falls,
+and failed in the ``commit_reset`` run, because the reset term is asserted
+between edges. The checker no longer judges that cycle, and the specification
+says so.
+
+``signoff run signoff/ulverston_crf.toml --only lock,design,bench,coverage -j 4
+--out build/signoff/bench`` accepted the extra bench. The coverage check built
+it with the bound checker and ran both of its runs to ``BENCH PASS``. The
+sign-off's mutants check was not run, so the catch of mutant 12 through the
+extra bench is shown only by hand.
+
+Sign-off on the bench
+~~~~~~~~~~~~~~~~~~~~~
+
+The same command, on the committed bench and extra bench, ends::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        16 of 16 items passed, 172 s
+    PASS  coverage     3 of 3 items passed, 175 s
+    figures: bench_pixels_per_lane_cycle=0.5394 bench_cycles=30375
+    SIGNOFF PARTIAL ulverston_crf (not signed off): 4 passed; not run: mutants, ...
+
+The twelve runs take 2.84 s of simulation together (``rtl_simulation_s``), and
+``pclk`` was applied at 5.0, 10.9, 11.28, 16.05 and 16.14 ns. Coverage is 100%
+of lines (1,689) and 99.6% of branches (702 of 705), the same as by the bench
+of design.json alone. The gate-level simulation and the mutants check were not
+run on this bench.
+
+Earlier catches and mutants 3 and 19
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs that catch mutants 2, 25, 26, 97 and 103 now have drawn timing, so
+they were repeated by hand. Each still fails at the same place as before:
+box 11 (25), box 14 (26) and a second packet of box 0 (97) of ``wide`` with
+seed 4, and entry 4 of the ``registers`` frame with seed 5 (2 and 103). Mutant
+2 also fails there with seeds 1, 2, 3, 4, 9 and 11 (APB periods 9.290 to
+18.356 ns), because the slow-clock commits now run ``core_clk`` at twice the
+APB period, the ratio of the earlier 10 ns against 5 ns.
+
+Mutants 3 and 19 only slow the workload (0.535 and 0.513 against 0.5394). The
+specification gives the workload goal of 0.4 pixels per lane per cycle and the
+bank rate of 0.609 grants per lane per cycle with every tile resident, an
+upper limit. Neither bounds the cycles of any case from below closely enough
+to catch them, and a bound set from the RTL's own figures is not taken. Both
+stay survivors.

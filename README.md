@@ -54,8 +54,10 @@ an upper estimate.
 Open:
 
 - The size is above the plan's 50,000 placed cells, under the limits' ceiling.
-- Mutants 3, 12, 18 and 19 survive; runs/mutants.rst gives the reason for each,
-  and tb/README.rst lists the bench's known weaknesses.
+- Mutants 3, 12, 18 and 19 survived the fourth sign-off. The lane clock check
+  of the sign-off's extra bench catches 12 when it is applied by hand, and the
+  mutants check has not been run since. runs/mutants.rst gives the reason
+  for each survivor, and tb/README.rst lists the bench's known weaknesses.
 
 ## Layout of the repository
 
