@@ -736,6 +736,14 @@ fetch or a fetch in any read or interpolation stage, or has a full or
 half-filled entry in its pair queue. The reset term lets the lane's flops see
 the synchronous reset. The gate's test enable is ``scan_en``.
 
+The offer and busy terms come from flip-flops and change only at rising edges
+of ``core_clk``, and the gate latches its enable while ``core_clk`` is low. The
+lane's clock therefore has an edge at a rising edge of ``core_clk`` exactly
+when a term was high in the cycle before it. Its last edge is the one at which
+the lane becomes idle, and it stops from the next rising edge on. The reset term
+is the exception, because the core reset is asserted between edges, so the edge
+that follows its assertion may or may not come.
+
 Sizing
 ------
 
@@ -938,7 +946,7 @@ after ``presetn`` rises.
      - The fixed workload with ``m_axis_tready`` high, and the figure ``pixels_per_lane_cycle``
      - DR-1, DR-2, DR-3, DR-11
    * - ``random`` (random1, random2, wide)
-     - Random frames and boxes, a base address above 4 GB, all 64 entries of the box store
+     - Random frames and boxes, a base address above 4 GB, all 64 entries of the box store, drawn memory latency and APB clock
      - 
    * - ``edges`` (edges, last_column)
      - Edges, coordinate limit, 4 KB split, last tile row, then a run from tile column 511 with columns 0 and 1 queued
@@ -953,7 +961,7 @@ after ``presetn`` rises.
      - APB reset alone in mid-frame, the dropped completion, FRAME_RUNNING and the refused START and BOX_COMMIT while the old frame runs
      - DR-11, DR-15
    * - ``backpressure`` (random3)
-     - Random ``m_axis_tready`` and ``m_axi_arready``, and gaps in ``m_axi_rvalid``
+     - Random ``m_axis_tready`` and ``m_axi_arready``, gaps in ``m_axi_rvalid`` and drawn memory latency
      - DR-13
    * - ``axi_error`` (small)
      - An SLVERR beat, a stray beat, then a clean frame

@@ -3,8 +3,15 @@
 module crf_tb;
   import crf_tb_pkg::*;
 
+  // APB clock of most runs, and the periods that the random and registers runs draw from
   localparam real APB_PERIOD = 5.0;
   localparam real APB_PHASE = 1.3;
+  localparam int  APB_PERIOD_MAX_PS = 20000;
+
+  // Memory latency and rvalid gaps of the random, edges and backpressure runs
+  localparam int  LATENCY_MIN = 1;
+  localparam int  LATENCY_MAX = 250;
+  localparam int  GAP_PERCENT = 20;
 
   // Run settings
   string       test_name;
@@ -44,14 +51,34 @@ module crf_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  real apb_period = 0.0;
+  real apb_phase;
+
+  // Draw the APB period in steps of 2 ps, so that each half is a whole number of picoseconds, and the
+  // phase of the first edge anywhere in the period
   initial begin
+    string       name;
+    int          seed;
+    logic [31:0] state;
+    apb_period = APB_PERIOD;
+    apb_phase = APB_PHASE;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    if (name == "random" || name == "registers") begin
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      state = next_state(seed_state(seed, 4));
+      apb_period = APB_PERIOD + 0.002 * real'(state % 32'((APB_PERIOD_MAX_PS - 5000) / 2 + 1));
+      state = next_state(state);
+      apb_phase = 0.001 * real'(state % 32'($rtoi(apb_period * 1000.0 + 0.5)));
+    end
     pclk = 1'b0;
-    #(APB_PHASE);
+    #(apb_phase);
     forever begin
       pclk = 1'b1;
-      #(APB_PERIOD / 2.0);
+      #(apb_period / 2.0);
       pclk = 1'b0;
-      #(APB_PERIOD / 2.0);
+      #(apb_period / 2.0);
     end
   end
 
@@ -217,6 +244,8 @@ module crf_tb;
     note($sformatf("memory: %0d bursts, at most %0d outstanding, %0d beats, %0d with SLVERR, %0d gap cycles",
                    u_memory.accepted_bursts, u_memory.peak_outstanding, u_memory.accepted_beats,
                    u_memory.error_beats, u_memory.gap_cycles));
+    note($sformatf("memory: latency %0d to %0d core cycles drawn", u_memory.shortest_latency,
+                   u_memory.longest_latency));
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -522,13 +551,13 @@ module crf_tb;
 
   task automatic assert_apb_reset();
     @(posedge pclk);
-    #(APB_PERIOD * 0.22);
+    #(apb_period * 0.22);
     presetn = 1'b0;
   endtask
 
   task automatic release_apb_reset();
     @(posedge pclk);
-    #(APB_PERIOD * 0.22);
+    #(apb_period * 0.22);
     presetn = 1'b1;
   endtask
 
@@ -568,6 +597,19 @@ module crf_tb;
     $display("FIGURE cycles %0d", longint'(cycles + 0.5));
   endtask
 
+  // Draw each burst's latency from the stated range and leave seeded gaps in rvalid. Plusargs can set
+  // other values, to repeat a run against other memory timing.
+  task automatic vary_memory(input int gap_percent);
+    u_memory.latency_min = LATENCY_MIN;
+    u_memory.latency_max = LATENCY_MAX;
+    u_memory.gap_percent = gap_percent;
+    void'($value$plusargs("latency_min=%d", u_memory.latency_min));
+    void'($value$plusargs("latency_max=%d", u_memory.latency_max));
+    void'($value$plusargs("gap_percent=%d", u_memory.gap_percent));
+    note($sformatf("memory latency %0d to %0d core cycles a burst, rvalid gaps %0d%%", u_memory.latency_min,
+                   u_memory.latency_max, u_memory.gap_percent));
+  endtask
+
   task automatic test_frame();
     program_case();
     run_frame();
@@ -575,8 +617,8 @@ module crf_tb;
 
   task automatic test_backpressure();
     u_sink.ready_percent = 60;
-    u_memory.gap_percent = 30;
     u_memory.arready_percent = 70;
+    vary_memory(30);
     note("random tready, rvalid gaps and arready");
     program_case();
     run_frame();
@@ -751,7 +793,7 @@ module crf_tb;
       join
       // The core may have written the entry before the reset, and its acknowledge then reaches the APB
       // side up to three pclk cycles after core_rst_n fell
-      if (u_apb.end_time > reset_time + 3 * APB_PERIOD && !slave_error)
+      if (u_apb.end_time > reset_time + 3 * apb_period && !slave_error)
         fail($sformatf("BOX_COMMIT waiting when core_rst_n fell %0.1f ns into its access phase ended %0.1f ns later, %s",
                        0.3 + 0.5 * step, u_apb.end_time - reset_time,
                        $sformatf("after %0d wait states, without PSLVERR", waits)));
@@ -1159,13 +1201,13 @@ module crf_tb;
     end
     total_beats = u_sink.total_beats;
 
-    // Commit one descriptor to three entries back to back with the core clock ten times slower. The
+    // Commit one descriptor to three entries back to back with the core clock at twice the APB period. The
     // acknowledge of a commit then falls some pclk cycles after its transfer ends, and the next request
     // must wait for it, or the next entry keeps its old box.
     note("commits back to back with a slow core clock");
     stage_case_box(0);
     fast_period = core_period;
-    core_period = 10.0 * fast_period;
+    core_period = 2.0 * apb_period;
     wait_core_cycles(2);
     for (int b = box_count - 1; b >= box_count - 3; b--) begin
       u_apb.chain = (b != box_count - 3);
@@ -1222,18 +1264,24 @@ module crf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     cycle_limit = (test_name == "workload") ? 120000 : 80000;
+
+    // Give a run with a slow APB clock as many pclk cycles as one at 5 ns
+    wait (apb_period != 0.0);
+    cycle_limit = longint'(real'(cycle_limit) * apb_period / APB_PERIOD);
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
-    note($sformatf("test %s, case %s, core clock %0.3f ns, APB clock %0.3f ns", test_name, case_name,
-                   core_period, APB_PERIOD));
+    note($sformatf("test %s, case %s, core clock %0.3f ns, APB clock %0.3f ns, first pclk edge at %0.3f ns",
+                   test_name, case_name, core_period, apb_period, apb_phase));
 
     load_case();
     initial_reset();
 
     case (test_name)
       "workload":     test_workload();
-      "random":       test_frame();
-      "edges":        test_frame();
+      "random", "edges": begin
+        vary_memory(GAP_PERCENT);
+        test_frame();
+      end
       "scattered":    test_frame();
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();
