@@ -13,28 +13,35 @@ Placing the block
 -----------------
 
 The block is a rectangle of 257.634 x 162.000 um (41,736.7 um2), long side east
-to west, with its origin at the lower left corner. It was signed off in the R0
-orientation. You can also place it mirrored about its vertical axis (MY), which
-swaps the east and west edges and keeps the rows and the M8 and M9 straps on
-the ASAP7 grids. Do not rotate it (R90, R270), because every routing layer has
-a fixed preferred direction. Place the origin on the 0.054 um placement grid
-and the M9 straps on your bump columns (see Power).
+to west, with its origin at the lower left corner. It was built and signed off
+in the R0 orientation, and that is the orientation to use. A mirrored
+placement (MY) would put the pass-through input and the stream port on the
+opposite edges, and has not been checked. Do not rotate the block (R90,
+R270), because every routing layer has one preferred direction.
 
-The pins lie on four edges, on the layers below. The LEF of the release gives
-each shape.
+The pins lie on four edges, on M4 to M7 as the table shows. Their centres lie
+on the layers' tracks (0.048 um on M4 and M5, 0.064 um on M6 and M7), so place
+the origin on a multiple of 0.192 um in x and in y, so that the SoC's tracks
+continue onto the pins. The LEF of the release gives each shape.
 
-=========== ============================================ ====== ================= =====================
-Edge        Ports                                        Pins   Layers            Span along the edge
-=========== ============================================ ====== ================= =====================
-North       ``m_axi_*``                                  188    M5 (117), M7 (71) x 65.1 to 175.9 um
-East        ``pt_out_*``                                 289    M4 (162), M6 (127) y 107.3 to 159.9 um
-East        ``m_axis_*``                                 163    M4 (95), M6 (68)  y 2.0 to 35.1 um
-West        ``pt_in_*``                                  289    M4 (167), M6 (122) y 107.3 to 159.9 um
-South       ``apb_*``, ``irq``                           82     M5 (49), M7 (33)  x 2.0 to 63.9 um
-South       ``core_clk``, ``pclk``                       2      M5, M7            x 103.5, 108.8 um
-South       ``scan_*``                                   18     M5 (10), M7 (8)   x 99.2 to 128.2 um
-South       ``core_rst_n``, ``presetn``                  2      M7, M5            x 120.8, 120.7 um
-=========== ============================================ ====== ================= =====================
+=========== ================================ ====== ====================== ======================
+Edge        Ports                            Pins   Layers (pins)          Span along the edge
+=========== ================================ ====== ====================== ======================
+North       ``m_axi_*``                      188    M5 (117), M7 (71)      x 65.1 to 175.9 um
+East        ``pt_out_*``                     289    M4 (162), M6 (127)     y 107.3 to 159.9 um
+East        ``m_axis_*``                     163    M4 (95), M6 (68)       y 2.0 to 35.1 um
+West        ``pt_in_*``                      289    M4 (167), M6 (122)     y 107.3 to 159.9 um
+South       ``apb_*``, ``irq``               82     M5 (49), M7 (33)       x 2.0 to 63.9 um
+South       ``scan_*``                       18     M5 (10), M7 (8)        x 99.2 to 128.2 um
+South       ``core_clk``, ``pclk``           2      M5, M7                 x 103.5 and 108.8 um
+South       ``core_rst_n``, ``presetn``      2      M7, M5                 x 120.8 and 120.7 um
+=========== ================================ ====== ====================== ======================
+
+The AXI pins lie over the bank row on the north edge. ``pt_in_*`` and
+``pt_out_*`` lie in the northern part of the west and east edges, level with
+the bank row, and ``m_axis_*`` lies in the southern part of the east edge,
+beside the output buffer. On the south edge the APB pins and ``irq`` lie west
+of the box store, and the clocks, resets and scan pins east of it.
 
 Clocks
 ------
@@ -53,9 +60,23 @@ The AXI4 read port and the AXI4-Stream port are synchronous to ``core_clk``, and
 the APB port and ``irq`` to ``pclk``. The block handles every crossing between
 the two clocks itself. It gates the clocks of idle lanes inside, so you supply
 ungated clocks. Port delays count from the mean arrival of the clock at the
-block's registers. The SoC's clock tree must therefore balance the registers
-at the far end of each port against the block's clock insertion delay, which
-the release's Liberty models give.
+block's registers, which is the block's insertion delay:
+
+============ ============ ============ ===========================================
+Clock        SS (ps)      FF (ps)      Source
+============ ============ ============ ===========================================
+``core_clk`` 227.9        133.5        Mean arrival at the registers, sign-off
+``pclk``     106.0        63.1         Mean arrival at the registers, sign-off
+============ ============ ============ ===========================================
+
+The Liberty models of the release carry the same delays inside their
+clock-to-output and setup and hold arcs. Balance the SoC's tree so that the
+registers at the far end of each port are clocked the insertion delay later
+than the block's clock pin, at each corner. The SoC then sees the budgets in
+the table of Port budgets as they stand. A register clocked earlier or later
+moves the difference from one side of the path to the other. The figures come
+from the fifth whole sign-off (runs/signoff-fifth.rst), on the layout of run
+31, whose tree has 19.3 ps of skew at SS.
 
 Resets
 ------
@@ -85,35 +106,33 @@ placed by the west pins and stage 2 by the east pins, so the neighbours on
 both sides have the full 510 ps budget below. The testbench checks the latency
 in every cycle of every run.
 
-Ports by edge
--------------
+Port budgets
+------------
 
-=========== =================================== ===== ======================== =========
-Edge        Ports                               Pins  Budget outside (ps)      Load (fF)
-=========== =================================== ===== ======================== =========
-North       ``m_axi_*``                         188   420 input and output     5
-East        ``m_axis_*``                        163   470 input and output     10
-East        ``pt_out_*``                        289   510 output               15
-West        ``pt_in_*``                         289   510 input
-South       ``apb_*``, ``irq``                  82    2,500 against ``pclk``   10
-South       ``scan_*``                          18    2,500 in shift only      10
-South       ``core_clk``, ``pclk``,             4
-            ``core_rst_n``, ``presetn``
-=========== =================================== ===== ======================== =========
+=========== ============================ ======================== =========
+Edge        Ports                        Budget outside (ps)      Load (fF)
+=========== ============================ ======================== =========
+North       ``m_axi_*``                  420 input and output     5
+East        ``m_axis_*``                 470 input and output     10
+East        ``pt_out_*``                 510 output               15
+West        ``pt_in_*``                  510 input
+South       ``apb_*``, ``irq``           2,500 against ``pclk``   10
+South       ``scan_*``                   2,500 in shift only      10
+=========== ============================ ======================== =========
 
+A path through a port belongs to two owners. The block owns the part from its
+clock pin, through its tree and its register, to the pin, and the SoC owns the
+rest, from the pin to the register at the far end and that register's clock.
 The budget is the part of the clock period that the SoC may use outside the
-block. It holds in both modes for every functional port. The inputs are timed
-with a BUFx4 driver and the clocks with a BUFx8 driver (ASAP7, RVT), and the
-outputs with the loads in the table. The block's own share of each period is
-derived in the specification, Port budgets. The resets are bounded to one core
-period inside the block and have no input delay budget.
-
-The AXI pins lie over the bank row on the north edge. ``pt_in_*`` and
-``pt_out_*`` lie in the northern part of the west and east edges, level with
-the bank row, and ``m_axis_*`` lies in the southern part of the east edge,
-beside the output buffer. On the south edge the APB pins and ``irq`` lie west
-of the box store, and the clocks, resets and scan pins east of it. The LEF of
-the release gives the pin shapes and layers.
+block, counted from the block's mean clock arrival. It holds in both modes for
+every functional port, with 28 ps of setup uncertainty on ``core_clk`` and 150
+ps on ``pclk`` and 8 ps of hold uncertainty taken by the block. The inputs are
+timed with a BUFx4 driver and the clocks with a BUFx8 driver (ASAP7, RVT), and
+the outputs with the loads in the table. The block's own share of each period
+is derived in the specification, Port budgets. The resets are bounded to one
+core period inside the block and have no input delay budget. For hold, the
+block needs nothing outside: a path from a port to its register meets hold
+with an input delay of 0 ps at the mean arrival.
 
 The AXI4 read port has no ID, cache, protection, lock or QoS signals. Every
 burst uses one ID, so the NoC must return read data in the order of the
@@ -151,53 +170,93 @@ Scan shift (``shift``)   1               1               Both at 100 MHz
 ``scan_mode`` bypasses the reset synchronizers, so ``core_rst_n`` and ``presetn``
 act directly from the pins in test, and it enables ``scan_out``, which is 0
 while ``scan_mode`` is 0. ``scan_en`` is also the test enable of the lanes'
-clock gates. Only these two modes are timed. The layout flow writes the chain
-list (chain, clock, position, instance), and the release gives it with the
-chain lengths.
+clock gates. Only these two modes are timed.
+
+======= ============ ======= ===========================================
+Chain   Clock        Flops   Ends at
+======= ============ ======= ===========================================
+0       ``core_clk`` 2,601   ``u_seq.prepare_src_x_q[25]``
+1 to 6  ``core_clk`` 2,602   one register each, in the chain list
+7       ``pclk``     501     ``u_regs.prdata_q[1]``
+======= ============ ======= ===========================================
+
+The chains hold 18,714 flops. The layout flow writes the chain list (chain,
+clock, position, instance), and the release gives it as
+ulverston_crf_scan_chains.tsv. A shift of every chain through the final
+netlist is one of the release's checks (``make scan-shift``).
 
 Power
 -----
 
 The block has one supply net, ``VDD``, and one ground net, ``VSS``. Signals
-route on M1 to M7, and the block's power mesh uses M8 and M9, with one ``VDD``
-and one ``VSS`` strap in each 10.8 um of both layers. The M8 straps are 0.8 um
-wide and run east-west; the M9 straps are 1.6 um wide and run north-south.
-Treat the outline as blocked on every layer up to M9. The LEF of the release
-gives the obstructions.
+route on M1 to M7, and the block's power mesh uses M8 and M9. Treat the
+outline as blocked on every layer up to M9. The LEF of the release gives the
+obstructions and the strap pins.
 
-Feed the supply from bumps on a 50 um pitch for each rail. The block's static
-IR drop is judged at 3% of the supply on each rail, from points on its M9
-straps under those bumps, with each SRAM taken as 2 mW at full clock. That 3%
-is the block's share. Drops in the bumps, the package and the SoC grid above
-the feed points add to it, so the SoC must keep its own drop to those points
-within the rest of its budget. The SRAM power and the IR drop rest on the
-SRAMs' abstract, typical-only views and are estimates. The sign-off
-measures the block's power from the workload's activity at TT: 86.6 mW, which
-counts the SRAMs both by their Liberty tables (28.4 mW) and by the 2 mW each
-above, so it is an upper estimate.
+========= ======= ========== ========================================= =========
+Layer     Net     Width (um) Centres, from the block's origin (um)     Straps
+========= ======= ========== ========================================= =========
+M9        ``VSS`` 1.6        x = 3.08 + 10.8 k, up to 251.48           24
+M9        ``VDD`` 1.6        x = 8.48 + 10.8 k, up to 246.08           23
+M8        ``VSS`` 0.8        y = 3.08 + 10.8 k, up to 154.28           15
+M8        ``VDD`` 0.8        y = 8.48 + 10.8 k, up to 159.68           15
+========= ======= ========== ========================================= =========
 
-Hand-off views
+The M9 straps run north to south over the whole height, and the M8 straps
+east to west. Feed the supply from bumps on a 50 um pitch for each rail, on
+the M9 straps. The block's static IR drop is judged at 3% of the supply on each
+rail, from points on its M9 straps under 16 um pads on that pitch, with each
+SRAM taken as 2 mW at full clock. That 3% is the block's share. Drops in the
+bumps, the package and the SoC grid above the feed points add to it, so the
+SoC must keep its own drop to those points within the rest of its budget.
+
+=========================== ============================================ =================
+Figure                      Value                                        Limit
+=========================== ============================================ =================
+Static drop on ``VDD``      1.73% (12.1 mV)                              3%
+Static drop on ``VSS``      1.73% (12.1 mV)                              3%
+Power on the workload, TT   86.6 mW, of which 48.4 mW in the SRAMs       none
+Leakage at TT               1.3 mW                                       none
+=========================== ============================================ =================
+
+The figures come from the fifth whole sign-off (runs/signoff-fifth.rst). The
+power is the workload's activity at TT. It counts the SRAMs both by their
+Liberty tables (28.4 mW) and by the 2 mW each above, so it is an upper
+estimate. Leakage was not measured at SS.
+
+Hand-off files
 --------------
 
-===================================== ====================================================================
-View                                  Content
-===================================== ====================================================================
-GDS                                   The layout of the block
-LEF                                   Outline, pins and obstructions
-Liberty at SS and at FF               Port timing, pin capacitance and clock insertion delay
-Netlist                               The final netlist, with scan chains, clock tree and hold buffers
-SPEF                                  The block's extracted parasitics, for flat timing of the SoC
-SDC                                   The constraints of the ``func`` and ``shift`` modes
-===================================== ====================================================================
+The release gives GDS, LEF, Liberty models at SS and FF, the final netlist,
+SPEF, one SDC for each mode and the scan chain list. doc/release.rst lists each
+file with its size, checksum, the check that covers it, that check's result and
+the run and commit that made it. ``make views`` builds them all into
+build/flow/views. The LEF and the two Liberty models are also committed under
+views/, and every whole sign-off checks that the build gives them again.
 
-The views are built from a checkout of this repository and are not committed
-to it. The release gives the list of files, the commit they come from, and the
-state of each with its sign-off report. The block passed its whole sign-off on
-the layout of commit 12983cb.
+The SDCs of the release stand alone. Each gives the clocks, uncertainties,
+derates, drivers and loads, the case analysis of its mode, and each exception
+with its reason, and its port delays are fixed numbers against the block's own
+clock tree. A plain OpenSTA session reads them with no warning, and its slack
+on the final netlist and SPEF agrees with the sign-off's (runs/views.rst).
 
-The SRAMs (``fakeram7_64x256``, ``fakeram_256x64``, ``fakeram_256x128``) have
-abstract, typical-only views. Every figure that depends on them is an
-estimate: the timing of the SRAM paths inside the block (timed with a 10%
-derate), the clock insertion delay in so far as the SRAM clock pins load the
-tree, the power and the IR drop. No port path passes through an SRAM, because
-flops inside the block drive and capture every SRAM pin.
+The Liberty models are written from the routed layout, one corner a session,
+from the constraints without the driving cells. Their arcs were compared with
+flat timing of the netlist and SPEF at SS and at FF (``make liberty-check``),
+with the largest differences in runs/views.rst.
+
+Known limits
+------------
+
+- The SRAMs (``fakeram7_64x256``, ``fakeram_256x64``, ``fakeram_256x128``) have
+  abstract, typical-only views. Every figure that depends on them is an
+  estimate: the timing of the SRAM paths inside the block (timed with a 10%
+  derate), the clock insertion delay in so far as the SRAM clock pins load the
+  tree, the power and the IR drop. No port path passes through an SRAM, because
+  flops inside the block drive and capture every SRAM pin.
+- The kit gives one set of extraction rules, so the SS and FF parasitics, and
+  the SPEF files of both corners, are the same extraction.
+- The block has 94,008 placed cells, against the plan's estimate of about
+  50,000 and under the specification's ceiling of 100,000. The outline was
+  fixed at freeze, so this costs utilization (56.5% with the SRAMs), not area.
+- Only the ``func`` and ``shift`` modes are timed. Capture at speed is not.
