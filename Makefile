@@ -21,6 +21,7 @@ help:
 	@echo "make early          early sign-off on the placed design"
 	@echo "make ci             everything CI runs"
 	@echo "make signoff        every level to GDS, then the whole sign-off"
+	@echo "make release        make signoff, the release bars, and doc/release.rst"
 
 # Reference model and cases
 cases:
@@ -55,8 +56,21 @@ signoff: flow-final views
 	$(SIGNOFF) run $(CONFIG) -j 15 --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
 
-own-checks: grant-loop vt-share layout-check four-state
+OWN_CHECKS := grant-loop vt-share layout-check four-state handoff-sdc-check liberty-check scan-shift
+
+own-checks: grant-loop vt-share layout-check four-state handoff-sdc-check liberty-check
 	$(MAKE) scan-shift SCAN_STAGE=6_final
+
+# Release: the whole sign-off and the own checks, then the release bars, then the record
+# of the hand-off files
+RELEASE_OUT := build/signoff/release
+
+.PHONY: release
+release: signoff
+	$(SIGNOFF) run $(CONFIG) -j 15 --release --out $(RELEASE_OUT)
+	$(PYTHON3) scripts/release_manifest.py --views $(VIEWS) --report $(SIGNOFF_OUT)/report.json \
+	  --release-report $(RELEASE_OUT)/report.json $(foreach check,$(OWN_CHECKS),--passed $(check)) \
+	  --run "of make signoff ($(SIGNOFF_OUT))" -o doc/release.rst
 
 grant-loop: $(FINAL_DEF)
 	@echo "grant loop: worst slack at SS from the signed-off parasitics"
