@@ -33,6 +33,19 @@ model = ["model/macros/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["model/macros/fakeram_256x128.sv"]
 
+# Hand-off views, committed as built by make views
+[[rebuilt]]
+committed = "views/ulverston_crf.lef"
+built = "build/flow/views/ulverston_crf.lef"
+
+[[rebuilt]]
+committed = "views/ulverston_crf_slow.lib"
+built = "build/flow/views/ulverston_crf_slow.lib"
+
+[[rebuilt]]
+committed = "views/ulverston_crf_fast.lib"
+built = "build/flow/views/ulverston_crf_fast.lib"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
