@@ -46,6 +46,22 @@ built = "build/flow/views/ulverston_crf_slow.lib"
 committed = "views/ulverston_crf_fast.lib"
 built = "build/flow/views/ulverston_crf_fast.lib"
 
+[[rebuilt]]
+committed = "views/ulverston_crf_func_slow.sdc"
+built = "build/flow/views/ulverston_crf_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/ulverston_crf_func_fast.sdc"
+built = "build/flow/views/ulverston_crf_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/ulverston_crf_shift_slow.sdc"
+built = "build/flow/views/ulverston_crf_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/ulverston_crf_shift_fast.sdc"
+built = "build/flow/views/ulverston_crf_shift_fast.sdc"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
