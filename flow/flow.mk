@@ -171,6 +171,47 @@ views: $(VIEWS)/ulverston_crf.gds $(VIEWS)/ulverston_crf.lef $(VIEWS)/ulverston_
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulverston_crf_$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulverston_crf_$(corner).lib)
 
+# Checks of the hand-off views
+# The hand-off SDCs are timed in a plain timer with a sign-off run's parasitics and held
+# to that run's slacks, so the run must be on the same layout.
+HANDOFF_SIGNOFF ?= build/signoff/ulverston_crf
+VIEW_CHECKS := $(FLOW_WORK)/view_checks
+HANDOFF_CHECK = $(PYTHON3) scripts/check_handoff_sdc.py --netlist $(VIEWS)/ulverston_crf.v \
+	--platform $(PLATFORM_DIR) --signoff $(HANDOFF_SIGNOFF)
+LIBERTY_CHECK = $(PYTHON3) scripts/check_liberty.py --netlist $(VIEWS)/ulverston_crf.v --platform $(PLATFORM_DIR)
+
+# corner, its timing view; gives the check's corner argument
+LIBERTY_CORNER = $(LIB_CORNER_$(1)):$(2):$(VIEWS)/ulverston_crf_$(1).spef:$(VIEWS)/ulverston_crf_func_$(1).sdc
+
+.PHONY: handoff-sdc-check liberty-check views-selftest
+handoff-sdc-check: views
+	@$(HANDOFF_CHECK) --work $(VIEW_CHECKS)/handoff $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  --sdc $(mode):$(LIB_CORNER_$(corner)):$(VIEWS)/ulverston_crf_$(mode)_$(corner).sdc))
+
+liberty-check: views
+	@$(LIBERTY_CHECK) --work $(VIEW_CHECKS)/liberty \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(call LIBERTY_CORNER,$(corner),$(VIEWS)/ulverston_crf_$(corner).lib))
+
+# Each view check, fed a wrong input, must fail: the stream input 2 ps later at FF, and
+# the FF timing view in place of the SS one.
+VIEW_SELFTEST := $(VIEW_CHECKS)/selftest
+
+views-selftest: views
+	@rm -rf $(VIEW_SELFTEST) && mkdir -p $(VIEW_SELFTEST)
+	@awk '/^set_input_delay .* -max .* \$$stream_inputs$$/ { $$5 += 2 } { print }' \
+	  $(VIEWS)/ulverston_crf_func_fast.sdc > $(VIEW_SELFTEST)/stream_late.sdc
+	@echo "selftest: hand-off SDC with m_axis_tready 2 ps later at FF"
+	@$(HANDOFF_CHECK) --work $(VIEW_SELFTEST)/handoff --sdc func:FF:$(VIEW_SELFTEST)/stream_late.sdc \
+	  > $(VIEW_SELFTEST)/handoff.log 2>&1; status=$$?; grep "apart" $(VIEW_SELFTEST)/handoff.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "apart" $(VIEW_SELFTEST)/handoff.log; then \
+	    echo "selftest: the hand-off SDC check did not fail on its slack"; exit 1; fi
+	@echo "selftest: FF timing view checked at SS"
+	@$(LIBERTY_CHECK) --work $(VIEW_SELFTEST)/liberty --corner $(call LIBERTY_CORNER,slow,$(VIEWS)/ulverston_crf_fast.lib) \
+	  > $(VIEW_SELFTEST)/liberty.log 2>&1; status=$$?; grep "^FAIL" $(VIEW_SELFTEST)/liberty.log | head -3; \
+	  if [ $$status -ne 1 ] || ! grep -q "ps, flat" $(VIEW_SELFTEST)/liberty.log; then \
+	    echo "selftest: the Liberty check did not fail on its differences"; exit 1; fi
+	@echo "selftest: every view check failed on its wrong input"
+
 # DEF of a stage, for sign-off and the checks
 $(FLOW_WORK)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_splash flow/write_def.tcl > $(FLOW_WORK)/$*.def.log 2>&1 \
