@@ -160,13 +160,27 @@ LEF                                   Outline, pins and obstructions
 Liberty at SS and at FF               Port timing, pin capacitance and clock insertion delay
 Netlist                               The final netlist, with scan chains, clock tree and hold buffers
 SPEF                                  The block's extracted parasitics, for flat timing of the SoC
-SDC                                   The constraints of the ``func`` and ``shift`` modes
+SDC at SS and at FF                   The constraints of the ``func`` and ``shift`` modes, one file for each
+                                      mode and corner
 ===================================== ====================================================================
 
-The views are built from a checkout of this repository and are not committed
-to it. The release gives the list of files, the commit they come from, and the
-state of each with its sign-off report. The block passed its whole sign-off on
-the layout of commit 12983cb.
+The views are built from a checkout of this repository by ``make views``. The
+LEF, the Liberty views and the SDCs are also committed in views/, and the
+sign-off checks that they equal the views just built. The release gives the list
+of files, the commit they come from, and the state of each with its sign-off
+report. The block passed its whole sign-off on the layout of commit 12983cb.
+
+The SDCs stand alone. Their clocks are propagated, and each port delay is a
+number that holds the clock tree's arrival at the register nearest the tree's
+mean at that corner, so the SS and FF files of a mode differ in their port
+delays and in the comments that give those arrivals. Read the file of the
+corner you time.
+
+Derate the block's delay arcs in the Liberty views as you derate your own cells
+(5% early and late), and leave its setup and hold tables as they are, because
+the tables carry the block's derates already and the delays do not. The views
+have no arcs for the inputs that nothing reads (``apb_paddr[1:0]``,
+``apb_penable``).
 
 The SRAMs (``fakeram7_64x256``, ``fakeram_256x64``, ``fakeram_256x128``) have
 abstract, typical-only views. Every figure that depends on them is an

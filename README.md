@@ -70,6 +70,7 @@ Open:
 | scripts/ | The project's own checks |
 | tools/ | Everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | signoff/ | Sign-off configuration, the specification's limits, and the open items (signoff/pending) |
+| views/ | Hand-off LEF, Liberty at SS and FF and SDCs, as `make views` writes them |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Run table (runs/runs.rst), run records, and the sign-off figures (runs/signoff.csv) |
 
@@ -94,7 +95,10 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make early` | Early sign-off on the placed design |
 | `make flow-final` | Layout to the final DEF and GDS |
 | `make scan-shift` | Scan shift through every chain of a placed netlist |
-| `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC (runs/views.rst) |
+| `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, an SDC for each mode and corner (runs/views.rst) |
+| `make handoff-sdc-check` | Hand-off SDCs in a plain timer against a sign-off run on the same layout (`HANDOFF_SIGNOFF`) |
+| `make liberty-check` | Liberty views against the flat netlist at SS and FF, port by port |
+| `make views-selftest` | Both view checks on a wrong input each, which must fail |
 | `make own-checks` | Grant loop, SLVT share, layout check, four-state run and scan shift on the routed layout |
 | `make picture` | doc/layout.png from the routed layout |
 | `make signoff` | Everything to GDS, then the whole sign-off and the project's own checks |
