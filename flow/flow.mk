@@ -149,7 +149,7 @@ $(VIEWS)/ulverston_crf_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views.sdc flo
 
 # Hand-off constraints of each mode at each corner, with the port delays resolved
 # against the built tree at that corner, so that they need neither the sign-off's
-# helper nor a flow variable. The tree's latency differs by corner, so each corner
+# SDC procedures nor a flow variable. The tree's latency differs by corner, so each corner
 # has its own file.
 VIEW_MODES := func shift
 VIEW_THREADS := 4
