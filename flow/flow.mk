@@ -148,8 +148,8 @@ $(VIEWS)/ulverston_crf_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views.sdc flo
 	@grep -E "^worst slack" $(VIEWS)/timing_$*.log | sed "s/^/views: $* /"
 
 # Hand-off constraints of each mode at each corner, with the port delays resolved
-# against the built tree at that corner, so that they need neither the sign-off's
-# SDC procedures nor a flow variable. The tree's latency differs by corner, so each corner
+# against the built tree at that corner, so that they need neither the sign-off's SDC
+# procedures nor a flow variable. The tree's latency differs by corner, so each corner
 # has its own file.
 VIEW_MODES := func shift
 VIEW_THREADS := 4
