@@ -125,7 +125,7 @@ $(VIEWS)/ulverston_crf.v: $(FLOW_RESULTS)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.v $@
 
-$(VIEWS)/ulverston_crf.lef: $(FLOW_RESULTS)/6_final.odb flow/abstract.tcl
+$(VIEWS)/ulverston_crf.lef: $(FLOW_RESULTS)/6_final.odb flow/abstract.tcl flow/view_header.py
 	@mkdir -p $(VIEWS)
 	@echo "views: abstract"
 	@ODB_FILE=$< LEF_FILE=$@ $(LAYOUT_EXE) -exit -no_splash flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
@@ -137,7 +137,7 @@ $(VIEWS)/views.sdc: constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS)/ulverston_crf_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views.sdc flow/timing_model.tcl
+$(VIEWS)/ulverston_crf_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views.sdc flow/timing_model.tcl flow/view_header.py
 	@echo "views: timing and parasitics at $*"
 	@ODB_FILE=$< VIEW_SDC=$(VIEWS)/views.sdc VIEW_LIBS="$(call VIEW_LIBS,$(LIB_CORNER_$*))" \
 	  VIEW_NAME=ulverston_crf_$* DESIGN_NAME=ulverston_crf LIB_FILE=$@ SPEF_FILE=$(VIEWS)/ulverston_crf_$*.spef \
