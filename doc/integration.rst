@@ -228,22 +228,31 @@ Hand-off files
 --------------
 
 The release gives GDS, LEF, Liberty models at SS and FF, the final netlist,
-SPEF, one SDC for each mode and the scan chain list. doc/release.rst lists each
+SPEF, SDCs and the scan chain list. doc/release.rst lists each
 file with its size, checksum, the check that covers it, that check's result and
 the run and commit that made it. ``make views`` builds them all into
-build/flow/views. The LEF and the two Liberty models are also committed under
-views/, and every whole sign-off checks that the build gives them again.
+build/flow/views. The LEF, the two Liberty models and the four SDCs are also
+committed under views/, and every whole sign-off checks that the build gives
+them again.
 
-The SDCs of the release stand alone. Each gives the clocks, uncertainties,
-derates, drivers and loads, the case analysis of its mode, and each exception
-with its reason, and its port delays are fixed numbers against the block's own
-clock tree. A plain OpenSTA session reads them with no warning, and its slack
-on the final netlist and SPEF agrees with the sign-off's (runs/views.rst).
+The SDCs of the release stand alone, one for each mode and corner. Each gives
+the clocks, uncertainties, derates, drivers and loads, the case analysis of its
+mode, and each exception with its reason. Its clocks are propagated, and each
+port delay is a number that holds the tree's arrival at the register nearest
+the tree's mean at that corner, so the SS and FF files of a mode differ in
+their port delays. Read the file of the corner you time. A plain OpenSTA
+session reads each with no warning, and its slack on the final netlist and
+SPEF agrees with the sign-off's within 1 ps (``make handoff-sdc-check``,
+runs/views.rst).
 
 The Liberty models are written from the routed layout, one corner a session,
 from the constraints without the driving cells. Their arcs were compared with
 flat timing of the netlist and SPEF at SS and at FF (``make liberty-check``),
-with the largest differences in runs/views.rst.
+with the largest differences in runs/views.rst. Derate the block's delay arcs
+in them as you derate your own cells (5% early and late), and leave its setup
+and hold tables as they are, because the tables carry the block's derates
+already and the delays do not. The models have no arcs for the inputs that
+nothing reads (``apb_paddr[1:0]``, ``apb_penable``).
 
 Known limits
 ------------
