@@ -53,3 +53,27 @@ scan-shift-selftest: $$(SCAN_NETLIST)
 	  if [ $$status -ne 1 ]; then echo "selftest: fault $$fault gave exit $$status, not a failure"; exit 1; fi; \
 	done
 	@echo "selftest: the scan shift failed on every known fault"
+
+# Lane clock gates: the bench with the gate checker bound into each lane, on the RTL
+# The sign-off's mutant runs use a flattened netlist, where the checker has no lane to
+# bind to, so this run is the one that judges the gates.
+LANE_CLOCK_WORK := $(SIM_WORK)/lane_clock
+LANE_CLOCK_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LANE_CLOCK_SOURCES := $(RTL_FILES) $(sort $(wildcard model/macros/*.sv)) tb/crf_tb_pkg.sv tb/crf_tb_apb_driver.sv \
+	tb/crf_tb_axi_memory.sv tb/crf_tb_stream_sink.sv tb/crf_tb_passthrough.sv tb/crf_tb.sv tb/crf_tb_lane_clock.sv
+LANE_CLOCK_RUNS := test=random,case=random1,seed=1 test=core_reset,case=small
+
+.PHONY: lane-clock
+lane-clock:
+	@rm -rf $(LANE_CLOCK_WORK) && mkdir -p $(LANE_CLOCK_WORK)
+	@printf "%s\n" $(LANE_CLOCK_SOURCES) > $(LANE_CLOCK_WORK)/sources.f
+	@for run in $(LANE_CLOCK_RUNS); do \
+	  log=$(LANE_CLOCK_WORK)/$$run.log; \
+	  echo "lane clock: $$run"; \
+	  $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -v $(LANE_CLOCK_CELLS) \
+	    -f $(LANE_CLOCK_WORK)/sources.f --top crf_tb $$(echo +$$run | sed "s/,/ +/g") +period_ns=1 > $$log 2>&1; \
+	  status=$$?; grep -iE "error|gate closed [12] times" $$log | head -6; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log; then echo "FAIL: lane clock, $$run (exit $$status)"; exit 1; fi; \
+	  if ! grep -q "gate closed" $$log; then echo "FAIL: lane clock, $$run: no gate checker reported"; exit 1; fi; \
+	done
+	@echo "PASS: lane clock gates in $(words $(LANE_CLOCK_RUNS)) runs"
