@@ -56,9 +56,9 @@ signoff: flow-final views
 	$(SIGNOFF) run $(CONFIG) -j 15 --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
 
-OWN_CHECKS := grant-loop vt-share layout-check four-state handoff-sdc-check liberty-check scan-shift
+OWN_CHECKS := grant-loop vt-share layout-check four-state lane-clock handoff-sdc-check liberty-check scan-shift
 
-own-checks: grant-loop vt-share layout-check four-state handoff-sdc-check liberty-check
+own-checks: grant-loop vt-share layout-check four-state lane-clock handoff-sdc-check liberty-check
 	$(MAKE) scan-shift SCAN_STAGE=6_final
 
 # Release: the whole sign-off and the own checks, then the release bars, then the record

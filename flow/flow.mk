@@ -197,10 +197,15 @@ $(VIEWS)/ulverston_crf_$(1)_$(2).sdc: $(FLOW_WORK)/final.def $(VIEWS)/ulverston_
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
+# Scan chain list: chain, clock, position and instance of each scan flop
+$(VIEWS)/ulverston_crf_scan_chains.tsv: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/scan_chains.tsv $@
+
 .PHONY: views
 views: $(VIEWS)/ulverston_crf.gds $(VIEWS)/ulverston_crf.lef $(VIEWS)/ulverston_crf.v \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulverston_crf_$(mode)_$(corner).sdc)) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulverston_crf_$(corner).lib)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulverston_crf_$(corner).lib) $(VIEWS)/ulverston_crf_scan_chains.tsv
 
 # Checks of the hand-off views
 # The hand-off SDCs are timed in a plain timer with a sign-off run's parasitics and held

@@ -161,6 +161,13 @@ name = "stray_taken"
 patch = "tests/faults/stray_taken.patch"
 fails = "bench:run/test=axi_error,case=small"
 
+# The lane gate checker binds into the lanes, so it runs on the RTL in an own check
+[[fault]]
+name = "lane_gate_open"
+patch = "tests/faults/lane_gate_open.patch"
+command = "make lane-clock"
+says = "lane clock ran a cycle after the lane went idle"
+
 # Supply feed points
 # Bump pads of 16 um on a 50 um pitch for each rail, VDD and VSS interleaved, as points on
 # the M9 straps under each pad; written by scripts/power_sources.py from build/flow/final.def.
