@@ -247,3 +247,33 @@ bank rate of 0.609 grants per lane per cycle with every tile resident, an
 upper limit. Neither bounds the cycles of any case from below closely enough
 to catch them, and a bound set from the RTL's own figures is not taken. Both
 stay survivors.
+
+Mutants check on the drawn bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ulverston_crf.toml -j 6 --only
+lock,design,bench,coverage,mutants,faults --out build/signoff/function`` on
+commit 45172ad ran the sign-off's draw with the drawn bench and the extra
+bench::
+
+    PASS  mutants      2 of 2 items passed, 587 s
+        note: survivor 12 (all): rtl/crf_clock_gate.sv:10: u_lane[0].u_clock_gate.scan_en stuck
+              at 1 at pin SE of u_lane[1].u_clock_gate.u_icg
+
+The scores stay at 26 of 30 and 18 of 20, with the same survivors (3, 12, 18,
+19; control 99 and 112). Mutant 12 survives although the lane clock check
+catches it on the RTL. The mutants check simulates a netlist that Yosys wrote
+flat (mutants/mutated.v holds the one module ``ulverston_crf``), so the
+checker's ``bind crf_lane`` finds no lane and attaches nowhere. The log of
+mutant 12's extra-bench run has none of the checker's reports, and the
+simulator gave no warning. The lane's gated clock has no name in that netlist
+either, so no checker bound to the top can reach it.
+
+The lane clock check therefore runs on the RTL as an own check, ``make
+lane-clock``, in the own checks and in CI. The fault ``lane_gate_open``
+(tests/faults/lane_gate_open.patch, the test enable of every lane's gate held
+at 1, as mutant 12 does at one lane) must make it fail with "lane clock ran a
+cycle after the lane went idle", and the sign-off's faults check judges that.
+In a copy of the project with the patch applied, ``make lane-clock`` failed at
+25 ns of random1 in all three lanes. Mutant 12 stays listed as a survivor of
+the sign-off's draw, for the reason above.

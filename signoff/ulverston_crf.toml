@@ -113,6 +113,8 @@ from = ["u_regs.reg_base", "u_regs.reg_width", "u_regs.reg_height", "u_regs.reg_
 reason = "the frame registers and the staged box are taken into the core domain only on a START or commit fire, which follows the synchronized request, and the APB transfer waits for the acknowledge, so they are stable while taken"
 
 # Lane clock gates, checked from inside the lanes, which design.json's bench may not reach
+# The mutants check runs a flat netlist, in which the checker finds no lane to bind to, so
+# make lane-clock judges the gates on the RTL (fault lane_gate_open).
 [[extra_bench]]
 top = "crf_tb"
 files = ["tb/crf_tb_pkg.sv", "tb/crf_tb_apb_driver.sv", "tb/crf_tb_axi_memory.sv", "tb/crf_tb_stream_sink.sv",
