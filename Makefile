@@ -58,7 +58,7 @@ signoff: flow-final views
 
 OWN_CHECKS := grant-loop vt-share layout-check four-state lane-clock handoff-sdc-check liberty-check scan-shift
 
-own-checks: grant-loop vt-share layout-check four-state lane-clock handoff-sdc-check liberty-check
+own-checks: grant-loop vt-share layout-check four-state lane-clock handoff-sdc-check liberty-check views-selftest
 	$(MAKE) scan-shift SCAN_STAGE=6_final
 
 # Release: the whole sign-off and the own checks, then the release bars, then the record
