@@ -329,3 +329,66 @@ record Planted faults for the review findings).
        ``last_column``, shown (it failed on the frozen RTL with a read
        outside the frame). Fault ``fill_wrap`` fails that run with the same
        read, shown.
+   * - R-1
+     - A later change brings back the DR-13 deadlock, or another finding
+       that was fixed in the RTL, and no run is known to catch it. The
+       sign-off's faults check had nothing to judge, and the table marked
+       DR-2 and DR-13 open.
+     - medium
+     - Each finding whose fix is a small RTL change and whose fault a run can
+       show has a fault under tests/faults/, named in the sign-off
+       configuration with the run that must fail. DR-2 has none, because its
+       fault leaves the workload at 0.4932, above the goal of 0.4 (runs/faults.rst).
+     - The sign-off's faults check: faults ``fill_wrap``, ``frame_bottom``,
+       ``page_cross``, ``coordinate_wrap``, ``unpinned``,
+       ``victim_unstalled``, ``pt_reset``, ``stray_taken`` and
+       ``lane_gate_open``, 9 of 9 caught, shown (runs/faults.rst). DR-13: see
+       its row.
+   * - R-2
+     - Mutants 12 and 18 survived as test holes. Nothing checked that an
+       idle lane's clock stops, and the bench memory answered every burst
+       after exactly 120 cycles.
+     - low
+     - A checker bound into each lane requires the gated clock to stop from
+       the first rising edge after the lane goes idle and to run while it
+       works (the bound is stated in the specification's Scan and clock
+       gating section). The memory draws each burst's latency from 1 to 250
+       cycles and leaves gaps in ``m_axi_rvalid`` in the ``random``,
+       ``edges`` and ``backpressure`` runs. The workload keeps its fixed 120
+       cycles.
+     - ``make lane-clock`` with fault ``lane_gate_open``, shown. Mutant 12
+       still survives the sign-off's draw, whose flat netlist has no lane
+       for the checker to bind to. Mutant 18 survives every latency and seed
+       tried, and runs/mutants.rst gives the reason. Mutants 3 and 19 only
+       slow the workload and stay listed.
+   * - R-3
+     - Every run but the slow-clock commits had ``core_clk`` at 1 ns and
+       ``pclk`` at 5 ns, so one clock ratio was tested, while the
+       specification lets ``pclk`` run at any phase.
+     - low
+     - The interface specification states the allowed range (any period of
+       5 ns or more, any phase). The ``random`` and ``registers`` runs draw
+       the ``pclk`` period (5 to 20 ns) and its phase from the seed.
+     - Bench runs ``random`` (three cases) and ``registers``, which applied
+       ``pclk`` at 5.0, 10.9, 11.28, 16.05 and 16.14 ns, shown.
+   * - R-4
+     - The hand-off SDC was a copy of the working constraints. It sourced the
+       sign-off's helper from a path on this machine and branched on a flow
+       variable, so an integrator's timer could not read it, and its port
+       delays depended on the session that read it.
+     - medium
+     - Hand-off SDCs for each mode and corner stand alone, with the port
+       delays resolved to numbers against the built tree at that corner.
+     - ``make handoff-sdc-check``: a plain OpenSTA session reads each with no
+       warning, and its worst setup and hold agree with the sign-off's at SS
+       and FF within 1 ps, shown (runs/views.rst). The committed files are
+       judged by the sign-off's rebuilt check.
+   * - R-5
+     - The Liberty models were checked against nothing but a rebuild.
+     - medium
+     - A script times the ports of each interface through the model and
+       through the flat netlist with its parasitics, at SS and at FF, and
+       fails past 2 ps on the optimistic side or 2% of the period on the
+       pessimistic side.
+     - ``make liberty-check``, shown, with its self-test on a model of the
+       wrong corner (runs/views.rst).
