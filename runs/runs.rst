@@ -45,6 +45,8 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 29    6_final      3      84,678  +26.3  0     +7.2  2        0     97,886 n/m       drc-m6-width.rst
 30    6_final      3      81,224  +26.4  0     +7.7  7        0     94,277 n/m       fill-wrap.rst
 31    6_final      3      81,224  +25.7  0     +9.5  0        0     94,008 n/m       grt-reserve.rst
+32    6_final      3      81,224  +25.7  0     +9.5  0        0     94,008 n/m       signoff-fifth.rst
+33    6_final      3      81,224  +25.7  0     +9.5  0        0     94,008 n/m       eco.rst
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -57,4 +59,7 @@ sign-off figures of runs 23 to 27 are in their records. Run 26's first whole sig
 found 158 markers of M6.W.2 with the kit's DRC deck, which the router's own check does
 not see (signoff-first.rst). Run 29 fixed them in the power grid (drc-m6-width.rst). Run 30 is the layout of
 the fill unit's fix after freeze (fill-wrap.rst), from the same settings. Run 31 widened
-the M5 straps and cleared the global route (grt-reserve.rst).
+the M5 straps and cleared the global route (grt-reserve.rst). Run 32 is run 31 rebuilt
+from an empty build folder on another machine, with the same final DEF (signoff-fifth.rst).
+Run 33 adds the post-route ECO stage, which found no failing end and passed the routed
+database on unchanged, so its final DEF is run 31's again (eco.rst).
