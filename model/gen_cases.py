@@ -245,6 +245,26 @@ def last_column():
     return case(frame, boxes)
 
 
+# A slow row that holds the first output half
+def slow_row():
+    frame = m.Frame(0x0_6000_0000, 656, 712, 3 * 656,
+                    mean=(0x7E0, 0x790, 0x700), scale=(0x2600, -0x2200, 0x2C00))
+
+    # The two narrow boxes sort first and go to lanes 0 and 1. Their rows of one and two pixels use up the 16 row
+    # entries of each output half, and they reach a new tile row every few rows. The last box goes to lane 2 and
+    # needs a new tile column at almost every pixel, so its first row keeps the first half from streaming while
+    # lanes 0 and 1 fill both halves and then wait for room with fetches queued. Those fetches must still leave
+    # in bounded time. A lane that took its pair queue entry at the grant would keep the fetches of a released
+    # tile queued, the prefetch of its next tile row into that slot could never write, and the tiles of lane 2
+    # queued behind it would never come (DR-13).
+    boxes = [
+        m.Box(q16(408.5), q16(47.5), q16(1.875), q16(5.75), 2, 64),
+        m.Box(q16(31.5), q16(55.75), q16(0.75), q16(2.0), 1, 64),
+        m.Box(q16(117.0), q16(649.75), q16(15.375), q16(2.5), 15, 4),
+    ]
+    return case(frame, boxes)
+
+
 CASE_LIST = {
     "workload": workload,
     "random1": lambda: random_case(1),
@@ -255,6 +275,7 @@ CASE_LIST = {
     "small": small,
     "wide": wide,
     "last_column": last_column,
+    "slow_row": slow_row,
 }
 
 
