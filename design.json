@@ -72,7 +72,7 @@
    "+test=core_reset +case=small",
    "+test=commit_reset +case=small",
    "+test=apb_reset +case=small",
-   "+test=backpressure +case=random3 +seed=3",
+   "+test=backpressure +case=random3 +seed=3 +case2=slow_row",
    "+test=axi_error +case=small",
    "+test=registers +case=small"
   ]

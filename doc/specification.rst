@@ -915,6 +915,9 @@ Case            Frame                                Boxes  Contents
 ``last_column`` 8192 x 32, padded stride             4      A box of tile column 511 that reaches into tile row 1
                                                             while the tiles of columns 0 and 1 of that row wait
                                                             in the fill queue
+``slow_row``    656 x 712                            3      Two boxes one and two pixels wide that fill the row
+                                                            entries of both output halves, and a box whose first
+                                                            row needs a new tile column at almost every pixel
 =============== ==================================== ====== =======================================================
 
 The self-checking testbench (tb/) was written from the interface
@@ -951,8 +954,9 @@ after ``presetn`` rises.
    * - ``apb_reset`` (small)
      - APB reset alone in mid-frame, the dropped completion, FRAME_RUNNING and the refused START and BOX_COMMIT while the old frame runs
      - DR-11, DR-15
-   * - ``backpressure`` (random3)
-     - Random ``m_axis_tready`` and ``m_axi_arready``, and gaps in ``m_axi_rvalid``
+   * - ``backpressure`` (random3, slow_row)
+     - Random ``m_axis_tready`` and ``m_axi_arready``, and gaps in ``m_axi_rvalid``, then a frame in which two lanes
+       wait for room with fetches queued while the third holds the first output half and waits for its tiles
      - DR-13
    * - ``axi_error`` (small)
      - An SLVERR beat, a stray beat, then a clean frame
