@@ -124,6 +124,11 @@ name = "stray_taken"
 patch = "tests/faults/stray_taken.patch"
 fails = "bench:run/test=axi_error,case=small"
 
+[[fault]]
+name = "late_entry"
+patch = "tests/faults/late_entry.patch"
+fails = "bench:run/test=backpressure,case=random3,seed=3,case2=slow_row"
+
 # Supply feed points
 # Bump pads of 16 um on a 50 um pitch for each rail, VDD and VSS interleaved, as points on
 # the M9 straps under each pad; written by scripts/power_sources.py from build/flow/final.def.
