@@ -162,10 +162,12 @@ record Planted faults for the review findings).
      - A lane takes its pair-queue entry when it queues a fetch, so a queued
        fetch waits only for the arbiter and its slot leaves the queue in
        bounded time.
-     - Bench run ``test=backpressure`` on case ``random3``, shown. With the
-       entry taken at the grant again (``late_entry.patch``) that run still
-       passes, also with seeds 1 to 40 and with DR-14's eight row entries
-       added. No run is known to catch the fault, so the coverage is open.
+     - Bench run ``test=backpressure`` with its second frame of case
+       ``slow_row``, in which two lanes wait for room with fetches queued while
+       the third holds the first output half and waits for its tiles, shown.
+       Fault ``late_entry`` fails that run at the watchdog, with no beat of
+       the second frame streamed, shown. Case ``random3`` alone never reached
+       the deadlock with the fault, on seeds 1 to 40.
    * - DR-14
      - With eight row table entries in each output half, case ``scattered``
        ran past the testbench's watchdog. A slow lane held its row in a
@@ -173,8 +175,11 @@ record Planted faults for the review findings).
      - high
      - Each half has 16 row table entries.
      - Bench run ``test=scattered``, shown. With eight entries again
-       (``short_row_table.patch``) every run passes, ``scattered`` included, so
-       the bench no longer shows this finding and it has no fault.
+       (``short_row_table.patch``) every run passes, ``scattered`` and the
+       ``slow_row`` frame included, so the bench no longer shows this finding
+       and it has no fault. With DR-13's fix the fetches of a lane waiting for
+       room still leave, so a half held by a slow row only delays the other
+       lanes (at most 45% more cycles over 120 random cases).
    * - DR-15
      - The interface promised no wait state on the first access after
        ``presetn`` rises, but the APB logic leaves reset two ``pclk`` edges

@@ -15,25 +15,27 @@ and names the finding it restores.
 Faults listed
 -------------
 
-==================== ======= ================================================ ============== ===========================
-Fault                Finding Change to the RTL                                Named run      Other runs that fail
-==================== ======= ================================================ ============== ===========================
-``fill_wrap``        DR-27   Right-hand run neighbours not bounded at tile    ``edges``      none
+==================== ======= ================================================ ================ ===========================
+Fault                Finding Change to the RTL                                Named run        Other runs that fail
+==================== ======= ================================================ ================ ===========================
+``fill_wrap``        DR-27   Right-hand run neighbours not bounded at tile    ``edges``        none
                              column 511 (crf_fill.sv)
-``frame_bottom``     DR-9    Every run reads 16 rows, also on the bottom      ``edges``      ``random`` (random1,
-                             tile row (crf_fill.sv)                                          random2), ``backpressure``
-``page_cross``       DR-5    Tile row bursts not split at 4 KB (crf_fill.sv)  ``edges``      all other eleven
-``coordinate_wrap``  DR-8    Source x and y wrap instead of saturating        ``edges``      ``random`` (wide)
+``frame_bottom``     DR-9    Every run reads 16 rows, also on the bottom      ``edges``        ``random`` (random1,
+                             tile row (crf_fill.sv)                                            random2), ``backpressure``
+``page_cross``       DR-5    Tile row bursts not split at 4 KB (crf_fill.sv)  ``edges``        all other eleven
+``coordinate_wrap``  DR-8    Source x and y wrap instead of saturating        ``edges``        ``random`` (wide)
                              (crf_lane.sv)
-``unpinned``         DR-4    Reserved resident slots can be evicted           ``scattered``  ``random`` (random2),
-                             (crf_seq.sv)                                                    ``backpressure``
-``victim_unstalled`` DR-11   Registered victim used in the cycle after a      ``workload``   ``backpressure``
+``unpinned``         DR-4    Reserved resident slots can be evicted           ``scattered``    ``random`` (random2),
+                             (crf_seq.sv)                                                      ``backpressure``
+``victim_unstalled`` DR-11   Registered victim used in the cycle after a      ``workload``     ``backpressure``
                              lookup or an allocation (crf_seq.sv)
-``pt_reset``         DR-6    Pass-through valid bits under the core reset     ``core_reset`` all other eleven
+``pt_reset``         DR-6    Pass-through valid bits under the core reset     ``core_reset``   all other eleven
                              (crf_pt.sv, ulverston_crf.sv)
-``stray_taken``      DR-7    A beat with no burst outstanding is taken as     ``axi_error``  ``core_reset``,
-                             data (crf_fill.sv)                                              ``apb_reset``
-==================== ======= ================================================ ============== ===========================
+``stray_taken``      DR-7    A beat with no burst outstanding is taken as     ``axi_error``    ``core_reset``,
+                             data (crf_fill.sv)                                                ``apb_reset``
+``late_entry``       DR-13   Pair queue entry taken at the grant, not when    ``backpressure`` none
+                             the fetch is queued (crf_lane.sv)
+==================== ======= ================================================ ================ ===========================
 
 The faults check was run on the files of commit 1229034 as ``signoff run
 signoff/ulverston_crf.toml --only lock,design,bench,faults -j 4 --out
@@ -57,6 +59,7 @@ Fault                   Message of the named run
 ``victim_unstalled``    15059.500 ns stream: box 19 row 0 beat 0: got ffff 0b1b17ee..., expected ffff 0b1b17ee...
 ``pt_reset``            2.500 ns pass-through: edge 3: out valid 0 ..., in two cycles earlier valid 1
 ``stray_taken``         4783.800 ns axi_error: STRAY_BEAT after a stray beat: STATUS reads 00000004 after 10 reads
+``late_entry``          80000.500 ns backpressure: watchdog after 80001 core cycles, last progress at cycle 79722
 ======================= ==========================================================================================
 
 The whole command took 4 min 33 s of wall time, and the faults check alone
@@ -65,11 +68,83 @@ The whole command took 4 min 33 s of wall time, and the faults check alone
 to every whole sign-off. Each fault rebuilds the bench and runs all twelve
 runs.
 
+Fault ``late_entry`` was added in commit 133dbf7, and the same command on the
+files of that commit ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        16 of 16 items passed, 56 s
+    PASS  faults       9 of 9 items passed, 281 s
+
+in 5 min 39 s of wall time. The message of ``late_entry`` in the second table
+is from this run, and with that fault the other eleven runs passed.
+
 Note that ``pt_reset`` fails at the third core edge of every run, while
 ``core_rst_n`` is still low from the start. It therefore does not show that
 the ``core_reset`` run's own reset in mid-frame would catch it. The other runs
 in the last column of the first table were seen to fail when each patch was
 applied alone, as described under Repeating a measurement below.
+
+A case for DR-13
+----------------
+
+DR-13 is restored by late_entry.patch. The lane then takes its pair queue
+entry at the grant, and holds its request while the head of its queue is the
+first pixel of a pair and no entry is free. Until commit 7e6dae6 the
+``backpressure`` run played case ``random3`` alone. It passed with the patch,
+also with ``+seed=1`` to ``+seed=40``, and so did the other eleven runs. A
+probe of the output halves in a scratch copy of the bench showed why: with
+seed 3 both halves of ``random3`` were never closed together for more than four
+cycles, so no lane waited long for room.
+
+The deadlock needs three things at once. Both output halves are closed, and
+the older one waits for a row of a lane that waits for a tile. The other lanes
+wait for room with all eight pair queue entries in use, so the first pixel at
+the head of each fetch queue cannot be granted. One of the fetches still queued
+names a slot that its lane has already released and that a new tile has taken.
+The fill then cannot write that slot, ``m_axi_rready`` falls once the row
+queue of that parity is full, and no later tile arrives, the waiting lane's
+included.
+
+Case ``slow_row`` (656 x 712, three boxes) sets this up at the start of the
+frame. The boxes of origin tiles (25, 2) and (1, 3) sort first and go to lanes
+0 and 1. They are 2 x 64 and 1 x 64 pixels with vertical steps of 5.75 and
+2.0, so their rows take the 16 row entries of a half quickly and they reach a
+new tile row every few rows. Lane 2 takes the 15 x 4 box with a horizontal
+step of 15.375, whose first row needs a new tile column at almost every pixel
+and holds the first half. The case was written by hand after a search of
+random cases of this kind against the patched bench, in which 13 of 60 hung
+and none failed on the frozen RTL.
+
+With the patch the run stops at the watchdog, and no beat of the second frame
+is streamed. A scratch copy of the bench that prints the design's state at
+cycle 60,000 showed both halves closed with 16 rows each and the first still
+waiting for lane 2's row 0. Lanes 0 and 1 had no free entry and four fetches
+queued. Lane 0 still named slot 6, which it had released on reaching tile
+(25, 10), and the prefetch had given slot 6 to tile (25, 11). The heads of
+both row queues of the fill were rows of slot 6, and lane 2 waited for tile
+(18, 40) in slot 15.
+
+================================ ============================ ================================
+RTL                              Run with seed 3              Frame of ``slow_row``
+================================ ============================ ================================
+RTL of commit 133dbf7            BENCH PASS, 0.33 s           13,527 cycles, 396 beats
+with late_entry.patch            watchdog at 80,001 cycles    no beat streamed
+================================ ============================ ================================
+
+The scratch bench also ran the same two frames with ``+seed=1`` to
+``+seed=40``. The patched RTL hung on all 40 seeds, and the frozen RTL passed
+all 40, with the ``slow_row`` frame between 13,167 and 13,975 cycles. The
+patched RTL also hung with ``m_axis_tready`` held high (``+test=random
++case=slow_row``, seeds 1 to 3), and with the memory's latency set to 40, 80,
+200 and 300 cycles in place of 120. The frozen RTL passed each of these runs.
+The second frame adds 13,527 cycles to the run, and the twelve runs of the
+bench took 2.2 s together in the faults check's bench run.
+
+The catch rests on the prefetch or a lane request taking a slot that a waiting
+lane has released but still names. A later change to the victim order or to
+the prefetch can move the case away from that state without any check
+reporting it. tb/README.rst lists this with the bench's other weaknesses.
 
 Findings without a fault
 ------------------------
@@ -94,22 +169,20 @@ the fill can take, so a partial return of the finding would lose fewer cycles
 than the 2,848 lost here. For DR-3 the patch undoes both halves of the fix,
 the runs of up to four tiles and the prefetch of the next band.
 
-DR-13 was restored by late_entry.patch. The lane then takes its pair queue
-entry at the grant, and holds its request while the head of its queue is the
-first pixel of a pair and no entry is free. The ``backpressure`` run on case
-``random3`` still passes, and so do the other eleven runs (workload figure
-0.5255). The bench binary of that copy was also run as ``+test=backpressure
-+case=random3`` with ``+seed=1`` to ``+seed=40``, and every run ended with
-``BENCH PASS``. With short_row_table.patch applied as well, the twelve runs
-pass, and so does the ``backpressure`` run with ``+seed=1`` to ``+seed=30``.
-The deadlock that the review saw does not form in this RTL with these cases.
-No run hung, so the watchdog had nothing to catch, and the coverage of DR-13
-stays open.
-
 DR-14 was restored by short_row_table.patch, with eight row table entries in
-each output half. All twelve runs pass with it, ``scattered`` included
+each output half. All twelve runs pass with it on the files of commit 133dbf7,
+``scattered`` and the ``backpressure`` run's ``slow_row`` frame included
 (workload figure 0.5257), so the bench no longer shows this finding and it has
-no fault.
+no fault. With DR-13's fix in place, a lane that waits for room still empties
+its fetch queue, so a slow row that holds a closed half delays the other lanes
+but does not stop them. Eight entries close a half sooner, so the other lanes
+wait more often. The ``slow_row`` frame took 14,420 cycles with the patch
+against 13,527 without. Over 120 random cases of narrow tall boxes, half of
+them with one or two boxes of wide horizontal steps as in ``slow_row``, the
+patch added at most 45% to a frame (17,081 to 24,766 cycles) and 0.3% at the
+median, and every case finished. The run's watchdog at 80,000 cycles could
+only catch it in a frame of more than about 55,000 cycles on the frozen RTL,
+four times the ``slow_row`` frame and longer than any run of the bench.
 
 DR-10 was not tried, because it shows only in the four-state simulation and
 in gate-level simulation, and the bench runs in two states.
