@@ -163,6 +163,11 @@ name = "stray_taken"
 patch = "tests/faults/stray_taken.patch"
 fails = "bench:run/test=axi_error,case=small"
 
+[[fault]]
+name = "late_entry"
+patch = "tests/faults/late_entry.patch"
+fails = "bench:run/test=backpressure,case=random3,seed=3,case2=slow_row"
+
 # The lane gate checker binds into the lanes, so it runs on the RTL in an own check
 [[fault]]
 name = "lane_gate_open"
