@@ -35,6 +35,8 @@ Fault                Finding Change to the RTL                                Na
                              data (crf_fill.sv)                                                ``apb_reset``
 ``late_entry``       DR-13   Pair queue entry taken at the grant, not when    ``backpressure`` none
                              the fetch is queued (crf_lane.sv)
+``lane_gate_open``   R-2     Test enable of every lane's clock gate held at   ``make           (own check, not a bench
+                             1, as mutant 12 (crf_clock_gate.sv)              lane-clock``     run)
 ==================== ======= ================================================ ================ ===========================
 
 The faults check was run on the files of commit 1229034 as ``signoff run
@@ -78,6 +80,14 @@ files of that commit ended::
 
 in 5 min 39 s of wall time. The message of ``late_entry`` in the second table
 is from this run, and with that fault the other eleven runs passed.
+
+Fault ``lane_gate_open`` is judged by an own check instead of a bench run,
+because the lane clock checker binds into the lanes and the bench of
+design.json may not reach inside the design. The sign-off runs ``make
+lane-clock`` in the planted copy and requires it to fail and print "lane clock
+ran a cycle after the lane went idle". In a copy with the patch applied by
+hand, the check failed at 25 ns of random1 in all three lanes. Its first
+judgement by the sign-off is in the release run (signoff-sixth.rst).
 
 Note that ``pt_reset`` fails at the third core edge of every run, while
 ``core_rst_n`` is still low from the start. It therefore does not show that
