@@ -346,9 +346,9 @@ record Planted faults for the review findings).
        fault leaves the workload at 0.4932, above the goal of 0.4 (runs/faults.rst).
      - The sign-off's faults check: faults ``fill_wrap``, ``frame_bottom``,
        ``page_cross``, ``coordinate_wrap``, ``unpinned``,
-       ``victim_unstalled``, ``pt_reset``, ``stray_taken`` and ``late_entry``
-       (DR-13), 9 of 9 caught, shown, and ``lane_gate_open`` (R-2), caught by
-       hand (runs/faults.rst).
+       ``victim_unstalled``, ``pt_reset``, ``stray_taken``, ``late_entry``
+       (DR-13) and ``lane_gate_open`` (R-2), 10 of 10 caught in the release
+       run, shown (runs/faults.rst, runs/signoff-sixth.rst).
    * - R-2
      - Mutants 12 and 18 survived as test holes. Nothing checked that an
        idle lane's clock stops, and the bench memory answered every burst

@@ -75,7 +75,7 @@ registers at the far end of each port are clocked the insertion delay later
 than the block's clock pin, at each corner. The SoC then sees the budgets in
 the table of Port budgets as they stand. A register clocked earlier or later
 moves the difference from one side of the path to the other. The figures come
-from the fifth whole sign-off (runs/signoff-fifth.rst), on the layout of run
+from the release run, the sixth whole sign-off (runs/signoff-sixth.rst), on the layout of run
 31, whose tree has 19.3 ps of skew at SS.
 
 Resets
@@ -219,7 +219,7 @@ Power on the workload, TT   86.6 mW, of which 48.4 mW in the SRAMs       none
 Leakage at TT               1.3 mW                                       none
 =========================== ============================================ =================
 
-The figures come from the fifth whole sign-off (runs/signoff-fifth.rst). The
+The figures come from the release run (runs/signoff-sixth.rst). The
 power is the workload's activity at TT. It counts the SRAMs both by their
 Liberty tables (28.4 mW) and by the 2 mW each above, so it is an upper
 estimate. Leakage was not measured at SS.

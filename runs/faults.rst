@@ -86,8 +86,13 @@ because the lane clock checker binds into the lanes and the bench of
 design.json may not reach inside the design. The sign-off runs ``make
 lane-clock`` in the planted copy and requires it to fail and print "lane clock
 ran a cycle after the lane went idle". In a copy with the patch applied by
-hand, the check failed at 25 ns of random1 in all three lanes. Its first
-judgement by the sign-off is in the release run (signoff-sixth.rst).
+hand, the check failed at 25 ns of random1 in all three lanes. The sign-off's
+faults check first judged it on commit e607e0d, and caught it in the sixth whole
+sign-off and in the release run (signoff-sixth.rst)::
+
+    faults lane_gate_open pass the command exited with 2 and printed 'lane clock ran a cycle
+        after the lane went idle'
+    PASS  faults       10 of 10 items passed, 222 s
 
 Note that ``pt_reset`` fails at the third core edge of every run, while
 ``core_rst_n`` is still low from the start. It therefore does not show that

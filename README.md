@@ -10,17 +10,22 @@ macros.
 
 ![Routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS** on commit `12983cb` (layout run 31), with the
-figures below. The RTL is frozen at commit `2979c4a`, with one change after
-freeze in commit `b3f9094`, called for by a failing bench run
-(runs/fill-wrap.rst). `doc/layout.png` is made by `make picture`.
+**Release 1.0: SIGNOFF PASS** on commit `e607e0d`, rebuilt from a fresh
+clone by `make release` (runs/signoff-sixth.rst). The whole sign-off gave
+SIGNOFF PASS with `record`, `goals`, `faults` and `rebuilt` judged, the release
+run (`signoff run --release`) gave SIGNOFF PASS with nothing open, and the
+project's own checks passed. The layout is run 31's, unchanged by the
+post-route ECO stage (runs 32 and 33 in runs/runs.rst). The RTL is frozen at
+commit `2979c4a`, with one change after freeze in commit `b3f9094`, called for
+by a failing bench run (runs/fill-wrap.rst). doc/release.rst lists the hand-off
+files with their checks, and doc/integration.rst tells chip integration how to
+place the block. `doc/layout.png` is made by `make picture`.
 
 ## Targets and results
 
-Measured on run 31's routed layout by the fourth whole sign-off
-(runs/signoff-fourth.rst, `signoff run signoff/ulverston_crf.toml -j 15 --record`
-from a clean checkout of commit 12983cb, 35 minutes), unless the row says
-otherwise.
+Measured on the release build by the sixth whole sign-off (`make release`
+from a fresh clone of commit `e607e0d`, runs/signoff-sixth.rst), unless
+the row says otherwise.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -32,8 +37,9 @@ otherwise.
 | Static IR drop | 3% per rail | VDD 1.73%, VSS 1.73% (estimate: SRAMs at 2 mW) | met |
 | SLVT share | at most 25% of cells | 2.0% (`make vt-share`) | met |
 | Layers | signals M1 to M7, power M8 and M9 | routing check passes with M7 as top signal layer | met |
-| Outline | about 1.6:1, 54% at start, fixed at freeze | core 255.474 x 159.840 um, die 257.634 x 162.000 um (41,736.7 um2), 53.9%, 1.60 | met |
+| Outline | about 1.6:1, 54% at start, fixed at freeze | die 257.634 x 162.000 um (41,736.7 um2, goal 41,736.0 to 41,737.5), core 255.474 x 159.840 um, 53.9%, 1.60 | met |
 | DRC | no marker beyond a stock block's | passes | met |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each with its report | doc/release.rst; committed LEF, Liberty and SDCs equal the rebuilt ones | met |
 | Mutants | 85% of 30 and 70% of 20 | 26 of 30, 18 of 20 | met |
 | Coverage | 90% of lines and branches | 100% and 99.6% | met |
 | Size | about 50,000 placed cells | 94,008 placed, 81,224 from synthesis (limit 100,000) | above plan |
@@ -41,11 +47,13 @@ otherwise.
 Every other check of the sign-off passes: equivalence, the RTL comparison,
 crossings, structure, placement, macros, grid, routing, power, LVS (metal and
 vias traced to the cells' pins, since the kit has no LVS deck), corners,
-parasitics, clocks, electrical, the constraint checks and gate-level
-simulation. signoff/pending is empty. The project's own checks on run 31
-(`make own-checks`: grant loop, SLVT share, layout check, four-state run,
-scan shift through all eight chains) pass. Global routing ends with no edge
-over its reserve, and detailed routing with no marker (runs/runs.rst).
+parasitics, clocks, electrical, the constraint checks, gate-level simulation,
+the ten planted faults of the design review (runs/faults.rst) and the record of
+runs/signoff.csv. signoff/pending is empty. The project's own checks (`make
+own-checks`: grant loop, SLVT share, layout check, four-state run, lane clock
+gates, hand-off SDCs, Liberty views and their self-test, scan shift through all
+eight chains) pass. Global routing ends with no edge over its reserve, and
+detailed routing with no marker (runs/runs.rst).
 
 Power on the workload reads 86.6 mW at TT. It counts the SRAMs twice, by their
 Liberty tables (28.4 mW) and by the specification's 2 mW each (20 mW), so it is
@@ -54,10 +62,17 @@ an upper estimate.
 Open:
 
 - The size is above the plan's 50,000 placed cells, under the limits' ceiling.
-- Mutants 3, 12, 18 and 19 survived the fourth sign-off. The lane clock check
-  of the sign-off's extra bench catches 12 when it is applied by hand, and the
-  mutants check has not been run since. runs/mutants.rst gives the reason
-  for each survivor, and tb/README.rst lists the bench's known weaknesses.
+- Mutants 3, 12, 18 and 19 survive the sign-off's draw. The lane clock check
+  (`make lane-clock`) catches 12's change on the RTL, but the draw runs a flat
+  netlist in which the check has no lane to bind to. runs/mutants.rst gives the
+  reason for each survivor, and tb/README.rst lists the bench's known
+  weaknesses.
+- DR-2 and DR-14 have no planted fault: with either fault the bench still
+  passes, and the workload stays above the specification's 0.4
+  (runs/faults.rst).
+- The Liberty views' delay arcs carry no derate, so the SoC derates them like
+  its own cells (doc/integration.rst). Figures through the SRAMs rest on their
+  typical-only views, and the SS and FF parasitics are one extraction.
 
 ## Layout of the repository
 
@@ -102,6 +117,8 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make handoff-sdc-check` | Hand-off SDCs in a plain timer against a sign-off run on the same layout (`HANDOFF_SIGNOFF`) |
 | `make liberty-check` | Liberty views against the flat netlist at SS and FF, port by port |
 | `make views-selftest` | Both view checks on a wrong input each, which must fail |
-| `make own-checks` | Grant loop, SLVT share, layout check, four-state run and scan shift on the routed layout |
+| `make lane-clock` | The bench with the lane clock gate checker, on the RTL |
+| `make own-checks` | Grant loop, SLVT share, layout check, four-state run, lane clock gates, view checks and scan shift on the routed layout |
 | `make picture` | doc/layout.png from the routed layout |
 | `make signoff` | Everything to GDS, then the whole sign-off and the project's own checks |
+| `make release` | `make signoff`, then `signoff run --release` and doc/release.rst |
