@@ -41,6 +41,14 @@ set_design_rules -same_polarity
 # Give each constant output a tie cell of its own, so that no two ports share a net
 set_tie_cells -per_port
 
+# Clock gates on register groups that share one enable
+# ICGx1 for each group of at least 16 bits; the layout may size it. Left on their hold
+# multiplexers: the grant loop registers of each lane, the pass-through stages and the
+# synchronizer flops. Synthesis also leaves a group on its multiplexer where its
+# enable is late or untimed (SEQ-011 in the log).
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 \
+    -except {u_lane*.loop_* u_pt.* *meta_q* *sync_q*}
+
 # Read the design
 read_rtl -top $::env(SYNTH_TOP) -parameter LANES=$::env(SYNTH_LANES) {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
@@ -51,6 +59,7 @@ synthesize -effort high -stages $out/stages
 # Write the netlist and its reports
 write_netlist $out/$::env(SYNTH_TOP).v
 write_register_record $out/registers.tsv
+write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate > $out/estimate.txt

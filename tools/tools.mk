@@ -41,7 +41,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# netlist, work folder, stages of its synthesis
+# netlist, work folder, hints of its synthesis (its stages and clock gates)
 define eq_job
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@echo "equivalence: $(1) against the RTL"
@@ -54,12 +54,12 @@ endef
 
 .PHONY: eqcheck eqcheck-place
 eqcheck: $(SYNTH_NETLIST) tools/eqcheck.py
-	$(call eq_job,$(SYNTH_NETLIST),$(realpath build)/eq/synth,$(abspath $(SYNTH_DIR))/stages)
+	$(call eq_job,$(SYNTH_NETLIST),$(realpath build)/eq/synth,$(abspath $(SYNTH_DIR))/hints)
 
 # The layout's netlist is named by flow/flow.mk, which may be read after this file.
 .SECONDEXPANSION:
 eqcheck-place: $$(FLOW_WORK)/$$(FLOW_CI_STAGE).v tools/eqcheck.py
-	$(call eq_job,$<,$(realpath build)/eq/place,$(abspath $(SYNTH_DIR))/stages)
+	$(call eq_job,$<,$(realpath build)/eq/place,$(abspath $(SYNTH_DIR))/hints)
 
 # Tool-neutral names of the equivalence targets
 .PHONY: equiv equiv-place
