@@ -10,7 +10,8 @@ FLOW_COMMON := flow/config.mk@Design flow/config.mk@Libraries flow/config.mk@Run
 
 # The platform sets its own list of cells to leave out, so it is given here.
 # DFFHQx4 has no scan twin; SDFH stays free so that repair can size the scan flops.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*
+# The RVT clock gates without DC stay free, so that repair and the tree can size them.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*DC_* ICG*_75t_L ICG*_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \

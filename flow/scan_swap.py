@@ -9,21 +9,49 @@ and drive QN, so the logic keeps its polarity. The swap is made on the text, bef
 the layout reads the constraints, so that no exception names a replaced instance.
 The flops with an asynchronous reset (DFFASRHQN, the reset synchronizers) have no
 scan twin and stay.
+
+Each clock gate (ICGx<n>) gets its test enable SE on scan_en, so that in shift every
+gate is open and every chain shifts. Synthesis ties the test enable of the gates it
+inserts low; the lane gates already take scan_en from the RTL.
 """
 
 import re
 import sys
 
 FLOP = re.compile(r"^(\s*)DFFHQNx(\d)_ASAP7_75t_(R|L|SL)(\s+\S+\s*\()\s*$")
+GATE = re.compile(r"^\s*ICGx\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*$")
+TEST_PIN = re.compile(r"^(\s*)\.SE\(([^)]*)\)(,?)\s*$")
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__.strip())
     swapped, kept = 0, 0
+    gates, gates_tied = 0, 0
+    in_gate, gate_seen_se = False, False
     out = []
     with open(sys.argv[1]) as stream:
         for line in stream:
+            if GATE.match(line):
+                in_gate, gate_seen_se = True, False
+                gates += 1
+                out.append(line)
+                continue
+            if in_gate:
+                test = TEST_PIN.match(line.rstrip("\n"))
+                if test:
+                    indent, net, comma = test.groups()
+                    if net.strip() != "scan_en":
+                        gates_tied += 1
+                    out.append(f"{indent}.SE(scan_en){comma}\n")
+                    gate_seen_se = True
+                    continue
+                if line.strip().startswith(");"):
+                    if not gate_seen_se:
+                        sys.exit(f"scan_swap.py: clock gate {gates} has no SE pin in {sys.argv[1]}")
+                    in_gate = False
+                out.append(line)
+                continue
             match = FLOP.match(line.rstrip("\n"))
             if match:
                 indent, drive, vt, rest = match.groups()
@@ -39,6 +67,7 @@ def main():
     with open(sys.argv[2], "w") as stream:
         stream.writelines(out)
     print(f"Scan swap: {swapped} flops replaced, {kept} flops left without scan")
+    print(f"Scan swap: {gates} clock gates, {gates_tied} test enables moved onto scan_en")
 
 
 if __name__ == "__main__":
