@@ -83,6 +83,18 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[0] scan
 set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[7]}]
 estimate_parasitics -placement
 
+# Hold the clock gates at the sizes the tree was balanced for
+# Hold repair otherwise shrinks gates to delay their registers, and a gate cut from
+# x5 to x1 clocked its registers 60 ps late.
+set held 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "Clock tree: $held clock gates held at their sizes"
+
 # Repair setup and hold at both corners, then legalize
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
