@@ -744,6 +744,71 @@ the lane becomes idle, and it stops from the next rising edge on. The reset term
 is the exception, because the core reset is asserted between edges, so the edge
 that follows its assertion may or may not come.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, synthesis puts an integrated clock gate (``ICGx1_ASAP7_75t_R``)
+in place of the hold multiplexers of every register group that shares one load
+enable and has at least 16 bits. The minimum was chosen from the synthesis
+counts in the table below: at 16 bits, 780 fewer gates are needed than at 8,
+and 122 fewer bits are gated. A group larger than a gate can drive is split over
+several gates on the same enable. The gate's enable is the register's load
+condition, including a synchronous reset that takes priority, so a gated flop
+still sees its reset. In the lanes the new gates sit behind the lane's own gate.
+
+The following registers keep their multiplexers:
+
+- the grant loop registers of each lane (``loop_*``), so that the loop ends at
+  the flops' D pins and stays in the ``grant_loop`` group;
+- the pass-through stages, which have no enable;
+- the synchronizer flops (``meta_q``, ``sync_q``), which have no enable;
+- groups under 16 bits;
+- groups whose enable synthesis finds late or untimed.
+
+No gate may take its enable from a grant. The grant loop check fails on such a
+gate.
+
+Synthesis ties the test enable of each gate it inserts low. The scan stage of
+the layout flow puts every gate's test enable on ``scan_en``, as the RTL does for
+the lane gates, so that every chain shifts in ``shift``. The tree stage sizes
+each gate by the registers it drives (``ICGx3`` to ``ICGx5``) and then holds it
+at that size, so that repair does not shrink a gate whose branch the tree has
+balanced.
+
+.. list-table:: Trial synthesis with clock gates, by minimum group size
+   :header-rows: 1
+
+   * - Minimum bits
+     - Cells
+     - Inserted gates
+     - Gated bits
+     - Bits in small sets
+     - Bits with a late or untimed enable
+   * - none (release 1.0)
+     - 81,224
+     - 0
+     - 0
+     - --
+     - --
+   * - 4
+     - 65,663
+     - 2,385
+     - 13,641
+     - 8
+     - 825
+   * - 8
+     - 65,050
+     - 1,777
+     - 13,533
+     - 116
+     - 825
+   * - 16
+     - 66,093
+     - 997
+     - 13,411
+     - 238
+     - 825
+
 Sizing
 ------
 
