@@ -27,6 +27,37 @@ four-state-selftest:
 	done
 	@echo "selftest: the four-state run failed on every known fault"
 
+# Four-state run of a netlist of the layout against the RTL, with the kit's cell models,
+# no timing and the register record of its synthesis. The netlist is named by
+# flow/flow.mk, which may be read after this file.
+FOUR_STATE_STAGE ?= 6_final
+FOUR_STATE_NETLIST ?= $(FLOW_WORK)/$(FOUR_STATE_STAGE).v
+FOUR_STATE_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
+FOUR_STATE_NETLIST_SIM = $(POPPY) sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps -f {sources} --top {top}
+FOUR_STATE_NETLIST_RUN = $(PYTHON3) scripts/four_state_netlist.py --registers $(FOUR_STATE_REGISTERS) \
+	--cells $(PLATFORM_DIR)/verilog/stdcell --macros $(sort $(wildcard model/macros/*.sv)) \
+	--simulator "$(FOUR_STATE_NETLIST_SIM)"
+FOUR_STATE_NETLIST_FAULTS := gate-enable-x reset-cut icg-no-latch
+
+.SECONDEXPANSION:
+.PHONY: four-state-netlist four-state-netlist-selftest
+four-state-netlist: $$(FOUR_STATE_NETLIST)
+	@$(FOUR_STATE_NETLIST_RUN) --netlist $(FOUR_STATE_NETLIST) --work $(SIM_WORK)/four_state_netlist
+
+# Each known fault must end the run with exit 1, and the script checks that the
+# finding names what the fault broke
+four-state-netlist-selftest: $$(FOUR_STATE_NETLIST)
+	@mkdir -p $(SIM_WORK)
+	@for fault in $(FOUR_STATE_NETLIST_FAULTS); do \
+	  log=$(SIM_WORK)/four_state_netlist_$$fault.log; \
+	  echo "selftest: four-state run of the netlist with fault $$fault"; \
+	  $(FOUR_STATE_NETLIST_RUN) --netlist $(FOUR_STATE_NETLIST) --work $(SIM_WORK)/four_state_netlist_$$fault \
+	    --fault $$fault > $$log 2>&1; status=$$?; \
+	  grep -E "FAIL" $$log | head -4; \
+	  if [ $$status -ne 1 ]; then echo "selftest: fault $$fault gave exit $$status, not a failure"; exit 1; fi; \
+	done
+	@echo "selftest: the four-state run of the netlist failed on every known fault"
+
 # Scan shift of a netlist of the layout, with the kit's cell models and no timing
 # The netlist and the chain list are named by flow/flow.mk, which may be read after this file.
 SCAN_STAGE ?= $(FLOW_CI_STAGE)
@@ -38,7 +69,6 @@ SCAN_SHIFT = $(PYTHON3) scripts/scan_shift.py --chains $(SCAN_CHAIN_LIST) \
 	--simulator "$(SCAN_SHIFT_SIM)"
 SCAN_SHIFT_FAULTS := swap-scan-inputs drop-entry
 
-.SECONDEXPANSION:
 .PHONY: scan-shift scan-shift-selftest
 scan-shift: $$(SCAN_NETLIST)
 	@$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SIM_WORK)/scan_shift
