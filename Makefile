@@ -56,9 +56,11 @@ signoff: flow-final views
 	$(SIGNOFF) run $(CONFIG) -j 15 --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
 
-OWN_CHECKS := grant-loop vt-share layout-check four-state lane-clock handoff-sdc-check liberty-check scan-shift
+OWN_CHECKS := grant-loop vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
+	scan-shift
 
-own-checks: grant-loop vt-share layout-check four-state lane-clock handoff-sdc-check liberty-check views-selftest
+own-checks: grant-loop vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
+	views-selftest
 	$(MAKE) scan-shift SCAN_STAGE=6_final
 
 # Release: the whole sign-off and the own checks, then the release bars, then the record

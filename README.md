@@ -113,12 +113,14 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make flow-final` | Layout to the final DEF and GDS, through the post-route ECO stage (record "Post-route ECO stage" in runs/) |
 | `make eco-trial` | The ECO stage on tighter clocks, into build/flow/eco_trial |
 | `make scan-shift` | Scan shift through every chain of a placed netlist |
+| `make four-state-netlist` | Four-state simulation of the final netlist after reset, each register and output against the RTL (record "Four-state run of the netlist after reset" in runs/) |
+| `make four-state-netlist-selftest` | The same run with each of its planted faults, which must fail |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, an SDC for each mode and corner (runs/views.rst) |
 | `make handoff-sdc-check` | Hand-off SDCs in a plain timer against a sign-off run on the same layout (`HANDOFF_SIGNOFF`) |
 | `make liberty-check` | Liberty views against the flat netlist at SS and FF, port by port |
 | `make views-selftest` | Both view checks on a wrong input each, which must fail |
 | `make lane-clock` | The bench with the lane clock gate checker, on the RTL |
-| `make own-checks` | Grant loop, SLVT share, layout check, four-state run, lane clock gates, view checks and scan shift on the routed layout |
+| `make own-checks` | Grant loop, SLVT share, layout check, four-state runs of the RTL and the final netlist, lane clock gates, view checks and scan shift on the routed layout |
 | `make picture` | doc/layout.png from the routed layout |
 | `make signoff` | Everything to GDS, then the whole sign-off and the project's own checks |
 | `make release` | `make signoff`, then `signoff run --release` and doc/release.rst |
