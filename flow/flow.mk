@@ -334,6 +334,9 @@ check-selftest: $(CI_DEF) $(CI_ODB) $(FLOW_WORK)/2_floorplan.def
 	$(call expect_failure,layout pin south,$(LAYOUT_CHECK) --def $(SELFTEST)/pin_south.def --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk)
 	$(call expect_failure,layout chain short,$(LAYOUT_CHECK) --def $(CI_DEF) --chains $(SELFTEST)/chains_short.tsv --settings flow/config.mk)
 	$(call expect_failure,layout settings,$(LAYOUT_CHECK) --def $(CI_DEF) --chains $(FLOW_RESULTS)/scan_chains.tsv --settings $(SELFTEST)/config_full.mk)
+	$(call expect_failure,layout outline moved,$(LAYOUT_CHECK) --def $(SELFTEST)/outline_moved.def --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk)
+	@grep -q "FAIL: die " $(SELFTEST)/layout_outline_moved.log \
+	  || { echo "selftest: layout outline moved failed for another reason"; exit 1; }
 	$(call expect_failure,flow unmatched query,ODB_FILE=$(CI_ODB) SDC_FILE=$(SELFTEST)/unmatched.sdc $(FLOW_CHECK))
 	$(call expect_failure,flow input without delay,ODB_FILE=$(CI_ODB) SDC_FILE=$(SELFTEST)/no_apb_delay.sdc $(FLOW_CHECK))
 	$(call expect_failure,flow open supply,ODB_FILE=$(SELFTEST)/supply_open.odb SDC_FILE=constraints/func.sdc $(FLOW_CHECK))

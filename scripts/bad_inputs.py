@@ -34,6 +34,13 @@ def main():
         sys.exit("bad_inputs.py: no pt_in_data pin in the DEF")
     write(f"{out}/pin_south.def", design[:pin.start()] + pin.group(1) + pin.group(2) + " 0" + pin.group(4) + "N" + design[pin.end():])
 
+    # Move the die ten sites east
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", design, re.M)
+    if not die:
+        sys.exit("bad_inputs.py: no DIEAREA in the DEF")
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    write(f"{out}/outline_moved.def", design[:die.start()] + f"DIEAREA ( {x0 + 540} {y0} ) ( {x1 + 540} {y1} ) ;" + design[die.end():])
+
     # Make every RVT cell an SLVT cell
     write(f"{out}/slvt_heavy.def", re.sub(r"(_ASAP7_75t_)R ", r"\1SL ", design))
 

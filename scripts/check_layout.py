@@ -10,7 +10,8 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = (0.535, 0.545)
+# Die fixed at RTL freeze; the core inside it is the settings' FROZEN_CORE
+DIE = (257.634, 162.000)
 ASPECT = (1.55, 1.65)
 HALO = (1.08, 0.54)
 LEAST_CHANNEL = 9.0
@@ -24,6 +25,8 @@ PORT_SIDES = [
     (r"(apb_|irq$)", "S", None),
     (r"(scan_|core_clk$|pclk$|core_rst_n$|presetn$)", "S", None),
 ]
+# The floorplan sizes the core from utilization and aspect only when FROZEN_CORE is
+# empty, so both stay at the requirement's values.
 SETTINGS = {
     "FLOOR_UTILIZATION": "0.54",
     "FLOOR_ASPECT": "1.6",
@@ -46,9 +49,9 @@ def check(condition, message):
 
 
 def read_lef(paths):
-    sizes, outputs, scale = {}, defaultdict(set), {}
+    sizes, outputs, sites = {}, defaultdict(set), {}
     for path in paths:
-        macro = pin = None
+        macro = pin = site = None
         direction = None
         with open(path) as stream:
             for line in stream:
@@ -57,6 +60,11 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                elif words[0] == "SITE" and not macro and len(words) == 2:
+                    site = words[1]
+                elif words[0] == "SIZE" and site:
+                    sites[site] = (float(words[1]), float(words[3]))
+                    site = None
                 elif words[0] == "SIZE" and macro:
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN" and macro:
@@ -72,7 +80,7 @@ def read_lef(paths):
                         macro = None
     if not sizes:
         sys.exit("check_layout.py: no cell sizes in the LEF files")
-    return sizes, outputs
+    return sizes, outputs, sites
 
 
 def statements(path, section):
@@ -142,6 +150,7 @@ def read_def(path, sizes):
         ys = [float(row[4]) / dbu for row in rows]
         ends = [float(row[3]) / dbu + int(row[7]) * float(row[11]) / dbu for row in rows]
         design["rows"] = (min(xs), min(ys), max(ends), max(ys))
+        design["row_list"] = [(row[2], float(row[3]) / dbu, float(row[4]) / dbu, float(row[11]) / dbu) for row in rows]
     return design
 
 
@@ -163,11 +172,52 @@ def core_box(design, macros, sizes):
     return left, bottom, right, top
 
 
-def check_floorplan(floorplan, sizes):
-    print("floorplan")
-    macros = {n: c for n, c in floorplan["components"].items() if c[0].startswith("fakeram")}
-    left, bottom, right, top = core_box(floorplan, macros, sizes)
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-3
+
+
+def check_outline(design, sizes, sites, frozen_core):
+    """Hold the die and core to the outline frozen at RTL freeze."""
+    x0, y0, x1, y1 = design["die"]
+    die_width, die_height = x1 - x0, y1 - y0
+    check(abs(x0) < 5e-4 and abs(y0) < 5e-4 and abs(die_width - DIE[0]) < 5e-4 and abs(die_height - DIE[1]) < 5e-4,
+          f"die {die_width:.3f} x {die_height:.3f} um at ({x0:.3f}, {y0:.3f}) (frozen {DIE[0]:.3f} x {DIE[1]:.3f} at the origin)")
+
+    # Core from the rows and the SRAMs on its edges, centred in the die
+    macros = {n: c for n, c in design["components"].items() if c[0].startswith("fakeram")}
+    left, bottom, right, top = core_box(design, macros, sizes)
     width, height = right - left, top - bottom
+    margins = (left - x0, bottom - y0, x1 - right, y1 - top)
+    centred = max(margins) - min(margins) < 5e-4
+    if frozen_core:
+        frozen = f"FROZEN_CORE {frozen_core[0]:.3f} x {frozen_core[1]:.3f}"
+        same = abs(width - frozen_core[0]) < 5e-4 and abs(height - frozen_core[1]) < 5e-4
+    else:
+        frozen, same = "FROZEN_CORE is not a width and height", False
+    check(same and centred, f"core {width:.3f} x {height:.3f} um at ({left:.3f}, {bottom:.3f}), "
+          f"margins {min(margins):.3f} to {max(margins):.3f} um ({frozen}, centred)")
+
+    # Rows on the site grid from the core's corner, in pairs
+    names = {row[0] for row in design["row_list"]}
+    if len(names) != 1 or names - set(sites):
+        check(False, f"rows on one site of the LEF files ({' '.join(sorted(names))})")
+        return
+    site_width, site_height = sites[names.pop()]
+    off_grid = sum(1 for _, x, y, step in design["row_list"]
+                   if not (on_grid(x - left, site_width) and on_grid(y - bottom, site_height) and abs(step - site_width) < 5e-4))
+    pairs = height / (2 * site_height)
+    check(off_grid == 0 and on_grid(width, site_width) and on_grid(pairs, 1),
+          f"rows on the {site_width:.3f} x {site_height:.3f} um site grid from the core's corner, "
+          f"{width / site_width:.0f} sites by {pairs:g} row pairs ({off_grid} rows off it)")
+    return width, height
+
+
+def check_floorplan(floorplan, sizes, sites, frozen_core):
+    print("floorplan")
+    core = check_outline(floorplan, sizes, sites, frozen_core)
+    if core is None:
+        return
+    width, height = core
     area = 0.0
     for name, component in floorplan["components"].items():
         master = component[0]
@@ -176,9 +226,8 @@ def check_floorplan(floorplan, sizes):
         if re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master):
             master = re.sub(r"^DFFHQNx", "SDFHx", master)
         area += sizes[master][0] * sizes[master][1]
-    utilization = area / (width * height)
-    print(f"  core {width:.2f} x {height:.2f} um, cells and macros {area:.0f} um2")
-    check(UTILIZATION[0] <= utilization <= UTILIZATION[1], f"starting utilization {100 * utilization:.1f}% (54%)")
+    print(f"  starting utilization {100 * area / (width * height):.1f}% ({area:,.0f} um2 of cells and macros "
+          f"in {width * height:,.0f} um2 of core)")
     check(ASPECT[0] <= width / height <= ASPECT[1], f"aspect {width / height:.2f} (1.6, long side east-west)")
 
 
@@ -346,14 +395,18 @@ def check_chains(design, outputs, chains_path):
           f"scan_en reaches every scan flop through a buffer tree ({len(leaf_nets)} leaf nets, {direct} flops on the port's net)")
 
 
-def check_settings(path, design):
-    print("settings")
+def read_settings(path):
     values = {}
     with open(path) as stream:
         for line in stream:
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
+    return values
+
+
+def check_settings(values, design):
+    print("settings")
     for name, value in SETTINGS.items():
         check(values.get(name) == value, f"{name} = {values.get(name)} ({value})")
     check(design["wire_layers"] <= SIGNAL_LAYERS, f"signal wires on M1 to M7 ({' '.join(sorted(design['wire_layers'])) or 'none yet'})")
@@ -370,16 +423,21 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
     try:
-        sizes, outputs = read_lef(args.lef)
+        sizes, outputs, sites = read_lef(args.lef)
+        settings = read_settings(args.settings)
+        frozen_core = [float(value) for value in settings.get("FROZEN_CORE", "").split()]
+        frozen_core = frozen_core if len(frozen_core) == 2 else None
         print(f"reading {args.floorplan}")
         floorplan = read_def(args.floorplan, sizes)
-        check_floorplan(floorplan, sizes)
+        check_floorplan(floorplan, sizes, sites, frozen_core)
         print(f"reading {args.placed}")
         design = read_def(args.placed, sizes)
+        print("outline")
+        check_outline(design, sizes, sites, frozen_core)
         check_macros(design, sizes)
         check_pins(design)
         check_chains(design, outputs, args.chains)
-        check_settings(args.settings, design)
+        check_settings(settings, design)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL: could not check: {error!r}")
         sys.exit(2)
