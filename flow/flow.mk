@@ -337,6 +337,9 @@ check-selftest: $(CI_DEF) $(CI_ODB) $(FLOW_WORK)/2_floorplan.def
 	$(call expect_failure,layout outline moved,$(LAYOUT_CHECK) --def $(SELFTEST)/outline_moved.def --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk)
 	@grep -q "FAIL: die " $(SELFTEST)/layout_outline_moved.log \
 	  || { echo "selftest: layout outline moved failed for another reason"; exit 1; }
+	$(call expect_failure,layout gate SE on scan_mode,$(LAYOUT_CHECK) --def $(SELFTEST)/gate_se_mode.def --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk)
+	@grep -q "FAIL: .* clock gates" $(SELFTEST)/layout_gate_SE_on_scan_mode.log \
+	  || { echo "selftest: layout gate SE on scan_mode failed for another reason"; exit 1; }
 	$(call expect_failure,flow unmatched query,ODB_FILE=$(CI_ODB) SDC_FILE=$(SELFTEST)/unmatched.sdc $(FLOW_CHECK))
 	$(call expect_failure,flow input without delay,ODB_FILE=$(CI_ODB) SDC_FILE=$(SELFTEST)/no_apb_delay.sdc $(FLOW_CHECK))
 	$(call expect_failure,flow open supply,ODB_FILE=$(SELFTEST)/supply_open.odb SDC_FILE=constraints/func.sdc $(FLOW_CHECK))

@@ -15,6 +15,22 @@ def write(path, text):
     print(f"bad_inputs.py: wrote {path}")
 
 
+def clock_gate(design):
+    gate = re.search(r"^\s*- (clockgate\S*) ICG\S* ", design, re.M)
+    if not gate:
+        sys.exit("bad_inputs.py: no inserted clock gate in the DEF")
+    return gate.group(1)
+
+
+def move_pin(design, inst, pin, onto):
+    """Take a pin off its net and put it on the net of the first pin matching onto."""
+    text, count = re.subn(rf"\( {re.escape(inst)} {pin} \) ?", "", design)
+    target = re.search(onto, text)
+    if count != 1 or not target:
+        sys.exit(f"bad_inputs.py: cannot move {inst}/{pin} onto {onto}")
+    return text[:target.end()] + f" ( {inst} {pin} )" + text[target.end():]
+
+
 def main():
     if len(sys.argv) != 6:
         sys.exit(__doc__.strip())
@@ -40,6 +56,10 @@ def main():
         sys.exit("bad_inputs.py: no DIEAREA in the DEF")
     x0, y0, x1, y1 = (int(value) for value in die.groups())
     write(f"{out}/outline_moved.def", design[:die.start()] + f"DIEAREA ( {x0 + 540} {y0} ) ( {x1 + 540} {y1} ) ;" + design[die.end():])
+
+    # Put one inserted clock gate's test enable on scan_mode
+    gate = clock_gate(design)
+    write(f"{out}/gate_se_mode.def", move_pin(design, gate, "SE", r"\( PIN scan_mode \)"))
 
     # Make every RVT cell an SLVT cell
     write(f"{out}/slvt_heavy.def", re.sub(r"(_ASAP7_75t_)R ", r"\1SL ", design))

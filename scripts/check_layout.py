@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a layout and the flow's settings to the floorplan and scan targets.
+"""Holds a layout and the flow's settings to the outline, floorplan, scan and clock gate targets.
 
 usage: check_layout.py --def PLACED.def --floorplan FLOORPLAN.def --chains CHAINS.tsv
                        --settings flow/config.mk --lef FILE [--lef FILE ...]
@@ -300,6 +300,18 @@ def check_pins(design):
     check(layers <= {"M4", "M5", "M6", "M7"}, f"signal pins on M4 to M7 ({' '.join(sorted(layers))})")
 
 
+def index_nets(design, outputs):
+    """Driver of each net, and the net on each pin."""
+    pin_net, driver = {}, {}
+    for name, pins in design["nets"].items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = name
+            master = design["components"].get(inst, (None,))[0]
+            if inst == "PIN" or (master and pin in outputs.get(master, ())):
+                driver[name] = (inst, pin)
+    return pin_net, driver
+
+
 def check_chains(design, outputs, chains_path):
     print("scan chains")
     chains = defaultdict(list)
@@ -322,14 +334,7 @@ def check_chains(design, outputs, chains_path):
     check(len(listed) == len(set(listed)) and set(listed) == scan_flops,
           f"every scan flop in one chain ({len(scan_flops)} flops, {len(listed)} listed)")
 
-    # Index the nets: driver of each net, the net on each pin
-    pin_net, driver = {}, {}
-    for name, pins in design["nets"].items():
-        for inst, pin in pins:
-            pin_net[(inst, pin)] = name
-            master = components.get(inst, (None,))[0]
-            if inst == "PIN" or (master and pin in outputs.get(master, ())):
-                driver[name] = (inst, pin)
+    pin_net, driver = index_nets(design, outputs)
 
     def source(inst, pin, cells=r"(BUF|INV|HB|CKINV)", depth=64):
         net = pin_net.get((inst, pin))
@@ -395,6 +400,44 @@ def check_chains(design, outputs, chains_path):
           f"scan_en reaches every scan flop through a buffer tree ({len(leaf_nets)} leaf nets, {direct} flops on the port's net)")
 
 
+def check_clock_gates(design, outputs):
+    print("clock gates")
+    components = design["components"]
+    pin_net, driver = index_nets(design, outputs)
+
+    # Trace each test enable back through buffers and inverters to its port
+    def test_enable(gate):
+        net, inversions = pin_net.get((gate, "SE")), 0
+        for _ in range(64):
+            if net not in driver:
+                return None, inversions
+            cell, pin = driver[net]
+            if cell == "PIN":
+                return pin.replace("\\", ""), inversions
+            master = components[cell][0]
+            if re.match(r"(INV|CKINV)", master):
+                inversions += 1
+            elif not re.match(r"(BUF|HB)", master):
+                return f"{cell}/{pin}", inversions
+            net = pin_net.get((cell, "A"))
+        return None, inversions
+
+    gates = sorted(n for n, c in components.items() if c[0].startswith("ICG"))
+    port_net = pin_net.get(("PIN", "scan_en"))
+    on_port, wrong = 0, 0
+    for gate in gates:
+        root, inversions = test_enable(gate)
+        if root == "scan_en" and inversions % 2 == 0:
+            if pin_net.get((gate, "SE")) == port_net:
+                on_port += 1
+            continue
+        wrong += 1
+        if wrong <= 5:
+            print(f"    {gate} SE from {root}{', inverted' if inversions % 2 else ''}")
+    check(len(gates) > 0 and wrong == 0, f"{len(gates)} clock gates, {len(gates) - wrong} with SE on scan_en "
+          f"({on_port} on the port's net, the rest behind its buffers)")
+
+
 def read_settings(path):
     values = {}
     with open(path) as stream:
@@ -437,6 +480,7 @@ def main():
         check_macros(design, sizes)
         check_pins(design)
         check_chains(design, outputs, args.chains)
+        check_clock_gates(design, outputs)
         check_settings(settings, design)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL: could not check: {error!r}")
