@@ -73,7 +73,7 @@ release: signoff
 	  --run "of make signoff ($(SIGNOFF_OUT))" -o doc/release.rst
 
 grant-loop: $(FINAL_DEF)
-	@echo "grant loop: worst slack at SS from the signed-off parasitics"
+	@echo "grant loop: worst slack at SS from the signed-off parasitics, and the clock gate enables"
 	DEF_FILE=$< SDC_FILE=constraints/func.sdc SPEF_FILE=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_TREE_BUILT=1 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) scripts/grant_loop.tcl
 

@@ -351,6 +351,9 @@ check-selftest: $(CI_DEF) $(CI_ODB) $(FLOW_WORK)/2_floorplan.def
 	$(call expect_failure,grant loop mask paths,DEF_FILE=$(CI_DEF) SDC_FILE=$(SELFTEST)/mask_tight.sdc $(GRANT_CHECK))
 	@grep -q "a path from loop_mask_q" $(SELFTEST)/grant_loop_mask_paths.log \
 	  || { echo "selftest: grant loop mask paths failed for another reason"; exit 1; }
+	$(call expect_failure,grant loop gate enable,DEF_FILE=$(SELFTEST)/gate_ena_grant.def SDC_FILE=constraints/func.sdc $(GRANT_CHECK))
+	@grep -q "the grant loop reaches .* clock gate enables" $(SELFTEST)/grant_loop_gate_enable.log \
+	  || { echo "selftest: grant loop gate enable failed for another reason"; exit 1; }
 	@echo "selftest: every check failed on its wrong input"
 
 # Picture of the routed layout for the README, at half the flow's size

@@ -61,6 +61,9 @@ def main():
     gate = clock_gate(design)
     write(f"{out}/gate_se_mode.def", move_pin(design, gate, "SE", r"\( PIN scan_mode \)"))
 
+    # Drive one inserted clock gate's enable from a grant loop mask register
+    write(f"{out}/gate_ena_grant.def", move_pin(design, gate, "ENA", r"\( \S*loop_mask_q\S* QN \)"))
+
     # Make every RVT cell an SLVT cell
     write(f"{out}/slvt_heavy.def", re.sub(r"(_ASAP7_75t_)R ", r"\1SL ", design))
 

@@ -65,14 +65,75 @@ puts [format "loop_mask_q paths: %d endpoints (%d in the loop, %d beyond it), wo
     [expr {[dict exists $mask_ends other] ? [dict get $mask_ends other] : 0}] $mask_slack \
     [get_full_name [get_property $mask_worst endpoint]]]
 
+# Find the clock gate enables that the grant loop reaches
+# A gate whose enable is untimed can't be judged, so each enable must end a timed path.
+set failures 0
+set path_limit 100000
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+if {[llength $gates] == 0} {
+    puts "FAIL grant_loop: no clock gate in the design"
+    exit 1
+}
+set enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+set timed [dict create]
+foreach path [find_timing_paths -to $enables -path_delay max -group_path_count $path_limit -endpoint_path_count 1] {
+    dict set timed [get_full_name [get_property $path endpoint]] 1
+}
+set untimed 0
+foreach pin $enables {
+    if {![dict exists $timed [get_full_name $pin]]} {
+        incr untimed
+        if {$untimed <= 5} { puts "    [get_full_name $pin] ends no timed path" }
+    }
+}
+set sources {}
+foreach pattern {u_lane*loop_mask_q* u_lane*loop_valid_q* u_arb.priority_q*} {
+    set cells [get_cells -quiet -hierarchical $pattern]
+    if {[llength $cells] == 0} {
+        puts "FAIL grant_loop: no register matches $pattern"
+        exit 1
+    }
+    lappend sources {*}$cells
+}
+set grant_paths [find_timing_paths -from $sources -to $enables -path_delay max \
+    -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+if {[llength $grant_paths] >= $path_limit} {
+    puts "FAIL grant_loop: the grant loop's paths to clock gate enables reach the limit of $path_limit"
+    exit 1
+}
+set reached [dict create]
+foreach path $grant_paths {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![dict exists $reached $end]} {
+        dict set reached $end 1
+        if {[dict size $reached] <= 10} {
+            puts [format "    %s from %s, slack %.1f ps" $end [get_full_name [get_property $path startpoint]] \
+                [get_property $path slack]]
+        }
+    }
+}
+puts [format "clock gate enables: %d checked, %d timed, %d reached from the grant loop's %d registers" \
+    [llength $enables] [dict size $timed] [dict size $reached] [llength $sources]]
+if {$untimed > 0} {
+    puts "FAIL grant_loop: $untimed of [llength $enables] clock gate enables end no timed path"
+    incr failures
+}
+if {[dict size $reached] > 0} {
+    puts "FAIL grant_loop: the grant loop reaches [dict size $reached] of [llength $enables] clock gate enables"
+    incr failures
+}
+
 # Fail below the least slack asked for
 set least [expr {[info exists ::env(LEAST_SLACK)] ? $::env(LEAST_SLACK) : 0}]
 if {$loop_slack < $least} {
     puts [format "FAIL grant_loop: %.1f ps is under %.1f ps" $loop_slack $least]
-    exit 1
+    incr failures
 }
 if {$mask_slack < $least} {
     puts [format "FAIL grant_loop: a path from loop_mask_q has %.1f ps, under %.1f ps" $mask_slack $least]
+    incr failures
+}
+if {$failures} {
     exit 1
 }
 puts "PASS grant_loop"
