@@ -134,8 +134,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_WORK)/final.def: $(FLOW_WORK)/6_final.def
 	cp $< $@
 
-$(FLOW_WORK)/final.gds: $(FLOW_RESULTS)/6_final.gds
-	cp $< $@
+# The GDS writer stamps the build time into the library and structure headers, so the
+# copy gets one fixed date instead, and a rebuild of the same layout gives the same file.
+$(FLOW_WORK)/final.gds: $(FLOW_RESULTS)/6_final.gds flow/gds_date.py
+	@$(PYTHON3) flow/gds_date.py $< $@
 
 # Hand-off views: GDS, LEF, netlist, constraints, and a timing view and parasitics for
 # each corner, each corner in a session of its own. The platform's extraction rules
