@@ -33,6 +33,16 @@ def digest(path):
     return sha.hexdigest()
 
 
+def gds_date(path):
+    """Date of every GDS header, as flow/gds_date.py reads it back."""
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "gds_date.py")
+    result = subprocess.run([sys.executable, script, "--check", path], capture_output=True, text=True)
+    if result.returncode != 0 or " dated " not in result.stdout:
+        sys.exit(f"release_manifest.py: the GDS does not carry the flow's fixed date\n"
+                 f"{result.stdout}{result.stderr}".rstrip())
+    return result.stdout.strip().rsplit(" dated ", 1)[1]
+
+
 def check_results(report, own_passed, release):
     results = {}
     for name, check in report["checks"].items():
@@ -88,6 +98,10 @@ def main():
         rows.append((name, content, f"{size:,}", digest(path), "; ".join(states)))
         print(f"release: {name} {size} bytes, " + ", ".join(states))
 
+    # Fixed date of the GDS
+    date = gds_date(os.path.join(args.views, FILES[0][0]))
+    print(f"release: {FILES[0][0]} dated {date} in every header")
+
     # Write the record
     title = "Ulverston-CRF release files"
     lines = [
@@ -101,6 +115,9 @@ def main():
         + (f", and by its release run, whose verdict was {release['verdict']}." if release else "."),
         "Each file is in build/flow/views after ``make views``. A check named ``make`` is one",
         "of the project's own, and it passed in the same make run.",
+        "",
+        f"The GDS carries the fixed date {date} in its library and structure headers",
+        "in place of the build time, so a rebuild of the same layout gives the same SHA-256.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
