@@ -35,6 +35,14 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.
 	@grep -E "FLOW-040|FLOW-042" $(SYNTH_DIR)/synth.log || true
 	@$(PYTHON3) scripts/count_cells.py $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/count.txt
 
+# Clock gating of synthesis, for the list of registers left on hold multiplexers (make
+# ungated-groups): the register record, the exceptions and least group size of
+# synth.tcl, and the counts of SEQ-011 in the log
+SYNTH_REGISTERS := $(SYNTH_DIR)/registers.tsv
+SYNTH_GATE_EXCEPT = $(shell sed -n 's/.*-except {\([^}]*\)}.*/\1/p' tools/synth.tcl)
+SYNTH_GATE_MIN_BITS = $(shell sed -n 's/.*-min_bits \([0-9]*\).*/\1/p' tools/synth.tcl)
+SYNTH_GATE_COUNTS = $(shell sed -n 's/.*\[SEQ-011\][^:]*: \([0-9]*\) clock gates for \([0-9]*\) bits.* no gate for \([0-9]*\) bits in small sets and \([0-9]*\) with a late.*/gates=\1 gated=\2 small=\3 late=\4/p' $(SYNTH_DIR)/synth.log)
+
 # Equivalence of a netlist with the RTL
 # eqcheck refuses links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level below.
