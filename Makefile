@@ -83,3 +83,25 @@ vt-share: $(FINAL_DEF)
 layout-check: $(FINAL_DEF) $(FLOW_WORK)/2_floorplan.def
 	$(PYTHON3) scripts/check_layout.py --def $< --floorplan $(FLOW_WORK)/2_floorplan.def \
 	  --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+
+# Register groups left on hold multiplexers by clock gating, with the worst setup slack
+# of each at SS on the routed layout
+UNGATED := $(FLOW_WORK)/ungated
+UNGATED_DEF ?= $(FINAL_DEF)
+UNGATED_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+UNGATED_TABLE ?= runs/ungated-groups.rst
+UNGATED_SOURCE ?= $(patsubst $(CURDIR)/%,%,$(abspath $(UNGATED_DEF))) and $(patsubst $(CURDIR)/%,%,$(abspath $(UNGATED_SPEF)))
+
+.PHONY: ungated-groups
+ungated-groups: $(SYNTH_NETLIST) $(UNGATED_DEF)
+	@mkdir -p $(UNGATED)
+	@$(PYTHON3) scripts/ungated_groups.py list --netlist $(SYNTH_NETLIST) --registers $(SYNTH_REGISTERS) \
+	  --except "$(SYNTH_GATE_EXCEPT)" --min-bits "$(SYNTH_GATE_MIN_BITS)" --counts "$(SYNTH_GATE_COUNTS)" \
+	  -o $(UNGATED)/groups.tsv
+	@echo "ungated: worst setup slack of each group at SS"
+	@PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(UNGATED_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE=$(UNGATED_SPEF) \
+	  GROUPS_FILE=$(UNGATED)/groups.tsv OUT_FILE=$(UNGATED)/slack.tsv openroad -exit -no_splash -no_init \
+	  -threads $(FLOW_THREADS) scripts/ungated_slack.tcl > $(UNGATED)/slack.log 2>&1; status=$$?; \
+	  grep -E "^(ungated|FAIL)" $(UNGATED)/slack.log; [ $$status -eq 0 ]
+	@$(PYTHON3) scripts/ungated_groups.py table --groups $(UNGATED)/groups.tsv --slack $(UNGATED)/slack.tsv \
+	  --source "$(UNGATED_SOURCE)" -o $(UNGATED_TABLE)

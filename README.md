@@ -119,6 +119,7 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make views-selftest` | Both view checks on a wrong input each, which must fail |
 | `make lane-clock` | The bench with the lane clock gate checker, on the RTL |
 | `make own-checks` | Grant loop, SLVT share, layout check, four-state run, lane clock gates, view checks and scan shift on the routed layout |
+| `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout (runs/ungated-groups.rst) |
 | `make picture` | doc/layout.png from the routed layout |
 | `make signoff` | Everything to GDS, then the whole sign-off and the project's own checks |
 | `make release` | `make signoff`, then `signoff run --release` and doc/release.rst |
