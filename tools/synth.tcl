@@ -46,7 +46,7 @@ set_tie_cells -per_port
 # multiplexers: the grant loop registers of each lane, the pass-through stages and the
 # synchronizer flops. Synthesis also leaves a group on its multiplexer where its
 # enable is late or untimed (SEQ-011 in the log).
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 \
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 \
     -except {u_lane*.loop_* u_pt.* *meta_q* *sync_q*}
 
 # Read the design
