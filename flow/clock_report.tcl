@@ -5,11 +5,15 @@ foreach lib $::env(REPORT_LIBS) {
 }
 read_db $::env(ODB_FILE)
 
-# Time behind the tree, with wires estimated from placement
+# Time behind the tree, with wires estimated from placement or read from a SPEF
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/layer_rc.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    estimate_parasitics -placement
+}
 set corner $::env(CORNER_NAME)
 
 # Sort the register clock pins: gated, behind a lane gate, or free

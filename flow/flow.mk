@@ -365,15 +365,17 @@ picture: $(FLOW_WORK)/final.png
 
 # Clock tree report at SS and FF, each corner in a session of its own: latency of free,
 # gated and lane-gated registers, port registers against the mean, SRAM clock pins,
-# clock gates and hold buffers. Read it after the tree stage, before routing.
+# clock gates and hold buffers. Read it after the tree stage, before routing; on a
+# routed stage, CLOCK_SPEF gives the extracted wires.
 CLOCK_STAGE ?= 4_cts
+CLOCK_SPEF ?=
 CLOCK_REPORT := $(FLOW_WORK)/reports/clock_$(CLOCK_STAGE)
 
 .PHONY: clock-report
 clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	@mkdir -p $(CLOCK_REPORT)
 	@$(foreach corner,$(VIEW_CORNERS),REPORT_LIBS="$(call VIEW_LIBS,$(LIB_CORNER_$(corner)))" ODB_FILE=$< \
-	  SDC_FILE=constraints/func.sdc FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=constraints/func.sdc FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) SPEF_FILE=$(CLOCK_SPEF) \
 	  CORNER_NAME=$(LIB_CORNER_$(corner)) $(LAYOUT_EXE) -exit -no_splash -threads 4 flow/clock_report.tcl \
 	  > $(CLOCK_REPORT)/$(LIB_CORNER_$(corner)).log 2>&1 || { tail -20 $(CLOCK_REPORT)/$(LIB_CORNER_$(corner)).log; exit 1; };)
 	@grep -hE "^Clock report:|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(CLOCK_REPORT)/$(LIB_CORNER_$(corner)).log)
