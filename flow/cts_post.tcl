@@ -33,46 +33,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Find the leaf that clocks the flop on an SRAM's first address pin
-proc address_leaf {sram leaves root} {
-    set net [[$sram findITerm {addr_in[0]}] getNet]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-            set clock_net [[$inst findITerm CLK] getNet]
-            if {![dict exists $leaves [$clock_net getName]]} { return "" }
-            if {[lindex [dict get $leaves [$clock_net getName]] 1] ne $root} { return "" }
-            return [[driver_of $clock_net] getInst]
-        }
-        if {![regexp {^(BUF|HB)} $master]} { return "" }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
-}
-
-# Give each SRAM's clock pin a buffer of its own, fed where its address flop's leaf is fed
+# Give each SRAM's clock pin a buffer of its own, fed where the nearest leaf is fed
 # The pin takes 25 fF, which on a leaf slowed the edge at the leaf's registers past the
-# clock slew limit. Fed from the input of the leaf that clocks its address flop, the
-# SRAM keeps that flop's latency, and so its hold margin. With most flops behind clock
-# gates, the nearest free leaf had clocked one SRAM 11 ps after its address flop at FF.
-# An SRAM whose address flop sits behind a gate takes the nearest free leaf.
+# clock slew limit. Fed from the leaf buffer's input, the SRAM keeps about the
+# registers' latency.
 foreach entry $::sram_clocks {
     lassign $entry name root
     set sram [$block findInst $name]
     set pin [$sram findITerm clk]
     lassign [$pin getAvgXY] found x y
-    set best [address_leaf $sram $leaves $root]
-    set how [expr {$best eq "" ? "nearest free leaf" : "address flop's leaf"}]
-    if {$best ne ""} {
-        lassign [$best getLocation] dx dy
-        set best_distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    } else {
-        set best_distance 1e30
-    }
-    dict for {net_name leaf} [expr {$best eq "" ? $leaves : {}}] {
+    set best ""
+    set best_distance 1e30
+    dict for {net_name leaf} $leaves {
         lassign $leaf net leaf_root
         if {$leaf_root ne $root} continue
         set driver [driver_of $net]
@@ -91,8 +63,8 @@ foreach entry $::sram_clocks {
     insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins "$name/clk"] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name sram_clock -net_name sram_clock
-    puts [format "Clock tree: %s/clk on its own buffer from %s (%s), leaf buffer %.1f um away" $name [$feed getName] \
-        $how [expr {$best_distance / double($dbu)}]]
+    puts [format "Clock tree: %s/clk on its own buffer from %s, leaf buffer %.1f um away" $name [$feed getName] \
+        [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 
