@@ -55,7 +55,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
 
 # Placement
 $(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb,Placement))
-$(eval $(call flow_stage,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl,Placement))
+$(eval $(call flow_stage,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl flow/pins_frozen.tcl,Placement))
 $(eval $(call flow_stage,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl,Placement))
 $(eval $(call flow_stage,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb flow/port_buffers.tcl,Placement))
 $(eval $(call flow_stage,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb,Placement))

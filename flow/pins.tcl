@@ -61,3 +61,21 @@ set_io_pin_constraint -pin_names [port_names {apb_* irq}] -region [stretch botto
 # Clocks, resets and scan on the south edge, east of the box store
 set_io_pin_constraint -pin_names [port_names {core_clk pclk core_rst_n presetn scan_*}] \
     -region [stretch bottom [expr {$store_right + 1.0}] [expr {$store_right + 30.0}]]
+
+# Hold every signal pin at release 1.0's shape
+# The SoC's floorplan has the block's pins where release 1.0 put them, and the placer
+# would move them with the netlist. Pins that are fixed stay where they are.
+proc frozen_pin {name layer x1 y1 x2 y2} {
+    set term [[ord::get_db_block] findBTerm $name]
+    if {$term eq "NULL"} {
+        utl::error FLW 931 "No port $name for its frozen pin"
+    }
+    foreach pin [$term getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus "FIRM"
+}
+source [file join [file dirname [info script]] pins_frozen.tcl]
+puts "Pins: signal pins fixed at release 1.0's shapes"
