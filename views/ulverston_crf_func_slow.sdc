@@ -34,42 +34,42 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_stream.out_data_q[22]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 217.898 ps early and 259.085 ps late at SS. The port delays below include it.
-# pclk reaches u_regs.reg_stride[13]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 97.443 ps early and 114.169 ps late at SS. The port delays below include it.
+# core_clk reaches u_seq.sort_key_q[23][14]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 267.438 ps early and 316.261 ps late at SS. The port delays below include it.
+# pclk reaches u_regs.box_words_q[6][30]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 94.638 ps early and 112.023 ps late at SS. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 679.085 $axi_inputs
-set_input_delay -clock core_clk -min 217.898 $axi_inputs
-set_output_delay -clock core_clk -max 160.915 $axi_outputs
-set_output_delay -clock core_clk -min -217.898 $axi_outputs
+set_input_delay -clock core_clk -max 736.261 $axi_inputs
+set_input_delay -clock core_clk -min 267.438 $axi_inputs
+set_output_delay -clock core_clk -max 103.739 $axi_outputs
+set_output_delay -clock core_clk -min -267.438 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 729.085 $stream_inputs
-set_input_delay -clock core_clk -min 217.898 $stream_inputs
-set_output_delay -clock core_clk -max 210.915 $stream_outputs
-set_output_delay -clock core_clk -min -217.898 $stream_outputs
+set_input_delay -clock core_clk -max 786.261 $stream_inputs
+set_input_delay -clock core_clk -min 267.438 $stream_inputs
+set_output_delay -clock core_clk -max 153.739 $stream_outputs
+set_output_delay -clock core_clk -min -267.438 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 769.085 $pt_inputs
-set_input_delay -clock core_clk -min 217.898 $pt_inputs
-set_output_delay -clock core_clk -max 250.915 $pt_outputs
-set_output_delay -clock core_clk -min -217.898 $pt_outputs
+set_input_delay -clock core_clk -max 826.261 $pt_inputs
+set_input_delay -clock core_clk -min 267.438 $pt_inputs
+set_output_delay -clock core_clk -max 193.739 $pt_outputs
+set_output_delay -clock core_clk -min -267.438 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max 2614.169 $apb_inputs
-set_input_delay -clock pclk -min 97.443 $apb_inputs
-set_output_delay -clock pclk -max 2385.831 $apb_outputs
-set_output_delay -clock pclk -min -97.443 $apb_outputs
+set_input_delay -clock pclk -max 2612.023 $apb_inputs
+set_input_delay -clock pclk -min 94.638 $apb_inputs
+set_output_delay -clock pclk -max 2387.977 $apb_outputs
+set_output_delay -clock pclk -min -94.638 $apb_outputs
 
 # Scan ports, south
 # Chain 7 shifts on pclk, the others on core_clk. In this mode scan_in reaches only the
