@@ -83,3 +83,16 @@ vt-share: $(FINAL_DEF)
 layout-check: $(FINAL_DEF) $(FLOW_WORK)/2_floorplan.def
 	$(PYTHON3) scripts/check_layout.py --def $< --floorplan $(FLOW_WORK)/2_floorplan.def \
 	  --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+
+# Power by group, the SRAMs counted once, on the workload activity of a whole sign-off
+OUT ?= $(SIGNOFF_OUT)
+POWER_DIR := build/power
+POWER_LIMIT := 0.1
+POWER_GROUPS = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc UNANNOTATED_LIMIT=$(POWER_LIMIT) \
+	openroad -exit -no_splash -no_init -threads 4 scripts/power_groups.tcl
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(POWER_DIR)
+	@OUT_DIR=$(OUT) WORK_DIR=$(POWER_DIR) TSV_FILE=$(POWER_DIR)/power_groups.tsv $(POWER_GROUPS)
+
