@@ -91,8 +91,29 @@ POWER_LIMIT := 0.1
 POWER_GROUPS = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc UNANNOTATED_LIMIT=$(POWER_LIMIT) \
 	openroad -exit -no_splash -no_init -threads 4 scripts/power_groups.tcl
 
-.PHONY: power-groups
+.PHONY: power-groups power-selftest
 power-groups:
 	@mkdir -p $(POWER_DIR)
 	@OUT_DIR=$(OUT) WORK_DIR=$(POWER_DIR) TSV_FILE=$(POWER_DIR)/power_groups.tsv $(POWER_GROUPS)
 
+# The power groups, fed each wrong input, must fail on it.
+POWER_SELFTEST := $(POWER_DIR)/selftest
+
+# label, folder of the wrong input, text of the failure
+define power_failure
+	@echo "selftest: $(1)"
+	@OUT_DIR=$(POWER_SELFTEST)/$(2) WORK_DIR=$(POWER_SELFTEST)/$(2) TSV_FILE=$(POWER_SELFTEST)/$(2).tsv \
+	  $(POWER_GROUPS) > $(POWER_SELFTEST)/$(2).log 2>&1; status=$$?; grep "^FAIL" $(POWER_SELFTEST)/$(2).log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL power_groups: $(3)" $(POWER_SELFTEST)/$(2).log; then \
+	    echo "selftest: the power groups did not fail on $(1)"; exit 1; fi
+endef
+
+power-selftest:
+	@rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)
+	@OUT_DIR=$(OUT) BAD_DIR=$(POWER_SELFTEST) openroad -exit -no_splash -no_init scripts/power_bad_inputs.tcl \
+	  > $(POWER_SELFTEST)/bad_inputs.log 2>&1 || { tail -20 $(POWER_SELFTEST)/bad_inputs.log; exit 1; }
+	$(call power_failure,a sign-off folder without activity,no_activity,no activity file)
+	$(call power_failure,the activity of another netlist,other_netlist,.* of the cell pins have no activity)
+	$(call power_failure,parasitics of 1000 nets,few_parasitics,.* of the nets have no parasitics)
+	$(call power_failure,a layout without SRAMs,no_srams,no cell falls in the group srams)
+	@echo "selftest: the power groups failed on every wrong input"
