@@ -287,7 +287,8 @@ foreach {figure ours} $pairs {
     }
 }
 set apart_text [expr {abs($worst) < 0.0005 ? "every figure agrees to 0.001 mW"
-    : [format "%s differs most, the sign-off's being %+.3f mW off" $worst_figure $worst]}]
+    : [format "the largest difference is in %s, where the sign-off's is %.3f mW %s" $worst_figure \
+          [expr {abs($worst)}] [expr {$worst > 0 ? "higher" : "lower"}]]}]
 puts [format "power: the sign-off counts the %d SRAMs again at %.3f mW each (%.3f mW) in power_mw and\
     macro_power_mw, and apart from that %s" $cells(srams) [expr {$extra / $cells(srams)}] $extra $apart_text]
 puts "power: table in $tsv_file"
