@@ -114,6 +114,8 @@ power-selftest:
 	  > $(POWER_SELFTEST)/bad_inputs.log 2>&1 || { tail -20 $(POWER_SELFTEST)/bad_inputs.log; exit 1; }
 	$(call power_failure,a sign-off folder without activity,no_activity,no activity file)
 	$(call power_failure,the activity of another netlist,other_netlist,.* of the cell pins have no activity)
+	@grep -q "^FAIL power_groups: .* of the activity entries name no pin or port" $(POWER_SELFTEST)/other_netlist.log \
+	  || { echo "selftest: the power groups did not fail on the activity entries of another netlist"; exit 1; }
 	$(call power_failure,parasitics of 1000 nets,few_parasitics,.* of the nets have no parasitics)
 	$(call power_failure,a layout without SRAMs,no_srams,no cell falls in the group srams)
 	@echo "selftest: the power groups failed on every wrong input"

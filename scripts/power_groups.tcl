@@ -211,8 +211,11 @@ puts [format "power: activity on %d of %d cell pins (%.3f%% without, at most %s%
     [expr {$pins - $bare_pins}] $pins $bare_share $limit]
 puts [format "power: %d of %d activity entries name no pin or port (%.3f%%, at most %s%%)" \
     [expr {$entries - $matched}] $entries $stray_share $limit]
-if {$bare_share > $limit} { fail [format "%.3f%% of the cell pins have no activity" $bare_share] }
-if {$stray_share > $limit} { fail [format "%.3f%% of the activity entries name no pin or port" $stray_share] }
+set faults {}
+if {$bare_share > $limit} { lappend faults [format "%.3f%% of the cell pins have no activity" $bare_share] }
+if {$stray_share > $limit} { lappend faults [format "%.3f%% of the activity entries name no pin or port" $stray_share] }
+foreach fault $faults { puts "FAIL power_groups: $fault" }
+if {[llength $faults]} { exit 1 }
 
 # Add up each group
 puts "power: adding up [expr {[llength $insts] - $physical}] cells"
