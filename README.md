@@ -57,7 +57,9 @@ detailed routing with no marker (runs/runs.rst).
 
 Power on the workload reads 86.6 mW at TT. It counts the SRAMs twice, by their
 Liberty tables (28.4 mW) and by the specification's 2 mW each (20 mW), so it is
-an upper estimate.
+an upper estimate. Counted once, it is 66.6 mW: flops 22.0 mW, clock tree
+8.3 mW, other logic 7.9 mW and SRAMs 28.4 mW (`make power-groups` on the sixth
+whole sign-off, runs/power-groups.rst).
 
 Open:
 
@@ -118,6 +120,8 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make liberty-check` | Liberty views against the flat netlist at SS and FF, port by port |
 | `make views-selftest` | Both view checks on a wrong input each, which must fail |
 | `make lane-clock` | The bench with the lane clock gate checker, on the RTL |
+| `make power-groups` | Power at TT on the workload of a whole sign-off (`OUT`) by flops, clock tree, logic and SRAMs, the SRAMs counted once (runs/power-groups.rst) |
+| `make power-selftest` | The power groups on four wrong inputs, each of which must fail |
 | `make own-checks` | Grant loop, SLVT share, layout check, four-state run, lane clock gates, view checks and scan shift on the routed layout |
 | `make picture` | doc/layout.png from the routed layout |
 | `make signoff` | Everything to GDS, then the whole sign-off and the project's own checks |
