@@ -6,10 +6,10 @@ once more at the specification's 2 mW, so it is an upper estimate and tells you 
 about where the power goes. ``make power-groups`` splits the same power into four
 groups and counts the SRAMs once, by their Liberty tables. It reads the final layout,
 the TT parasitics and the workload's activity from a whole sign-off's folder, given as
-``OUT`` (build/signoff/ulverston_crf unless you name another), and computes power at TT
+``POWER_OUT`` (build/signoff/ulverston_crf unless you name another), and computes power at TT
 with the standard cells' and SRAMs' typical Liberty views and the port drivers and
 loads of constraints/func.sdc. It prints the table with a comparison against the
-sign-off's figures in ``OUT/report.json`` and writes the table to
+sign-off's figures in ``POWER_OUT/report.json`` and writes the table to
 build/power/power_groups.tsv.
 
 Groups
@@ -45,7 +45,7 @@ The script fails, with a line that begins ``FAIL power_groups:``, on any of thes
 - a figure missing from the sign-off report
 
 ``make power-selftest`` writes four wrong sign-off folders under
-build/power/selftest from ``OUT`` and expects each to fail. On release 1.0's folder
+build/power/selftest from ``POWER_OUT`` and expects each to fail. On release 1.0's folder
 each failed as follows:
 
 ============================= ============================================================
