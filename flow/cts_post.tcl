@@ -83,6 +83,18 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[0] scan
 set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[7]}]
 estimate_parasitics -placement
 
+# Keep repair off the nets of the data ports
+# Repair once moved a gate onto presetn's own net, which left the port meeting logic
+# without its buffer. The flag stays with the nets through the later stages.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk pclk}} continue
+    $net setDoNotTouch 1
+    incr port_nets
+}
+puts "Clock tree: $port_nets port nets held against repair"
+
 # Hold the clock gates at the sizes the tree was balanced for
 # Hold repair otherwise shrinks gates to delay their registers, and a gate cut from
 # x5 to x1 clocked its registers 60 ps late.
