@@ -34,42 +34,42 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_fill.burst_addr_q[21]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 132.466 ps early and 155.248 ps late at FF. The port delays below include it.
-# pclk reaches u_regs.box_words_q[4][1]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 57.145 ps early and 66.211 ps late at FF. The port delays below include it.
+# core_clk reaches u_seq.sort_key_q[33][3]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 130.564 ps early and 154.907 ps late at FF. The port delays below include it.
+# pclk reaches u_regs.box_words_q[1][24]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 56.592 ps early and 65.721 ps late at FF. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 575.248 $axi_inputs
-set_input_delay -clock core_clk -min 132.466 $axi_inputs
-set_output_delay -clock core_clk -max 264.752 $axi_outputs
-set_output_delay -clock core_clk -min -132.466 $axi_outputs
+set_input_delay -clock core_clk -max 574.907 $axi_inputs
+set_input_delay -clock core_clk -min 130.564 $axi_inputs
+set_output_delay -clock core_clk -max 265.093 $axi_outputs
+set_output_delay -clock core_clk -min -130.564 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 625.248 $stream_inputs
-set_input_delay -clock core_clk -min 132.466 $stream_inputs
-set_output_delay -clock core_clk -max 314.752 $stream_outputs
-set_output_delay -clock core_clk -min -132.466 $stream_outputs
+set_input_delay -clock core_clk -max 624.907 $stream_inputs
+set_input_delay -clock core_clk -min 130.564 $stream_inputs
+set_output_delay -clock core_clk -max 315.093 $stream_outputs
+set_output_delay -clock core_clk -min -130.564 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 665.248 $pt_inputs
-set_input_delay -clock core_clk -min 132.466 $pt_inputs
-set_output_delay -clock core_clk -max 354.752 $pt_outputs
-set_output_delay -clock core_clk -min -132.466 $pt_outputs
+set_input_delay -clock core_clk -max 664.907 $pt_inputs
+set_input_delay -clock core_clk -min 130.564 $pt_inputs
+set_output_delay -clock core_clk -max 355.093 $pt_outputs
+set_output_delay -clock core_clk -min -130.564 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max 2566.211 $apb_inputs
-set_input_delay -clock pclk -min 57.145 $apb_inputs
-set_output_delay -clock pclk -max 2433.789 $apb_outputs
-set_output_delay -clock pclk -min -57.145 $apb_outputs
+set_input_delay -clock pclk -max 2565.721 $apb_inputs
+set_input_delay -clock pclk -min 56.592 $apb_inputs
+set_output_delay -clock pclk -max 2434.279 $apb_outputs
+set_output_delay -clock pclk -min -56.592 $apb_outputs
 
 # Scan ports, south
 # Chain 7 shifts on pclk, the others on core_clk. In this mode scan_in reaches only the

@@ -34,42 +34,42 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_box_store.wd_q[220]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 225.521 ps early and 268.680 ps late at SS. The port delays below include it.
-# pclk reaches u_regs.box_words_q[3][21]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 95.934 ps early and 112.945 ps late at SS. The port delays below include it.
+# core_clk reaches u_box_store.wd_q[249]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 223.380 ps early and 266.348 ps late at SS. The port delays below include it.
+# pclk reaches u_regs.box_words_q[6][1]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 95.217 ps early and 111.807 ps late at SS. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 688.680 $axi_inputs
-set_input_delay -clock core_clk -min 225.521 $axi_inputs
-set_output_delay -clock core_clk -max 151.320 $axi_outputs
-set_output_delay -clock core_clk -min -225.521 $axi_outputs
+set_input_delay -clock core_clk -max 686.348 $axi_inputs
+set_input_delay -clock core_clk -min 223.380 $axi_inputs
+set_output_delay -clock core_clk -max 153.652 $axi_outputs
+set_output_delay -clock core_clk -min -223.380 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 738.680 $stream_inputs
-set_input_delay -clock core_clk -min 225.521 $stream_inputs
-set_output_delay -clock core_clk -max 201.320 $stream_outputs
-set_output_delay -clock core_clk -min -225.521 $stream_outputs
+set_input_delay -clock core_clk -max 736.348 $stream_inputs
+set_input_delay -clock core_clk -min 223.380 $stream_inputs
+set_output_delay -clock core_clk -max 203.652 $stream_outputs
+set_output_delay -clock core_clk -min -223.380 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 778.680 $pt_inputs
-set_input_delay -clock core_clk -min 225.521 $pt_inputs
-set_output_delay -clock core_clk -max 241.320 $pt_outputs
-set_output_delay -clock core_clk -min -225.521 $pt_outputs
+set_input_delay -clock core_clk -max 776.348 $pt_inputs
+set_input_delay -clock core_clk -min 223.380 $pt_inputs
+set_output_delay -clock core_clk -max 243.652 $pt_outputs
+set_output_delay -clock core_clk -min -223.380 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max 2612.945 $apb_inputs
-set_input_delay -clock pclk -min 95.934 $apb_inputs
-set_output_delay -clock pclk -max 2387.055 $apb_outputs
-set_output_delay -clock pclk -min -95.934 $apb_outputs
+set_input_delay -clock pclk -max 2611.807 $apb_inputs
+set_input_delay -clock pclk -min 95.217 $apb_inputs
+set_output_delay -clock pclk -max 2388.193 $apb_outputs
+set_output_delay -clock pclk -min -95.217 $apb_outputs
 
 # Scan ports, south
 # Chain 7 shifts on pclk, the others on core_clk. In this mode scan_in reaches only the

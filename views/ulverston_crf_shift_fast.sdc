@@ -33,55 +33,55 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_seq.prepared_q[3]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 135.566 ps early and 158.923 ps late at FF. The port delays below include it.
-# pclk reaches u_regs.box_words_q[4][1]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 57.145 ps early and 66.211 ps late at FF. The port delays below include it.
+# core_clk reaches u_norm.s3_high_q[4][13]$_DFF_P_/CLK, the register nearest its mean arrival,
+# 135.621 ps early and 156.464 ps late at FF. The port delays below include it.
+# pclk reaches u_regs.box_words_q[1][24]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 56.592 ps early and 65.721 ps late at FF. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 578.923 $axi_inputs
-set_input_delay -clock core_clk -min 135.566 $axi_inputs
-set_output_delay -clock core_clk -max 261.077 $axi_outputs
-set_output_delay -clock core_clk -min -135.566 $axi_outputs
+set_input_delay -clock core_clk -max 576.464 $axi_inputs
+set_input_delay -clock core_clk -min 135.621 $axi_inputs
+set_output_delay -clock core_clk -max 263.536 $axi_outputs
+set_output_delay -clock core_clk -min -135.621 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 628.923 $stream_inputs
-set_input_delay -clock core_clk -min 135.566 $stream_inputs
-set_output_delay -clock core_clk -max 311.077 $stream_outputs
-set_output_delay -clock core_clk -min -135.566 $stream_outputs
+set_input_delay -clock core_clk -max 626.464 $stream_inputs
+set_input_delay -clock core_clk -min 135.621 $stream_inputs
+set_output_delay -clock core_clk -max 313.536 $stream_outputs
+set_output_delay -clock core_clk -min -135.621 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 668.923 $pt_inputs
-set_input_delay -clock core_clk -min 135.566 $pt_inputs
-set_output_delay -clock core_clk -max 351.077 $pt_outputs
-set_output_delay -clock core_clk -min -135.566 $pt_outputs
+set_input_delay -clock core_clk -max 666.464 $pt_inputs
+set_input_delay -clock core_clk -min 135.621 $pt_inputs
+set_output_delay -clock core_clk -max 353.536 $pt_outputs
+set_output_delay -clock core_clk -min -135.621 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max 2566.211 $apb_inputs
-set_input_delay -clock pclk -min 57.145 $apb_inputs
-set_output_delay -clock pclk -max 2433.789 $apb_outputs
-set_output_delay -clock pclk -min -57.145 $apb_outputs
+set_input_delay -clock pclk -max 2565.721 $apb_inputs
+set_input_delay -clock pclk -min 56.592 $apb_inputs
+set_output_delay -clock pclk -max 2434.279 $apb_outputs
+set_output_delay -clock pclk -min -56.592 $apb_outputs
 
 # Scan ports, south
 # Chains 0 to 6 shift on core_clk and chain 7 on pclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 2658.923 $core_scan_in
-set_input_delay -clock core_clk -min 135.566 $core_scan_in
-set_output_delay -clock core_clk -max 2341.077 $core_scan_out
-set_output_delay -clock core_clk -min -135.566 $core_scan_out
-set_input_delay -clock pclk -max 2566.211 [get_ports {scan_in[7]}]
-set_input_delay -clock pclk -min 57.145 [get_ports {scan_in[7]}]
-set_output_delay -clock pclk -max 2433.789 [get_ports {scan_out[7]}]
-set_output_delay -clock pclk -min -57.145 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 2656.464 $core_scan_in
+set_input_delay -clock core_clk -min 135.621 $core_scan_in
+set_output_delay -clock core_clk -max 2343.536 $core_scan_out
+set_output_delay -clock core_clk -min -135.621 $core_scan_out
+set_input_delay -clock pclk -max 2565.721 [get_ports {scan_in[7]}]
+set_input_delay -clock pclk -min 56.592 [get_ports {scan_in[7]}]
+set_output_delay -clock pclk -max 2434.279 [get_ports {scan_out[7]}]
+set_output_delay -clock pclk -min -56.592 [get_ports {scan_out[7]}]
 
 # Resets
 # The resets are asynchronous. With scan_mode at 1 they bypass their synchronizers

@@ -33,55 +33,55 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_cdc.cfg_scale_b[13]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 228.373 ps early and 268.422 ps late at SS. The port delays below include it.
-# pclk reaches u_regs.box_words_q[3][21]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 95.934 ps early and 112.945 ps late at SS. The port delays below include it.
+# core_clk reaches u_norm.s5_tag_q[5]$_DFF_P_/CLK, the register nearest its mean arrival,
+# 225.304 ps early and 266.785 ps late at SS. The port delays below include it.
+# pclk reaches u_regs.box_words_q[6][1]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 95.217 ps early and 111.807 ps late at SS. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 688.422 $axi_inputs
-set_input_delay -clock core_clk -min 228.373 $axi_inputs
-set_output_delay -clock core_clk -max 151.578 $axi_outputs
-set_output_delay -clock core_clk -min -228.373 $axi_outputs
+set_input_delay -clock core_clk -max 686.785 $axi_inputs
+set_input_delay -clock core_clk -min 225.304 $axi_inputs
+set_output_delay -clock core_clk -max 153.215 $axi_outputs
+set_output_delay -clock core_clk -min -225.304 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 738.422 $stream_inputs
-set_input_delay -clock core_clk -min 228.373 $stream_inputs
-set_output_delay -clock core_clk -max 201.578 $stream_outputs
-set_output_delay -clock core_clk -min -228.373 $stream_outputs
+set_input_delay -clock core_clk -max 736.785 $stream_inputs
+set_input_delay -clock core_clk -min 225.304 $stream_inputs
+set_output_delay -clock core_clk -max 203.215 $stream_outputs
+set_output_delay -clock core_clk -min -225.304 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 778.422 $pt_inputs
-set_input_delay -clock core_clk -min 228.373 $pt_inputs
-set_output_delay -clock core_clk -max 241.578 $pt_outputs
-set_output_delay -clock core_clk -min -228.373 $pt_outputs
+set_input_delay -clock core_clk -max 776.785 $pt_inputs
+set_input_delay -clock core_clk -min 225.304 $pt_inputs
+set_output_delay -clock core_clk -max 243.215 $pt_outputs
+set_output_delay -clock core_clk -min -225.304 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max 2612.945 $apb_inputs
-set_input_delay -clock pclk -min 95.934 $apb_inputs
-set_output_delay -clock pclk -max 2387.055 $apb_outputs
-set_output_delay -clock pclk -min -95.934 $apb_outputs
+set_input_delay -clock pclk -max 2611.807 $apb_inputs
+set_input_delay -clock pclk -min 95.217 $apb_inputs
+set_output_delay -clock pclk -max 2388.193 $apb_outputs
+set_output_delay -clock pclk -min -95.217 $apb_outputs
 
 # Scan ports, south
 # Chains 0 to 6 shift on core_clk and chain 7 on pclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 2768.422 $core_scan_in
-set_input_delay -clock core_clk -min 228.373 $core_scan_in
-set_output_delay -clock core_clk -max 2231.578 $core_scan_out
-set_output_delay -clock core_clk -min -228.373 $core_scan_out
-set_input_delay -clock pclk -max 2612.945 [get_ports {scan_in[7]}]
-set_input_delay -clock pclk -min 95.934 [get_ports {scan_in[7]}]
-set_output_delay -clock pclk -max 2387.055 [get_ports {scan_out[7]}]
-set_output_delay -clock pclk -min -95.934 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 2766.785 $core_scan_in
+set_input_delay -clock core_clk -min 225.304 $core_scan_in
+set_output_delay -clock core_clk -max 2233.215 $core_scan_out
+set_output_delay -clock core_clk -min -225.304 $core_scan_out
+set_input_delay -clock pclk -max 2611.807 [get_ports {scan_in[7]}]
+set_input_delay -clock pclk -min 95.217 [get_ports {scan_in[7]}]
+set_output_delay -clock pclk -max 2388.193 [get_ports {scan_out[7]}]
+set_output_delay -clock pclk -min -95.217 [get_ports {scan_out[7]}]
 
 # Resets
 # The resets are asynchronous. With scan_mode at 1 they bypass their synchronizers
