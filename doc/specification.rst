@@ -749,12 +749,17 @@ Register clock gates
 
 From release 1.1, synthesis puts an integrated clock gate (``ICGx1_ASAP7_75t_R``)
 in place of the hold multiplexers of every register group that shares one load
-enable and has at least 16 bits. The minimum was chosen from the synthesis
-counts in the table below: at 16 bits, 780 fewer gates are needed than at 8,
-and 122 fewer bits are gated. A group larger than a gate can drive is split over
-several gates on the same enable. The gate's enable is the register's load
-condition, including a synchronous reset that takes priority, so a gated flop
-still sees its reset. In the lanes the new gates sit behind the lane's own gate.
+enable and has at least 8 bits. A larger group is split over several gates on
+the same enable, with 5 to 8 flops behind each, so that every gate drives its
+flops directly. The minimum was chosen from the synthesis counts in the table
+below and from the tree stage. At 16 bits synthesis needs 780 fewer gates, but
+it puts up to 16 flops behind a gate, and the tree builder then split some
+groups behind their gates over two levels of buffers. At 8 bits the tree
+stage's spread of clock arrival at SS fell from 33.4 to 31.9 ps, with 553 fewer
+hold buffers and 1,043 fewer cells (runs/clock-gating.rst). The gate's enable
+is the register's load condition, including a synchronous reset that takes
+priority, so a gated flop still sees its reset. In the lanes the new gates sit
+behind the lane's own gate.
 
 The following registers keep their multiplexers:
 
@@ -762,7 +767,7 @@ The following registers keep their multiplexers:
   the flops' D pins and stays in the ``grant_loop`` group;
 - the pass-through stages, which have no enable;
 - the synchronizer flops (``meta_q``, ``sync_q``), which have no enable;
-- groups under 16 bits;
+- groups under 8 bits;
 - groups whose enable synthesis finds late or untimed.
 
 No gate may take its enable from a grant. The grant loop check fails on such a
@@ -771,9 +776,9 @@ gate.
 Synthesis ties the test enable of each gate it inserts low. The scan stage of
 the layout flow puts every gate's test enable on ``scan_en``, as the RTL does for
 the lane gates, so that every chain shifts in ``shift``. The tree stage sizes
-each gate by the registers it drives (``ICGx3`` to ``ICGx5``) and then holds it
-at that size, so that repair does not shrink a gate whose branch the tree has
-balanced.
+each gate by the flops it drives (``ICGx3`` for up to 8), keeps the tree builder
+from choosing a gate below ``ICGx3``, and then holds every gate at its size, so
+that repair does not shrink a gate whose branch the tree has balanced.
 
 .. list-table:: Trial synthesis with clock gates, by minimum group size
    :header-rows: 1
