@@ -93,6 +93,15 @@ foreach line [lrange $lines 1 end] {
         puts $out [resolve $command $name $side $value $rest]
         continue
     }
+    if {$line eq "set_case_analysis 1 \[get_ports {scan_en scan_mode}\]"} {
+        puts $out "set_case_analysis 1 \[get_ports scan_mode\]"
+        puts $out "# Hold scan_en at the scan flops' test enables rather than at its port"
+        puts $out "# OpenSTA passes no edge through a clock gate whose test enable is held at 1,"
+        puts $out "# which would leave every gated register untimed in shift. The gates' test"
+        puts $out "# enables, which open them in shift, are timed by their gating checks instead."
+        puts $out "set_case_analysis 1 \[get_pins -of_objects \[get_cells -hierarchical * -filter \"ref_name =~ SDFH*\"\] -filter \"lib_pin_name == SE\"\]"
+        continue
+    }
     if {[regexp {clock_tree_built|at_mean_arrival|mean_clock_arrival|\{\*\}} $line]} {
         puts "ERROR: can't resolve this line: $line"
         exit 1

@@ -23,7 +23,12 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Hold the test controls on for shifting
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+set_case_analysis 1 [get_ports scan_mode]
+# Hold scan_en at the scan flops' test enables rather than at its port
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+# which would leave every gated register untimed in shift. The gates' test
+# enables, which open them in shift, are timed by their gating checks instead.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk pclk}]
