@@ -56,10 +56,10 @@ signoff: flow-final views
 	$(SIGNOFF) run $(CONFIG) -j 15 --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
 
-OWN_CHECKS := grant-loop vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
+OWN_CHECKS := grant-loop gating-slack vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
 	scan-shift
 
-own-checks: grant-loop vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
+own-checks: grant-loop gating-slack gating-selftest vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
 	views-selftest
 	$(MAKE) scan-shift SCAN_STAGE=6_final
 
@@ -73,6 +73,26 @@ release: signoff
 	$(PYTHON3) scripts/release_manifest.py --views $(VIEWS) --report $(SIGNOFF_OUT)/report.json \
 	  --release-report $(RELEASE_OUT)/report.json $(foreach check,$(OWN_CHECKS),--passed $(check)) \
 	  --run "of make signoff ($(SIGNOFF_OUT))" -o doc/release.rst
+
+# Clock gating slack in each mode at SS and FF, from the signed-off parasitics
+GATING_RUN = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) SDC_FILE=$(1) MODE=$(2) CORNER=$(3) \
+	SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(3).spef openroad -exit -no_splash -no_init -threads 2 scripts/gating_slack.tcl
+
+.PHONY: gating-slack gating-selftest
+gating-slack: $(FINAL_DEF)
+	@mkdir -p build/gating
+	@echo "gating: clock gate enables at SS and FF in both modes, from the signed-off parasitics"
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  $(call GATING_RUN,constraints/$$mode.sdc,$$mode,$$corner) > build/gating/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -E "^(gating|PASS|FAIL)" build/gating/$${mode}_$${corner}.log; done; done; exit $$status
+
+# The gating check, given constraints that no gate enable meets, must fail
+gating-selftest: $(FINAL_DEF)
+	@mkdir -p build/gating
+	@echo "selftest: gating check with 950 ps of setup uncertainty (tests/gating/late.sdc)"
+	@if $(call GATING_RUN,tests/gating/late.sdc,func,SS) > build/gating/selftest.log 2>&1; then \
+	  echo "selftest: the gating check passed a bad input"; exit 1; fi
+	@grep -E "^FAIL gating" build/gating/selftest.log
 
 grant-loop: $(FINAL_DEF)
 	@echo "grant loop: worst slack at SS from the signed-off parasitics, and the clock gate enables"
