@@ -47,6 +47,11 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 31    6_final      3      81,224  +25.7  0     +9.5  0        0     94,008 n/m       grt-reserve.rst
 32    6_final      3      81,224  +25.7  0     +9.5  0        0     94,008 n/m       signoff-fifth.rst
 33    6_final      3      81,224  +25.7  0     +9.5  0        0     94,008 n/m       eco.rst
+34    6_final      3      66,093  +23.7  0     +4.7  1        0     79,066 n/m       clock-gating.rst
+35    6_final      3      65,050  +22.5  0     +9.2  0        0     n/m    n/m       clock-gating.rst
+36    6_final      3      65,050  +15.2  0     +9.3  n/m      n/m   n/m    n/m       clock-gating.rst
+37    6_final      3      65,050  +23.5  0     +5.5  0        0     n/m    n/m       clock-gating.rst
+38    6_final      3      65,050  +19.8  0     +9.2  1        0     77,217 13,099    clock-gating.rst
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -62,4 +67,9 @@ the fill unit's fix after freeze (fill-wrap.rst), from the same settings. Run 31
 the M5 straps and cleared the global route (grt-reserve.rst). Run 32 is run 31 rebuilt
 from an empty build folder on another machine, with the same final DEF (signoff-fifth.rst).
 Run 33 adds the post-route ECO stage, which found no failing end and passed the routed
-database on unchanged, so its final DEF is run 31's again (eco.rst).
+database on unchanged, so its final DEF is run 31's again (eco.rst). Runs 34 to 38 are
+release 1.1, with clock gates inserted by synthesis (clock-gating.rst). Run 34 gated
+groups of 16 bits or more, and its placer moved the pins. Run 35 gated groups of 8 bits
+or more. Run 36 fixed the pins at release 1.0's shapes, and the tree builder then built
+a deep tree at its skew limit of 30 ps. Run 37 raised that limit to 55 ps. Run 38 held
+the data ports' nets against repair, and is the layout of release 1.1.
