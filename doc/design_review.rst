@@ -11,7 +11,9 @@ were fixed in the RTL or in the interface specification. DR-16 to DR-24 were
 found by a second review of the documents as they stood after those changes,
 by a pass that saw only the requirements, the plan and these documents. DR-26
 came from a later reading of the plan and the requirements, with nothing run,
-and DR-27 from a bench probe of the fill's run gathering after freeze. The last column names
+and DR-27 from a bench probe of the fill's run gathering after freeze. CG-1 to
+CG-5 came from a review of the release 1.1 plan (register clock gating) that ran
+nothing, and R-6 from a rebuild of release 1.0. The last column names
 the test or run that covers each finding, and its state. A check marked shown
 passed in the first bench run at three lanes or in the last run of
 ``make model``. A check marked open has not yet run, or does not yet exist.
@@ -397,3 +399,70 @@ record Planted faults for the review findings).
        pessimistic side.
      - ``make liberty-check``, shown, with its self-test on a model of the
        wrong corner (runs/views.rst).
+   * - CG-1
+     - Gated registers are clocked one gate delay late. With about 86% of
+       the flops behind gates and the pass-through port registers free, an
+       unbalanced tree moves the mean arrival that the port budgets count
+       from, and the SRAM pin flops lose their matched clock. The layout's
+       list of unused cells also held every clock gate, so nothing could size
+       one.
+     - high
+     - The layout may use the RVT gates without DC. The tree stage sizes each
+       inserted gate by its flops and holds it there against repair, the tree
+       builder may not shrink a gate below x3, and the tree balances through
+       the gates. Synthesis puts at most eight flops behind a gate, so that
+       each gate drives its flops directly.
+     - ``make clock-report`` at SS and FF after the tree stage, before
+       routing, and the sign-off's port skew (13.9 ps at SS against a window
+       of 50 ps) and hold checks, shown (runs/clock-gating.rst). The clock
+       skew at SS, 35.8 ps, stays above the 30 ps aim.
+   * - CG-2
+     - Nothing connected the test enable of the gates that synthesis
+       inserts, so in ``shift`` a closed gate would stop its flops and the
+       chain would lose data.
+     - high
+     - The scan stage puts every gate's test enable on ``scan_en``.
+     - The layout check fails on a gate whose test enable does not trace
+       back to ``scan_en`` (bad input ``gate_se_mode.def``, shown), and
+       ``make scan-shift`` shifts every chain of the routed netlist, shown.
+   * - CG-3
+     - The layout check held starting utilization to 53.5% to 54.5%, which
+       the smaller netlist misses.
+     - high
+     - The check holds the frozen die and core, at the floorplan's origin and
+       site grid, and prints the utilization without a window. The pins are
+       also held at release 1.0's shapes, so the LEF does not change.
+     - The layout check in CI, with bad input ``outline_moved.def`` (die moved
+       0.54 um), shown. The rebuilt LEF equals release 1.0's.
+   * - CG-4
+     - A late enable had no remedy but an RTL change, and the RTL is frozen.
+     - medium
+     - A group whose enable synthesis finds late or untimed keeps its
+       multiplexer. No gate may take its enable from the grant loop.
+     - The sign-off's setup and hold checks in both modes at SS, TT and FF,
+       which include the gates, and ``make gating-slack`` at SS and FF in
+       both modes (worst +87.6 ps setup and +44.8 ps hold), shown
+       (runs/clock-gating.rst); ``make ungated-groups`` lists the groups left
+       on multiplexers with their slack (runs/ungated-groups.rst), though its
+       split between small groups and late enables does not reproduce
+       synthesis's counts; the grant loop check fails on a gate enable that
+       the grant loop reaches (bad input ``gate_ena_grant.def``), shown.
+   * - CG-5
+     - The hand-off views and the integration figures kept release 1.0's
+       clock.
+     - medium
+     - The views, the integration notes' clock table and power, and the
+       release record are made anew, and the change of insertion delay is
+       stated.
+     - The sign-off's ``rebuilt`` check, ``make handoff-sdc-check`` and
+       ``make liberty-check``, shown. The hand-off check found that the shift
+       constraints left OpenSTA timing no gated register, and the hand-off
+       SDCs now hold ``scan_en`` at the scan flops (runs/clock-gating.rst).
+   * - R-6
+     - The release record gave a GDS checksum that no rebuild could repeat,
+       because the GDS header carries the time of the build.
+     - low
+     - The flow writes the GDS with a fixed date (flow/gds_date.py), and the
+       release record checks it.
+     - Two rebuilds of release 1.0's layout gave the same SHA-256
+       (runs/gds-date.rst), shown.

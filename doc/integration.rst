@@ -58,15 +58,16 @@ Clock        Period      Source and relation
 
 The AXI4 read port and the AXI4-Stream port are synchronous to ``core_clk``, and
 the APB port and ``irq`` to ``pclk``. The block handles every crossing between
-the two clocks itself. It gates the clocks of idle lanes inside, so you supply
-ungated clocks. Port delays count from the mean arrival of the clock at the
+the two clocks itself. It gates the clocks of idle lanes inside, and from
+release 1.1 the clocks of its register groups that share an enable (1,780
+integrated clock gates in all), so you supply ungated clocks. Port delays count from the mean arrival of the clock at the
 block's registers, which is the block's insertion delay:
 
 ============ ============ ============ ===========================================
 Clock        SS (ps)      FF (ps)      Source
 ============ ============ ============ ===========================================
-``core_clk`` 227.9        133.5        Mean arrival at the registers, sign-off
-``pclk``     106.0        63.1         Mean arrival at the registers, sign-off
+``core_clk`` 246.2        143.8        Mean arrival at the registers, sign-off
+``pclk``     106.0        62.5         Mean arrival at the registers, sign-off
 ============ ============ ============ ===========================================
 
 The Liberty models of the release carry the same delays inside their
@@ -75,8 +76,15 @@ registers at the far end of each port are clocked the insertion delay later
 than the block's clock pin, at each corner. The SoC then sees the budgets in
 the table of Port budgets as they stand. A register clocked earlier or later
 moves the difference from one side of the path to the other. The figures come
-from the release run, the sixth whole sign-off (runs/signoff-sixth.rst), on the layout of run
-31, whose tree has 19.3 ps of skew at SS.
+from the whole sign-off of release 1.1's layout, run 38 (runs/clock-gating.rst),
+whose tree has 35.8 ps of skew at SS.
+
+Release 1.1 moves the insertion delay of ``core_clk``. It was 227.9 ps at SS and
+133.5 ps at FF in release 1.0, so it grew by 18.3 ps (8.0%) at SS and by 10.3 ps
+(7.7%) at FF, because most registers are now clocked through a gate. The
+insertion delay of ``pclk`` moved by less than 1 ps. If your floorplan was
+balanced to release 1.0, delay the SoC's ``core_clk`` registers at the block's
+ports by the difference, at both instances.
 
 Resets
 ------
@@ -170,14 +178,15 @@ Scan shift (``shift``)   1               1               Both at 100 MHz
 ``scan_mode`` bypasses the reset synchronizers, so ``core_rst_n`` and ``presetn``
 act directly from the pins in test, and it enables ``scan_out``, which is 0
 while ``scan_mode`` is 0. ``scan_en`` is also the test enable of the lanes'
-clock gates. Only these two modes are timed.
+clock gates and of the 1,777 register clock gates that synthesis inserts, so
+every gate is open while a chain shifts. Only these two modes are timed.
 
 ======= ============ ======= ===========================================
 Chain   Clock        Flops   Ends at
 ======= ============ ======= ===========================================
-0       ``core_clk`` 2,601   ``u_seq.prepare_src_x_q[25]``
+0       ``core_clk`` 2,601   ``u_fill.near_ok_q[3]``
 1 to 6  ``core_clk`` 2,602   one register each, in the chain list
-7       ``pclk``     501     ``u_regs.prdata_q[1]``
+7       ``pclk``     501     ``u_cdc.u_commit.u_ack_sync.sync_q``
 ======= ============ ======= ===========================================
 
 The chains hold 18,714 flops. The layout flow writes the chain list (chain,
@@ -213,16 +222,20 @@ SoC must keep its own drop to those points within the rest of its budget.
 =========================== ============================================ =================
 Figure                      Value                                        Limit
 =========================== ============================================ =================
-Static drop on ``VDD``      1.73% (12.1 mV)                              3%
-Static drop on ``VSS``      1.73% (12.1 mV)                              3%
-Power on the workload, TT   86.6 mW, of which 48.4 mW in the SRAMs       none
+Static drop on ``VDD``      1.69% (11.8 mV)                              3%
+Static drop on ``VSS``      1.69% (11.8 mV)                              3%
+Power on the workload, TT   73.3 mW, of which 48.3 mW in the SRAMs       none
 Leakage at TT               1.3 mW                                       none
 =========================== ============================================ =================
 
-The figures come from the release run (runs/signoff-sixth.rst). The
-power is the workload's activity at TT. It counts the SRAMs both by their
-Liberty tables (28.4 mW) and by the 2 mW each above, so it is an upper
-estimate. Leakage was not measured at SS.
+The figures come from the whole sign-off of release 1.1's layout
+(runs/clock-gating.rst). The power is the workload's activity at TT. It
+counts the SRAMs both by their Liberty tables (28.3 mW) and by the 2 mW each
+above, so it is an upper estimate. Counted once, by their tables, the block
+takes 53.3 mW: 10.3 mW in the flops, 7.6 mW in the clock tree and its gates,
+7.1 mW in the other logic and 28.3 mW in the SRAMs (``make power-groups``,
+runs/clock-gating.rst). Release 1.0 took 66.6 mW counted so, of which 38.2 mW
+in the standard cells against 25.0 mW now. Leakage was not measured at SS.
 
 Hand-off files
 --------------
@@ -265,7 +278,8 @@ Known limits
   flops inside the block drive and capture every SRAM pin.
 - The kit gives one set of extraction rules, so the SS and FF parasitics, and
   the SPEF files of both corners, are the same extraction.
-- The block has 94,008 placed cells, against the plan's estimate of about
-  50,000 and under the specification's ceiling of 100,000. The outline was
-  fixed at freeze, so this costs utilization (56.5% with the SRAMs), not area.
+- The block has 77,217 placed cells (94,008 in release 1.0), against the
+  plan's estimate of about 50,000 and under the specification's ceiling of
+  100,000. The outline was fixed at freeze, so this costs utilization (53.5%
+  with the SRAMs), not area.
 - Only the ``func`` and ``shift`` modes are timed. Capture at speed is not.
