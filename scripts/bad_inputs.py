@@ -45,7 +45,7 @@ def main():
     write(f"{out}/bank_flipped.def", design[:bank.start()] + bank.group(1) + "FS" + bank.group(2) + design[bank.end():])
 
     # Move a pass-through input pin to the south edge
-    pin = re.search(r"(- pt_in_data\S* \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )\w+", design, re.S)
+    pin = re.search(r"(- pt_in_data\S* \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )\w+", design, re.S)
     if not pin:
         sys.exit("bad_inputs.py: no pt_in_data pin in the DEF")
     write(f"{out}/pin_south.def", design[:pin.start()] + pin.group(1) + pin.group(2) + " 0" + pin.group(4) + "N" + design[pin.end():])
