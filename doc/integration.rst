@@ -76,8 +76,9 @@ registers at the far end of each port are clocked the insertion delay later
 than the block's clock pin, at each corner. The SoC then sees the budgets in
 the table of Port budgets as they stand. A register clocked earlier or later
 moves the difference from one side of the path to the other. The figures come
-from the whole sign-off of release 1.1's layout, run 38 (runs/clock-gating.rst),
-whose tree has 35.8 ps of skew at SS.
+from the release run of release 1.1, the seventh whole sign-off
+(runs/signoff-seventh.rst), on the layout of run 38, whose tree has 35.8 ps of
+skew at SS.
 
 Release 1.1 moves the insertion delay of ``core_clk``. It was 227.9 ps at SS and
 133.5 ps at FF in release 1.0, so it grew by 18.3 ps (8.0%) at SS and by 10.3 ps
@@ -228,8 +229,8 @@ Power on the workload, TT   73.3 mW, of which 48.3 mW in the SRAMs       none
 Leakage at TT               1.3 mW                                       none
 =========================== ============================================ =================
 
-The figures come from the whole sign-off of release 1.1's layout
-(runs/clock-gating.rst). The power is the workload's activity at TT. It
+The figures come from the release run of release 1.1
+(runs/signoff-seventh.rst). The power is the workload's activity at TT. It
 counts the SRAMs both by their Liberty tables (28.3 mW) and by the 2 mW each
 above, so it is an upper estimate. Counted once, by their tables, the block
 takes 53.3 mW: 10.3 mW in the flops, 7.6 mW in the clock tree and its gates,

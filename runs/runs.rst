@@ -52,6 +52,7 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 36    6_final      3      65,050  +15.2  0     +9.3  n/m      n/m   n/m    n/m       clock-gating.rst
 37    6_final      3      65,050  +23.5  0     +5.5  0        0     n/m    n/m       clock-gating.rst
 38    6_final      3      65,050  +19.8  0     +9.2  1        0     77,217 13,099    clock-gating.rst
+39    6_final      3      65,050  +19.8  0     +9.2  1        0     77,217 13,099    signoff-seventh.rst
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -72,4 +73,6 @@ release 1.1, with clock gates inserted by synthesis (clock-gating.rst). Run 34 g
 groups of 16 bits or more, and its placer moved the pins. Run 35 gated groups of 8 bits
 or more. Run 36 fixed the pins at release 1.0's shapes, and the tree builder then built
 a deep tree at its skew limit of 30 ps. Run 37 raised that limit to 55 ps. Run 38 held
-the data ports' nets against repair, and is the layout of release 1.1.
+the data ports' nets against repair, and is the layout of release 1.1. Run 39 is run 38
+rebuilt from a fresh clone by ``make release``, with the same final DEF and GDS
+(signoff-seventh.rst).

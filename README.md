@@ -10,24 +10,25 @@ macros.
 
 ![Routed layout](doc/layout.png)
 
-**Release 1.1** is built from this commit. Release 1.1 puts integrated clock
-gates, inserted by synthesis, in place of the hold multiplexers of the enabled
-registers (the specification's Register clock gates section,
-runs/clock-gating.rst). The RTL, the testbench, the outline, the pins, the
-SRAMs and the power grid are those of release 1.0, and the LEF is unchanged.
-The whole sign-off of its layout (run 38 of runs/runs.rst), run with
-`--record`, gave `SIGNOFF PASS ulverston_crf: 30 passed; not applicable:
-frozen, antenna, levels, record`, and the project's own checks passed
-(runs/clock-gating.rst). The release run from a fresh clone, with `make
-release`, is still to be recorded. doc/integration.rst tells chip integration
-how to place the block and what changed for it. `doc/layout.png` is made by
-`make picture`.
+**Release 1.1: SIGNOFF PASS** on commit `9e091e9`, rebuilt from a fresh
+clone by `make release` (runs/signoff-seventh.rst). Release 1.1 puts
+integrated clock gates, inserted by synthesis, in place of the hold
+multiplexers of the enabled registers (the specification's Register clock gates
+section, runs/clock-gating.rst). The RTL, the testbench, the outline, the pins,
+the SRAMs and the power grid are those of release 1.0, and the LEF is
+unchanged. The whole sign-off gave SIGNOFF PASS with `record`, `goals`,
+`faults` and `rebuilt` judged, the release run (`signoff run --release`) gave
+SIGNOFF PASS with nothing open, and the project's own checks passed. The layout
+is run 38 of runs/runs.rst; the release build's final DEF and GDS equal the
+working build's. doc/release.rst lists the hand-off files with their checks,
+and doc/integration.rst tells chip integration how to place the block and what
+changed for it. `doc/layout.png` is made by `make picture`.
 
 ## Releases
 
 | Release | Commit | Change | How to rebuild |
 |---|---|---|---|
-| 1.1 | this commit | Register clock gates inserted by synthesis; layout closed again at every target | link `build/` to an empty folder, `make release` |
+| 1.1 | `9e091e9` (records in the commits after it) | Register clock gates inserted by synthesis; layout closed again at every target | `git checkout 9e091e9`, link `build/` to an empty folder, `make release` |
 | 1.0 | `e607e0d` (records in `5874be7`) | First release | `git checkout e607e0d`, link `build/` to an empty folder, `make release` |
 
 Each release builds from its own commit with the tools of tools/README.rst. A
@@ -37,9 +38,9 @@ fixed date, and two builds give the same checksum (runs/gds-date.rst).
 
 ## Targets and results
 
-Measured on release 1.1's layout (run 38) by its whole sign-off
-(runs/clock-gating.rst), unless the row says otherwise. Release 1.0's figure is
-in brackets.
+Measured on the release build of 1.1 by the seventh whole sign-off (`make
+release` from a fresh clone of commit `9e091e9`, runs/signoff-seventh.rst),
+unless the row says otherwise. Release 1.0's figure is in brackets.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
