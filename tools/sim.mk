@@ -8,7 +8,8 @@ SIM_THREADS := 4
 
 # Four-state run of the RTL after reset
 FOUR_STATE_SIM = $(POPPY) sim --threads 1 --timescale 1ns/1ps -G LANES=$(LANES) -f {sources} --top four_state_tb
-FOUR_STATE = $(PYTHON3) scripts/four_state.py --simulator "$(FOUR_STATE_SIM)"
+RTL_DIR ?= rtl
+FOUR_STATE = $(PYTHON3) scripts/four_state.py --simulator "$(FOUR_STATE_SIM)" --rtl $(RTL_DIR)
 FOUR_STATE_FAULTS := lane-gate-reset arvalid-reset
 
 .PHONY: four-state four-state-selftest
@@ -34,7 +35,8 @@ FOUR_STATE_STAGE ?= 6_final
 FOUR_STATE_NETLIST ?= $(FLOW_WORK)/$(FOUR_STATE_STAGE).v
 FOUR_STATE_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
 FOUR_STATE_NETLIST_SIM = $(POPPY) sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps -f {sources} --top {top}
-FOUR_STATE_NETLIST_RUN = $(PYTHON3) scripts/four_state_netlist.py --registers $(FOUR_STATE_REGISTERS) \
+FOUR_STATE_RTL ?= rtl
+FOUR_STATE_NETLIST_RUN = $(PYTHON3) scripts/four_state_netlist.py --registers $(FOUR_STATE_REGISTERS) --rtl $(FOUR_STATE_RTL) \
 	--cells $(PLATFORM_DIR)/verilog/stdcell --macros $(sort $(wildcard model/macros/*.sv)) \
 	--simulator "$(FOUR_STATE_NETLIST_SIM)"
 FOUR_STATE_NETLIST_FAULTS := gate-enable-x reset-cut icg-no-latch
@@ -61,8 +63,8 @@ four-state-netlist-selftest: $$(FOUR_STATE_NETLIST)
 # Scan shift of a netlist of the layout, with the kit's cell models and no timing
 # The netlist and the chain list are named by flow/flow.mk, which may be read after this file.
 SCAN_STAGE ?= $(FLOW_CI_STAGE)
-SCAN_NETLIST = $(FLOW_WORK)/$(SCAN_STAGE).v
-SCAN_CHAIN_LIST = $(FLOW_RESULTS)/scan_chains.tsv
+SCAN_NETLIST ?= $(FLOW_WORK)/$(SCAN_STAGE).v
+SCAN_CHAIN_LIST ?= $(FLOW_RESULTS)/scan_chains.tsv
 SCAN_SHIFT_SIM = $(POPPY) sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps -f {sources} --top scan_shift_tb {plusargs}
 SCAN_SHIFT = $(PYTHON3) scripts/scan_shift.py --chains $(SCAN_CHAIN_LIST) \
 	--cells $(PLATFORM_DIR)/verilog/stdcell --macros $(sort $(wildcard model/macros/*.sv)) \
@@ -89,8 +91,10 @@ scan-shift-selftest: $$(SCAN_NETLIST)
 # bind to, so this run is the one that judges the gates.
 LANE_CLOCK_WORK := $(SIM_WORK)/lane_clock
 LANE_CLOCK_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-LANE_CLOCK_SOURCES := $(RTL_FILES) $(sort $(wildcard model/macros/*.sv)) tb/crf_tb_pkg.sv tb/crf_tb_apb_driver.sv \
-	tb/crf_tb_axi_memory.sv tb/crf_tb_stream_sink.sv tb/crf_tb_passthrough.sv tb/crf_tb.sv tb/crf_tb_lane_clock.sv
+TB_DIR ?= tb
+LANE_CLOCK_SOURCES := $(RTL_FILES) $(sort $(wildcard model/macros/*.sv)) \
+	$(addprefix $(TB_DIR)/,crf_tb_pkg.sv crf_tb_apb_driver.sv crf_tb_axi_memory.sv crf_tb_stream_sink.sv \
+	crf_tb_passthrough.sv crf_tb.sv crf_tb_lane_clock.sv)
 LANE_CLOCK_RUNS := test=random,case=random1,seed=1 test=core_reset,case=small
 
 .PHONY: lane-clock
