@@ -96,6 +96,44 @@ own-checks: grant-loop gating-slack gating-selftest vt-share layout-check four-s
 	views-selftest
 	$(MAKE) scan-shift SCAN_STAGE=6_final
 
+# Release 1.2: the ECO's whole sign-off and the own checks on its layout
+ECO_SIGNOFF_OUT := build/signoff/ulverston_crf-eco
+ECO_FINAL_DEF := build/eco/layout/final.def
+ECO_NETLIST := build/eco/layout/final.v
+ECO_CHAINS := build/flow/results/asap7/ulverston_crf/eco/scan_chains.tsv
+ECO_ON_LAYOUT := FINAL_DEF=$(ECO_FINAL_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+ECO_OWN_CHECKS := grant-loop gating-slack vt-share layout-check four-state four-state-netlist lane-clock \
+	eco-handoff-sdc-check eco-liberty-check scan-shift eco-changes-check
+
+.PHONY: eco-signoff eco-own-checks
+eco-signoff: eco-layout eco-views eco-design
+	$(SIGNOFF) run $(ECO_CONFIG) -j 15 --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) eco-own-checks
+
+eco-own-checks: eco-layout eco-views eco-design
+	$(MAKE) grant-loop gating-slack gating-selftest vt-share $(ECO_ON_LAYOUT)
+	$(MAKE) layout-check $(ECO_ON_LAYOUT) LAYOUT_CHAINS=$(ECO_CHAINS) LAYOUT_CHANGES=$(ECO_CHANGES)
+	$(MAKE) eco-layout-selftest eco-stage-selftest
+	$(MAKE) four-state RTL_DIR=$(ECO_DESIGN)/rtl
+	$(MAKE) four-state-netlist FOUR_STATE_NETLIST=$(ECO_NETLIST) FOUR_STATE_REGISTERS=$(ECO_SYNTH_DIR)/registers.tsv \
+	  FOUR_STATE_RTL=$(ECO_DESIGN)/rtl
+	$(MAKE) lane-clock RTL_FILES="$(sort $(wildcard $(ECO_DESIGN)/rtl/*.sv))" TB_DIR=$(ECO_DESIGN)/tb
+	$(MAKE) eco-handoff-sdc-check eco-liberty-check eco-changes-check
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAINS)
+
+# The ECO register check, given a new register behind a clock gate, must fail
+ECO_SELFTEST := build/eco/layout/selftest
+
+.PHONY: eco-layout-selftest
+eco-layout-selftest: eco-layout
+	@$(PYTHON3) scripts/eco_bad_inputs.py $(ECO_SELFTEST) $(ECO_FINAL_DEF) 'u_cdc.cfg_format$$_DFFE_PP_'
+	@echo "selftest: layout check with the new register on a gated leaf"
+	@if $(PYTHON3) scripts/check_layout.py --def $(ECO_SELFTEST)/eco_register_gated.def \
+	  --floorplan $(FLOW_WORK)/2_floorplan.def --chains $(ECO_CHAINS) --settings flow/config.mk \
+	  $(foreach lef,$(FLOW_LEFS),--lef $(lef)) --changes $(ECO_CHANGES) > $(ECO_SELFTEST)/gated.log 2>&1; then \
+	  echo "selftest: the layout check passed a new register behind a clock gate"; exit 1; fi
+	@grep "FAIL: u_cdc.cfg_format" $(ECO_SELFTEST)/gated.log
+
 # Release: the whole sign-off and the own checks, then the release bars, then the record
 # of the hand-off files
 RELEASE_OUT := build/signoff/release
@@ -135,9 +173,13 @@ grant-loop: $(FINAL_DEF)
 vt-share: $(FINAL_DEF)
 	$(PYTHON3) scripts/vt_share.py $<
 
+LAYOUT_CHAINS ?= $(FLOW_RESULTS)/scan_chains.tsv
+LAYOUT_CHANGES ?=
+
 layout-check: $(FINAL_DEF) $(FLOW_WORK)/2_floorplan.def
 	$(PYTHON3) scripts/check_layout.py --def $< --floorplan $(FLOW_WORK)/2_floorplan.def \
-	  --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+	  --chains $(LAYOUT_CHAINS) --settings flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+	  $(if $(LAYOUT_CHANGES),--changes $(LAYOUT_CHANGES))
 
 # Register groups left on hold multiplexers by clock gating, with the worst setup slack
 # of each at SS on the routed layout

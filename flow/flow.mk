@@ -379,3 +379,152 @@ clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	  CORNER_NAME=$(LIB_CORNER_$(corner)) $(LAYOUT_EXE) -exit -no_splash -threads 4 flow/clock_report.tcl \
 	  > $(CLOCK_REPORT)/$(LIB_CORNER_$(corner)).log 2>&1 || { tail -20 $(CLOCK_REPORT)/$(LIB_CORNER_$(corner)).log; exit 1; };)
 	@grep -hE "^Clock report:|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(CLOCK_REPORT)/$(LIB_CORNER_$(corner)).log)
+
+# Release 1.2: the functional ECO on release 1.1's final database
+# The change list is committed. make eco-changes writes it again from the base's netlist
+# and the reference netlist, and make eco-changes-check fails where the two differ.
+ECO_WORK := $(abspath build/eco/layout)
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/ulverston_crf/eco
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/ulverston_crf/eco
+ECO_CHANGES := eco/format.changes
+ECO_BASE_MD5 := c5b14eed6aac6373b055b4fde17666ab
+ECO_AIM_PS := 5
+ECO_CHANGE_LIBS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+ECO_CHANGE_RUN = $(PYTHON3) scripts/eco_changes.py --base $(FLOW_RESULTS)/6_final.v --reference $(ECO_SYNTH_NETLIST) \
+	--liberty $(ECO_CHANGE_LIBS)
+
+.PHONY: eco-changes eco-changes-check eco-base eco-layout
+eco-changes: $(FLOW_RESULTS)/6_final.odb $(ECO_SYNTH_NETLIST)
+	$(ECO_CHANGE_RUN) -o $(ECO_CHANGES)
+
+eco-changes-check: $(FLOW_RESULTS)/6_final.odb $(ECO_SYNTH_NETLIST)
+	$(ECO_CHANGE_RUN) -o $(ECO_CHANGES) --check
+
+# The base must be release 1.1's layout
+eco-base: $(FLOW_WORK)/final.def
+	@md5=$$(md5sum < $< | cut -d' ' -f1); echo "eco: base $< MD5 $$md5"; \
+	  if [ "$$md5" != "$(ECO_BASE_MD5)" ]; then echo "eco: the base is not release 1.1's layout ($(ECO_BASE_MD5))"; exit 1; fi
+
+ECO_STAGE_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.tsv $(ECO_CHANGES) flow/functional_eco.tcl \
+	constraints/func.sdc constraints/shift.sdc
+
+$(FLOW_KEYS)/eco_layout.key: $(ECO_STAGE_INPUTS) flow/config.mk FORCE
+	@$(call FLOW_KEY,eco_layout,$(ECO_STAGE_INPUTS) ECO_AIM_PS=$(ECO_AIM_PS) \
+	  $(foreach section,Repair Routing Finish,flow/config.mk@$(section)))
+
+ECO_STAGE_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/functional_eco.tcl) \
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) \
+	ECO_CHANGES=$(abspath $(ECO_CHANGES)) ECO_AIM_PS=$(ECO_AIM_PS) CHAINS_IN=$(FLOW_RESULTS)/scan_chains.tsv
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_KEYS)/eco_layout.key
+	@$(MAKE) --no-print-directory eco-base
+	@echo "flow: functional ECO with $(ECO_CHANGES)"
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)
+	@$(ECO_STAGE_RUN) RUN_LOG_NAME_STEM=eco_layout ECO_ODB_FILE=$@ ECO_DEF_FILE=$(ECO_RESULTS)/6_final.def \
+	  ECO_NETLIST_FILE=$(ECO_RESULTS)/6_final.v CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv \
+	  ECO_REPORT_FILE=$(ECO_WORK)/eco.txt > /dev/null 2>&1 || { tail -30 $(ECO_LOGS)/eco_layout.log; exit 1; }
+	@grep -E "^FECO: [0-9]+ cells added" $(ECO_LOGS)/eco_layout.log
+
+# The stage's stop on a moved base cell, seen to fail on a planted move of one cell that
+# the change list rewires
+ECO_PLANT := _073292_
+
+.PHONY: eco-stage-selftest
+eco-stage-selftest: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_WORK)/selftest
+	@echo "selftest: the ECO stage with a base cell moved by one site"
+	@$(ECO_STAGE_RUN) RUN_LOG_NAME_STEM=eco_selftest ECO_PLANT_MOVE='$(ECO_PLANT)' \
+	  ECO_ODB_FILE=$(ECO_WORK)/selftest/eco.odb ECO_DEF_FILE=$(ECO_WORK)/selftest/eco.def \
+	  ECO_NETLIST_FILE=$(ECO_WORK)/selftest/eco.v CHAINS_OUT=$(ECO_WORK)/selftest/scan_chains.tsv \
+	  ECO_REPORT_FILE=$(ECO_WORK)/selftest/eco.txt > /dev/null 2>&1; status=$$?; \
+	  grep -E "base cells moved or changed" $(ECO_LOGS)/eco_selftest.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "base cells moved or changed after placement" $(ECO_LOGS)/eco_selftest.log; then \
+	    echo "selftest: the ECO stage did not stop on the moved cell"; exit 1; fi
+
+# GDS of the ECO, merged from its DEF as the base's is
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	@echo "flow: GDS of the ECO"
+	@$(ORFS) FLOW_VARIANT=eco do-gds > $(ECO_LOGS)/6_gds.log 2>&1 || { tail -30 $(ECO_LOGS)/6_gds.log; exit 1; }
+
+$(ECO_WORK)/final.def: $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_WORK)/final.v: $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(ECO_WORK)/final.gds: $(ECO_RESULTS)/6_final.gds flow/gds_date.py
+	@$(PYTHON3) flow/gds_date.py $< $@
+
+eco-layout: $(ECO_WORK)/final.def $(ECO_WORK)/final.v $(ECO_WORK)/final.gds
+
+# Hand-off views of release 1.2, made from the ECO's layout as the base's are. The
+# abstract keeps the base's header, so that it can equal release 1.1's byte for byte.
+ECO_VIEWS := $(abspath build/eco/views)
+
+$(ECO_VIEWS)/ulverston_crf.gds: $(ECO_WORK)/final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/ulverston_crf.v: $(ECO_WORK)/final.v
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/ulverston_crf.lef: $(ECO_RESULTS)/6_final.odb flow/abstract.tcl flow/view_header.py
+	@mkdir -p $(ECO_VIEWS)
+	@echo "views: abstract of the ECO"
+	@ODB_FILE=$< LEF_FILE=$@ $(LAYOUT_EXE) -exit -no_splash flow/abstract.tcl > $(ECO_VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(ECO_VIEWS)/abstract.log; exit 1; }
+	@$(PYTHON3) flow/view_header.py $@ "Generated by make views (flow/abstract.tcl) from the routed layout; do not edit"
+
+$(ECO_VIEWS)/views.sdc: constraints/func.sdc
+	@mkdir -p $(ECO_VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(ECO_VIEWS)/ulverston_crf_%.lib: $(ECO_RESULTS)/6_final.odb $(ECO_VIEWS)/views.sdc flow/timing_model.tcl flow/view_header.py
+	@echo "views: timing and parasitics of the ECO at $*"
+	@ODB_FILE=$< VIEW_SDC=$(ECO_VIEWS)/views.sdc VIEW_LIBS="$(call VIEW_LIBS,$(LIB_CORNER_$*))" \
+	  VIEW_NAME=ulverston_crf_$* DESIGN_NAME=ulverston_crf LIB_FILE=$@ SPEF_FILE=$(ECO_VIEWS)/ulverston_crf_$*.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -exit -no_splash -threads $(FLOW_THREADS) flow/timing_model.tcl \
+	  > $(ECO_VIEWS)/timing_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/timing_$*.log; exit 1; }
+	@$(PYTHON3) flow/view_header.py $@ \
+	  "Generated by make eco-views (flow/timing_model.tcl) from release 1.2's routed layout at $(LIB_CORNER_$*); do not edit"
+	@grep -E "^worst slack" $(ECO_VIEWS)/timing_$*.log | sed "s/^/views: ECO $* /"
+
+# mode, corner
+define eco_handoff_sdc
+$(ECO_VIEWS)/ulverston_crf_$(1)_$(2).sdc: $(ECO_WORK)/final.def $(ECO_VIEWS)/ulverston_crf_$(2).lib constraints/$(1).sdc flow/handoff_sdc.tcl
+	@echo "views: hand-off constraints of the ECO, $(1) at $(LIB_CORNER_$(2))"
+	@PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO_WORK)/final.def SPEF_FILE=$(ECO_VIEWS)/ulverston_crf_$(2).spef \
+	  VIEW_LIBS="$$(call VIEW_LIBS,$(LIB_CORNER_$(2)))" CORNER_NAME=$(LIB_CORNER_$(2)) SDC_FILE=constraints/$(1).sdc \
+	  OUT_FILE=$$@ openroad -exit -no_splash -no_init -threads $(VIEW_THREADS) flow/handoff_sdc.tcl \
+	  > $(ECO_VIEWS)/handoff_$(1)_$(2).log 2>&1 || { tail -20 $(ECO_VIEWS)/handoff_$(1)_$(2).log; exit 1; }
+	@grep -E "^$(LIB_CORNER_$(2)): " $(ECO_VIEWS)/handoff_$(1)_$(2).log | sed "s/^/views: ECO $(1) /"
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_handoff_sdc,$(mode),$(corner)))))
+
+$(ECO_VIEWS)/ulverston_crf_scan_chains.tsv: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/scan_chains.tsv $@
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/ulverston_crf.gds $(ECO_VIEWS)/ulverston_crf.lef $(ECO_VIEWS)/ulverston_crf.v \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/ulverston_crf_$(mode)_$(corner).sdc)) \
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/ulverston_crf_$(corner).lib) $(ECO_VIEWS)/ulverston_crf_scan_chains.tsv
+
+# Checks of release 1.2's hand-off views, against the ECO's whole sign-off
+ECO_HANDOFF_SIGNOFF ?= build/signoff/ulverston_crf-eco
+ECO_VIEW_CHECKS := $(ECO_WORK)/view_checks
+ECO_LIBERTY_CORNER = $(LIB_CORNER_$(1)):$(ECO_VIEWS)/ulverston_crf_$(1).lib:$(ECO_VIEWS)/ulverston_crf_$(1).spef:$(ECO_VIEWS)/ulverston_crf_func_$(1).sdc
+
+.PHONY: eco-handoff-sdc-check eco-liberty-check
+eco-handoff-sdc-check: eco-views
+	@$(PYTHON3) scripts/check_handoff_sdc.py --netlist $(ECO_VIEWS)/ulverston_crf.v --platform $(PLATFORM_DIR) \
+	  --signoff $(ECO_HANDOFF_SIGNOFF) --work $(ECO_VIEW_CHECKS)/handoff \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--sdc $(mode):$(LIB_CORNER_$(corner)):$(ECO_VIEWS)/ulverston_crf_$(mode)_$(corner).sdc))
+
+eco-liberty-check: eco-views
+	@$(PYTHON3) scripts/check_liberty.py --netlist $(ECO_VIEWS)/ulverston_crf.v --platform $(PLATFORM_DIR) \
+	  --work $(ECO_VIEW_CHECKS)/liberty $(foreach corner,$(VIEW_CORNERS),--corner $(call ECO_LIBERTY_CORNER,$(corner)))

@@ -438,6 +438,42 @@ def check_clock_gates(design, outputs):
           f"({on_port} on the port's net, the rest behind its buffers)")
 
 
+def check_new_registers(design, outputs, changes_path):
+    """Each register that a functional ECO adds is clocked from an ungated leaf of its clock."""
+    print("registers of the ECO")
+    components = design["components"]
+    pin_net, driver = index_nets(design, outputs)
+    registers = []
+    with open(changes_path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0] == "flop":
+                clock = next(word.split("=", 1)[1] for word in words[3:] if word.startswith("CLK="))
+                registers.append((words[1], clock))
+    check(len(registers) > 0, f"{len(registers)} new registers in {changes_path}")
+    for name, clock in registers:
+        def_name = name.replace("[", "\\[").replace("]", "\\]")
+        instance = def_name if def_name in components else name
+        net = pin_net.get((instance, "CLK"))
+        path, root = [], None
+        for _ in range(64):
+            if net not in driver:
+                break
+            cell, pin = driver[net]
+            if cell == "PIN":
+                root = pin
+                break
+            master = components[cell][0]
+            path.append(master)
+            if not re.match(r"(BUF|CKBUF|INV|CKINV)", master):
+                break
+            net = pin_net.get((cell, "A"))
+        gates = [master for master in path if master.startswith("ICG")]
+        check(instance in components and root == clock and not gates,
+              f"{name} clocked from {root} through {len(path)} cells, "
+              f"{'no clock gate' if not gates else 'behind ' + ' '.join(gates)}")
+
+
 def read_settings(path):
     values = {}
     with open(path) as stream:
@@ -464,6 +500,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--changes", help="change list of a functional ECO, whose new registers are checked")
     args = parser.parse_args()
     try:
         sizes, outputs, sites = read_lef(args.lef)
@@ -481,6 +518,8 @@ def main():
         check_pins(design)
         check_chains(design, outputs, args.chains)
         check_clock_gates(design, outputs)
+        if args.changes:
+            check_new_registers(design, outputs, args.changes)
         check_settings(settings, design)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL: could not check: {error!r}")
