@@ -106,7 +106,7 @@ ECO_OWN_CHECKS := grant-loop gating-slack vt-share layout-check four-state four-
 	eco-handoff-sdc-check eco-liberty-check scan-shift eco-changes-check
 
 .PHONY: eco-signoff eco-own-checks
-eco-signoff: eco-layout eco-views eco-design
+eco-signoff: eco-layout eco-views eco-design $(ECO_SYNTH_NETLIST)
 	$(SIGNOFF) run $(ECO_CONFIG) -j 15 --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) eco-own-checks
 
@@ -138,12 +138,16 @@ eco-layout-selftest: eco-layout
 # of the hand-off files
 RELEASE_OUT := build/signoff/release
 
+# Release 1.2 is the ECO: the base's whole sign-off and own checks, then the ECO's, then
+# the release bars on the ECO's configuration. Release 1.1's record, doc/release.rst, was
+# made by make release at its own commit.
 .PHONY: release
-release: signoff
-	$(SIGNOFF) run $(CONFIG) -j 15 --release --out $(RELEASE_OUT)
-	$(PYTHON3) scripts/release_manifest.py --views $(VIEWS) --report $(SIGNOFF_OUT)/report.json \
-	  --release-report $(RELEASE_OUT)/report.json $(foreach check,$(OWN_CHECKS),--passed $(check)) \
-	  --run "of make signoff ($(SIGNOFF_OUT))" -o doc/release.rst
+release: signoff eco-signoff
+	$(SIGNOFF) run $(ECO_CONFIG) -j 15 --release --out $(RELEASE_OUT)
+	$(PYTHON3) scripts/release_manifest.py --views $(ECO_VIEWS) --report $(ECO_SIGNOFF_OUT)/report.json \
+	  --release-report $(RELEASE_OUT)/report.json $(foreach check,$(ECO_OWN_CHECKS),--passed $(check)) \
+	  --run "of make eco-signoff ($(ECO_SIGNOFF_OUT))" --title "Ulverston-CRF release 1.2 files" \
+	  --made-by "\`\`make eco-views\`\`" -o doc/release-1.2.rst
 
 # Clock gating slack in each mode at SS and FF, from the signed-off parasitics
 GATING_RUN = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) SDC_FILE=$(1) MODE=$(2) CORNER=$(3) \

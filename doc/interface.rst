@@ -143,6 +143,7 @@ Offset  Name             Access Reset     Fields
 0x040   SCALE_R          RW     0x4000    [15:0] red scale, signed Q1.14
 0x044   SCALE_G          RW     0x4000    [15:0] green scale, signed Q1.14
 0x048   SCALE_B          RW     0x4000    [15:0] blue scale, signed Q1.14
+0x054   FORMAT           RW     0         [0] OUT_UNSIGNED, from release 1.2
 0x080   BOX_WORD0..7     RW     0         Staged box descriptor, word n at 0x080 + 4n
 0x0A0   BOX_COMMIT       W      0         [5:0] box store entry to write the staged descriptor to
 0x0FC   ID               R      see text  [7:0] ``LANES``, [31:8] 0x435246
@@ -165,6 +166,14 @@ ABORTED    ``core_rst_n`` was asserted while BUSY was set
 FRAME_RUNNING is 1 while a frame runs in the core domain, whether or not it was
 started since the last APB reset. It follows the core domain through a
 synchronizer, so it lags by a few ``pclk`` cycles.
+
+FORMAT is present from release 1.2 on. Release 1.1 has no register at 0x054,
+so the offset reads 0 there and ignores writes. To find the feature, write 1 to
+FORMAT and read it back: 1 means that the block has it. Like the other frame
+registers, FORMAT is taken by the core domain at START and held for the whole
+frame, and a write to it while BUSY is set ends with ``apb_pslverr`` and has no
+effect. An APB reset clears FORMAT but leaves the running frame's copy, and a
+core reset clears the copy.
 
 Frame and box geometry
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -237,6 +246,14 @@ The normalizer then computes
 * ``m = d * SCALE_c`` (signed, 18 fraction bits),
 * ``r = m / 2^18`` rounded to the nearest integer, ties to even,
 * the output sample, ``r`` saturated to -128 to 127, as a two's complement byte.
+
+With FORMAT.OUT_UNSIGNED at 1 (release 1.2), the output sample is ``r + 128``
+as an unsigned byte instead, which is the two's complement byte with bit 7
+inverted: -128 gives 0x00, 0 gives 0x80 and 127 gives 0xFF. This suits an NPU
+that takes UINT8 input with a zero point of 128. Padding bytes stay 0, and
+``m_axis_tkeep``, ``m_axis_tuser``, ``m_axis_tlast``, the packet order and the
+throughput are the same in both formats. With OUT_UNSIGNED at 0 the block
+behaves exactly as release 1.1.
 
 Stream format
 -------------

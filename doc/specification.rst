@@ -494,6 +494,21 @@ S5    Round half to even and saturate to INT8
 
 A pair reaches the output unit five cycles after it is taken.
 
+Unsigned output
+~~~~~~~~~~~~~~~
+
+From release 1.2, FORMAT.OUT_UNSIGNED selects ``r + 128`` as an unsigned byte
+for every output sample. ``u_norm`` inverts bit 7 of each of the six S5 bytes
+with one XOR after the S5 register, so the S5 timing stays as it was and the
+packing registers take the result as before. The stream masks the bytes past
+the end of a row to 0 after the output buffer, so they stay 0 in both formats.
+
+FORMAT is a frame register. ``u_regs.reg_format`` holds it in the APB domain,
+and ``u_cdc.cfg_format`` takes it on the START load, beside MEAN and SCALE, so
+that no frame mixes formats. Both are ungated flops with a hold multiplexer.
+Release 1.2 is made as a functional ECO on release 1.1's routed layout, as the
+layout section "Release 1.2 as a functional ECO" describes.
+
 Output buffer
 -------------
 
@@ -948,6 +963,45 @@ AXI4-Stream       470          502
 Pass-through      510          462
 APB and ``irq``   2,500        2,350 of the 5 ns ``pclk`` period
 ================= ============ =================================================
+
+Release 1.2 as a functional ECO
+-------------------------------
+
+Release 1.2 adds FORMAT to release 1.1's routed layout without moving any of its
+cells. rtl/, model/, tb/ and the layout scripts stay release 1.1's, so make still
+builds release 1.1's database, and release 1.1's sign-off configuration still
+passes on it. The change is made in these steps:
+
+#. ``eco/format.patch`` changes the RTL, the reference model, the case generator
+   and the testbench. ``make eco-design`` applies it to a copy under
+   ``build/eco/design``, and the copy's generator writes its cases there.
+#. ``make eco-synth`` synthesizes the patched RTL with release 1.1's settings
+   into the reference netlist, which is never laid out.
+#. ``scripts/eco_changes.py`` writes the change list ``eco/format.changes``
+   from release 1.1's routed netlist and the reference netlist. It finds the
+   registers, ports and SRAM pins whose next state differs by random
+   simulation, copies the reference's logic down to nets whose function the
+   base already has, and moves a whole buffer tree at its driver where every
+   load of the tree needs the new function. ``make eco-changes-check`` fails if
+   the committed list is not what the two netlists give.
+#. ``flow/functional_eco.tcl`` applies the list to release 1.1's final
+   database. It stops unless the base's final DEF has release 1.1's MD5. Every
+   base cell is locked against the placer and held against repair. Each new
+   register is clocked from the nearest ungated leaf of its clock and stitched
+   into a chain of that clock after the nearest scan flop. New cells are placed
+   beside the cells they connect to, in sites freed by taking out the fill
+   there, and only the changed nets are routed again. The stage stops on any
+   moved, resized or removed base cell.
+#. Where a mode and corner ends more than 5 ps below the base's own worst
+   slack, repair runs on the new nets only, with that aim as its margin.
+
+The ECO has its own sign-off configuration, ``signoff/ulverston_crf_eco.toml``.
+It includes the same limits file, names the patched design, the reference
+netlist and the ECO's layout, and freezes the pins, pin order, outline,
+placement and clock tree of release 1.1, with the two new registers as the
+tree's only new sinks. Its goals hold the ECO to at most 60 added cells and
+200 rerouted nets, no moved, resized or removed base cell, and setup and hold
+within 5 ps of release 1.1's at every mode and corner.
 
 Power
 -----

@@ -17,6 +17,77 @@ gds = "build/eco/layout/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_cdc.cfg_format$_DFFE_PP_", "u_regs.reg_format$_DFFE_PP_"]
+reason = "the two registers that the ECO adds (FORMAT and its START copy) are new sinks of the clock tree, each on an ungated leaf of its own clock; no tree cell changes"
+
+# The ECO's own targets: the base kept, and release 1.1's slack less at most 5 ps
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.022248            # release 1.1: 0.027248
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.014682            # release 1.1: 0.019682
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.200586            # release 1.1: 0.205586
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.008861            # release 1.1: 0.013861
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.278596            # release 1.1: 0.283596
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.001078            # release 1.1: 0.006078
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.610252            # release 1.1: 0.615252
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.014682            # release 1.1: 0.019682
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 0.743382            # release 1.1: 0.748382
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.008861            # release 1.1: 0.013861
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 0.818587            # release 1.1: 0.823587
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.001078            # release 1.1: 0.006078
 
 # Modes
 [[mode]]
