@@ -357,6 +357,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $base_cells [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     if {![dict exists $touched [$net getName]]} { $net setDoNotTouch 1 }
 }
 
@@ -527,11 +528,22 @@ if {[llength $missed] > 0} {
     foreach line [slack_table $slacks] { puts "  $line" }
 }
 
-# Fill the free sites again, and check the base once more
+# Fill the free sites again, tie the new cells and fill to the supplies, and check the
+# base once more. The supply rules of the floorplan are not kept in the database.
 filler_placement $::env(FILL_CELLS)
 check_placement
 stop_on_moves fill
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr loose }
+    }
+}
+if {$loose > 0} { utl::error FLW 962 "FECO: $loose supply pins are on no net" }
+progress "every supply pin is on its net"
 set antennas [check_antennas]
 
 # Report
