@@ -102,7 +102,7 @@ ECO_FINAL_DEF := build/eco/layout/final.def
 ECO_NETLIST := build/eco/layout/final.v
 ECO_CHAINS := build/flow/results/asap7/ulverston_crf/eco/scan_chains.tsv
 ECO_ON_LAYOUT := FINAL_DEF=$(ECO_FINAL_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
-ECO_OWN_CHECKS := grant-loop gating-slack vt-share layout-check four-state four-state-netlist lane-clock \
+ECO_OWN_CHECKS := grant-loop gating-slack vt-share layout-check four-state four-state-netlist eco-lane-clock \
 	eco-handoff-sdc-check eco-liberty-check scan-shift eco-changes-check
 
 .PHONY: eco-signoff eco-own-checks
@@ -117,9 +117,14 @@ eco-own-checks: eco-layout eco-views eco-design
 	$(MAKE) four-state RTL_DIR=$(ECO_DESIGN)/rtl
 	$(MAKE) four-state-netlist FOUR_STATE_NETLIST=$(ECO_NETLIST) FOUR_STATE_REGISTERS=$(ECO_SYNTH_DIR)/registers.tsv \
 	  FOUR_STATE_RTL=$(ECO_DESIGN)/rtl
-	$(MAKE) lane-clock RTL_FILES="$(sort $(wildcard $(ECO_DESIGN)/rtl/*.sv))" TB_DIR=$(ECO_DESIGN)/tb
+	$(MAKE) eco-lane-clock
 	$(MAKE) eco-handoff-sdc-check eco-liberty-check eco-changes-check
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAINS)
+
+# Lane clock gates of the patched copy
+.PHONY: eco-lane-clock
+eco-lane-clock: eco-design
+	$(MAKE) lane-clock RTL_FILES="$(sort $(wildcard $(ECO_DESIGN)/rtl/*.sv))" TB_DIR=$(ECO_DESIGN)/tb
 
 # The ECO register check, given a new register behind a clock gate, must fail
 ECO_SELFTEST := build/eco/layout/selftest

@@ -192,7 +192,7 @@ reason = "the frame registers and the staged box are taken into the core domain 
 
 # Lane clock gates, checked from inside the lanes, which design.json's bench may not reach
 # The mutants check runs a flat netlist, in which the checker finds no lane to bind to, so
-# make lane-clock judges the gates on the RTL (fault lane_gate_open).
+# make eco-lane-clock judges the gates on the patched copy's RTL (fault lane_gate_open).
 [[extra_bench]]
 top = "crf_tb"
 files = ["build/eco/design/tb/crf_tb_pkg.sv", "build/eco/design/tb/crf_tb_apb_driver.sv",
@@ -258,11 +258,23 @@ patch = "tests/faults/late_entry.patch"
 build = "make eco-design"
 fails = "bench:run/test=backpressure,case=random3,seed=3,case2=slow_row"
 
+# Release 1.2's faults, planted in the patched copy after it is made (ECO-1, ECO-2)
+[[fault]]
+name = "format_busy"
+build = "make eco-design && patch -p1 -d build/eco/design < tests/faults/format_busy.patch"
+fails = "bench:run/test=registers,case=small,seed=5"
+
+[[fault]]
+name = "format_start"
+build = "make eco-design && patch -p1 -d build/eco/design < tests/faults/format_start.patch"
+fails = "bench:run/test=apb_reset,case=small"
+
 # The lane gate checker binds into the lanes, so it runs on the RTL in an own check
 [[fault]]
 name = "lane_gate_open"
 patch = "tests/faults/lane_gate_open.patch"
-command = "make lane-clock"
+build = "make eco-design"
+command = "make eco-lane-clock"
 says = "lane clock ran a cycle after the lane went idle"
 
 # Supply feed points
