@@ -154,6 +154,11 @@ release: signoff eco-signoff
 	  --run "of make eco-signoff ($(ECO_SIGNOFF_OUT))" --title "Ulverston-CRF release 1.2 files" \
 	  --made-by "\`\`make eco-views\`\`" -o doc/release-1.2.rst
 
+# Worst setup and hold paths by mode and corner, from a whole sign-off's report
+.PHONY: worst-paths
+worst-paths:
+	@$(PYTHON3) scripts/worst_paths.py $(SIGNOFF_OUT)/report.json
+
 # Clock gating slack in each mode at SS and FF, from the signed-off parasitics
 GATING_RUN = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) SDC_FILE=$(1) MODE=$(2) CORNER=$(3) \
 	SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(3).spef openroad -exit -no_splash -no_init -threads 2 scripts/gating_slack.tcl

@@ -13,7 +13,9 @@ by a pass that saw only the requirements, the plan and these documents. DR-26
 came from a later reading of the plan and the requirements, with nothing run,
 and DR-27 from a bench probe of the fill's run gathering after freeze. CG-1 to
 CG-5 came from a review of the release 1.1 plan (register clock gating) that ran
-nothing, and R-6 from a rebuild of release 1.0. The last column names
+nothing, and R-6 from a rebuild of release 1.0. ECO-1 to ECO-4 came from a
+review of the release 1.2 plan (unsigned output as a functional ECO) that ran
+nothing, and R-7 and R-8 from a review of release 1.1. The last column names
 the test or run that covers each finding, and its state. A check marked shown
 passed in the first bench run at three lanes or in the last run of
 ``make model``. A check marked open has not yet run, or does not yet exist.
@@ -466,3 +468,51 @@ record Planted faults for the review findings).
        release record checks it.
      - Two rebuilds of release 1.0's layout gave the same SHA-256
        (runs/gds-date.rst), shown.
+   * - ECO-1
+     - FORMAT at 0x050 broke the locked register test, which writes 0x050 while
+       BUSY as an unmapped offset and expects no error.
+     - high
+     - FORMAT is at 0x054, which no release 1.1 test uses.
+     - Every release 1.1 run of the bench passes unchanged on the patched copy,
+       and the ``registers`` run writes FORMAT while BUSY and expects
+       ``apb_pslverr`` and no effect (fault ``format_busy``), shown.
+   * - ECO-2
+     - The nearest clock leaf of a new flop can be behind a register clock
+       gate, which clocks it only when another group loads, so a frame with
+       OUT_UNSIGNED at 1 would come out signed.
+     - medium
+     - Each new flop is clocked from the nearest ungated leaf of its clock,
+       with a hold multiplexer for its load condition.
+     - The sign-off's equivalence of the ECO's netlist with the reference
+       netlist, the layout check's trace of each new flop's clock to its port
+       without a gate (fails on ``eco_register_gated.def``), and the unsigned
+       frames of the bench in the sign-off's gate-level runs, shown.
+   * - ECO-3
+     - The post-route timing stage locked only unchanged cells, and a hold
+       repair moved base cells by a site.
+     - medium
+     - The ECO stage locks every base cell against the placer, holds it and
+       every unchanged net against repair, and stops on a moved, resized or
+       removed base cell.
+     - The sign-off's frozen check (placement), and the stage's stop on a
+       planted move (``make eco-stage-selftest``), shown.
+   * - ECO-4
+     - The timing stage repaired to 0 ps, so a new path with +0.5 ps of hold
+       passed although it missed the aim of 5 ps from release 1.1.
+     - medium
+     - The stage takes each mode and corner's aim from the base's own worst
+       slack less 5 ps, and repairs the new nets to it.
+     - The ECO configuration's goals on setup and hold at every mode and
+       corner, shown.
+   * - R-7
+     - The layout has no spare cells, so a fix after tape-out needs new base
+       layers.
+     - low
+     - None in release 1.2. The integration notes and the README state it.
+     - doc/integration.rst, Known limits, shown.
+   * - R-8
+     - The record of the seventh whole sign-off named no worst setup path.
+     - low
+     - Each sign-off record names the worst setup and hold paths by mode and
+       corner, from the run's report (``scripts/worst_paths.py``).
+     - runs/signoff-seventh.rst and the ECO's record, shown.

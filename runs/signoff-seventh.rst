@@ -52,7 +52,26 @@ shift  FF      +823.6       +6.1         0
 ====== ======= ============ ============ =====
 
 The worst hold is at FF, from ``u_bank[4].wdata_q[0]`` into the SRAM's
-``wd_in[0]``.
+``wd_in[0]``. The worst setup and hold path of each mode and corner, from the
+release build's whole sign-off report (``scripts/worst_paths.py``, added after
+this record was first written):
+
+========= ========== ========= ============== ======================================= ===========================================
+Mode      Corner     Check     Slack (ps)     Start                                   End
+========= ========== ========= ============== ======================================= ===========================================
+func      SS         setup     +27.2          ``u_cdc.cfg_scale_b[9]$_DFFE_PP_/QN``   ``u_norm.s3_high_q[5][19]$_DFF_P_/D``
+func      SS         hold      +19.7          ``u_lane[1].send_valid_q$_DFFE_PP_/QN`` ``u_lane[1].out_pix0_q[2][9]$_DFFE_PP_/SI``
+func      TT         setup     +205.6         ``m_axis_tready``                       ``u_stream.credit_q[2]$_DFFE_PP_/D``
+func      TT         hold      +13.9          ``u_lane[1].send_valid_q$_DFFE_PP_/QN`` ``u_lane[1].out_pix0_q[2][9]$_DFFE_PP_/SI``
+func      FF         setup     +283.6         ``m_axis_tready``                       ``u_stream.credit_q[2]$_DFFE_PP_/D``
+func      FF         hold      +6.1           ``u_bank[4].wdata_q[0]$_DFF_P_/QN``     ``u_bank[4].u_ram/wd_in[0]``
+shift     SS         setup     +615.2         ``u_regs.reg_scale_b[4]$_DFFE_PP_/QN``  ``u_cdc.cfg_scale_b[4]$_DFFE_PP_/D``
+shift     SS         hold      +19.7          ``u_lane[1].send_valid_q$_DFFE_PP_/QN`` ``u_lane[1].out_pix0_q[2][9]$_DFFE_PP_/SI``
+shift     TT         setup     +748.4         ``u_regs.reg_scale_b[4]$_DFFE_PP_/QN``  ``u_cdc.cfg_scale_b[4]$_DFFE_PP_/D``
+shift     TT         hold      +13.9          ``u_lane[1].send_valid_q$_DFFE_PP_/QN`` ``u_lane[1].out_pix0_q[2][9]$_DFFE_PP_/SI``
+shift     FF         setup     +823.6         ``u_regs.reg_scale_b[4]$_DFFE_PP_/QN``  ``u_cdc.cfg_scale_b[4]$_DFFE_PP_/D``
+shift     FF         hold      +6.1           ``u_bank[4].wdata_q[0]$_DFF_P_/QN``     ``u_bank[4].u_ram/wd_in[0]``
+========= ========== ========= ============== ======================================= ===========================================
 
 Own checks
 ----------
