@@ -60,9 +60,9 @@ cell eco_072675 INVx1_ASAP7_75t_R Y=eco_024181 A=eco_u_regs_reg_format__DFFE_PP_
 cell eco_070169 INVx1_ASAP7_75t_R Y=eco_021622 A=eco_u_cdc_cfg_format__DFFE_PP_q
 cell eco_106742 AO32x1_ASAP7_75t_R Y=eco_059825 A1=_053668_ A2=net3243 A3=eco_024181 B1=eco_021622 B2=net6537
 flop u_cdc.cfg_format$_DFFE_PP_ SDFHx1_ASAP7_75t_R D=eco_059825 QN=eco_u_cdc_cfg_format__DFFE_PP_q CLK=core_clk
-cell eco_071825 AND3x1_ASAP7_75t_R Y=eco_023309 A=_034434_ B=apb_paddr[6] C=_024929_
+cell eco_071825 AND3x1_ASAP7_75t_R Y=eco_023309 A=_034434_ B=net61 C=_024929_
 cell eco_088690 AND3x1_ASAP7_75t_R Y=eco_040361 A=eco_023309 B=_040385_ C=_034432_
-cell eco_071855 AND5x1_ASAP7_75t_R Y=eco_023339 A=_034433_ B=apb_paddr[5] C=apb_paddr[7] D=_024929_ E=_040389_
+cell eco_071855 AND5x1_ASAP7_75t_R Y=eco_023339 A=_034433_ B=net60 C=net62 D=_024929_ E=_040389_
 cell eco_099395 AO21x1_ASAP7_75t_R Y=eco_051823 A1=eco_023339 A2=_041812_ B=_041977_
 cell eco_070352 INVx1_ASAP7_75t_R Y=eco_021795 A=_041816_
 cell eco_071847 OR3x1_ASAP7_75t_R Y=eco_023331 A=_053262_ B=_041833_ C=_041831_

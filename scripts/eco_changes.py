@@ -408,6 +408,15 @@ def main():
             bit = cell["pins"]["A"][0]
         return bit
 
+    def buffer_depth(bit):
+        """Buffers between a net and the root of its buffer tree."""
+        depth = 0
+        while base_root(bit) != bit:
+            source = base_sim.driver[bit]
+            bit = base["cells"][source[0]]["pins"]["A"][0]
+            depth += 1
+        return depth
+
     def base_name(bit):
         if isinstance(bit, str):
             return "1'b" + bit
@@ -485,7 +494,19 @@ def main():
             copied[reference_bit] = name
             return name
         if value in by_function:
-            candidates = sorted({base_root(bit) for bit in by_function[value]}, key=base_name)
+            # Take the root of a buffer tree, but never an input port's own net, which
+            # meets only its port buffer: take that buffer's output instead
+            candidates = set()
+            for bit in by_function[value]:
+                root = base_root(bit)
+                if base_sim.driver.get(root, ("x",))[0] == "":
+                    candidates.update(output for output in by_function[value]
+                                      if base_sim.driver.get(output, ("",))[0] and base_root(output) == root)
+                else:
+                    candidates.add(root)
+            candidates = sorted(candidates, key=lambda bit: (buffer_depth(bit), base_name(bit)))
+            if not candidates:
+                sys.exit(f"eco_changes: reference net {reference['names'].get(reference_bit)} matches only a port")
             copied[reference_bit] = base_name(candidates[0])
             return copied[reference_bit]
         source = reference_sim.driver.get(reference_bit)
