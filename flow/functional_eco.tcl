@@ -573,5 +573,17 @@ if {[llength $missed] > 0} {
 
 write_db $::env(ECO_ODB_FILE)
 write_def $::env(ECO_DEF_FILE)
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(ECO_NETLIST_FILE)
+# Write the netlist without the cells that have no signal pin (fill and taps), as the
+# flow's final netlist is written
+set physical_only {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {SIGNAL CLOCK}} { set signal 1 }
+        }
+        if {!$signal} { lappend physical_only [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical_only $::env(ECO_NETLIST_FILE)
 progress "wrote [file tail $::env(ECO_ODB_FILE)], [file tail $::env(ECO_DEF_FILE)] and [file tail $::env(ECO_NETLIST_FILE)]"
