@@ -7,7 +7,10 @@ memory through the NoC, resizes and normalizes them in three lanes, and streams
 INT8 planar rows to an NPU DMA port. A 288-bit bus from the ISP to the encoder
 passes through it from west to east. The SoC carries two instances, one for
 each NPU cluster. The ports and registers are specified in doc/interface.rst,
-and the design in doc/specification.rst.
+and the design in doc/specification.rst. From release 1.2, FORMAT.OUT_UNSIGNED
+at offset 0x054 makes the stream carry UINT8 samples with a zero point of 128,
+for an NPU that takes them. Software finds the register by writing 1 and
+reading it back, because release 1.1 reads 0 there.
 
 Placing the block
 -----------------
@@ -284,3 +287,6 @@ Known limits
   100,000. The outline was fixed at freeze, so this costs utilization (53.5%
   with the SRAMs), not area.
 - Only the ``func`` and ``shift`` modes are timed. Capture at speed is not.
+- The layout has no spare cells. Release 1.2 was made on release 1.1's base
+  layers with new cells in sites freed from fill, so a functional fix after
+  tape-out needs new base layers, not a metal-only change.

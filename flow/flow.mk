@@ -528,3 +528,13 @@ eco-handoff-sdc-check: eco-views
 eco-liberty-check: eco-views
 	@$(PYTHON3) scripts/check_liberty.py --netlist $(ECO_VIEWS)/ulverston_crf.v --platform $(PLATFORM_DIR) \
 	  --work $(ECO_VIEW_CHECKS)/liberty $(foreach corner,$(VIEW_CORNERS),--corner $(call ECO_LIBERTY_CORNER,$(corner)))
+
+# Picture of release 1.2's layout for the README
+.PHONY: eco-picture
+$(ECO_WORK)/final.png: $(ECO_WORK)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -exit -no_splash -no_init flow/image.tcl > $(ECO_WORK)/final.png.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/final.png.log; exit 1; }
+
+eco-picture: $(ECO_WORK)/final.png
+	convert $< -resize 50% -colors 256 doc/layout.png
