@@ -34,42 +34,42 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_seq.sort_index_q[14][4]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 131.428 ps early and 154.071 ps late at FF. The port delays below include it.
-# pclk reaches u_regs.prdata_q[0]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 56.645 ps early and 65.774 ps late at FF. The port delays below include it.
+# core_clk reaches u_fill.row_addr_q[19]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 131.200 ps early and 154.301 ps late at FF. The port delays below include it.
+# pclk reaches u_regs.reg_base[37]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 56.654 ps early and 65.720 ps late at FF. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 574.071 $axi_inputs
-set_input_delay -clock core_clk -min 131.428 $axi_inputs
-set_output_delay -clock core_clk -max 265.929 $axi_outputs
-set_output_delay -clock core_clk -min -131.428 $axi_outputs
+set_input_delay -clock core_clk -max 574.301 $axi_inputs
+set_input_delay -clock core_clk -min 131.200 $axi_inputs
+set_output_delay -clock core_clk -max 265.699 $axi_outputs
+set_output_delay -clock core_clk -min -131.200 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 624.071 $stream_inputs
-set_input_delay -clock core_clk -min 131.428 $stream_inputs
-set_output_delay -clock core_clk -max 315.929 $stream_outputs
-set_output_delay -clock core_clk -min -131.428 $stream_outputs
+set_input_delay -clock core_clk -max 624.301 $stream_inputs
+set_input_delay -clock core_clk -min 131.200 $stream_inputs
+set_output_delay -clock core_clk -max 315.699 $stream_outputs
+set_output_delay -clock core_clk -min -131.200 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 664.071 $pt_inputs
-set_input_delay -clock core_clk -min 131.428 $pt_inputs
-set_output_delay -clock core_clk -max 355.929 $pt_outputs
-set_output_delay -clock core_clk -min -131.428 $pt_outputs
+set_input_delay -clock core_clk -max 664.301 $pt_inputs
+set_input_delay -clock core_clk -min 131.200 $pt_inputs
+set_output_delay -clock core_clk -max 355.699 $pt_outputs
+set_output_delay -clock core_clk -min -131.200 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max 2565.774 $apb_inputs
-set_input_delay -clock pclk -min 56.645 $apb_inputs
-set_output_delay -clock pclk -max 2434.226 $apb_outputs
-set_output_delay -clock pclk -min -56.645 $apb_outputs
+set_input_delay -clock pclk -max 2565.720 $apb_inputs
+set_input_delay -clock pclk -min 56.654 $apb_inputs
+set_output_delay -clock pclk -max 2434.280 $apb_outputs
+set_output_delay -clock pclk -min -56.654 $apb_outputs
 
 # Scan ports, south
 # Chain 7 shifts on pclk, the others on core_clk. In this mode scan_in reaches only the

@@ -34,42 +34,42 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_lane[2].request_coords_q[26]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 223.885 ps early and 265.900 ps late at SS. The port delays below include it.
+# core_clk reaches u_bank[4].rdata[46]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 223.647 ps early and 266.140 ps late at SS. The port delays below include it.
 # pclk reaches u_regs.box_words_q[6][7]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 95.320 ps early and 111.908 ps late at SS. The port delays below include it.
+# 95.266 ps early and 111.854 ps late at SS. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 685.900 $axi_inputs
-set_input_delay -clock core_clk -min 223.885 $axi_inputs
-set_output_delay -clock core_clk -max 154.100 $axi_outputs
-set_output_delay -clock core_clk -min -223.885 $axi_outputs
+set_input_delay -clock core_clk -max 686.140 $axi_inputs
+set_input_delay -clock core_clk -min 223.647 $axi_inputs
+set_output_delay -clock core_clk -max 153.860 $axi_outputs
+set_output_delay -clock core_clk -min -223.647 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 735.900 $stream_inputs
-set_input_delay -clock core_clk -min 223.885 $stream_inputs
-set_output_delay -clock core_clk -max 204.100 $stream_outputs
-set_output_delay -clock core_clk -min -223.885 $stream_outputs
+set_input_delay -clock core_clk -max 736.140 $stream_inputs
+set_input_delay -clock core_clk -min 223.647 $stream_inputs
+set_output_delay -clock core_clk -max 203.860 $stream_outputs
+set_output_delay -clock core_clk -min -223.647 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 775.900 $pt_inputs
-set_input_delay -clock core_clk -min 223.885 $pt_inputs
-set_output_delay -clock core_clk -max 244.100 $pt_outputs
-set_output_delay -clock core_clk -min -223.885 $pt_outputs
+set_input_delay -clock core_clk -max 776.140 $pt_inputs
+set_input_delay -clock core_clk -min 223.647 $pt_inputs
+set_output_delay -clock core_clk -max 243.860 $pt_outputs
+set_output_delay -clock core_clk -min -223.647 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max 2611.908 $apb_inputs
-set_input_delay -clock pclk -min 95.320 $apb_inputs
-set_output_delay -clock pclk -max 2388.092 $apb_outputs
-set_output_delay -clock pclk -min -95.320 $apb_outputs
+set_input_delay -clock pclk -max 2611.854 $apb_inputs
+set_input_delay -clock pclk -min 95.266 $apb_inputs
+set_output_delay -clock pclk -max 2388.146 $apb_outputs
+set_output_delay -clock pclk -min -95.266 $apb_outputs
 
 # Scan ports, south
 # Chain 7 shifts on pclk, the others on core_clk. In this mode scan_in reaches only the

@@ -38,55 +38,55 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_fill.run_slots[7]$_DFF_P_/CLK, the register nearest its mean arrival,
-# 134.398 ps early and 157.720 ps late at FF. The port delays below include it.
-# pclk reaches u_regs.prdata_q[0]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 56.645 ps early and 65.774 ps late at FF. The port delays below include it.
+# core_clk reaches u_seq.sort_after[16]$_DFF_P_/CLK, the register nearest its mean arrival,
+# 135.369 ps early and 156.742 ps late at FF. The port delays below include it.
+# pclk reaches u_regs.reg_base[37]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 56.654 ps early and 65.720 ps late at FF. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 577.720 $axi_inputs
-set_input_delay -clock core_clk -min 134.398 $axi_inputs
-set_output_delay -clock core_clk -max 262.280 $axi_outputs
-set_output_delay -clock core_clk -min -134.398 $axi_outputs
+set_input_delay -clock core_clk -max 576.742 $axi_inputs
+set_input_delay -clock core_clk -min 135.369 $axi_inputs
+set_output_delay -clock core_clk -max 263.258 $axi_outputs
+set_output_delay -clock core_clk -min -135.369 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 627.720 $stream_inputs
-set_input_delay -clock core_clk -min 134.398 $stream_inputs
-set_output_delay -clock core_clk -max 312.280 $stream_outputs
-set_output_delay -clock core_clk -min -134.398 $stream_outputs
+set_input_delay -clock core_clk -max 626.742 $stream_inputs
+set_input_delay -clock core_clk -min 135.369 $stream_inputs
+set_output_delay -clock core_clk -max 313.258 $stream_outputs
+set_output_delay -clock core_clk -min -135.369 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 667.720 $pt_inputs
-set_input_delay -clock core_clk -min 134.398 $pt_inputs
-set_output_delay -clock core_clk -max 352.280 $pt_outputs
-set_output_delay -clock core_clk -min -134.398 $pt_outputs
+set_input_delay -clock core_clk -max 666.742 $pt_inputs
+set_input_delay -clock core_clk -min 135.369 $pt_inputs
+set_output_delay -clock core_clk -max 353.258 $pt_outputs
+set_output_delay -clock core_clk -min -135.369 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max 2565.774 $apb_inputs
-set_input_delay -clock pclk -min 56.645 $apb_inputs
-set_output_delay -clock pclk -max 2434.226 $apb_outputs
-set_output_delay -clock pclk -min -56.645 $apb_outputs
+set_input_delay -clock pclk -max 2565.720 $apb_inputs
+set_input_delay -clock pclk -min 56.654 $apb_inputs
+set_output_delay -clock pclk -max 2434.280 $apb_outputs
+set_output_delay -clock pclk -min -56.654 $apb_outputs
 
 # Scan ports, south
 # Chains 0 to 6 shift on core_clk and chain 7 on pclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 2657.720 $core_scan_in
-set_input_delay -clock core_clk -min 134.398 $core_scan_in
-set_output_delay -clock core_clk -max 2342.280 $core_scan_out
-set_output_delay -clock core_clk -min -134.398 $core_scan_out
-set_input_delay -clock pclk -max 2565.774 [get_ports {scan_in[7]}]
-set_input_delay -clock pclk -min 56.645 [get_ports {scan_in[7]}]
-set_output_delay -clock pclk -max 2434.226 [get_ports {scan_out[7]}]
-set_output_delay -clock pclk -min -56.645 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 2656.742 $core_scan_in
+set_input_delay -clock core_clk -min 135.369 $core_scan_in
+set_output_delay -clock core_clk -max 2343.258 $core_scan_out
+set_output_delay -clock core_clk -min -135.369 $core_scan_out
+set_input_delay -clock pclk -max 2565.720 [get_ports {scan_in[7]}]
+set_input_delay -clock pclk -min 56.654 [get_ports {scan_in[7]}]
+set_output_delay -clock pclk -max 2434.280 [get_ports {scan_out[7]}]
+set_output_delay -clock pclk -min -56.654 [get_ports {scan_out[7]}]
 
 # Resets
 # The resets are asynchronous. With scan_mode at 1 they bypass their synchronizers

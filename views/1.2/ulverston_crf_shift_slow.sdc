@@ -38,55 +38,55 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_seq.sort_valid_q[42]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 225.433 ps early and 266.731 ps late at SS. The port delays below include it.
+# core_clk reaches u_seq.slot_filling_q[10]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 226.822 ps early and 265.346 ps late at SS. The port delays below include it.
 # pclk reaches u_regs.box_words_q[6][7]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 95.320 ps early and 111.908 ps late at SS. The port delays below include it.
+# 95.266 ps early and 111.854 ps late at SS. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 686.731 $axi_inputs
-set_input_delay -clock core_clk -min 225.433 $axi_inputs
-set_output_delay -clock core_clk -max 153.269 $axi_outputs
-set_output_delay -clock core_clk -min -225.433 $axi_outputs
+set_input_delay -clock core_clk -max 685.346 $axi_inputs
+set_input_delay -clock core_clk -min 226.822 $axi_inputs
+set_output_delay -clock core_clk -max 154.654 $axi_outputs
+set_output_delay -clock core_clk -min -226.822 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 736.731 $stream_inputs
-set_input_delay -clock core_clk -min 225.433 $stream_inputs
-set_output_delay -clock core_clk -max 203.269 $stream_outputs
-set_output_delay -clock core_clk -min -225.433 $stream_outputs
+set_input_delay -clock core_clk -max 735.346 $stream_inputs
+set_input_delay -clock core_clk -min 226.822 $stream_inputs
+set_output_delay -clock core_clk -max 204.654 $stream_outputs
+set_output_delay -clock core_clk -min -226.822 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 776.731 $pt_inputs
-set_input_delay -clock core_clk -min 225.433 $pt_inputs
-set_output_delay -clock core_clk -max 243.269 $pt_outputs
-set_output_delay -clock core_clk -min -225.433 $pt_outputs
+set_input_delay -clock core_clk -max 775.346 $pt_inputs
+set_input_delay -clock core_clk -min 226.822 $pt_inputs
+set_output_delay -clock core_clk -max 244.654 $pt_outputs
+set_output_delay -clock core_clk -min -226.822 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max 2611.908 $apb_inputs
-set_input_delay -clock pclk -min 95.320 $apb_inputs
-set_output_delay -clock pclk -max 2388.092 $apb_outputs
-set_output_delay -clock pclk -min -95.320 $apb_outputs
+set_input_delay -clock pclk -max 2611.854 $apb_inputs
+set_input_delay -clock pclk -min 95.266 $apb_inputs
+set_output_delay -clock pclk -max 2388.146 $apb_outputs
+set_output_delay -clock pclk -min -95.266 $apb_outputs
 
 # Scan ports, south
 # Chains 0 to 6 shift on core_clk and chain 7 on pclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 2766.731 $core_scan_in
-set_input_delay -clock core_clk -min 225.433 $core_scan_in
-set_output_delay -clock core_clk -max 2233.269 $core_scan_out
-set_output_delay -clock core_clk -min -225.433 $core_scan_out
-set_input_delay -clock pclk -max 2611.908 [get_ports {scan_in[7]}]
-set_input_delay -clock pclk -min 95.320 [get_ports {scan_in[7]}]
-set_output_delay -clock pclk -max 2388.092 [get_ports {scan_out[7]}]
-set_output_delay -clock pclk -min -95.320 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 2765.346 $core_scan_in
+set_input_delay -clock core_clk -min 226.822 $core_scan_in
+set_output_delay -clock core_clk -max 2234.654 $core_scan_out
+set_output_delay -clock core_clk -min -226.822 $core_scan_out
+set_input_delay -clock pclk -max 2611.854 [get_ports {scan_in[7]}]
+set_input_delay -clock pclk -min 95.266 [get_ports {scan_in[7]}]
+set_output_delay -clock pclk -max 2388.146 [get_ports {scan_out[7]}]
+set_output_delay -clock pclk -min -95.266 [get_ports {scan_out[7]}]
 
 # Resets
 # The resets are asynchronous. With scan_mode at 1 they bypass their synchronizers
