@@ -53,6 +53,7 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 37    6_final      3      65,050  +23.5  0     +5.5  0        0     n/m    n/m       clock-gating.rst
 38    6_final      3      65,050  +19.8  0     +9.2  1        0     77,217 13,099    clock-gating.rst
 39    6_final      3      65,050  +19.8  0     +9.2  1        0     77,217 13,099    signoff-seventh.rst
+40    ECO          3      66,804  +19.2  0     +9.2  n/r      0     77,265 13,105    eco-format.rst
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -75,4 +76,7 @@ or more. Run 36 fixed the pins at release 1.0's shapes, and the tree builder the
 a deep tree at its skew limit of 30 ps. Run 37 raised that limit to 55 ps. Run 38 held
 the data ports' nets against repair, and is the layout of release 1.1. Run 39 is run 38
 rebuilt from a fresh clone by ``make release``, with the same final DEF and GDS
-(signoff-seventh.rst).
+(signoff-seventh.rst). Run 40 is release 1.2, the functional ECO of the unsigned output
+on run 38's final database (eco-format.rst). Its synthesis figure is that of the
+reference netlist, which is not laid out, and its global route is incremental, on
+the changed nets only, so it reports no overflow.

@@ -10,24 +10,27 @@ macros.
 
 ![Routed layout](doc/layout.png)
 
-**Release 1.1: SIGNOFF PASS** on commit `9e091e9`, rebuilt from a fresh
-clone by `make release` (runs/signoff-seventh.rst). Release 1.1 puts
-integrated clock gates, inserted by synthesis, in place of the hold
-multiplexers of the enabled registers (the specification's Register clock gates
-section, runs/clock-gating.rst). The RTL, the testbench, the outline, the pins,
-the SRAMs and the power grid are those of release 1.0, and the LEF is
-unchanged. The whole sign-off gave SIGNOFF PASS with `record`, `goals`,
-`faults` and `rebuilt` judged, the release run (`signoff run --release`) gave
-SIGNOFF PASS with nothing open, and the project's own checks passed. The layout
-is run 38 of runs/runs.rst; the release build's final DEF and GDS equal the
-working build's. doc/release.rst lists the hand-off files with their checks,
-and doc/integration.rst tells chip integration how to place the block and what
-changed for it. `doc/layout.png` is made by `make picture`.
+**Release 1.2: not yet signed off.** In the working build, the ECO
+configuration's whole sign-off passed every check but `rebuilt`, because its
+committed views came from an earlier build of the ECO; they were then taken
+again from the signed layout, and `rebuilt` alone passes on them
+(runs/eco-format.rst). The release run from a fresh clone is still to come. Release 1.2 adds
+FORMAT.OUT_UNSIGNED at 0x054, which makes the stream carry UINT8 samples with a
+zero point of 128 (doc/interface.rst). It is a functional ECO on release 1.1's
+routed layout: no cell of release 1.1 moved, 48 cells were added and 146 nets
+routed again, and the LEF is release 1.1's byte for byte. rtl/, model/, tb/ and
+the layout scripts stay release 1.1's, and make still builds release 1.1's
+database; the change to the RTL and the tests is `eco/format.patch`, the
+netlist change is `eco/format.changes`, and the ECO has its own sign-off
+configuration, `signoff/ulverston_crf_eco.toml` (the specification's section
+Release 1.2 as a functional ECO). `doc/layout.png` is release 1.2's layout
+(`make eco-picture`).
 
 ## Releases
 
 | Release | Commit | Change | How to rebuild |
 |---|---|---|---|
+| 1.2 | see below | Unsigned output (FORMAT) as a functional ECO on release 1.1's layout | link `build/` to an empty folder, `make release` |
 | 1.1 | `9e091e9` (records in the commits after it) | Register clock gates inserted by synthesis; layout closed again at every target | `git checkout 9e091e9`, link `build/` to an empty folder, `make release` |
 | 1.0 | `e607e0d` (records in `5874be7`) | First release | `git checkout e607e0d`, link `build/` to an empty folder, `make release` |
 
@@ -38,89 +41,88 @@ fixed date, and two builds give the same checksum (runs/gds-date.rst).
 
 ## Targets and results
 
-Measured on the release build of 1.1 by the seventh whole sign-off (`make
-release` from a fresh clone of commit `9e091e9`, runs/signoff-seventh.rst),
-unless the row says otherwise. Release 1.0's figure is in brackets.
+Measured on the working build of release 1.2 by the ECO configuration's whole
+sign-off (commit `b50df08`'s layout, runs/eco-format.rst), unless the row says
+otherwise. Release 1.1's figure, from the seventh whole sign-off
+(runs/signoff-seventh.rst), is in brackets.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup at SS, both modes, 5% OCV | no negative slack | +27.2 ps (func), +615.3 ps (shift); TNS 0 [+33.0, +647.2] | met |
-| Hold at SS, TT and FF | no negative slack | +6.1 ps worst, at FF, into an SRAM's write data [+9.3] | met |
-| Grant loop at SS, no exception | positive, reported alone | +270.9 ps; every path from `loop_mask_q` +117.3 ps or more; no clock gate enable reached from the loop (`make grant-loop`, sign-off parasitics) [+273.3] | met |
-| Workload throughput | at least 0.4 pixels per lane per cycle | 0.5394 with three lanes (30,375 cycles), the RTL being unchanged | met |
+| Setup at SS, both modes, 5% OCV | no negative slack | +27.3 ps (func), +615.4 ps (shift); TNS 0 [+27.2, +615.3] | met |
+| Hold at SS, TT and FF | no negative slack | +6.1 ps worst, at FF, into an SRAM's write data [+6.1] | met |
+| Grant loop at SS, no exception | positive, reported alone | see runs/eco-format.rst (`make grant-loop`, sign-off parasitics) [+270.9] | met |
+| Workload throughput | at least 0.4 pixels per lane per cycle | 0.5394 with three lanes (30,375 cycles) [0.5394] | met |
 | Pass-through latency | exactly two cycles, on RTL and netlists | checked every cycle by every bench run; gatesim 24 of 24 | met |
-| Static IR drop | 3% per rail | VDD 1.69%, VSS 1.69% (estimate: SRAMs at 2 mW) [1.73%] | met |
-| SLVT share | at most 25% of cells | 2.4% (`make vt-share`) [2.0%] | met |
+| Static IR drop | 3% per rail | VDD 1.69%, VSS 1.69% (estimate: SRAMs at 2 mW) [1.69%] | met |
+| SLVT share | at most 25% of cells | see runs/eco-format.rst (`make vt-share`) [2.4%] | met |
 | Layers | signals M1 to M7, power M8 and M9 | routing check passes with M7 as top signal layer | met |
-| Outline | about 1.6:1, fixed at freeze | die 257.634 x 162.000 um (41,736.7 um2, goal 41,736.0 to 41,737.5), core 255.474 x 159.840 um, 1.60; 50.1% at start [53.9%], 53.5% placed [56.5%] | met |
-| DRC | no marker beyond a stock block's | passes | met |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each with its report | doc/release.rst; committed LEF, Liberty and SDCs equal the rebuilt ones; the LEF equals 1.0's | met |
-| Mutants | 85% of 30 and 70% of 20 | 26 of 30, 18 of 20 | met |
-| Coverage | 90% of lines and branches | 100% and 99.6% | met |
-| Size | about 50,000 placed cells | 77,217 placed, 65,050 from synthesis (limit 100,000) [94,008, 81,224] | above plan |
+| Outline | about 1.6:1, fixed at freeze | die 257.634 x 162.000 um (41,736.7 um2), core 255.474 x 159.840 um, 1.60; 53.5% placed | met |
+| DRC and LVS | no marker beyond a stock block's | pass | met |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each with its report | built by `make eco-views`; committed Liberty and SDCs in views/1.2 equal the rebuilt ones; the LEF equals 1.1's | met |
+| Mutants | 85% of 30 and 70% of 20 | pass on the patched copy | met |
+| Coverage | 90% of lines and branches | 99.9% and 99.3% by the design's own bench | met |
+| Size | about 50,000 placed cells | 77,265 placed [77,217]; 66,804 in the reference netlist [65,050] (limit 100,000) | above plan |
 
-The aims of release 1.1, against release 1.0 on the same workload and corner
-(runs/clock-gating.rst):
+The ECO's own targets, from the goals and the frozen check of its configuration:
 
-| Aim | 1.0 | 1.1 | State |
+| Target | Limit | Measured | State |
 |---|---|---|---|
-| Cells from synthesis, at least 10,000 fewer | 81,224 | 65,050 (16,174 fewer) | met |
-| Standard-cell power at TT on the workload, at least 15% less | 38.2 mW | 25.0 mW (34.5% less) | met |
-| Clock skew at SS, at most 30 ps | 19.3 ps | 35.8 ps | missed |
-| `core_clk` insertion delay within 10% | 227.9 ps SS, 133.5 ps FF | 246.2 ps (+8.0%), 143.8 ps (+7.7%) | met, stated in doc/integration.rst |
-| Port-register skew within the sign-off's window (50 ps) | 9.8 ps | 13.9 ps | met |
+| Base cells moved, removed or resized (fill aside) | 0 | 0, 0 and 0 | met |
+| Cells added | at most 60 | 48 | met |
+| Nets routed again | at most 200 | 146 | met |
+| Setup and hold at each mode and corner | within 5 ps of 1.1's, never negative | every one within 0.3 ps of 1.1's, none lower by more than 0.01 ps (table in runs/eco-format.rst) | met |
+| The sign-off's main figures | within the record check's window of 1.1's | 15 of 17; `synth_cells` 66,804 against 65,050 (+2.7%) and `excepted_endpoints` 7,876 against 7,856 | missed: see Open |
 
-Every other check of the sign-off passes: equivalence, the RTL comparison,
-crossings, structure, placement, macros, grid, routing, power, LVS (metal and
-vias traced to the cells' pins, since the kit has no LVS deck), corners,
-parasitics, clocks, electrical, the constraint checks with the clock gating
-checks, gate-level simulation, the ten planted faults of the design review
-(runs/faults.rst) and the record of runs/signoff.csv. signoff/pending is empty.
-The project's own checks (`make own-checks`: grant loop with the gate enables,
-SLVT share, layout check with the frozen outline and the gates' test enables,
-four-state runs of the RTL and of the final netlist, lane clock gates, hand-off
-SDCs, Liberty views and their self-test, scan shift through all eight chains)
-pass. Global routing ends with one track over on one gcell edge, and detailed
-routing with no marker (runs/runs.rst).
+Every other check of the ECO configuration's whole sign-off passes: equivalence
+of the ECO's netlist with the reference netlist (the patched RTL synthesized
+with release 1.1's settings), the RTL comparison with the patched RTL, crossings
+with FORMAT among the frame registers, structure, frozen (pins, pin order,
+outline, placement and clock tree of release 1.1, with the two new registers as
+the tree's only new sinks), placement, macros, grid, routing, power, IR, DRC,
+LVS (metal and vias traced to the cells' pins, since the kit has no LVS deck),
+corners, parasitics, clocks, electrical, the constraint checks, gate-level
+simulation of the patched bench on both netlists, the goals and the twelve
+planted faults (the ten of the design review and `format_busy` and
+`format_start` for FORMAT). Its record was written by that run (`--record`).
+The project's own checks on the ECO's layout (`make eco-own-checks`) are
+listed in runs/eco-format.rst. `make release` also runs release 1.1's whole
+sign-off on the base, whose final DEF has release 1.1's MD5.
 
-Power on the workload reads 73.3 mW at TT [86.6 mW]. It counts the SRAMs
-twice, by their Liberty tables (28.3 mW) and by the specification's 2 mW each
-(20 mW), so it is an upper estimate. Counted once, by `make power-groups`:
-
-| TT, mW | Flops | Clock tree and gates | Other logic | Standard cells | SRAMs | Total |
-|---|---|---|---|---|---|---|
-| 1.0 | 22.0 | 8.3 | 7.9 | 38.2 | 28.4 | 66.6 |
-| 1.1 | 10.3 | 7.6 | 7.1 | 25.0 | 28.3 | 53.3 |
+Power on the workload reads 73.3 mW at TT [73.3 mW], counting the SRAMs twice,
+by their Liberty tables and by the specification's 2 mW each, so it is an upper
+estimate. The insertion delay of `core_clk` is 246.2 ps at SS and 143.8 ps at
+FF, and of `pclk` 106.1 and 62.5 ps, each within 0.05 ps of release 1.1's.
 
 Open:
 
-- The clock skew at SS is 35.8 ps, above the 30 ps aim. The trials of the
-  gate sizes, the gate group size, the tree's skew limit and sink clusters, the
-  layout tool's own tree repair and a balancing script (runs/clock-gating.rst)
-  did not bring it under 30 ps without moving the insertion delay far past
-  10%. What limits it is the tree builder's balancing of the 1,780 gated
-  branches against the free ones. It costs hold buffers (6,063 against 4,599)
-  and leaves the worst hold at 6.1 ps.
-- Register groups that synthesis left on multiplexers are listed with their
-  slack (`make ungated-groups`, runs/ungated-groups.rst), but the list counts by
-  register while synthesis counts by shared enable, so its split between small
-  groups and late enables does not reproduce synthesis's totals.
-- The size is above the plan's 50,000 placed cells, under the limits' ceiling.
-- Mutants 3, 12, 18 and 19 survive the sign-off's draw. The lane clock check
-  (`make lane-clock`) catches 12's change on the RTL, but the draw runs a flat
-  netlist in which the check has no lane to bind to. runs/mutants.rst gives the
-  reason for each survivor, and tb/README.rst lists the bench's known
-  weaknesses. The testbench is locked at release 1.0's for this release.
-- The bench runs the RTL, which has no register clock gates: the gates are
-  judged by the equivalence proofs, the gate-level simulation, the four-state
-  run of the final netlist and the scan shift, not by the bench.
-- DR-2 and DR-14 have no planted fault: with either fault the bench still
-  passes, and the workload stays above the specification's 0.4
-  (runs/faults.rst).
-- The Liberty views' delay arcs carry no derate, so the SoC derates them like
-  its own cells (doc/integration.rst). Figures through the SRAMs rest on their
-  typical-only views, and the SS and FF parasitics are one extraction. The
-  Liberty check covers the func mode only.
+- The ECO's main figures are within the record check's window of release
+  1.1's but for two. `synth_cells` counts the reference netlist, a new
+  synthesis of the patched RTL that is not laid out: with release 1.1's
+  settings the mapper gives 66,804 cells against 65,050, 2.7% more, for a
+  change that adds 48 cells to the layout. `excepted_endpoints` grows by 20
+  because the two new registers and their paths fall under the existing
+  crossing, reset and scan exceptions. Neither can stay at release 1.1's value
+  with FORMAT added as specified; the record of runs/signoff.csv holds the
+  ECO's own figures, and signoff/pending lists the miss.
+- The layout has no spare cells (R-7), so a fix after tape-out needs new base
+  layers (doc/integration.rst).
+- The change list copies the reference netlist's cones down to nets that the
+  base has, so the decode of a FORMAT write takes 21 cells where a change
+  written by hand would take a few, and 11 base cells that drove the moved
+  trees are left without loads (runs/eco-format.rst).
+- The bench keeps the sign-off's limit of twelve runs, so the FORMAT tests run
+  after the release 1.1 steps of the `registers`, `core_reset` and
+  `apb_reset` runs. A core reset that leaves the core copy of FORMAT set is not
+  caught, because the copy is not seen at the ports before the next START.
+- Carried from release 1.1: the clock skew at SS is 35.8 ps, above that
+  release's aim of 30 ps (runs/clock-gating.rst); `make ungated-groups` counts
+  by register where synthesis counts by shared enable; the size is above the
+  plan's 50,000 placed cells, under the ceiling; mutants 3, 12, 18 and 19
+  survive the draw (runs/mutants.rst); the bench runs the RTL, which has no
+  register clock gates; DR-2 and DR-14 have no planted fault
+  (runs/faults.rst); the Liberty views' delay arcs carry no derate, figures
+  through the SRAMs rest on typical-only views, the SS and FF parasitics are
+  one extraction, and the Liberty check covers the func mode only.
 
 ## Layout of the repository
 
@@ -134,8 +136,9 @@ Open:
 | flow/ | Layout settings and hook scripts: floorplan, macros, pins, power grid, scan, clock tree, repair, routing, post-route ECO, views |
 | scripts/ | The project's own checks |
 | tools/ | Everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
-| signoff/ | Sign-off configuration, the specification's limits, and the open items (signoff/pending) |
-| views/ | Hand-off LEF, Liberty at SS and FF and SDCs, as `make views` writes them |
+| eco/ | Release 1.2: the patch of the RTL, model, case generator and testbench, the patched design's description, and the change list |
+| signoff/ | Sign-off configurations (release 1.1's base and release 1.2's ECO), the specification's limits, and the open items (signoff/pending) |
+| views/ | Hand-off LEF, Liberty at SS and FF and SDCs of release 1.1, as `make views` writes them, and release 1.2's in views/1.2 (the LEF is shared) |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Run table (runs/runs.rst), run records, and the sign-off figures (runs/signoff.csv) |
 
@@ -174,4 +177,13 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout (runs/ungated-groups.rst) |
 | `make picture` | doc/layout.png from the routed layout |
 | `make signoff` | Everything to GDS, then the whole sign-off and the project's own checks |
-| `make release` | `make signoff`, then `signoff run --release` and doc/release.rst |
+| `make eco-design` | The patched copy of release 1.2 under build/eco/design |
+| `make eco-bench` | Sign-off checks `lock`, `design` and `bench` on the patched copy |
+| `make eco-synth` | The reference netlist: the patched RTL with release 1.1's synthesis settings |
+| `make eco-changes`, `eco-changes-check` | Write the change list from release 1.1's netlist and the reference netlist, or fail where the committed one differs |
+| `make eco-layout` | The functional ECO on release 1.1's final database, after checking its MD5 |
+| `make eco-views`, `eco-picture` | Release 1.2's hand-off views, and doc/layout.png from its layout |
+| `make eco-signoff` | The ECO configuration's whole sign-off and `make eco-own-checks` |
+| `make eco-stage-selftest`, `eco-layout-selftest` | The ECO stage on a planted move, and the layout check on a new register behind a gate, each of which must fail |
+| `make worst-paths` | The worst setup and hold path of each mode and corner of a whole sign-off (`SIGNOFF_OUT`) |
+| `make release` | `make signoff` and `make eco-signoff`, then `signoff run --release` on the ECO configuration and doc/release-1.2.rst |
