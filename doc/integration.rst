@@ -83,6 +83,11 @@ from the release run of release 1.1, the seventh whole sign-off
 (runs/signoff-seventh.rst), on the layout of run 38, whose tree has 35.8 ps of
 skew at SS.
 
+Release 1.2 keeps release 1.1's tree. Its two new registers are sinks of ungated
+leaves, and the mean arrivals moved by less than 0.05 ps (246.2 and 143.8 ps for
+``core_clk``, 106.1 and 62.5 ps for ``pclk``, in the ECO's whole sign-off,
+runs/eco-format.rst), so a floorplan balanced to release 1.1 needs no change.
+
 Release 1.1 moves the insertion delay of ``core_clk``. It was 227.9 ps at SS and
 133.5 ps at FF in release 1.0, so it grew by 18.3 ps (8.0%) at SS and by 10.3 ps
 (7.7%) at FF, because most registers are now clocked through a gate. The
@@ -193,7 +198,10 @@ Chain   Clock        Flops   Ends at
 7       ``pclk``     501     ``u_cdc.u_commit.u_ack_sync.sync_q``
 ======= ============ ======= ===========================================
 
-The chains hold 18,714 flops. The layout flow writes the chain list (chain,
+In release 1.2 chain 5 has 2,603 flops and chain 7 has 502, because each takes
+one of the ECO's two registers, so its chains hold 18,716 flops. The ends of the
+chains do not change. In release 1.1 the chains hold 18,714 flops. The layout
+flow writes the chain list (chain,
 clock, position, instance), and the release gives it as
 ulverston_crf_scan_chains.tsv. A shift of every chain through the final
 netlist is one of the release's checks (``make scan-shift``).
@@ -233,7 +241,9 @@ Leakage at TT               1.3 mW                                       none
 =========================== ============================================ =================
 
 The figures come from the release run of release 1.1
-(runs/signoff-seventh.rst). The power is the workload's activity at TT. It
+(runs/signoff-seventh.rst). Release 1.2's ECO moved the power on the workload
+from 73.304 to 73.312 mW and left the static drop at 1.69% on each rail
+(runs/eco-format.rst). The power is the workload's activity at TT. It
 counts the SRAMs both by their Liberty tables (28.3 mW) and by the 2 mW each
 above, so it is an upper estimate. Counted once, by their tables, the block
 takes 53.3 mW: 10.3 mW in the flops, 7.6 mW in the clock tree and its gates,
@@ -246,11 +256,15 @@ Hand-off files
 
 The release gives GDS, LEF, Liberty models at SS and FF, the final netlist,
 SPEF, SDCs and the scan chain list. doc/release.rst lists each
-file with its size, checksum, the check that covers it, that check's result and
-the run and commit that made it. ``make views`` builds them all into
-build/flow/views. The LEF, the two Liberty models and the four SDCs are also
-committed under views/, and every whole sign-off checks that the build gives
-them again.
+file of release 1.1 with its size, checksum, the check that covers it, that
+check's result and the run and commit that made it, and doc/release-1.2.rst
+those of release 1.2. ``make views`` builds release 1.1's into build/flow/views
+and ``make eco-views`` release 1.2's into build/eco/views. The two Liberty models
+and the four SDCs of each release are also committed, release 1.1's under
+views/ and release 1.2's under views/1.2, with the LEF, which both releases
+share byte for byte, under views/. Every whole sign-off of each configuration
+checks that the build gives them again. Release 1.2's chain list has one more
+flop in chain 5 and in chain 7.
 
 The SDCs of the release stand alone, one for each mode and corner. Each gives
 the clocks, uncertainties, derates, drivers and loads, the case analysis of its

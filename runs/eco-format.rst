@@ -146,3 +146,33 @@ under the existing crossing, reset and scan exceptions (the first whole run,
 without ``--record``, failed ``record`` on these two alone). The run then wrote
 the ECO's own figures to runs/signoff.csv. The insertion delays moved by less
 than 0.05 ps, and power on the workload at TT from 73.304 to 73.312 mW.
+
+Own checks on the ECO's layout
+------------------------------
+
+``make eco-own-checks`` on this layout, with the whole sign-off's parasitics, took
+19 minutes, and every check passed:
+
+===================== =============================================================
+Check                 Result
+===================== =============================================================
+grant-loop            +270.9 ps at SS; every path from ``loop_mask_q`` +117.3 ps or
+                      more; 1,780 gate enables checked, none reached from the loop
+gating-slack          setup +87.6 ps (func SS), hold +44.8 ps (func FF); its
+                      self-test failed on 950 ps of uncertainty
+vt-share              SLVT 2.4%
+layout-check          frozen die and core, pins on their edges, 8 chains of 18,716
+                      flops, 1,780 gates with their test enable on scan_en, and each
+                      new register clocked from its port with no clock gate on the
+                      way (7 cells for ``cfg_format``, 3 for ``reg_format``)
+eco-layout-selftest   the layout check failed on ``cfg_format`` clocked behind a gate
+eco-stage-selftest    the stage stopped on a base cell moved by one site
+four-state            the patched RTL: control outputs known from reset
+four-state-netlist    18,724 registers, 14,850 behind 1,780 gates, nothing that the
+                      patched RTL knows unknown in the ECO's netlist
+eco-lane-clock        2 runs of the patched copy
+eco-handoff-sdc-check 4 SDCs within 1.0 ps of the sign-off
+eco-liberty-check     1.687 ps optimistic, 19.409 ps pessimistic
+eco-changes-check     eco/format.changes is what the two netlists give
+scan-shift            8 chains, 18,716 flops, each as long as listed
+===================== =============================================================
