@@ -126,6 +126,24 @@ eco-own-checks: eco-layout eco-views eco-design
 eco-lane-clock: eco-design
 	$(MAKE) lane-clock RTL_FILES="$(sort $(wildcard $(ECO_DESIGN)/rtl/*.sv))" TB_DIR=$(ECO_DESIGN)/tb
 
+# Worst setup and hold through the ECO's new cells at SS and FF, from the ECO's sign-off
+# parasitics; on release 1.1's layout, which lacks the cells, it must fail
+ECO_PATHS = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc CHANGES_FILE=$(ECO_CHANGES) MODE=func \
+	openroad -exit -no_splash -no_init -threads 2 scripts/eco_paths.tcl
+
+.PHONY: eco-paths eco-paths-selftest
+eco-paths: eco-layout
+	@for corner in SS FF; do \
+	  DEF_FILE=$(ECO_FINAL_DEF) SPEF_FILE=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner $(ECO_PATHS) \
+	    > $(ECO_DIR)/paths_$$corner.log 2>&1; status=$$?; grep -E "^(eco paths|FAIL)" $(ECO_DIR)/paths_$$corner.log; \
+	  [ $$status -eq 0 ] && grep -q "hold: worst" $(ECO_DIR)/paths_$$corner.log || exit 1; done
+
+eco-paths-selftest: eco-layout
+	@echo "selftest: paths through the new cells on release 1.1's layout"
+	@if DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef CORNER=SS $(ECO_PATHS) \
+	  > $(ECO_DIR)/paths_selftest.log 2>&1; then echo "selftest: the report passed a layout without the new cells"; exit 1; fi
+	@grep "^FAIL eco paths" $(ECO_DIR)/paths_selftest.log
+
 # The ECO register check, given a new register behind a clock gate, must fail
 ECO_SELFTEST := build/eco/layout/selftest
 

@@ -176,3 +176,20 @@ eco-liberty-check     1.687 ps optimistic, 19.409 ps pessimistic
 eco-changes-check     eco/format.changes is what the two netlists give
 scan-shift            8 chains, 18,716 flops, each as long as listed
 ===================== =============================================================
+
+Paths through the new cells
+---------------------------
+
+The stage judged the new paths only after routing, by each scene's worst slack.
+``make eco-paths``, added after the release build had started and run on the working
+build, reports the worst path through any of the 48 new cells from the sign-off's
+parasitics in the func mode (its self-test fails on release 1.1's layout, which lacks
+the cells)::
+
+    eco paths: func SS setup: worst 452.3 ps, u_cdc.start_load_q$_DFF_P_/QN to u_cdc.cfg_format$_DFFE_PP_/D, through 48 new cells
+    eco paths: func SS hold: worst 74.0 ps, u_regs.reg_format$_DFFE_PP_/QN to u_regs.reg_scale_b[13]$_DFFE_PP_/SI, through 48 new cells
+    eco paths: func FF setup: worst 721.9 ps, u_cdc.start_load_q$_DFF_P_/QN to u_cdc.cfg_format$_DFFE_PP_/D, through 48 new cells
+    eco paths: func FF hold: worst 26.3 ps, u_regs.reg_format$_DFFE_PP_/QN to u_regs.reg_scale_b[13]$_DFFE_PP_/SI, through 48 new cells
+
+The new paths are far from the block's worst (+27.3 ps setup at SS, +6.1 ps hold at
+FF), so the ECO moved no worst path.
