@@ -170,7 +170,8 @@ release: signoff eco-signoff
 	$(PYTHON3) scripts/release_manifest.py --views $(ECO_VIEWS) --report $(ECO_SIGNOFF_OUT)/report.json \
 	  --release-report $(RELEASE_OUT)/report.json $(foreach check,$(ECO_OWN_CHECKS),--passed $(check)) \
 	  --run "of make eco-signoff ($(ECO_SIGNOFF_OUT))" --title "Ulverston-CRF release 1.2 files" \
-	  --made-by "\`\`make eco-views\`\`" -o doc/release-1.2.rst
+	  --made-by "\`\`make eco-views\`\`" --alias liberty-check=eco-liberty-check \
+	  --alias handoff-sdc-check=eco-handoff-sdc-check -o doc/release-1.2.rst
 
 # Worst setup and hold paths by mode and corner, from a whole sign-off's report
 .PHONY: worst-paths

@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--run", required=True, help="name of the sign-off run")
     parser.add_argument("--title", default="Ulverston-CRF release files")
     parser.add_argument("--made-by", default="``make views``", help="the make target that builds the views")
+    parser.add_argument("--alias", action="append", default=[],
+                        help="CHECK=OWN: the own check OWN stands for the record's own check CHECK")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -74,6 +76,10 @@ def main():
         with open(args.release_report) as stream:
             release = json.load(stream)
     results = check_results(report, args.passed, release)
+    aliases = {}
+    for alias in args.alias:
+        check, _, own = alias.partition("=")
+        aliases["own:" + check] = "own:" + own
     commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True,
                             check=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
@@ -91,6 +97,7 @@ def main():
         size = os.path.getsize(path)
         states = []
         for check in checks:
+            check = aliases.get(check, check)
             state = results.get(check)
             if state is None:
                 sys.exit(f"release_manifest.py: no result for check {check} of {name}")
