@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--made-by", default="``make views``", help="the make target that builds the views")
     parser.add_argument("--alias", action="append", default=[],
                         help="CHECK=OWN: the own check OWN stands for the record's own check CHECK")
+    parser.add_argument("--built-from", help="commit of the build, where the record is written at a later one")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -119,9 +120,12 @@ def main():
         title,
         "=" * len(title),
         "",
-        f"The files below were built from commit {commit} and judged by the sign-off run",
+        (f"The files below were built from commit {args.built_from}, judged by the sign-off run"
+         if args.built_from else f"The files below were built from commit {commit} and judged by the sign-off run"),
         f"{args.run}, whose verdict was {report['verdict']}"
         + (f", and by its release run, whose verdict was {release['verdict']}." if release else "."),
+        *([f"This record was written from that build's reports at commit {commit}, whose release record",
+           "step reads the ECO's view checks by their own names."] if args.built_from else []),
         f"Each file is in {os.path.relpath(args.views)} after {args.made_by}. A check named ``make`` is one",
         "of the project's own, and it passed in the same make run.",
         "",
