@@ -193,3 +193,29 @@ the cells)::
 
 The new paths are far from the block's worst (+27.3 ps setup at SS, +6.1 ps hold at
 FF), so the ECO moved no worst path.
+
+Release build
+-------------
+
+``make release`` ran from a fresh clone of commit d05729b, with build/ linked to an
+empty folder, in 133 minutes. It built release 1.1's layout, whose final DEF had
+release 1.1's MD5, and ran release 1.1's whole sign-off and own checks on it. It then
+built the reference netlist, the ECO, its views and its whole sign-off and own checks,
+and the release run on the ECO configuration::
+
+    SIGNOFF PASS ulverston_crf: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ulverston_crf-eco: 32 passed; not applicable: antenna, levels
+    (release run) verdict PASS, release true
+
+The ECO's final DEF (MD5 4a840d6c...) and GDS (SHA-256 54aff6ed9fd0e513...) equal the
+working build's, and its six views equal those in views/1.2. The ECO's record
+passed 17 of 17 against runs/signoff.csv, its goals 20 of 20, its faults 12 of 12,
+and its frozen check 6 of 6. Every own check of both layouts passed.
+
+The last step of ``make release``, the release record, then stopped, because
+scripts/release_manifest.py looked for the results of the base's view checks
+(``liberty-check``, ``handoff-sdc-check``) for release 1.2's views, which the ECO's
+own checks name ``eco-liberty-check`` and ``eco-handoff-sdc-check``. The next commits
+give the record those names, and doc/release-1.2.rst was then written at commit
+0c41e25 from that build's reports, by that step alone. A full ``make release`` of
+the later commit has not run.

@@ -10,11 +10,12 @@ macros.
 
 ![Routed layout](doc/layout.png)
 
-**Release 1.2: not yet signed off.** In the working build, the ECO
-configuration's whole sign-off passed every check but `rebuilt`, because its
-committed views came from an earlier build of the ECO; they were then taken
-again from the signed layout, and `rebuilt` alone passes on them
-(runs/eco-format.rst). The release run from a fresh clone is still to come. Release 1.2 adds
+**Release 1.2: SIGNOFF PASS** on commit `d05729b`, rebuilt from a fresh clone
+by `make release` (runs/eco-format.rst). In that build release 1.1's
+configuration gave SIGNOFF PASS on the base, the ECO configuration's whole
+sign-off gave SIGNOFF PASS with `frozen`, `goals`, `faults`, `record` and
+`rebuilt` judged, its release run (`signoff run --release`) gave SIGNOFF PASS,
+and the project's own checks of both layouts passed. Release 1.2 adds
 FORMAT.OUT_UNSIGNED at 0x054, which makes the stream carry UINT8 samples with a
 zero point of 128 (doc/interface.rst). It is a functional ECO on release 1.1's
 routed layout: no cell of release 1.1 moved, 48 cells were added and 146 nets
@@ -30,7 +31,7 @@ Release 1.2 as a functional ECO). `doc/layout.png` is release 1.2's layout
 
 | Release | Commit | Change | How to rebuild |
 |---|---|---|---|
-| 1.2 | see below | Unsigned output (FORMAT) as a functional ECO on release 1.1's layout | link `build/` to an empty folder, `make release` |
+| 1.2 | `d05729b` (records in the commits after it) | Unsigned output (FORMAT) as a functional ECO on release 1.1's layout | `git checkout d05729b`, link `build/` to an empty folder, `make release` |
 | 1.1 | `9e091e9` (records in the commits after it) | Register clock gates inserted by synthesis; layout closed again at every target | `git checkout 9e091e9`, link `build/` to an empty folder, `make release` |
 | 1.0 | `e607e0d` (records in `5874be7`) | First release | `git checkout e607e0d`, link `build/` to an empty folder, `make release` |
 
@@ -41,24 +42,24 @@ fixed date, and two builds give the same checksum (runs/gds-date.rst).
 
 ## Targets and results
 
-Measured on the working build of release 1.2 by the ECO configuration's whole
-sign-off (commit `b50df08`'s layout, runs/eco-format.rst), unless the row says
-otherwise. Release 1.1's figure, from the seventh whole sign-off
+Measured by the ECO configuration's whole sign-off of release 1.2 (the working
+build, whose final DEF the release build from a fresh clone of `d05729b` gave
+again byte for byte, runs/eco-format.rst), unless the row says otherwise. Release 1.1's figure, from the seventh whole sign-off
 (runs/signoff-seventh.rst), is in brackets.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Setup at SS, both modes, 5% OCV | no negative slack | +27.3 ps (func), +615.4 ps (shift); TNS 0 [+27.2, +615.3] | met |
 | Hold at SS, TT and FF | no negative slack | +6.1 ps worst, at FF, into an SRAM's write data [+6.1] | met |
-| Grant loop at SS, no exception | positive, reported alone | see runs/eco-format.rst (`make grant-loop`, sign-off parasitics) [+270.9] | met |
+| Grant loop at SS, no exception | positive, reported alone | +270.9 ps; every path from `loop_mask_q` +117.3 ps or more; no clock gate enable reached from the loop (`make grant-loop`, sign-off parasitics) [+270.9] | met |
 | Workload throughput | at least 0.4 pixels per lane per cycle | 0.5394 with three lanes (30,375 cycles) [0.5394] | met |
 | Pass-through latency | exactly two cycles, on RTL and netlists | checked every cycle by every bench run; gatesim 24 of 24 | met |
 | Static IR drop | 3% per rail | VDD 1.69%, VSS 1.69% (estimate: SRAMs at 2 mW) [1.69%] | met |
-| SLVT share | at most 25% of cells | see runs/eco-format.rst (`make vt-share`) [2.4%] | met |
+| SLVT share | at most 25% of cells | 2.4% (`make vt-share`) [2.4%] | met |
 | Layers | signals M1 to M7, power M8 and M9 | routing check passes with M7 as top signal layer | met |
 | Outline | about 1.6:1, fixed at freeze | die 257.634 x 162.000 um (41,736.7 um2), core 255.474 x 159.840 um, 1.60; 53.5% placed | met |
 | DRC and LVS | no marker beyond a stock block's | pass | met |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each with its report | built by `make eco-views`; committed Liberty and SDCs in views/1.2 equal the rebuilt ones; the LEF equals 1.1's | met |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each with its report | doc/release-1.2.rst; committed Liberty and SDCs in views/1.2 equal the rebuilt ones; the LEF equals 1.1's | met |
 | Mutants | 85% of 30 and 70% of 20 | pass on the patched copy | met |
 | Coverage | 90% of lines and branches | 99.9% and 99.3% by the design's own bench | met |
 | Size | about 50,000 placed cells | 77,265 placed [77,217]; 66,804 in the reference netlist [65,050] (limit 100,000) | above plan |
@@ -83,10 +84,10 @@ LVS (metal and vias traced to the cells' pins, since the kit has no LVS deck),
 corners, parasitics, clocks, electrical, the constraint checks, gate-level
 simulation of the patched bench on both netlists, the goals and the twelve
 planted faults (the ten of the design review and `format_busy` and
-`format_start` for FORMAT). Its record was written by that run (`--record`).
-The project's own checks on the ECO's layout (`make eco-own-checks`) are
-listed in runs/eco-format.rst. `make release` also runs release 1.1's whole
-sign-off on the base, whose final DEF has release 1.1's MD5.
+`format_start` for FORMAT), and the record of runs/signoff.csv, which holds the
+ECO's own figures. The project's own checks on the ECO's layout (`make
+eco-own-checks`) pass and are listed in runs/eco-format.rst. signoff/pending
+holds one row of the project's own, the record window below.
 
 Power on the workload reads 73.3 mW at TT [73.3 mW], counting the SRAMs twice,
 by their Liberty tables and by the specification's 2 mW each, so it is an upper
