@@ -15,7 +15,10 @@ by `make release` (runs/eco-format.rst). In that build release 1.1's
 configuration gave SIGNOFF PASS on the base, the ECO configuration's whole
 sign-off gave SIGNOFF PASS with `frozen`, `goals`, `faults`, `record` and
 `rebuilt` judged, its release run (`signoff run --release`) gave SIGNOFF PASS,
-and the project's own checks of both layouts passed. Release 1.2 adds
+and the project's own checks of both layouts passed. The last step of that
+run, the release record, stopped because it looked for the ECO's view checks
+under the base's names; doc/release-1.2.rst was then written from the same
+build's reports at commit `0c41e25`. Release 1.2 adds
 FORMAT.OUT_UNSIGNED at 0x054, which makes the stream carry UINT8 samples with a
 zero point of 128 (doc/interface.rst). It is a functional ECO on release 1.1's
 routed layout: no cell of release 1.1 moved, 48 cells were added and 146 nets
