@@ -18,6 +18,7 @@ FRAME_HEIGHT = 0x01C
 LINE_STRIDE = 0x020
 MEAN = (0x030, 0x034, 0x038)
 SCALE = (0x040, 0x044, 0x048)
+FORMAT = 0x054
 BOX_WORD = tuple(0x080 + 4 * n for n in range(8))
 BOX_COMMIT = 0x0A0
 ID = 0x0FC
@@ -31,9 +32,10 @@ class Frame:
     stride: int
     mean: tuple = (0, 0, 0)
     scale: tuple = (0x4000, 0x4000, 0x4000)
+    out_unsigned: bool = False
 
     def registers(self, box_count):
-        """APB writes for the frame registers, means and scales, in that order."""
+        """APB writes for the frame registers, means, scales and format, in that order."""
         writes = [
             (BOX_COUNT, box_count),
             (FRAME_BASE_LO, self.base & 0xFFFF_FFF0),
@@ -44,6 +46,10 @@ class Frame:
         ]
         writes += [(MEAN[c], self.mean[c]) for c in range(PLANES)]
         writes += [(SCALE[c], self.scale[c] & 0xFFFF) for c in range(PLANES)]
+
+        # Leave FORMAT unwritten in signed frames, so that their setup stays release 1.1's
+        if self.out_unsigned:
+            writes.append((FORMAT, 1))
         return writes
 
 
@@ -124,6 +130,11 @@ def normalize(q, mean, scale):
     return max(-128, min(127, r))
 
 
+def output_byte(r, out_unsigned=False):
+    """Stream byte of output sample r: two's complement, or r + 128 with OUT_UNSIGNED."""
+    return (r + 128 if out_unsigned else r) & 0xFF
+
+
 def box_pixels(frame, box):
     """Normalized (red, green, blue) samples of every output pixel, row by row."""
     rows = []
@@ -158,7 +169,7 @@ def tuser(entry, row, plane, end_of_frame=False):
     return entry | (row << 6) | (int(end_of_frame) << 13) | (plane << 14)
 
 
-def row_packet(row, entry, j):
+def row_packet(row, entry, j, out_unsigned=False):
     """Beats of one output row: red plane, green plane, blue plane, each padded to whole beats."""
     width = len(row)
     beats = []
@@ -169,7 +180,7 @@ def row_packet(row, entry, j):
             for k in range(BEAT_BYTES):
                 i = BEAT_BYTES * n + k
                 if i < width:
-                    tdata |= (row[i][plane] & 0xFF) << (8 * k)
+                    tdata |= output_byte(row[i][plane], out_unsigned) << (8 * k)
                     tkeep |= 1 << k
             beats.append(Beat(tdata, tkeep, False, tuser(entry, j, plane)))
     beats[-1].tlast = True
@@ -178,7 +189,7 @@ def row_packet(row, entry, j):
 
 def box_packets(frame, box, entry=0):
     """One packet per output row of the box, end-of-frame bit clear."""
-    return [row_packet(row, entry, j) for j, row in enumerate(box_pixels(frame, box))]
+    return [row_packet(row, entry, j, frame.out_unsigned) for j, row in enumerate(box_pixels(frame, box))]
 
 
 def expected_stream(frame, boxes):
@@ -224,6 +235,7 @@ def read_case(directory):
     frame = Frame(header[0], header[1], header[2], header[3])
     mean = [0, 0, 0]
     scale = [0x4000, 0x4000, 0x4000]
+    out_unsigned = False
     staged = [0] * 8
     boxes = {}
     for word in read_memh(f"{directory}/setup.memh"):
@@ -234,10 +246,13 @@ def read_case(directory):
             mean[MEAN.index(address)] = data & 0xFFF
         elif address in SCALE:
             scale[SCALE.index(address)] = data & 0xFFFF
+        elif address == FORMAT:
+            out_unsigned = bool(data & 1)
         elif address in BOX_WORD:
             staged[BOX_WORD.index(address)] = data
         elif address == BOX_COMMIT:
             boxes[data & 0x3F] = Box.from_words(staged)
     frame.mean = tuple(mean)
     frame.scale = tuple(scale)
+    frame.out_unsigned = out_unsigned
     return frame, [boxes[entry] for entry in range(header[4])]

@@ -265,6 +265,28 @@ def slow_row():
     return case(frame, boxes)
 
 
+# Unsigned output with both saturation ends and rows that end in a lone pixel
+def unsigned():
+    rng = random.Random(54)
+    frame = m.Frame(0x0_7000_0400, 320, 96, 3 * 320 + 16,
+                    mean=(0x800, 0x780, 0x800), scale=(0x7FFF, -0x6000, 0x1000), out_unsigned=True)
+    sizes = [(1, 6), (17, 5), (33, 4), (15, 7), (2, 8), (127, 2), (16, 3)]
+    boxes = []
+    for out_width, out_height in sizes:
+        boxes.append(m.Box(
+            rng.randrange(0, 300 * ONE),
+            rng.randrange(0, 90 * ONE),
+            rng.randint(q16(0.3), q16(2.0)),
+            rng.randint(q16(0.3), q16(2.0)),
+            out_width, out_height))
+
+    # Check that the samples reach -128, 0 and 127, and that odd widths leave pad bytes
+    samples = {value for box in boxes for row in m.box_pixels(frame, box) for pixel in row for value in pixel}
+    assert {-128, 0, 127} <= samples
+    assert any(box.out_width % 2 and box.out_width % 16 for box in boxes)
+    return case(frame, boxes)
+
+
 CASE_LIST = {
     "workload": workload,
     "random1": lambda: random_case(1),
@@ -276,6 +298,7 @@ CASE_LIST = {
     "wide": wide,
     "last_column": last_column,
     "slow_row": slow_row,
+    "unsigned": unsigned,
 }
 
 

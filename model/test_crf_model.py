@@ -89,6 +89,39 @@ def test_packet_layout():
     assert last[3].tdata & 0xFF == pixels[2][16][1] & 0xFF
 
 
+def test_unsigned_bytes():
+    assert [m.output_byte(r, True) for r in (-128, -1, 0, 1, 127)] == [0x00, 0x7F, 0x80, 0x81, 0xFF]
+    assert [m.output_byte(r) for r in (-128, -1, 0, 127)] == [0x80, 0xFF, 0x00, 0x7F]
+
+
+def test_unsigned_packet():
+    # The single pixel of test_single_pixel_packet with its sign bits inverted
+    frame = m.Frame(1, 16, 16, 48, mean=(0x800, 0x800, 0x800), out_unsigned=True)
+    (packet,) = m.box_packets(frame, m.Box(0, 0, ONE, ONE, 1, 1), entry=5)
+    assert [(beat.tkeep, beat.tdata) for beat in packet] == [(1, 30 ^ 0x80), (1, 0xBC ^ 0x80), (1, 90 ^ 0x80)]
+
+    # Pad bytes stay 0 with their keep bits low, and kept bytes are the signed ones offset by 128
+    frame = m.Frame(0x1000, 64, 32, 192, scale=(0x7FFF, -0x8000, 0x4000))
+    box = m.Box(ONE, 2 * ONE, ONE, ONE, 17, 3)
+    signed = m.box_packets(frame, box)
+    frame.out_unsigned = True
+    offset = m.box_packets(frame, box)
+    for row_signed, row_offset in zip(signed, offset):
+        for beat_signed, beat_offset in zip(row_signed, row_offset):
+            flip = int.from_bytes(bytes(0x80 if beat_signed.tkeep >> k & 1 else 0 for k in range(16)), "little")
+            assert beat_offset.tkeep == beat_signed.tkeep
+            assert beat_offset.tdata == beat_signed.tdata ^ flip
+            assert (beat_offset.tlast, beat_offset.tuser) == (beat_signed.tlast, beat_signed.tuser)
+    assert offset[0][1].tkeep == 1 and offset[0][1].tdata >> 8 == 0
+
+
+def test_format_register():
+    frame = m.Frame(0x1000, 64, 32, 192)
+    assert all(address != m.FORMAT for address, _ in frame.registers(1))
+    frame.out_unsigned = True
+    assert frame.registers(1)[-1] == (m.FORMAT, 1)
+
+
 def test_generated_case_reads_back():
     import gen_cases
     record = gen_cases.small()
@@ -98,6 +131,16 @@ def test_generated_case_reads_back():
         (record["frame"].base, record["frame"].width, record["frame"].height, record["frame"].stride)
     assert [box.words()[:5] for box in boxes] == [box.words()[:5] for box in record["boxes"]]
     assert m.read_memh(os.path.join(folder, "frame.memh"))[5] == m.frame_beats(boxes)
+    assert not frame.out_unsigned
+
+
+def test_unsigned_case_reads_back():
+    import gen_cases
+    record = gen_cases.unsigned()
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "unsigned")
+    frame, boxes = m.read_case(folder)
+    assert record["frame"].out_unsigned and frame.out_unsigned
+    assert [box.words()[:5] for box in boxes] == [box.words()[:5] for box in record["boxes"]]
 
 
 if __name__ == "__main__":

@@ -21,6 +21,7 @@ module crf_cdc (
   input  logic [15:0]  reg_scale_r,
   input  logic [15:0]  reg_scale_g,
   input  logic [15:0]  reg_scale_b,
+  input  logic         reg_format,
   input  logic [255:0] reg_box_words,
   input  logic [5:0]   reg_box_index,
   input  logic         start_request,
@@ -46,6 +47,7 @@ module crf_cdc (
   output logic [15:0]  cfg_scale_r,
   output logic [15:0]  cfg_scale_g,
   output logic [15:0]  cfg_scale_b,
+  output logic         cfg_format,
   output logic         frame_start,
   input  logic         frame_done,
   output logic         box_wr_en,
@@ -181,6 +183,7 @@ module crf_cdc (
       cfg_scale_r   <= 16'h4000;
       cfg_scale_g   <= 16'h4000;
       cfg_scale_b   <= 16'h4000;
+      cfg_format    <= 1'b0;
     end else if (start_load_q) begin
       cfg_base      <= reg_base;
       cfg_width     <= reg_width;
@@ -193,6 +196,7 @@ module crf_cdc (
       cfg_scale_r   <= reg_scale_r;
       cfg_scale_g   <= reg_scale_g;
       cfg_scale_b   <= reg_scale_b;
+      cfg_format    <= reg_format;
     end
   end
 

@@ -11,6 +11,7 @@ module crf_norm #(
   input  logic [15:0]              cfg_scale_r,
   input  logic [15:0]              cfg_scale_g,
   input  logic [15:0]              cfg_scale_b,
+  input  logic                     cfg_format,
 
   // Lanes
   input  logic [LANES-1:0]         in_valid,
@@ -96,6 +97,7 @@ module crf_norm #(
 
   logic [11:0]          mean [3];
   logic [15:0]          scale [3];
+  logic [7:0]           sign_flip;
 
   assign mean[0]  = cfg_mean_r;
   assign mean[1]  = cfg_mean_g;
@@ -244,8 +246,12 @@ module crf_norm #(
   assign pack_row_last  = s5_tag_q.row_last;
   assign pack_addr      = s5_tag_q.addr;
   assign pack_words_m1  = s5_tag_q.words_m1;
-  assign pack_red       = {s5_byte_q[3], s5_byte_q[0]};
-  assign pack_green     = {s5_byte_q[4], s5_byte_q[1]};
-  assign pack_blue      = {s5_byte_q[5], s5_byte_q[2]};
+
+  // Offset to unsigned by inverting each byte's sign bit
+  assign sign_flip = {cfg_format, 7'h0};
+
+  assign pack_red       = {s5_byte_q[3] ^ sign_flip, s5_byte_q[0] ^ sign_flip};
+  assign pack_green     = {s5_byte_q[4] ^ sign_flip, s5_byte_q[1] ^ sign_flip};
+  assign pack_blue      = {s5_byte_q[5] ^ sign_flip, s5_byte_q[2] ^ sign_flip};
 
 endmodule

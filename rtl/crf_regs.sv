@@ -33,6 +33,7 @@ module crf_regs #(
   output logic [15:0]  reg_scale_r,
   output logic [15:0]  reg_scale_g,
   output logic [15:0]  reg_scale_b,
+  output logic         reg_format,
   output logic [255:0] reg_box_words,
   output logic [5:0]   reg_box_index,
   output logic         start_request,
@@ -62,6 +63,7 @@ module crf_regs #(
   localparam logic [9:0] ADDR_SCALE_R    = 10'h010;
   localparam logic [9:0] ADDR_SCALE_G    = 10'h011;
   localparam logic [9:0] ADDR_SCALE_B    = 10'h012;
+  localparam logic [9:0] ADDR_FORMAT     = 10'h015;
   localparam logic [9:0] ADDR_BOX_COMMIT = 10'h028;
   localparam logic [9:0] ADDR_ID         = 10'h03F;
   localparam logic [31:0] ID_VALUE       = {24'h435246, 8'(LANES)};
@@ -114,7 +116,8 @@ module crf_regs #(
                    | (word_addr == ADDR_MEAN_B)
                    | (word_addr == ADDR_SCALE_R)
                    | (word_addr == ADDR_SCALE_G)
-                   | (word_addr == ADDR_SCALE_B);
+                   | (word_addr == ADDR_SCALE_B)
+                   | (word_addr == ADDR_FORMAT);
 
   assign start_write  = write & (word_addr == ADDR_CTRL) & apb_pwdata[0];
   assign commit_write = write & (word_addr == ADDR_BOX_COMMIT);
@@ -180,6 +183,7 @@ module crf_regs #(
       ADDR_SCALE_R:    read_data = {16'h0, reg_scale_r};
       ADDR_SCALE_G:    read_data = {16'h0, reg_scale_g};
       ADDR_SCALE_B:    read_data = {16'h0, reg_scale_b};
+      ADDR_FORMAT:     read_data = {31'h0, reg_format};
       ADDR_ID:         read_data = ID_VALUE;
       default: begin
         if (box_word) begin
@@ -212,6 +216,7 @@ module crf_regs #(
       reg_scale_r   <= 16'h4000;
       reg_scale_g   <= 16'h4000;
       reg_scale_b   <= 16'h4000;
+      reg_format    <= 1'b0;
     end else if (do_write) begin
       case (word_addr)
         ADDR_IRQ_ENABLE: irq_enable_q      <= apb_pwdata[4:1];
@@ -227,6 +232,7 @@ module crf_regs #(
         ADDR_SCALE_R:    reg_scale_r       <= apb_pwdata[15:0];
         ADDR_SCALE_G:    reg_scale_g       <= apb_pwdata[15:0];
         ADDR_SCALE_B:    reg_scale_b       <= apb_pwdata[15:0];
+        ADDR_FORMAT:     reg_format        <= apb_pwdata[0];
         default: ;
       endcase
     end

@@ -101,6 +101,7 @@ module ulverston_crf #(
   logic [15:0]  reg_scale_r;
   logic [15:0]  reg_scale_g;
   logic [15:0]  reg_scale_b;
+  logic         reg_format;
   logic [255:0] reg_box_words;
   logic [5:0]   reg_box_index;
   logic         start_request;
@@ -125,6 +126,7 @@ module ulverston_crf #(
   logic [15:0]  cfg_scale_r;
   logic [15:0]  cfg_scale_g;
   logic [15:0]  cfg_scale_b;
+  logic         cfg_format;
   logic         frame_start;
   logic         frame_done;
   logic         box_wr_en;
@@ -158,6 +160,7 @@ module ulverston_crf #(
     .reg_scale_r      (reg_scale_r),
     .reg_scale_g      (reg_scale_g),
     .reg_scale_b      (reg_scale_b),
+    .reg_format       (reg_format),
     .reg_box_words    (reg_box_words),
     .reg_box_index    (reg_box_index),
     .start_request    (start_request),
@@ -191,6 +194,7 @@ module ulverston_crf #(
     .reg_scale_r      (reg_scale_r),
     .reg_scale_g      (reg_scale_g),
     .reg_scale_b      (reg_scale_b),
+    .reg_format       (reg_format),
     .reg_box_words    (reg_box_words),
     .reg_box_index    (reg_box_index),
     .start_request    (start_request),
@@ -214,6 +218,7 @@ module ulverston_crf #(
     .cfg_scale_r      (cfg_scale_r),
     .cfg_scale_g      (cfg_scale_g),
     .cfg_scale_b      (cfg_scale_b),
+    .cfg_format       (cfg_format),
     .frame_start      (frame_start),
     .frame_done       (frame_done),
     .box_wr_en        (box_wr_en),
@@ -529,6 +534,7 @@ module ulverston_crf #(
     .cfg_scale_r    (cfg_scale_r),
     .cfg_scale_g    (cfg_scale_g),
     .cfg_scale_b    (cfg_scale_b),
+    .cfg_format     (cfg_format),
     .in_valid       (lane_out_valid),
     .in_ready       (lane_out_ready),
     .in_pix0        (lane_out_pix0),

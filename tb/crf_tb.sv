@@ -345,15 +345,32 @@ module crf_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // Find the cases beside this file's tb folder, not in the working folder. A patched copy of the testbench
+  // runs from the project's root and must read the cases that its own generator wrote.
+  function automatic string case_root();
+    string path;
+    int    slashes;
+    path = `__FILE__;
+    slashes = 0;
+    for (int n = path.len() - 1; n >= 0; n--) begin
+      if (path[n] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return {path.substr(0, n), "tests/cases"};
+      end
+    end
+    return (slashes == 1) ? "tests/cases" : "../tests/cases";
+  endfunction
+
   // Case files
   task automatic load_case();
     int file;
-    case_folder = {"tests/cases/", case_name};
+    case_folder = {case_root(), "/", case_name};
     foreach (frame_words[n])
       frame_words[n] = '0;
     file = $fopen({case_folder, "/frame.memh"}, "r");
     if (file == 0) begin
-      fail($sformatf("case %s not found under tests/cases", case_name));
+      fail($sformatf("case %s not found under %s", case_name, case_root()));
       $display("BENCH FAIL");
       $finish;
     end
@@ -1246,6 +1263,128 @@ module crf_tb;
     check_irq(32'h0, "after the frame with no boxes");
   endtask
 
+  // Unsigned output
+
+  // Load and program another case. Release 1.1 cases leave FORMAT unwritten, so it is set to 0 for them.
+  task automatic switch_case(input string name);
+    case_name = name;
+    load_case();
+    program_case();
+    if (case_value(FORMAT) == 0)
+      write_register(FORMAT, 32'h0);
+  endtask
+
+  // Run a frame of the loaded case with a write to FORMAT refused while the stream is held in mid-packet
+  task automatic run_frame_format_refused();
+    logic [31:0] format;
+    format = case_value(FORMAT);
+    u_sink.stop_mid_packet = 1'b1;
+    start_frame();
+    wait (u_sink.stall || u_sink.complete);
+    if (u_sink.complete)
+      fail("the frame ended before the stream was held");
+    write_refused(FORMAT, ~format, "FORMAT while BUSY");
+    check_register(FORMAT, format, '1, "FORMAT after a refused write");
+    u_sink.stall = 1'b0;
+    finish_frame();
+  endtask
+
+  task automatic test_format_registers();
+    note("FORMAT read and write");
+    check_register(FORMAT, 32'h0, '1, "FORMAT reset value");
+    write_register(FORMAT, 32'h1);
+    check_register(FORMAT, 32'h1, '1, "FORMAT after writing 1");
+    check_read_write(FORMAT, 32'h1, "FORMAT");
+
+    // Alternate the format from frame to frame, with a refused FORMAT write in the first two frames
+    note("unsigned frame after a signed one, FORMAT written while BUSY");
+    switch_case("unsigned");
+    run_frame_format_refused();
+    note("signed frame after an unsigned one, FORMAT written while BUSY");
+    switch_case("small");
+    run_frame_format_refused();
+    note("unsigned frame after a signed one");
+    switch_case("unsigned");
+    run_frame();
+  endtask
+
+  task automatic test_format_core_reset();
+    logic [31:0] status;
+
+    // Abort an unsigned frame with the stream held in mid-packet
+    note("core reset during an unsigned frame");
+    switch_case("unsigned");
+    set_irq_enable(ABORTED);
+    u_sink.stop_mid_packet = 1'b1;
+    start_frame();
+    wait (u_sink.stall || u_sink.complete);
+    if (u_sink.complete)
+      fail("the unsigned frame ended before the core reset");
+    assert_core_reset();
+    note($sformatf("core_rst_n asserted with %0d bursts outstanding, packet of box %0d row %0d cut after %0d beats",
+                   u_memory.outstanding, u_sink.packet_box, u_sink.packet_row, u_sink.packet_beat));
+    poll_status(CORE_IN_RESET | ABORTED | BUSY, CORE_IN_RESET | ABORTED, 12, "abort of the unsigned frame", status);
+
+    // FORMAT keeps its value and takes writes in core reset
+    check_register(FORMAT, 32'h1, '1, "FORMAT in core reset");
+    write_register(FORMAT, 32'h0);
+    check_register(FORMAT, 32'h0, '1, "FORMAT written 0 in core reset");
+    write_register(FORMAT, 32'h1);
+    check_register(FORMAT, 32'h1, '1, "FORMAT written 1 in core reset");
+    wait_core_cycles(20);
+    release_core_reset();
+    poll_status(CORE_IN_RESET, 32'h0, 10, "CORE_IN_RESET clears", status);
+    write_register(STATUS, STICKY);
+    check_register(STATUS, 32'h0, '1, "STATUS after clearing ABORTED");
+
+    // The next START takes FORMAT into the core domain again
+    note("unsigned frame after the core reset");
+    set_irq_enable(DONE);
+    run_frame();
+  endtask
+
+  task automatic test_format_apb_reset();
+    logic [31:0] status;
+    int          beats;
+
+    // Hold the stream from the START and assert presetn before the first tile has arrived, so that almost
+    // every sample of the frame is normalized after FORMAT was cleared
+    note("presetn during an unsigned frame");
+    switch_case("unsigned");
+    u_sink.stall = 1'b1;
+    beats = u_memory.accepted_beats;
+    start_frame();
+    wait (u_memory.accepted_beats >= beats + 4);
+    assert_apb_reset();
+    note($sformatf("presetn asserted after %0d read beats of the unsigned frame, stream held",
+                   u_memory.accepted_beats - beats));
+    repeat (5) @(posedge pclk);
+    release_apb_reset();
+    irq_enable = '0;
+    check_register(FORMAT, 32'h0, '1, "FORMAT after presetn");
+    poll_status(FRAME_RUNNING, FRAME_RUNNING, 8, "FRAME_RUNNING while the unsigned frame runs", status);
+    if (status !== FRAME_RUNNING)
+      fail($sformatf("STATUS %08h while the unsigned frame runs, expected FRAME_RUNNING alone", status));
+
+    // BUSY reads 0, so FORMAT takes a write. Write 0, as a 1 would hide a copy taken in every cycle.
+    write_register(FORMAT, 32'h0);
+
+    // The frame keeps the format of its START
+    u_sink.stall = 1'b0;
+    wait (u_sink.complete);
+    note("unsigned frame ended after presetn");
+    poll_status(FRAME_RUNNING, 32'h0, 8, "FRAME_RUNNING after the unsigned frame ended", status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %08h after the unsigned frame ended, expected 0", status));
+
+    // Program the frame registers again and run from the box store that presetn kept
+    note("unsigned frame after presetn");
+    program_frame_registers();
+    check_register(FORMAT, 32'h1, '1, "FORMAT written after presetn");
+    set_irq_enable(DONE);
+    run_frame();
+  endtask
+
   // Main sequence
   initial begin
     errors = 0;
@@ -1284,11 +1423,20 @@ module crf_tb;
       end
       "scattered":    test_frame();
       "backpressure": test_backpressure();
-      "core_reset":   test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_format_core_reset();
+      end
       "commit_reset": test_commit_reset();
-      "apb_reset":    test_apb_reset();
+      "apb_reset": begin
+        test_apb_reset();
+        test_format_apb_reset();
+      end
       "axi_error":    test_axi_error();
-      "registers":    test_registers();
+      "registers": begin
+        test_registers();
+        test_format_registers();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

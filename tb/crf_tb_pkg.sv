@@ -18,6 +18,7 @@ package crf_tb_pkg;
   localparam logic [11:0] SCALE_R       = 12'h040;
   localparam logic [11:0] SCALE_G       = 12'h044;
   localparam logic [11:0] SCALE_B       = 12'h048;
+  localparam logic [11:0] FORMAT        = 12'h054;
   localparam logic [11:0] BOX_WORD0     = 12'h080;
   localparam logic [11:0] BOX_COMMIT    = 12'h0A0;
   localparam logic [11:0] ID            = 12'h0FC;
