@@ -5,6 +5,9 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ulverston_crf.toml
 JOBS ?= 8
 
+# The layout is built for the 1066.7 MHz grade and signed off at both core periods
+export CORE_PERIOD_PS ?= 937.5
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk

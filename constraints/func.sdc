@@ -1,8 +1,17 @@
 # Ulverston-CRF functional mode
 # Times in ps, loads in fF.
 
+# Core clock period
+# One file serves both speed grades: each sign-off configuration's mode, the layout flow
+# and the project's checks give the period in CORE_PERIOD_PS (937.5 for the 1066.7 MHz
+# grade, 1000 for 1.0 GHz). Every bound below that is one core period is derived from it.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "func.sdc: CORE_PERIOD_PS (the core clock period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # Clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
@@ -76,7 +85,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # scan pins of the first flops and has no budget, so it is bounded to one core period
 # like an asynchronous input; scan_out is held at 0 by scan_mode and needs no delay.
 set scan_inputs [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 1000 -from $scan_inputs
+set_max_delay -ignore_clock_latency $core_period -from $scan_inputs
 # The scan inputs are not sampled in this mode, so they have no hold check.
 set_false_path -hold -from $scan_inputs
 
@@ -84,7 +93,7 @@ set_false_path -hold -from $scan_inputs
 # The resets are asynchronous. Each reaches only its two-flop synchronizer and the
 # crossing logic, so bound it to one core period and leave hold unchecked.
 set reset_ports [get_ports {core_rst_n presetn}]
-set_max_delay -ignore_clock_latency 1000 -from $reset_ports
+set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 # Reset release is synchronized in each domain, so the raw ports have no hold check.
 set_false_path -hold -from $reset_ports
 # presetn clears the APB outputs at once through its synchronizer's asynchronous
@@ -94,11 +103,11 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn] -to $apb_outp
 # Crossings between core_clk and pclk
 # The clocks are asynchronous. Signals cross through two-flop synchronizers, and held
 # data is stable while its handshake runs, so bound the wires to one core period.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks pclk]
 # The bound above replaces setup between the clocks; hold has no meaning across them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
 # Bound the crossings from pclk to one core period as well.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks core_clk]
 # The bound above replaces setup between the clocks; hold has no meaning across them.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 

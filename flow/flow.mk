@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage's key holds a digest of its inputs and its settings, and is rewritten only
 # when that changes, so a stage reruns only when the content of its inputs changes.
 FLOW_KEY = $(PYTHON3) flow/stage_key.py $(FLOW_KEYS)/$(1).key $(2) $(FLOW_COMMON) \
-	DONT_USE="$(FLOW_DONT_USE)" THREADS=$(FLOW_THREADS)
+	DONT_USE="$(FLOW_DONT_USE)" THREADS=$(FLOW_THREADS) CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 
 # stage name, its inputs, its sections of the settings; the stage writes RESULTS/name.odb
 define flow_stage
