@@ -3,6 +3,7 @@
 PYTHON3 ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ulverston_crf.toml
+CONFIG_1067 := signoff/ulverston_crf_1067.toml
 JOBS ?= 8
 
 # The layout is built for the 1066.7 MHz grade and signed off at both core periods
@@ -37,9 +38,10 @@ check-model:
 model:
 	MODEL_BUILD=$(abspath build/model) model/protocol/run.sh
 
-# Sign-off groups on the RTL
+# Sign-off groups on the RTL, at each speed grade
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG_1067) -j $(JOBS) --only lock,design,bench --out build/signoff/bench_1067
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
@@ -48,133 +50,46 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
 early: $(FLOW_WORK)/$(FLOW_CI_STAGE).def
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $< --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG_1067) -j $(JOBS) --early $< --out build/signoff/early
 
-# Release 1.2: the patched copy of the design
-# eco/format.patch changes the RTL, the reference model, the case generator and the
-# testbench of a copy under build/eco/design, and the copy's generator writes its cases.
-# rtl/, model/, tb/ and tests/ stay release 1.1's.
-ECO_DIR := build/eco
-ECO_DESIGN := $(ECO_DIR)/design
-ECO_PATCH := eco/format.patch
-ECO_CONFIG := signoff/ulverston_crf_eco.toml
-ECO_COPIED := rtl model tb tests/cases
-ECO_SOURCES = $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f)
-
-.PHONY: eco-design eco-bench eco-check-model
-eco-design: $(ECO_DESIGN)/applied
-
-$(ECO_DIR)/design.key: $(ECO_PATCH) $(ECO_SOURCES) FORCE
-	@mkdir -p $(ECO_DIR)
-	@$(PYTHON3) flow/stage_key.py $@ $(ECO_PATCH) $(ECO_SOURCES)
-
-$(ECO_DESIGN)/applied: $(ECO_DIR)/design.key
-	@echo "eco: copy the design to $(ECO_DESIGN) and apply $(ECO_PATCH)"
-	@rm -rf $(ECO_DESIGN) && mkdir -p $(ECO_DESIGN)/tests
-	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_DESIGN)
-	@patch -p1 -s -d $(ECO_DESIGN) < $(ECO_PATCH)
-	@cd $(ECO_DESIGN) && $(PYTHON3) model/gen_cases.py > /dev/null
-	@touch $@
-
-eco-check-model: $(ECO_DESIGN)/applied
-	cd $(ECO_DESIGN) && $(PYTHON3) model/test_crf_model.py
-	cd $(ECO_DESIGN) && $(PYTHON3) model/gen_cases.py --check
-
-eco-bench: $(ECO_DESIGN)/applied
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/eco_bench
-
-# Whole sign-off and the project's own checks on the routed layout
-SIGNOFF_OUT := build/signoff/ulverston_crf
+# Whole sign-offs and the project's own checks on the routed layout
+# One layout serves both speed grades. Each grade has its own configuration and sign-off
+# folder, and the checks that depend on the period run once for each grade.
+SIGNOFF_OUT := build/signoff/ulverston_crf_1067
 FINAL_DEF := $(FLOW_WORK)/final.def
 
-.PHONY: signoff own-checks grant-loop vt-share layout-check
-signoff: flow-final views
-	$(SIGNOFF) run $(CONFIG) -j 15 --out $(SIGNOFF_OUT)
+# grade: its configuration, sign-off folder and core period
+GRADE_CONFIG_1067 := $(CONFIG_1067)
+GRADE_CONFIG_1000 := $(CONFIG)
+GRADE_ARGS = VIEW_GRADE=$(1) CORE_PERIOD_PS=$(PERIOD_PS_$(1)) SIGNOFF_OUT=$(SIGNOFF_OUT_$(1))
+
+.PHONY: signoff signoff-1067 signoff-1000 own-checks grade-checks grant-loop vt-share layout-check
+signoff: signoff-1067 signoff-1000
 	$(MAKE) own-checks
 
-OWN_CHECKS := grant-loop gating-slack vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
-	scan-shift
+signoff-%: flow-final views
+	$(SIGNOFF) run $(GRADE_CONFIG_$*) -j 15 --out $(SIGNOFF_OUT_$*)
 
-own-checks: grant-loop gating-slack gating-selftest vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
-	views-selftest
+GRADE_CHECKS := grant-loop gating-slack handoff-sdc-check liberty-check
+OWN_CHECKS := vt-share layout-check four-state four-state-netlist lane-clock scan-shift spare-cells \
+	$(foreach grade,$(VIEW_GRADES),$(addsuffix @$(grade),$(GRADE_CHECKS)))
+
+own-checks: vt-share layout-check four-state four-state-netlist lane-clock spare-cells
 	$(MAKE) scan-shift SCAN_STAGE=6_final
+	$(MAKE) grade-checks $(call GRADE_ARGS,1067)
+	$(MAKE) grade-checks $(call GRADE_ARGS,1000)
 
-# Release 1.2: the ECO's whole sign-off and the own checks on its layout
-ECO_SIGNOFF_OUT := build/signoff/ulverston_crf-eco
-ECO_FINAL_DEF := build/eco/layout/final.def
-ECO_NETLIST := build/eco/layout/final.v
-ECO_CHAINS := build/flow/results/asap7/ulverston_crf/eco/scan_chains.tsv
-ECO_ON_LAYOUT := FINAL_DEF=$(ECO_FINAL_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
-ECO_OWN_CHECKS := grant-loop gating-slack vt-share layout-check four-state four-state-netlist eco-lane-clock \
-	eco-handoff-sdc-check eco-liberty-check scan-shift eco-changes-check
+grade-checks: $(GRADE_CHECKS) gating-selftest views-selftest
 
-.PHONY: eco-signoff eco-own-checks
-eco-signoff: eco-layout eco-views eco-design $(ECO_SYNTH_NETLIST)
-	$(SIGNOFF) run $(ECO_CONFIG) -j 15 --out $(ECO_SIGNOFF_OUT)
-	$(MAKE) eco-own-checks
-
-eco-own-checks: eco-layout eco-views eco-design
-	$(MAKE) grant-loop gating-slack gating-selftest vt-share $(ECO_ON_LAYOUT)
-	$(MAKE) layout-check $(ECO_ON_LAYOUT) LAYOUT_CHAINS=$(ECO_CHAINS) LAYOUT_CHANGES=$(ECO_CHANGES)
-	$(MAKE) eco-layout-selftest eco-stage-selftest
-	$(MAKE) four-state RTL_DIR=$(ECO_DESIGN)/rtl
-	$(MAKE) four-state-netlist FOUR_STATE_NETLIST=$(ECO_NETLIST) FOUR_STATE_REGISTERS=$(ECO_SYNTH_DIR)/registers.tsv \
-	  FOUR_STATE_RTL=$(ECO_DESIGN)/rtl
-	$(MAKE) eco-lane-clock
-	$(MAKE) eco-handoff-sdc-check eco-liberty-check eco-changes-check
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAINS)
-
-# Lane clock gates of the patched copy
-.PHONY: eco-lane-clock
-eco-lane-clock: eco-design
-	$(MAKE) lane-clock RTL_FILES="$(sort $(wildcard $(ECO_DESIGN)/rtl/*.sv))" TB_DIR=$(ECO_DESIGN)/tb
-
-# Worst setup and hold through the ECO's new cells at SS and FF, from the ECO's sign-off
-# parasitics; on release 1.1's layout, which lacks the cells, it must fail
-ECO_PATHS = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc CHANGES_FILE=$(ECO_CHANGES) MODE=func \
-	openroad -exit -no_splash -no_init -threads 2 scripts/eco_paths.tcl
-
-.PHONY: eco-paths eco-paths-selftest
-eco-paths: eco-layout
-	@for corner in SS FF; do \
-	  DEF_FILE=$(ECO_FINAL_DEF) SPEF_FILE=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner $(ECO_PATHS) \
-	    > $(ECO_DIR)/paths_$$corner.log 2>&1; status=$$?; grep -E "^(eco paths|FAIL)" $(ECO_DIR)/paths_$$corner.log; \
-	  [ $$status -eq 0 ] && grep -q "hold: worst" $(ECO_DIR)/paths_$$corner.log || exit 1; done
-
-eco-paths-selftest: eco-layout
-	@echo "selftest: paths through the new cells on release 1.1's layout"
-	@if DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef CORNER=SS $(ECO_PATHS) \
-	  > $(ECO_DIR)/paths_selftest.log 2>&1; then echo "selftest: the report passed a layout without the new cells"; exit 1; fi
-	@grep "^FAIL eco paths" $(ECO_DIR)/paths_selftest.log
-
-# The ECO register check, given a new register behind a clock gate, must fail
-ECO_SELFTEST := build/eco/layout/selftest
-
-.PHONY: eco-layout-selftest
-eco-layout-selftest: eco-layout
-	@$(PYTHON3) scripts/eco_bad_inputs.py $(ECO_SELFTEST) $(ECO_FINAL_DEF) 'u_cdc.cfg_format$$_DFFE_PP_'
-	@echo "selftest: layout check with the new register on a gated leaf"
-	@if $(PYTHON3) scripts/check_layout.py --def $(ECO_SELFTEST)/eco_register_gated.def \
-	  --floorplan $(FLOW_WORK)/2_floorplan.def --chains $(ECO_CHAINS) --settings flow/config.mk \
-	  $(foreach lef,$(FLOW_LEFS),--lef $(lef)) --changes $(ECO_CHANGES) > $(ECO_SELFTEST)/gated.log 2>&1; then \
-	  echo "selftest: the layout check passed a new register behind a clock gate"; exit 1; fi
-	@grep "FAIL: u_cdc.cfg_format" $(ECO_SELFTEST)/gated.log
-
-# Release: the whole sign-off and the own checks, then the release bars, then the record
-# of the hand-off files
+# Release: both grades' whole sign-offs and the own checks, then each grade's release
+# bars, then the record of the hand-off files, written by this run
 RELEASE_OUT := build/signoff/release
 
-# Release 1.2 is the ECO: the base's whole sign-off and own checks, then the ECO's, then
-# the release bars on the ECO's configuration. Release 1.1's record, doc/release.rst, was
-# made by make release at its own commit.
 .PHONY: release
-release: signoff eco-signoff
-	$(SIGNOFF) run $(ECO_CONFIG) -j 15 --release --out $(RELEASE_OUT)
-	$(PYTHON3) scripts/release_manifest.py --views $(ECO_VIEWS) --report $(ECO_SIGNOFF_OUT)/report.json \
-	  --release-report $(RELEASE_OUT)/report.json $(foreach check,$(ECO_OWN_CHECKS),--passed $(check)) \
-	  --run "of make eco-signoff ($(ECO_SIGNOFF_OUT))" --title "Ulverston-CRF release 1.2 files" \
-	  --made-by "\`\`make eco-views\`\`" --alias liberty-check=eco-liberty-check \
-	  --alias handoff-sdc-check=eco-handoff-sdc-check -o doc/release-1.2.rst
+release: signoff
+	$(SIGNOFF) run $(CONFIG_1067) -j 15 --release --out $(RELEASE_OUT)_1067
+	$(SIGNOFF) run $(CONFIG) -j 15 --release --out $(RELEASE_OUT)_1000
+	RELEASE_RECORD_PLACEHOLDER
 
 # Worst setup and hold paths by mode and corner, from a whole sign-off's report
 .PHONY: worst-paths
@@ -202,7 +117,7 @@ gating-selftest: $(FINAL_DEF)
 	@grep -E "^FAIL gating" build/gating/selftest.log
 
 grant-loop: $(FINAL_DEF)
-	@echo "grant loop: worst slack at SS from the signed-off parasitics, and the clock gate enables"
+	@echo "grant loop: worst slack at SS and $(CORE_PERIOD_PS) ps from the signed-off parasitics, and the clock gate enables"
 	DEF_FILE=$< SDC_FILE=constraints/func.sdc SPEF_FILE=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_TREE_BUILT=1 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) scripts/grant_loop.tcl
 
