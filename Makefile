@@ -89,7 +89,9 @@ RELEASE_OUT := build/signoff/release
 release: signoff
 	$(SIGNOFF) run $(CONFIG_1067) -j 15 --release --out $(RELEASE_OUT)_1067
 	$(SIGNOFF) run $(CONFIG) -j 15 --release --out $(RELEASE_OUT)_1000
-	RELEASE_RECORD_PLACEHOLDER
+	$(PYTHON3) scripts/release_manifest.py --views $(VIEWS) \
+	  $(foreach grade,$(VIEW_GRADES),--grade $(grade):$(grade):$(SIGNOFF_OUT_$(grade))/report.json:$(RELEASE_OUT)_$(grade)/report.json) \
+	  $(foreach check,$(OWN_CHECKS),--passed $(check)) --title "Ulverston-CRF release 1.3 files" -o doc/release-1.3.rst
 
 # Worst setup and hold paths by mode and corner, from a whole sign-off's report
 .PHONY: worst-paths

@@ -14,18 +14,3 @@ ulverston_crf,setup_slack_ns,0.027248
 ulverston_crf,synth_cells,65050
 ulverston_crf,timed_endpoints,81211
 ulverston_crf,wire_length_um,552058
-ulverston_crf-eco,bench_cycles,30375
-ulverston_crf-eco,bench_pixels_per_lane_cycle,0.5394
-ulverston_crf-eco,cell_area_um2,13104.8
-ulverston_crf-eco,core_area_um2,40835
-ulverston_crf-eco,die_area_um2,41736.7
-ulverston_crf-eco,excepted_endpoints,7876
-ulverston_crf-eco,exceptions,18
-ulverston_crf-eco,hold_slack_ns,0.006078
-ulverston_crf-eco,max_delays_ns,16
-ulverston_crf-eco,period_ns,1
-ulverston_crf-eco,power_mw,73.3119
-ulverston_crf-eco,setup_slack_ns,0.027258
-ulverston_crf-eco,synth_cells,66804
-ulverston_crf-eco,timed_endpoints,81223
-ulverston_crf-eco,wire_length_um,553718

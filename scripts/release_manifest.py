@@ -8,11 +8,17 @@ import os
 import subprocess
 import sys
 
-# Hand-off files and the checks that cover them; "own:" marks the project's own checks
+# Hand-off files and the checks that cover them; "own:" marks the project's own checks.
+# The layout's files serve both speed grades; each grade has its own timing views and
+# constraints in a folder of its own, judged by that grade's runs.
 FILES = [
     ("ulverston_crf.gds", "Layout", ["drc", "lvs"]),
     ("ulverston_crf.lef", "Abstract: outline, pins, obstructions", ["rebuilt"]),
     ("ulverston_crf.v", "Final netlist", ["equiv", "rtl", "gatesim", "structure"]),
+    ("ulverston_crf_scan_chains.tsv", "Scan chain list", ["own:scan-shift"]),
+    ("ulverston_crf_spare_cells.tsv", "Spare cell list", ["rebuilt", "own:spare-cells"]),
+]
+GRADE_FILES = [
     ("ulverston_crf_slow.lib", "Timing model at SS", ["rebuilt", "own:liberty-check"]),
     ("ulverston_crf_fast.lib", "Timing model at FF", ["rebuilt", "own:liberty-check"]),
     ("ulverston_crf_slow.spef", "Parasitics, SS", ["own:liberty-check"]),
@@ -21,7 +27,6 @@ FILES = [
     ("ulverston_crf_func_fast.sdc", "Constraints, func at FF", ["rebuilt", "own:handoff-sdc-check"]),
     ("ulverston_crf_shift_slow.sdc", "Constraints, shift at SS", ["rebuilt", "own:handoff-sdc-check"]),
     ("ulverston_crf_shift_fast.sdc", "Constraints, shift at FF", ["rebuilt", "own:handoff-sdc-check"]),
-    ("ulverston_crf_scan_chains.tsv", "Scan chain list", ["own:scan-shift"]),
 ]
 
 
@@ -43,44 +48,44 @@ def gds_date(path):
     return result.stdout.strip().rsplit(" dated ", 1)[1]
 
 
-def check_results(report, own_passed, release):
+def check_results(report, own_passed, release, grade):
+    """Results of one grade's runs; an own check passed for every grade or for this one."""
     results = {}
     for name, check in report["checks"].items():
         results[name] = check["status"].upper()
     for name in own_passed:
-        results["own:" + name] = "PASS"
-    if release is not None:
-        results["release"] = release["verdict"]
+        check, _, at = name.partition("@")
+        if not at or at == grade:
+            results["own:" + check] = "PASS"
+    results["release"] = release["verdict"]
     return results
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
-    parser.add_argument("--report", required=True, help="report.json of the whole sign-off")
-    parser.add_argument("--release-report", help="report.json of the --release run")
-    parser.add_argument("--passed", action="append", default=[], help="own check that passed in this make run")
-    parser.add_argument("--run", required=True, help="name of the sign-off run")
+    parser.add_argument("--grade", action="append", required=True,
+                        help="NAME:FOLDER:REPORT:RELEASE_REPORT of a speed grade: its views' folder under "
+                             "--views, the report.json of its whole sign-off and of its --release run")
+    parser.add_argument("--passed", action="append", default=[],
+                        help="own check that passed in this make run, CHECK or CHECK@GRADE")
     parser.add_argument("--title", default="Ulverston-CRF release files")
     parser.add_argument("--made-by", default="``make views``", help="the make target that builds the views")
-    parser.add_argument("--alias", action="append", default=[],
-                        help="CHECK=OWN: the own check OWN stands for the record's own check CHECK")
-    parser.add_argument("--built-from", help="commit of the build, where the record is written at a later one")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    # Read the sign-off reports
-    with open(args.report) as stream:
-        report = json.load(stream)
-    release = None
-    if args.release_report:
-        with open(args.release_report) as stream:
+    # Read each grade's sign-off reports
+    grades = []
+    for entry in args.grade:
+        fields = entry.split(":")
+        if len(fields) != 4:
+            sys.exit(f"release_manifest.py: --grade {entry} is not NAME:FOLDER:REPORT:RELEASE_REPORT")
+        name, folder, report_path, release_path = fields
+        with open(report_path) as stream:
+            report = json.load(stream)
+        with open(release_path) as stream:
             release = json.load(stream)
-    results = check_results(report, args.passed, release)
-    aliases = {}
-    for alias in args.alias:
-        check, _, own = alias.partition("=")
-        aliases["own:" + check] = "own:" + own
+        grades.append((name, folder, report, release, check_results(report, args.passed, release, name)))
     commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True,
                             check=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
@@ -91,20 +96,24 @@ def main():
     # One row for each file, failing on a missing file or an unjudged check
     rows = []
     failed = []
-    for name, content, checks in FILES:
+    entries = [(name, content, checks, [(grade[0], grade[4]) for grade in grades]) for name, content, checks in FILES]
+    for grade_name, folder, _, _, results in grades:
+        entries += [(os.path.join(folder, name), f"{content}, {grade_name} grade", checks, [(grade_name, results)])
+                    for name, content, checks in GRADE_FILES]
+    for name, content, checks, judged_by in entries:
         path = os.path.join(args.views, name)
         if not os.path.isfile(path):
             sys.exit(f"release_manifest.py: missing hand-off file {path}")
         size = os.path.getsize(path)
         states = []
         for check in checks:
-            check = aliases.get(check, check)
-            state = results.get(check)
-            if state is None:
-                sys.exit(f"release_manifest.py: no result for check {check} of {name}")
-            if state != "PASS":
-                failed.append(f"{name}: {check} {state}")
-            states.append(f"{check.replace('own:', 'make ')} {state}")
+            for grade_name, results in judged_by:
+                state = results.get(check)
+                if state is None:
+                    sys.exit(f"release_manifest.py: no result for check {check} of {name} in the {grade_name} grade")
+                if state != "PASS":
+                    failed.append(f"{name}: {check} {state} in the {grade_name} grade")
+                states.append(f"{check.replace('own:', 'make ')} {state} ({grade_name})")
         rows.append((name, content, f"{size:,}", digest(path), "; ".join(states)))
         print(f"release: {name} {size} bytes, " + ", ".join(states))
 
@@ -114,18 +123,16 @@ def main():
 
     # Write the record
     title = args.title
+    verdicts = ", ".join(f"{grade[2]['verdict']} in the whole sign-off and {grade[3]['verdict']} in the release "
+                         f"run of the {grade[0]} grade" for grade in grades)
     lines = [
         ".. Generated by scripts/release_manifest.py (make release); do not edit.",
         "",
         title,
         "=" * len(title),
         "",
-        (f"The files below were built from commit {args.built_from}, judged by the sign-off run"
-         if args.built_from else f"The files below were built from commit {commit} and judged by the sign-off run"),
-        f"{args.run}, whose verdict was {report['verdict']}"
-        + (f", and by its release run, whose verdict was {release['verdict']}." if release else "."),
-        *([f"This record was written from that build's reports at commit {commit}, whose release record",
-           "step reads the ECO's view checks by their own names."] if args.built_from else []),
+        f"The files below were built from commit {commit} by the make release run that wrote this",
+        f"record. Its sign-off verdicts were {verdicts}.",
         f"Each file is in {os.path.relpath(args.views)} after {args.made_by}. A check named ``make`` is one",
         "of the project's own, and it passed in the same make run.",
         "",
