@@ -47,7 +47,9 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 
 # Repair
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 8 ps, which leaves room for the 4 to 6 ps that flat timing at the
+# top reads worse; 10 ps took 6,241 hold buffers at 937.5 ps, 8 ps took 5,929.
+export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
 
 # Clock
