@@ -35,13 +35,17 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-# The chains are stitched on the timing-driven global placement, so that their wires
-# neither pull it nor cross it.
+# The spares are added and the chains stitched on the timing-driven global placement,
+# so that the spares keep their planned places and the chain wires neither pull the
+# placement nor cross it.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export SPARES_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_NAMES = spare_g*
+export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 

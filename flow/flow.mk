@@ -31,7 +31,7 @@ $(FLOW_KEYS)/$(1).key: $(2) flow/config.mk FORCE
 $(FLOW_RESULTS)/$(1).odb: $(FLOW_KEYS)/$(1).key
 	@echo "flow: $(1)"
 	@$$(ORFS) do-$(1) > /dev/null 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; exit 1; }
-	@grep -E "^(Floorplan|Bank row|Scan|Chain|Region)" $(FLOW_LOGS)/$(1).log || true
+	@grep -E "^(Floorplan|Bank row|Spares|Scan|Chain|Region)" $(FLOW_LOGS)/$(1).log || true
 endef
 
 # Synthesized netlist, with scan flops, and constraints as the flow's first results
@@ -54,9 +54,11 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
 	@$(ORFS) do-2_floorplan do-2_floorplan.sdc > /dev/null
 
 # Placement
+SPARE_NAMES := $(shell sed -n 's/^export SPARE_NAMES = //p' flow/config.mk)
 $(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb,Placement))
 $(eval $(call flow_stage,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl flow/pins_frozen.tcl,Placement))
-$(eval $(call flow_stage,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl,Placement))
+$(eval $(call flow_stage,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb flow/global_place_post.tcl flow/spares.tcl \
+	flow/scan_stitch.tcl,Placement))
 $(eval $(call flow_stage,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb flow/port_buffers.tcl,Placement))
 $(eval $(call flow_stage,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb,Placement))
 $(eval $(call flow_stage,3_6_place_repair_timing,$(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.sdc flow/repair_place.tcl,Repair))
