@@ -2,6 +2,7 @@
 # Four-state run of a netlist after reset
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -207,7 +208,7 @@ def trace_clock(net, instances, drivers):
 class Design:
     """Registers and clock gates of the netlist, each register with its gate and RTL bit."""
 
-    def __init__(self, instances, drivers, outputs, registers, failures):
+    def __init__(self, instances, drivers, outputs, registers, failures, spares=None):
         self.gates = sorted(name for name, (cell, pins) in instances.items() if cell.startswith("ICG"))
         self.flops = sorted(name for name, (cell, pins) in instances.items()
                             if "CLK" in pins and not cell.startswith("ICG") and outputs[cell] & {"Q", "QN"})
@@ -247,7 +248,11 @@ class Design:
         self.behind = Counter(self.gate[index] for index in self.gated)
 
         # Every register of the netlist must be in the record, and the reverse
-        unrecorded = [plain_name(name) for name, source in zip(self.flops, self.source) if source is None]
+        # The layout's spare flops have no RTL bit, so they are left out of the record.
+        self.spares = [name for name, source in zip(self.flops, self.source)
+                       if source is None and spares and fnmatch.fnmatchcase(plain_name(name), spares)]
+        unrecorded = [plain_name(name) for name, source in zip(self.flops, self.source)
+                      if source is None and name not in self.spares]
         absent = sorted(set(registers) - {plain_name(name) for name in self.flops})
         if unrecorded:
             failures.append(f"{len(unrecorded)} registers of the netlist are not in the register record, "
@@ -256,6 +261,8 @@ class Design:
             failures.append(f"{len(absent)} kept registers of the record are not in the netlist, such as {absent[0]}")
 
     def describe(self):
+        if self.spares:
+            say(f"{len(self.spares)} spare registers of the layout, outside the record, such as {plain_name(self.spares[0])}")
         say(f"{len(self.flops)} registers; {len(self.gates)} clock gates, "
             f"{max(self.depth.values(), default=0)} deep at most, with {len(self.gated)} registers behind them")
         for depth in sorted(set(self.depth.values())):
@@ -455,7 +462,7 @@ def list_unknown(design, rtl, netlist, end, listing, netlist_path):
         if not unknown(netlist[end]["flops"][index]):
             continue
         if not design.source[index]:
-            reason = "not in the register record"
+            reason = "a spare flop of the layout" if name in design.spares else "not in the register record"
         elif unknown(rtl[end]["flops"][index]):
             reason = NOT_RESET
         else:
@@ -524,6 +531,7 @@ def main():
                         help="simulator command; {sources} stands for a file list, {top} for the top module")
     parser.add_argument("--work", default="build/sim/four_state_netlist")
     parser.add_argument("--fault", choices=sorted(FAULTS), help="run with this known fault")
+    parser.add_argument("--spares", help="pattern of the layout's spare flops, which the RTL lacks")
     args = parser.parse_args()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -542,7 +550,7 @@ def main():
     registers = read_registers(args.registers)
     say(f"netlist {args.netlist}: {len(instances)} instances; register record {args.registers}: "
         f"{len(registers)} kept registers")
-    design = Design(instances, drivers, outputs, registers, failures)
+    design = Design(instances, drivers, outputs, registers, failures, args.spares)
     design.describe()
     untested = sorted(set(design.cells.values()) - TESTED_GATES)
     if untested:
