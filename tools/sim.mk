@@ -37,7 +37,7 @@ FOUR_STATE_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
 FOUR_STATE_NETLIST_SIM = $(POPPY) sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps -f {sources} --top {top}
 FOUR_STATE_RTL ?= rtl
 FOUR_STATE_NETLIST_RUN = $(PYTHON3) scripts/four_state_netlist.py --registers $(FOUR_STATE_REGISTERS) --rtl $(FOUR_STATE_RTL) \
-	--cells $(PLATFORM_DIR)/verilog/stdcell --macros $(sort $(wildcard model/macros/*.sv)) \
+	--cells $(PLATFORM_DIR)/verilog/stdcell --macros $(sort $(wildcard model/macros/*.sv)) --spares '$(SPARE_NAMES)' \
 	--simulator "$(FOUR_STATE_NETLIST_SIM)"
 FOUR_STATE_NETLIST_FAULTS := gate-enable-x reset-cut icg-no-latch
 
