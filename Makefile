@@ -93,10 +93,10 @@ signoff: flow-final views
 	$(MAKE) own-checks
 
 OWN_CHECKS := grant-loop gating-slack vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
-	scan-shift
+	scan-shift spare-cells
 
 own-checks: grant-loop gating-slack gating-selftest vt-share layout-check four-state four-state-netlist lane-clock handoff-sdc-check liberty-check \
-	views-selftest
+	views-selftest spare-cells spare-cells-selftest
 	$(MAKE) scan-shift SCAN_STAGE=6_final
 
 # Release 1.2: the ECO's whole sign-off and the own checks on its layout
@@ -216,6 +216,38 @@ layout-check: $(FINAL_DEF) $(FLOW_WORK)/2_floorplan.def
 	$(PYTHON3) scripts/check_layout.py --def $< --floorplan $(FLOW_WORK)/2_floorplan.def \
 	  --chains $(LAYOUT_CHAINS) --settings flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
 	  $(if $(LAYOUT_CHANGES),--changes $(LAYOUT_CHANGES))
+
+# Spare cells: the committed list, written from the final layout once every spare there
+# is found in its group, tied, unloaded, and each spare flop clocked and stitched
+SPARE_LIST := views/ulverston_crf_spares.tsv
+SPARE_PLAN ?= $(FLOW_RESULTS)/spares.tsv
+SPARE_CELLS = $(PYTHON3) scripts/spare_cells.py --plan $(SPARE_PLAN) --chains $(LAYOUT_CHAINS) \
+	$(foreach lef,$(FLOW_LEFS),--lef $(lef))
+SPARE_SELFTEST := $(FLOW_WORK)/spare_selftest
+SPARE_SELFTEST_GROUP := 20
+
+.PHONY: spare-cells spare-cells-selftest
+spare-cells: $(FINAL_DEF)
+	@$(SPARE_CELLS) --def $< --source $(patsubst $(CURDIR)/%,%,$(abspath $<)) -o $(SPARE_LIST)
+
+# label, wrong layout, text of the failure
+define spare_failure
+	@echo "selftest: spare list on a layout with $(1)"
+	@$(SPARE_CELLS) --def $(SPARE_SELFTEST)/$(2).def -o $(SPARE_SELFTEST)/$(2).tsv > $(SPARE_SELFTEST)/$(2).log 2>&1; \
+	  status=$$?; grep "FAIL" $(SPARE_SELFTEST)/$(2).log | head -3; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL: [0-9]* $(3)" $(SPARE_SELFTEST)/$(2).log; then \
+	    echo "selftest: the spare list did not fail on $(1)"; exit 1; fi
+endef
+
+# The spare list, given a layout that lacks or breaks a spare, must fail
+spare-cells-selftest: $(FINAL_DEF)
+	@rm -rf $(SPARE_SELFTEST) && mkdir -p $(SPARE_SELFTEST)
+	@$(PYTHON3) scripts/spare_bad_inputs.py $(SPARE_SELFTEST) $< $(SPARE_SELFTEST_GROUP)
+	$(call spare_failure,a spare NAND2 removed,spare_missing,planned spares missing)
+	$(call spare_failure,a spare NOR2 input on scan_mode,spare_untied,spare inputs not on their group's tie cells)
+	$(call spare_failure,a spare inverter driving scan_mode's net,spare_loaded,spare outputs loaded)
+	$(call spare_failure,the spare flop behind a clock gate,spare_flop_gated,spare flops off core_clk)
+	@echo "selftest: the spare list failed on every wrong layout"
 
 # Register groups left on hold multiplexers by clock gating, with the worst setup slack
 # of each at SS on the routed layout
