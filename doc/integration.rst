@@ -285,6 +285,77 @@ and hold tables as they are, because the tables carry the block's derates
 already and the delays do not. The models have no arcs for the inputs that
 nothing reads (``apb_paddr[1:0]``, ``apb_penable``).
 
+Spare cells
+-----------
+
+Layouts after release 1.2 carry 812 spare cells in 71 groups for metal-only
+changes. 63 groups lie on a lattice of 11 columns by 7 rows over the
+standard-cell rows, 23.2 um apart east to west and 22.8 um north to south. Each of the four SRAM pin channels holds two more, at a third and two
+thirds of its height, among the hold buffers of the SRAM inputs. A lattice
+point under an SRAM, in its keep-out, or in a pin channel or the 10 um under
+it is moved to the nearest clear spot within 6 um, or left out where none is
+clear. The spares are placed after global placement and legalized with the
+other cells, so they count in the utilization.
+
+=========== ======================================================================== =====
+Group       Cells (RVT)                                                              Count
+=========== ======================================================================== =====
+Rows        ``INVx2`` (2), ``NAND2x1`` (2), ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,    12
+            ``AO22x1``, ``BUFx2``, ``SDFHx1``, ``TIELOx1``, ``TIEHIx1``
+Pin channel ``BUFx2`` (2), ``INVx2`` (2), ``NAND2x1``, ``TIELOx1``, ``TIEHIx1``      7
+=========== ======================================================================== =====
+
+The kit has no MUX2, so AO22 serves as the multiplexer. The inputs of the NAND2,
+AOI21 and OAI21 cells are tied to the group's TIEHI, and all other inputs, the
+flop's D among them, to its TIELO. Every output but the flop's is open. The
+logic cells and tie cells are held against repair (dont_touch), and every spare
+is locked in place from the repair after placement on.
+
+Each spare flop is clocked from the nearest ungated leaf of ``core_clk``, takes
+``scan_en`` at SE, and is stitched by its place into one of chains 0 to 6, so
+it shifts with the flops around it and holds 0 in functional mode. The chain
+list gives its position like any other flop's.
+
+In the layout of the committed list, every flop of the design lies within
+17.8 um of the centre of a group, and every flop in a pin channel within 12.7
+um (``make spare-cells``). Distances run between cell centres, and a group's
+centre is the mean of its cells' centres.
+
+To make a change on metal and via layers alone:
+
+#. Find the group nearest the logic that you change in the list, by its place.
+   The cells are named ``spare_g<group>_<kind>``.
+#. Clear the dont_touch flag of each spare that you use.
+#. Cut the spare's inputs from the tie net and connect them to the nets of the
+   change, then connect its output to the loads that it takes over. A tie cell
+   that drives nothing afterwards stays in place.
+#. For a flop, cut D from the TIELO net and take the function from QN, which
+   is inverted. QN also drives the next flop's SI, so the chain, its clock and
+   its scan enable stay as they are.
+
+The list is views/ulverston_crf_spares.tsv, one line a cell, with these
+tab-separated columns:
+
+=========== ====================================================================
+Column      Content
+=========== ====================================================================
+group       Group number
+where       ``rows``, or ``channel 0`` to ``channel 3`` from west to east
+instance    Cell name (``spare_g12_nand0``)
+master      Cell as placed. Repair may size the flops
+x, y        Lower left corner of the cell in um from the block's origin
+=========== ====================================================================
+
+The lines that begin with ``#`` give the counts and the farthest flop from a
+group, over the block and in each pin channel. ``make spare-cells`` writes the
+list from the final layout and the placement stage's plan, and writes nothing
+if a planned spare is missing or another cell, lies more than 6 um from its
+group's planned centre or outside its channel, has an input that is not on its
+group's tie cells or an output with a load, or is a flop that is not clocked
+from ``core_clk`` through buffers alone, not on ``scan_en``, or not at its
+place in a ``core_clk`` chain. A layout after a metal-only change fails this
+check on the spares that the change used.
+
 Known limits
 ------------
 
