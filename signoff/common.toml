@@ -29,6 +29,10 @@ committed = "views/ulverston_crf.lef"
 built = "build/flow/views/ulverston_crf.lef"
 
 [[rebuilt]]
+committed = "views/1.3/ulverston_crf_spare_cells.tsv"
+built = "build/flow/views/ulverston_crf_spare_cells.tsv"
+
+[[rebuilt]]
 committed = "views/1.3/1067/ulverston_crf_slow.lib"
 built = "build/flow/views/1067/ulverston_crf_slow.lib"
 
