@@ -147,6 +147,46 @@ eco-paths-selftest: eco-layout
 	  > $(ECO_DIR)/paths_selftest.log 2>&1; then echo "selftest: the report passed a layout without the new cells"; exit 1; fi
 	@grep "^FAIL eco paths" $(ECO_DIR)/paths_selftest.log
 
+# Paths of a routed layout at the core period from its own sign-off parasitics, with setup
+# at SS and hold at FF in both modes, one corner a session
+PERIOD_DEF ?= $(ECO_FINAL_DEF)
+PERIOD_SPEF_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
+PERIOD_OTHER_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+PERIOD_BASE_PS := 1000
+PERIOD_OUT := build/period
+PERIOD_PATHS = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PERIOD_DEF) openroad -exit -no_splash -no_init -threads 4 \
+	scripts/period_paths.tcl
+
+.PHONY: period-paths period-baseline period-paths-selftest
+period-paths:
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  out=$(PERIOD_OUT)/$(CORE_PERIOD_PS)/$${mode}_$${corner}; mkdir -p $$out; \
+	  SPEF_FILE=$(PERIOD_SPEF_DIR)/$$corner.spef SDC_FILE=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    OUT_DIR=$$out $(PERIOD_PATHS) > $$out/run.log 2>&1 || status=1; \
+	  grep -E "^(period_paths: $$mode |FAIL)" $$out/run.log; done; done; exit $$status
+
+# Setup at SS at 1.0 GHz, with the endpoints that the shorter period would take below zero
+period-baseline:
+	@out=$(PERIOD_OUT)/baseline; mkdir -p $$out; \
+	  CORE_PERIOD_PS=$(PERIOD_BASE_PS) MARGIN_PS=$$(awk 'BEGIN { print $(PERIOD_BASE_PS) - $(CORE_PERIOD_PS) }') \
+	  SPEF_FILE=$(PERIOD_SPEF_DIR)/SS.spef SDC_FILE=constraints/func.sdc MODE=func CORNER=SS OUT_DIR=$$out \
+	  $(PERIOD_PATHS) > $$out/run.log 2>&1; status=$$?; grep -E "^(period_paths: func |FAIL)" $$out/run.log; exit $$status
+
+# The paths, given parasitics of another layout or none, must fail
+period-paths-selftest:
+	@mkdir -p $(PERIOD_OUT)/selftest
+	@echo "selftest: period paths with the parasitics of $(PERIOD_OTHER_SPEF)"
+	@if SPEF_FILE=$(PERIOD_OTHER_SPEF) SDC_FILE=constraints/func.sdc MODE=func CORNER=SS \
+	  OUT_DIR=$(PERIOD_OUT)/selftest/other $(PERIOD_PATHS) > $(PERIOD_OUT)/selftest/other.log 2>&1; then \
+	  echo "selftest: the paths passed the parasitics of another layout"; exit 1; fi
+	@grep "^FAIL period_paths" $(PERIOD_OUT)/selftest/other.log
+	@grep -q "^FAIL period_paths: .* loaded nets have no parasitics" $(PERIOD_OUT)/selftest/other.log
+	@echo "selftest: period paths without a SPEF file"
+	@if SPEF_FILE=$(PERIOD_OUT)/selftest/none.spef SDC_FILE=constraints/func.sdc MODE=func CORNER=FF \
+	  OUT_DIR=$(PERIOD_OUT)/selftest/none $(PERIOD_PATHS) > $(PERIOD_OUT)/selftest/none.log 2>&1; then \
+	  echo "selftest: the paths passed without a SPEF file"; exit 1; fi
+	@grep "^FAIL period_paths: no file" $(PERIOD_OUT)/selftest/none.log
+
 # The ECO register check, given a new register behind a clock gate, must fail
 ECO_SELFTEST := build/eco/layout/selftest
 
