@@ -15,7 +15,9 @@ and DR-27 from a bench probe of the fill's run gathering after freeze. CG-1 to
 CG-5 came from a review of the release 1.1 plan (register clock gating) that ran
 nothing, and R-6 from a rebuild of release 1.0. ECO-1 to ECO-4 came from a
 review of the release 1.2 plan (unsigned output as a functional ECO) that ran
-nothing, and R-7 and R-8 from a review of release 1.1. The last column names
+nothing, and R-7 and R-8 from a review of release 1.1. SG-1 to SG-6 came from
+a review of the release 1.3 plan (a 1066.7 MHz speed grade on a new layout)
+that ran nothing, and R-9 from a review of release 1.2. The last column names
 the test or run that covers each finding, and its state. A check marked shown
 passed in the first bench run at three lanes or in the last run of
 ``make model``. A check marked open has not yet run, or does not yet exist.
@@ -516,3 +518,70 @@ record Planted faults for the review findings).
      - Each sign-off record names the worst setup and hold paths by mode and
        corner, from the run's report (``scripts/worst_paths.py``).
      - runs/signoff-seventh.rst and the ECO's record, shown.
+   * - SG-1
+     - A spare flop with its clock tied off is an unclocked register whose
+       data pin is an unconstrained endpoint, and out of the chains it breaks
+       the rule that every scan flop is in one chain with ``scan_en`` on its
+       scan enable.
+     - high
+     - Each spare flop is clocked from the nearest ungated ``core_clk`` leaf,
+       has its scan enable on ``scan_en`` and its data input tied, and is
+       stitched into a ``core_clk`` chain.
+     - The flow's placed-design check, the sign-off's ``constrained`` item in
+       both configurations, the layout check's chain rules, the scan shift of
+       the final netlist with 2,611 flops in each ``core_clk`` chain, and
+       ``make spare-cells``, which fails on a spare flop behind a clock gate
+       (``make spare-cells-selftest``), shown.
+   * - SG-2
+     - ``m_axis_tready`` reaches the stream's credit and output registers with
+       a 470 ps input delay that does not scale, so release 1.2's path missed
+       by about 8 ps at 937.5 ps, and an early leaf for the output register
+       would take time from it.
+     - medium
+     - The ready cone is read in both directions in the port-register report
+       before any flop gets a short leaf. The new layout closes the path
+       without an RTL change, so the stream is unchanged.
+     - The 937.5 ps configuration's setup check at SS, whose worst path is
+       the ready path (runs/speed-grade.rst), shown. The stream is unchanged,
+       so the backpressure run is release 1.2's.
+   * - SG-3
+     - The speed grade's power check would run the workload at 1.0 GHz against
+       constraints at 937.5 ps, because the bench takes its clock from the
+       design description.
+     - medium
+     - The 937.5 ps configuration has its own design description,
+       ``design_1067.json``, with ``core_clk`` at 0.9375 ns.
+     - The power and IR checks of the 937.5 ps configuration's whole run.
+   * - SG-4
+     - The new lock breaks the sign-off of earlier releases at their commits,
+       which hold release 1.1's testbench and no copy of the new limits.
+     - medium
+     - None within the project. The releases table says that an earlier
+       release rebuilt at its own commit fails ``lock`` alone.
+     - The README's releases table, shown.
+   * - SG-5
+     - Spare groups on a 25 um grid do not reach the SRAM pin channels, where
+       the worst hold path and the hold buffers sit.
+     - medium
+     - Two groups of buffers, inverters and NAND2 in each channel, at a third
+       and two thirds of its height.
+     - The spare cell list (``views/1.3/ulverston_crf_spare_cells.tsv``) with
+       the farthest flop from any group, over the block and in each channel,
+       shown.
+   * - SG-6
+     - Comparing the two grades' slack proves nothing where the bounds stated
+       as one core period stay at 1,000 ps in an SDC that changes only the
+       period.
+     - medium
+     - One func SDC takes the period from each configuration's mode
+       (``CORE_PERIOD_PS``) and derives the scan input, reset and crossing
+       bounds from it.
+     - Both configurations read the same SDC files, and the sign-off's
+       ``sdc``, ``constrained`` and ``exceptions`` checks pass in each.
+   * - R-9
+     - Release 1.2's record was written by its step alone at a later commit,
+       and no full ``make release`` ran on that commit.
+     - low
+     - Release 1.3's record is written by the last step of the fresh-clone
+       ``make release`` that signs it off, on the release commit.
+     - doc/release-1.3.rst.

@@ -54,6 +54,10 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 38    6_final      3      65,050  +19.8  0     +9.2  1        0     77,217 13,099    clock-gating.rst
 39    6_final      3      65,050  +19.8  0     +9.2  1        0     77,217 13,099    signoff-seventh.rst
 40    ECO          3      66,804  +19.2  0     +9.2  n/r      0     77,265 13,105    eco-format.rst
+41    6_final      3      67,661  +22.1  0     +9.4  3        0     80,263 n/m       speed-grade.rst
+42    6_final      3      67,661  +24.5  0     +6.9  n/m      n/m   n/m    n/m       speed-grade.rst
+43    6_final      3      67,661  +23.3  0     +8.1  n/m      n/m   80,827 n/m       speed-grade.rst
+44    6_final      3      67,661  +15.5  0     +6.5  1        0     80,615 n/m       speed-grade.rst
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -79,4 +83,7 @@ rebuilt from a fresh clone by ``make release``, with the same final DEF and GDS
 (signoff-seventh.rst). Run 40 is release 1.2, the functional ECO of the unsigned output
 on run 38's final database (eco-format.rst). Its synthesis figure is that of the
 reference netlist, which is not laid out, and its global route is incremental, on
-the changed nets only, so it reports no overflow.
+the changed nets only, so it reports no overflow. Runs 41 to 44 are release 1.3,
+laid out again at a core period of 937.5 ps with FORMAT in the RTL (its WNS is
+at 937.5 ps); run 44, with the spare cells and hold repaired to 8 ps, is
+release 1.3's layout (speed-grade.rst).
