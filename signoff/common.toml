@@ -127,7 +127,7 @@ reason = "four-phase request and acknowledge levels, each held until answered; F
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.reg_base", "u_regs.reg_width", "u_regs.reg_height", "u_regs.reg_stride", "u_regs.reg_box_count", "u_regs.reg_mean_r", "u_regs.reg_mean_g", "u_regs.reg_mean_b", "u_regs.reg_scale_r", "u_regs.reg_scale_g", "u_regs.reg_scale_b", "u_regs.box_words_q", "u_regs.reg_box_index"]
+from = ["u_regs.reg_base", "u_regs.reg_width", "u_regs.reg_height", "u_regs.reg_stride", "u_regs.reg_box_count", "u_regs.reg_mean_r", "u_regs.reg_mean_g", "u_regs.reg_mean_b", "u_regs.reg_scale_r", "u_regs.reg_scale_g", "u_regs.reg_scale_b", "u_regs.reg_format", "u_regs.box_words_q", "u_regs.reg_box_index"]
 reason = "the frame registers and the staged box are taken into the core domain only on a START or commit fire, which follows the synchronized request, and the APB transfer waits for the acknowledge, so they are stable while taken"
 
 # Lane clock gates, checked from inside the lanes, which design.json's bench may not reach
@@ -185,6 +185,17 @@ fails = "bench:run/test=axi_error,case=small"
 name = "late_entry"
 patch = "tests/faults/late_entry.patch"
 fails = "bench:run/test=backpressure,case=random3,seed=3,case2=slow_row"
+
+# FORMAT, taken from release 1.2 (ECO-1, ECO-2)
+[[fault]]
+name = "format_busy"
+patch = "tests/faults/format_busy.patch"
+fails = "bench:run/test=registers,case=small,seed=5"
+
+[[fault]]
+name = "format_start"
+patch = "tests/faults/format_start.patch"
+fails = "bench:run/test=apb_reset,case=small"
 
 # The lane gate checker binds into the lanes, so it runs on the RTL in an own check
 [[fault]]
