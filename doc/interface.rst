@@ -32,7 +32,7 @@ Clocks, resets and scan
 ============== === ===== =====================================================
 Port           Dir Width Description
 ============== === ===== =====================================================
-``core_clk``   in  1     Core clock, 1.0 GHz
+``core_clk``   in  1     Core clock, 1.0 GHz or 1066.7 MHz (speed grade)
 ``core_rst_n`` in  1     Core domain reset, active low, asynchronous
 ``pclk``       in  1     APB clock, 200 MHz, asynchronous to ``core_clk``
 ``presetn``    in  1     APB domain reset, active low, asynchronous
