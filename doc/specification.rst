@@ -3,12 +3,13 @@ Ulverston-CRF specification
 
 Ulverston-CRF crops up to 64 boxes from an RGB888 camera frame in memory,
 resizes each box bilinearly, normalizes the samples to INT8 and streams them to
-an NPU as planar rows. It is one flat block, ``ulverston_crf``, closed on ASAP7
-at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with three resize lanes. The
-SoC carries two instances, one for each NPU cluster. What is seen at the ports
-and registers is given in the interface specification (doc/interface.rst) and
-is not repeated here. How the block is connected in the SoC is given in
-doc/integration.rst.
+an NPU as planar rows. It is one flat block, ``ulverston_crf``, on ASAP7 with
+three resize lanes. The block comes in two speed grades of ``core_clk``, 1.0 GHz
+and 1066.7 MHz, both closed at the slow corner (SS, 0.63 V, 100 C) on one
+layout. The SoC carries two instances, one for each NPU cluster. What is seen at
+the ports and registers is given in the interface specification and is not
+repeated here. How the block is connected in the SoC is given in the
+integration notes.
 
 Normal operation
 ----------------
@@ -506,8 +507,8 @@ the end of a row to 0 after the output buffer, so they stay 0 in both formats.
 FORMAT is a frame register. ``u_regs.reg_format`` holds it in the APB domain,
 and ``u_cdc.cfg_format`` takes it on the START load, beside MEAN and SCALE, so
 that no frame mixes formats. Both are ungated flops with a hold multiplexer.
-Release 1.2 is made as a functional ECO on release 1.1's routed layout, as the
-layout section "Release 1.2 as a functional ECO" describes.
+Release 1.2 made the change as a functional ECO on release 1.1's routed layout
+(see Release 1.2 as a functional ECO). From release 1.3 it is part of the RTL.
 
 Output buffer
 -------------
@@ -593,13 +594,16 @@ through either reset.
 Clocks, resets and modes
 ------------------------
 
-============ =========== ======================================================
-Clock        Period      Use
-============ =========== ======================================================
-``core_clk`` 1.000 ns    Everything but the APB side, with one clock gate a lane
-``pclk``     5.000 ns    APB registers, box staging, interrupt
-(shift)      10.000 ns   Both clocks in the ``shift`` mode
-============ =========== ======================================================
+============ ===================== ======================================================
+Clock        Period                Use
+============ ===================== ======================================================
+``core_clk`` 1.000 or 0.9375 ns    Everything but the APB side, with one clock gate a lane
+``pclk``     5.000 ns              APB registers, box staging, interrupt
+(shift)      10.000 ns             Both clocks in the ``shift`` mode
+============ ===================== ======================================================
+
+The ``core_clk`` period is that of the speed grade, 1.000 ns at 1.0 GHz and
+0.9375 ns at 1066.7 MHz (see Release 1.3: a 1066.7 MHz speed grade).
 
 The two clocks are asynchronous. The frame configuration crosses once, at
 START, and the core domain holds its own copy for the frame. START and box
@@ -955,53 +959,93 @@ synchronized resets (see Resets). The constraints bound ``presetn`` to the APB
 outputs at one ``pclk`` period and the resets to their other endpoints at one
 core period.
 
-================= ============ =================================================
-Interface         Outside (ps) Inside at SS, after 28 ps of uncertainty (ps)
-================= ============ =================================================
-AXI4 read         420          552
-AXI4-Stream       470          502
-Pass-through      510          462
-APB and ``irq``   2,500        2,350 of the 5 ns ``pclk`` period
-================= ============ =================================================
+The budgets outside are the same number of picoseconds in both speed grades,
+because the neighbours' delays do not scale with the core clock. The block's
+share inside is the period less the budget and 28 ps of setup uncertainty, so
+it is 62.5 ps smaller at 1066.7 MHz.
+
+================= ============ ======================= =========================
+Interface         Outside (ps) Inside at 1.0 GHz (ps)  Inside at 1066.7 MHz (ps)
+================= ============ ======================= =========================
+AXI4 read         420          552                     489.5
+AXI4-Stream       470          502                     439.5
+Pass-through      510          462                     399.5
+APB and ``irq``   2,500        2,350 of the 5 ns       2,350 of the 5 ns
+                               ``pclk`` period         ``pclk`` period
+================= ============ ======================= =========================
+
+Release 1.3: a 1066.7 MHz speed grade
+-------------------------------------
+
+Release 1.3 adds a faster grade for an SoC with LPDDR5X-8533, whose NoC clock is
+one eighth of 8533 MT/s, a ``core_clk`` period of 937.5 ps. The earlier grade,
+1.0 GHz with LPDDR5X-8000, stays. The block is laid out once, at 937.5 ps, in
+release 1.2's outline and with its pins (run 44), and that one layout is signed
+off at both periods, so both grades share the GDS, the LEF and the netlist.
+
+Each grade has its own sign-off configuration.
+``signoff/ulverston_crf_1067.toml`` takes the 1066.7 MHz limits and a design
+description (``design_1067.json``) with ``core_clk`` at 0.9375 ns, so that the
+testbench, the power run and the IR drop run at the faster clock.
+``signoff/ulverston_crf.toml`` keeps 1.0 GHz. Both read the same constraint
+files, and the ``func`` mode of each configuration gives the period in
+``CORE_PERIOD_PS`` (937.5 or 1000). The layout flow reads 937.5.
+
+The ``func`` constraints derive every bound of one core period from
+``CORE_PERIOD_PS``: the scan inputs, the two resets and the paths between
+``core_clk`` and ``pclk`` in both directions. A bound left at 1,000 ps would be
+looser than one period at 1066.7 MHz, and the two grades' slacks could not be
+compared. The bound from ``presetn`` to the APB outputs stays one ``pclk``
+period (5 ns), and the ``shift`` mode, with both clocks at 10 ns, does not read
+the period. The port budgets do not change (see Port budgets), so the paths
+inside the block have 62.5 ps less at 1066.7 MHz. The static IR drop takes each
+SRAM at 2.134 mW at 1066.7 MHz, 2 mW scaled with the clock.
+
+FORMAT is part of the RTL from release 1.3. rtl/, model/ and tb/ carry release
+1.2's change, taken from its patch, so the function is release 1.2's, and the
+unsigned output is laid out with the rest of the block.
+
+The layout carries 812 spare cells for metal-only changes, in 71 groups. 63
+groups of 12 lie on a lattice of 11 columns by 7 rows over the core, 23.2 um
+apart east to west and 22.8 um north to south (the core cut into equal steps of
+at most 25 um). A point under an SRAM, in its keep-out or in the 10 um under a
+pin channel moves to the nearest clear spot within 6 um, and is left out where
+none is clear (14 of the 77 points in run 44). The lattice does not reach the
+four SRAM pin channels, where the hold buffers and the flops at the SRAM pins
+sit, so each channel holds two more groups of 7, at a third and two thirds of
+its height. A group in the rows holds two INVx2, two NAND2x1, a NOR2x1, an
+AOI21x1, an OAI21x1, an AO22x1 (the kit has no MUX2), a BUFx2, an SDFHx1 and its
+own TIELO and TIEHI. A group in a channel holds two BUFx2, two INVx2, a NAND2x1
+and its ties. Every logic input is on the group's tie cells, and every output
+but the flop's is open.
+
+Each of the 63 spare flops is clocked from the nearest ungated leaf of
+``core_clk``, takes ``scan_en`` at its scan enable and is stitched by its place
+into one of chains 0 to 6. A spare flop with its clock tied off would be an
+unclocked register with an unconstrained data pin, and outside the chains it
+would break the rule that every scan flop shifts in a chain. The spares are
+placed after global placement and before the chains are stitched, held against
+repair and locked in place after detailed placement. The integration notes give
+the list of spares and the steps of a metal-only change.
 
 Release 1.2 as a functional ECO
 -------------------------------
 
-Release 1.2 adds FORMAT to release 1.1's routed layout without moving any of its
-cells. rtl/, model/, tb/ and the layout scripts stay release 1.1's, so make still
-builds release 1.1's database, and release 1.1's sign-off configuration still
-passes on it. The change is made in these steps:
+Release 1.2 added FORMAT to release 1.1's routed layout without moving any of
+its cells. A patch changed the RTL, the reference model, the case generator and
+the testbench in a copy of the design, and synthesis of that copy gave a
+reference netlist that was never laid out. A change list, drawn from release
+1.1's routed netlist and the reference netlist, was applied to release 1.1's
+final database with every base cell locked and held against repair. Each new
+register was clocked from the nearest ungated leaf of its clock and stitched
+into a chain of that clock, the new cells took sites freed from fill, and only
+the changed nets were routed again. A sign-off configuration of its own froze
+release 1.1's pins, outline, placement and clock tree.
 
-#. ``eco/format.patch`` changes the RTL, the reference model, the case generator
-   and the testbench. ``make eco-design`` applies it to a copy under
-   ``build/eco/design``, and the copy's generator writes its cases there.
-#. ``make eco-synth`` synthesizes the patched RTL with release 1.1's settings
-   into the reference netlist, which is never laid out.
-#. ``scripts/eco_changes.py`` writes the change list ``eco/format.changes``
-   from release 1.1's routed netlist and the reference netlist. It finds the
-   registers, ports and SRAM pins whose next state differs by random
-   simulation, copies the reference's logic down to nets whose function the
-   base already has, and moves a whole buffer tree at its driver where every
-   load of the tree needs the new function. ``make eco-changes-check`` fails if
-   the committed list is not what the two netlists give.
-#. ``flow/functional_eco.tcl`` applies the list to release 1.1's final
-   database. It stops unless the base's final DEF has release 1.1's MD5. Every
-   base cell is locked against the placer and held against repair. Each new
-   register is clocked from the nearest ungated leaf of its clock and stitched
-   into a chain of that clock after the nearest scan flop. New cells are placed
-   beside the cells they connect to, in sites freed by taking out the fill
-   there, and only the changed nets are routed again. The stage stops on any
-   moved, resized or removed base cell.
-#. Where a mode and corner ends more than 5 ps below the base's own worst
-   slack, repair runs on the new nets only, with that aim as its margin.
-
-The ECO has its own sign-off configuration, ``signoff/ulverston_crf_eco.toml``.
-It includes the same limits file, names the patched design, the reference
-netlist and the ECO's layout, and freezes the pins, pin order, outline,
-placement and clock tree of release 1.1, with the two new registers as the
-tree's only new sinks. Its goals hold the ECO to at most 60 added cells and
-200 rerouted nets, no moved, resized or removed base cell, and setup and hold
-within 5 ps of release 1.1's at every mode and corner.
+The patch, the change list, the ECO stage and that configuration are kept at
+release 1.2's commit (d05729b), from which release 1.2 rebuilds. From release
+1.3 the change is in the RTL and the layout is new (see Release 1.3: a
+1066.7 MHz speed grade).
 
 Power
 -----
@@ -1010,9 +1054,10 @@ The grid has followpins on M1 and M2, straps on M5 where the via stack needs
 them, and a mesh on M8 and M9 that carries the current (straps at a 10.8 um
 pitch on both layers, 0.8 um wide on M8 and 1.6 um wide on M9). Signals route on M1 to M7. Each macro's M4
 supply pins are reached by the M5 straps over it. The static IR drop is judged
-at 3% of the supply on each rail, with each SRAM taken as 2 mW, and with the
-supply fed at bump sites on a 50 um pitch for each rail, as points on the M9
-straps under each pad, not over the whole top layer. The SRAM figure rests on
+at 3% of the supply on each rail, with each SRAM taken as 2 mW at 1.0 GHz and
+2.134 mW at 1066.7 MHz, and with the supply fed at bump sites on a 50 um pitch
+for each rail, as points on the M9 straps under each pad, not over the whole
+top layer. The SRAM figure rests on
 the abstract views, so the power and IR-drop figures are estimates. The
 sign-off measures both on the routed layout, and the integration notes give
 the figures.
