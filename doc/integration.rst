@@ -1,16 +1,23 @@
 Ulverston-CRF integration
 =========================
 
-Ulverston-CRF is one flat hard block, ``ulverston_crf``, on ASAP7 at 1.0 GHz at
-the slow corner (SS, 0.63 V, 100 C). It reads boxes of an RGB888 frame from
-memory through the NoC, resizes and normalizes them in three lanes, and streams
-INT8 planar rows to an NPU DMA port. A 288-bit bus from the ISP to the encoder
+Ulverston-CRF is one flat hard block, ``ulverston_crf``, on ASAP7. It comes in
+two speed grades from one layout, 1066.7 MHz and 1.0 GHz, each closed at the
+slow corner (SS, 0.63 V, 100 C). It reads boxes of an RGB888 frame from memory
+through the NoC, resizes and normalizes them in three lanes, and streams INT8
+planar rows to an NPU DMA port. A 288-bit bus from the ISP to the encoder
 passes through it from west to east. The SoC carries two instances, one for
-each NPU cluster. The ports and registers are specified in doc/interface.rst,
-and the design in doc/specification.rst. From release 1.2, FORMAT.OUT_UNSIGNED
-at offset 0x054 makes the stream carry UINT8 samples with a zero point of 128,
-for an NPU that takes them. Software finds the register by writing 1 and
-reading it back, because release 1.1 reads 0 there.
+each NPU cluster. The ports and registers are specified in the interface
+specification, and the design in the specification. FORMAT.OUT_UNSIGNED at
+offset 0x054 makes the stream carry UINT8 samples with a zero point of 128, for
+an NPU that takes them. Software finds the register by writing 1 and reading it
+back, because release 1.1 reads 0 there.
+
+Release 1.3 is a new layout of the block (run 44), in release 1.2's outline and
+with its pins, and adds the 1066.7 MHz grade and spare cells for metal-only
+changes. Its function is release 1.2's. Release 1.2 added FORMAT as a
+functional ECO on release 1.1's layout, and release 1.1 added the register
+clock gates.
 
 Placing the block
 -----------------
@@ -49,51 +56,53 @@ of the box store, and the clocks, resets and scan pins east of it.
 Clocks
 ------
 
-============ =========== ===================================================================
-Clock        Period      Source and relation
-============ =========== ===================================================================
-``core_clk`` 1.000 ns    The NoC clock, one eighth of the LPDDR5X rate (8000 MT/s). The NoC
-                         router on the north edge and the NPU DMA port on the east edge
-                         must run on the same clock.
-``pclk``     5.000 ns    The APB clock, asynchronous to ``core_clk`` at any phase
-(shift)      10.000 ns   Both clocks during scan shift
-============ =========== ===================================================================
+============ ============ =========== ==================================================
+Clock        1066.7 MHz   1.0 GHz     Source and relation
+============ ============ =========== ==================================================
+``core_clk`` 0.9375 ns    1.000 ns    The NoC clock, one eighth of the LPDDR5X rate
+                                      (8533 or 8000 MT/s). The NoC router on the north
+                                      edge and the NPU DMA port on the east edge must
+                                      run on the same clock.
+``pclk``     5.000 ns     5.000 ns    The APB clock, asynchronous to ``core_clk`` at
+                                      any phase
+(shift)      10.000 ns    10.000 ns   Both clocks during scan shift
+============ ============ =========== ==================================================
+
+Both grades are the same GDS, LEF and netlist. They differ in the ``core_clk``
+period that the sign-off, the timing views and the constraints use, so take the
+files of your SoC's bin (see Hand-off files).
 
 The AXI4 read port and the AXI4-Stream port are synchronous to ``core_clk``, and
 the APB port and ``irq`` to ``pclk``. The block handles every crossing between
-the two clocks itself. It gates the clocks of idle lanes inside, and from
-release 1.1 the clocks of its register groups that share an enable (1,780
-integrated clock gates in all), so you supply ungated clocks. Port delays count from the mean arrival of the clock at the
-block's registers, which is the block's insertion delay:
+the two clocks itself. It gates the clocks of idle lanes inside, and the clocks
+of its register groups that share an enable (1,780 integrated clock gates in
+all), so you supply ungated clocks. Port delays count from the mean arrival of
+the clock at the block's registers, which is the block's insertion delay:
 
-============ ============ ============ ===========================================
-Clock        SS (ps)      FF (ps)      Source
-============ ============ ============ ===========================================
-``core_clk`` 246.2        143.8        Mean arrival at the registers, sign-off
-``pclk``     106.0        62.5         Mean arrival at the registers, sign-off
-============ ============ ============ ===========================================
+============ ============ ============
+Clock        SS (ps)      FF (ps)
+============ ============ ============
+``core_clk`` 241.6        141.1
+``pclk``     103.3        61.2
+============ ============ ============
 
-The Liberty models of the release carry the same delays inside their
+The figures are the mean arrivals at the registers in the whole sign-off of run
+44 in the 937.5 ps configuration, whose tree has 30.8 ps of skew at SS. Both
+grades share the tree. The Liberty models carry the same delays inside their
 clock-to-output and setup and hold arcs. Balance the SoC's tree so that the
-registers at the far end of each port are clocked the insertion delay later
-than the block's clock pin, at each corner. The SoC then sees the budgets in
-the table of Port budgets as they stand. A register clocked earlier or later
-moves the difference from one side of the path to the other. The figures come
-from the release run of release 1.1, the seventh whole sign-off
-(runs/signoff-seventh.rst), on the layout of run 38, whose tree has 35.8 ps of
-skew at SS.
+registers at the far end of each port are clocked the insertion delay later than
+the block's clock pin, at each corner. The SoC then sees the budgets in the
+table of Port budgets as they stand. A register clocked earlier or later moves
+the difference from one side of the path to the other.
 
-Release 1.2 keeps release 1.1's tree. Its two new registers are sinks of ungated
-leaves, and the mean arrivals moved by less than 0.05 ps (246.2 and 143.8 ps for
-``core_clk``, 106.1 and 62.5 ps for ``pclk``, in the ECO's whole sign-off,
-runs/eco-format.rst), so a floorplan balanced to release 1.1 needs no change.
-
-Release 1.1 moves the insertion delay of ``core_clk``. It was 227.9 ps at SS and
-133.5 ps at FF in release 1.0, so it grew by 18.3 ps (8.0%) at SS and by 10.3 ps
-(7.7%) at FF, because most registers are now clocked through a gate. The
-insertion delay of ``pclk`` moved by less than 1 ps. If your floorplan was
-balanced to release 1.0, delay the SoC's ``core_clk`` registers at the block's
-ports by the difference, at both instances.
+The tree of release 1.3 is new, so a floorplan balanced to release 1.2 must be
+balanced again. Against release 1.2 (run 40), whose mean arrivals were 246.2 ps
+at SS and 143.8 ps at FF for ``core_clk`` and 106.1 and 62.5 ps for ``pclk``,
+``core_clk`` arrives 4.6 ps earlier at SS and 2.7 ps earlier at FF, and ``pclk``
+2.8 ps earlier at SS and 1.3 ps earlier at FF. Clock the SoC's registers at the
+block's ports earlier by the same amounts, at both instances. Release 1.2 kept
+release 1.1's tree, and release 1.1's ``core_clk`` arrived 18.3 ps later at SS
+than release 1.0's.
 
 Resets
 ------
@@ -139,17 +148,19 @@ South       ``scan_*``                   2,500 in shift only      10
 
 A path through a port belongs to two owners. The block owns the part from its
 clock pin, through its tree and its register, to the pin, and the SoC owns the
-rest, from the pin to the register at the far end and that register's clock.
-The budget is the part of the clock period that the SoC may use outside the
-block, counted from the block's mean clock arrival. It holds in both modes for
-every functional port, with 28 ps of setup uncertainty on ``core_clk`` and 150
-ps on ``pclk`` and 8 ps of hold uncertainty taken by the block. The inputs are
-timed with a BUFx4 driver and the clocks with a BUFx8 driver (ASAP7, RVT), and
-the outputs with the loads in the table. The block's own share of each period
-is derived in the specification, Port budgets. The resets are bounded to one
-core period inside the block and have no input delay budget. For hold, the
-block needs nothing outside: a path from a port to its register meets hold
-with an input delay of 0 ps at the mean arrival.
+rest, from the pin to the register at the far end and that register's clock. The
+budget is the part of the clock period that the SoC may use outside the block,
+counted from the block's mean clock arrival. It holds in both modes for every
+functional port, with 28 ps of setup uncertainty on ``core_clk`` and 150 ps on
+``pclk`` and 8 ps of hold uncertainty taken by the block. The inputs are timed
+with a BUFx4 driver and the clocks with a BUFx8 driver (ASAP7, RVT), and the
+outputs with the loads in the table. The budgets are the same number of
+picoseconds in both grades, so the block's own share of each ``core_clk`` path
+is 62.5 ps smaller at 1066.7 MHz. The shares are derived in the specification,
+Port budgets. The resets are bounded to one core period inside the block and
+have no input delay budget. For hold, the block needs nothing outside: a path
+from a port to its register meets hold with an input delay of 0 ps at the mean
+arrival.
 
 The AXI4 read port has no ID, cache, protection, lock or QoS signals. Every
 burst uses one ID, so the NoC must return read data in the order of the
