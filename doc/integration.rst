@@ -191,31 +191,37 @@ asynchronous reset.
 ======================== =============== =============== ===========================================
 Mode                     ``scan_mode``   ``scan_en``     Clocks
 ======================== =============== =============== ===========================================
-Functional (``func``)    0               0               ``core_clk`` 1.0 GHz, ``pclk`` 200 MHz
+Functional (``func``)    0               0               ``core_clk`` at the grade's period,
+                                                         ``pclk`` 200 MHz
 Scan shift (``shift``)   1               1               Both at 100 MHz
 ======================== =============== =============== ===========================================
 
-``scan_mode`` bypasses the reset synchronizers, so ``core_rst_n`` and ``presetn``
-act directly from the pins in test, and it enables ``scan_out``, which is 0
-while ``scan_mode`` is 0. ``scan_en`` is also the test enable of the lanes'
-clock gates and of the 1,777 register clock gates that synthesis inserts, so
-every gate is open while a chain shifts. Only these two modes are timed.
+``scan_mode`` bypasses the reset synchronizers, so ``core_rst_n`` and
+``presetn`` act directly from the pins in test, and it enables ``scan_out``,
+which is 0 while ``scan_mode`` is 0. ``scan_en`` is also the test enable of the
+lanes' clock gates and of the 1,777 register clock gates that synthesis inserts,
+so every gate is open while a chain shifts. Only these two modes are timed.
 
-======= ============ ======= ===========================================
-Chain   Clock        Flops   Ends at
-======= ============ ======= ===========================================
-0       ``core_clk`` 2,601   ``u_fill.near_ok_q[3]``
-1 to 6  ``core_clk`` 2,602   one register each, in the chain list
-7       ``pclk``     501     ``u_cdc.u_commit.u_ack_sync.sync_q``
-======= ============ ======= ===========================================
+======= ============ ======= ====== ===========================================
+Chain   Clock        Flops   Spares Ends at
+======= ============ ======= ====== ===========================================
+0       ``core_clk`` 2,611   13     ``u_fill.product_q[24]``
+1       ``core_clk`` 2,611   6      ``u_box_store.rd_q[20]``
+2       ``core_clk`` 2,611   10     ``u_seq.sort_key_q[55][12]``
+3       ``core_clk`` 2,611   6      ``u_seq.sort_valid_q[6]``
+4       ``core_clk`` 2,611   6      ``u_seq.sort_key_q[12][17]``
+5       ``core_clk`` 2,611   12     ``u_out.table_q[1][7]``
+6       ``core_clk`` 2,611   10     ``u_stream.out_user_q[0]``
+7       ``pclk``     502     0      ``u_regs.prdata_q[8]``
+======= ============ ======= ====== ===========================================
 
-In release 1.2 chain 5 has 2,603 flops and chain 7 has 502, because each takes
-one of the ECO's two registers, so its chains hold 18,716 flops. The ends of the
-chains do not change. In release 1.1 the chains hold 18,714 flops. The layout
-flow writes the chain list (chain,
-clock, position, instance), and the release gives it as
-ulverston_crf_scan_chains.tsv. A shift of every chain through the final
-netlist is one of the release's checks (``make scan-shift``).
+The chains hold 18,779 flops: the 18,716 scan flops of the design and the 63
+spare flops (see Spare cells), which are stitched by their place like any other
+flop. The layout flow writes the chain list (chain, clock, position, instance),
+and the release gives it as ulverston_crf_scan_chains.tsv. The table is read
+from the chain list of run 44. A shift of every chain through the final netlist
+is one of the release's checks (``make scan-shift``). Release 1.2's chains held
+18,716 flops with other ends, and release 1.1's held 18,714.
 
 Power
 -----
