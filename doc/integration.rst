@@ -244,29 +244,29 @@ The M9 straps run north to south over the whole height, and the M8 straps
 east to west. Feed the supply from bumps on a 50 um pitch for each rail, on
 the M9 straps. The block's static IR drop is judged at 3% of the supply on each
 rail, from points on its M9 straps under 16 um pads on that pitch, with each
-SRAM taken as 2 mW at full clock. That 3% is the block's share. Drops in the
-bumps, the package and the SoC grid above the feed points add to it, so the
-SoC must keep its own drop to those points within the rest of its budget.
+SRAM at full clock taken as 2 mW at 1.0 GHz and 2.134 mW at 1066.7 MHz (2 mW
+scaled with the clock). That 3% is the block's share. Drops in the bumps, the
+package and the SoC grid above the feed points add to it, so the SoC must keep
+its own drop to those points within the rest of its budget.
 
-=========================== ============================================ =================
-Figure                      Value                                        Limit
-=========================== ============================================ =================
-Static drop on ``VDD``      1.69% (11.8 mV)                              3%
-Static drop on ``VSS``      1.69% (11.8 mV)                              3%
-Power on the workload, TT   73.3 mW, of which 48.3 mW in the SRAMs       none
-Leakage at TT               1.3 mW                                       none
-=========================== ============================================ =================
+=========================== ========================= =====
+Figure                      1066.7 MHz                Limit
+=========================== ========================= =====
+Static drop on ``VDD``      1.81% (12.7 mV)           3%
+Static drop on ``VSS``      2.07% (14.5 mV)           3%
+Power on the workload, TT   78.9 mW                   none
+Of which in the SRAMs       51.4 mW                   none
+Leakage at TT               1.35 mW                   none
+=========================== ========================= =====
 
-The figures come from the release run of release 1.1
-(runs/signoff-seventh.rst). Release 1.2's ECO moved the power on the workload
-from 73.304 to 73.312 mW and left the static drop at 1.69% on each rail
-(runs/eco-format.rst). The power is the workload's activity at TT. It
-counts the SRAMs both by their Liberty tables (28.3 mW) and by the 2 mW each
-above, so it is an upper estimate. Counted once, by their tables, the block
-takes 53.3 mW: 10.3 mW in the flops, 7.6 mW in the clock tree and its gates,
-7.1 mW in the other logic and 28.3 mW in the SRAMs (``make power-groups``,
-runs/clock-gating.rst). Release 1.0 took 66.6 mW counted so, of which 38.2 mW
-in the standard cells against 25.0 mW now. Leakage was not measured at SS.
+The figures come from the whole sign-off of run 44 in the 937.5 ps
+configuration, with the workload run at 0.9375 ns. At 1066.7 MHz the worst drop
+on ``VDD`` lies at ``u_bank[3].u_ram`` and the worst on ``VSS`` at the output
+buffer of ``pt_out_data[88]`` (``output1033``) on the east edge. The power is
+the workload's activity at TT. It counts the SRAMs both by their Liberty tables
+and at their full-clock figure above, so it is an upper estimate. Leakage was
+not measured at SS. Release 1.2 took 73.3 mW at 1.0 GHz, with a static drop of
+1.69% on each rail, in the whole sign-off of run 40.
 
 Hand-off files
 --------------
