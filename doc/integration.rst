@@ -272,35 +272,49 @@ Hand-off files
 --------------
 
 The release gives GDS, LEF, Liberty models at SS and FF, the final netlist,
-SPEF, SDCs and the scan chain list. doc/release.rst lists each
-file of release 1.1 with its size, checksum, the check that covers it, that
-check's result and the run and commit that made it, and doc/release-1.2.rst
-those of release 1.2. ``make views`` builds release 1.1's into build/flow/views
-and ``make eco-views`` release 1.2's into build/eco/views. The two Liberty models
-and the four SDCs of each release are also committed, release 1.1's under
-views/ and release 1.2's under views/1.2, with the LEF, which both releases
-share byte for byte, under views/. Every whole sign-off of each configuration
-checks that the build gives them again. Release 1.2's chain list has one more
-flop in chain 5 and in chain 7.
+SPEF, SDCs, the scan chain list and the spare cell list. The GDS, LEF, netlist,
+SPEF and both lists serve both grades. The Liberty models and the SDCs are
+written for a ``core_clk`` period, so each grade has its own, committed as
+``make views`` builds them:
 
-The SDCs of the release stand alone, one for each mode and corner. Each gives
-the clocks, uncertainties, derates, drivers and loads, the case analysis of its
-mode, and each exception with its reason. Its clocks are propagated, and each
+=============== ============================================================ ==========
+Folder          Files                                                        Grade
+=============== ============================================================ ==========
+views/1.3/1067  Liberty at SS and FF (``ulverston_crf_slow.lib``,            1066.7 MHz
+                ``ulverston_crf_fast.lib``) and the SDC of each mode and
+                corner (``ulverston_crf_func_slow.sdc`` and the like)
+views/1.3/1000  The same files                                               1.0 GHz
+views/1.3       The spare cell list, ``ulverston_crf_spare_cells.tsv``       both
+views           The LEF, ``ulverston_crf.lef``, unchanged from release 1.1   both
+=============== ============================================================ ==========
+
+Every whole sign-off of either grade checks that the build gives the committed
+files again. The file list of release 1.3 (Ulverston-CRF release 1.3 files),
+which ``make release`` writes, gives each file of the release with its size,
+checksum, the check that covers it and that check's result, for each grade.
+Earlier releases have file lists of their own, and their committed views stay
+under views/ (release 1.1) and views/1.2.
+
+The SDCs stand alone, one for each mode and corner, but for the period. Each
+gives the clocks, uncertainties, derates, drivers and loads, the case analysis
+of its mode, and each exception with its reason. The ``func`` files take the
+``core_clk`` period from the environment variable ``CORE_PERIOD_PS`` and stop
+with an error where it is not set, so set it to 937.5 for the 1066.7 MHz grade
+or to 1000 for 1.0 GHz before you read them. For the same reason the two
+grades' folders hold the same SDC text. The clocks are propagated, and each
 port delay is a number that holds the tree's arrival at the register nearest
 the tree's mean at that corner, so the SS and FF files of a mode differ in
-their port delays. Read the file of the corner you time. A plain OpenSTA
-session reads each with no warning, and its slack on the final netlist and
-SPEF agrees with the sign-off's within 1 ps (``make handoff-sdc-check``,
-runs/views.rst).
+their port delays. Read the file of the corner you time. ``make
+handoff-sdc-check`` reads each file in a plain OpenSTA session with the final
+netlist and SPEF, and compares its slack with the sign-off of its grade.
 
-The Liberty models are written from the routed layout, one corner a session,
-from the constraints without the driving cells. Their arcs were compared with
-flat timing of the netlist and SPEF at SS and at FF (``make liberty-check``),
-with the largest differences in runs/views.rst. Derate the block's delay arcs
-in them as you derate your own cells (5% early and late), and leave its setup
-and hold tables as they are, because the tables carry the block's derates
-already and the delays do not. The models have no arcs for the inputs that
-nothing reads (``apb_paddr[1:0]``, ``apb_penable``).
+The Liberty models are written from the routed layout, one grade and corner a
+session, from the constraints without the driving cells. ``make liberty-check``
+compares their arcs with flat timing of the netlist and SPEF at SS and at FF.
+Derate the block's delay arcs in them as you derate your own cells (5% early
+and late), and leave its setup and hold tables as they are, because the tables
+carry the block's derates already and the delays do not. The models have no
+arcs for the inputs that nothing reads (``apb_paddr[1:0]``, ``apb_penable``).
 
 Spare cells
 -----------
