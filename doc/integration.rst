@@ -319,14 +319,15 @@ arcs for the inputs that nothing reads (``apb_paddr[1:0]``, ``apb_penable``).
 Spare cells
 -----------
 
-Layouts after release 1.2 carry 812 spare cells in 71 groups for metal-only
+Release 1.3's layout carries 812 spare cells in 71 groups for metal-only
 changes. 63 groups lie on a lattice of 11 columns by 7 rows over the
-standard-cell rows, 23.2 um apart east to west and 22.8 um north to south. Each of the four SRAM pin channels holds two more, at a third and two
-thirds of its height, among the hold buffers of the SRAM inputs. A lattice
-point under an SRAM, in its keep-out, or in a pin channel or the 10 um under
-it is moved to the nearest clear spot within 6 um, or left out where none is
-clear. The spares are placed after global placement and legalized with the
-other cells, so they count in the utilization.
+standard-cell rows, 23.2 um apart east to west and 22.8 um north to south. Each
+of the four SRAM pin channels holds two more, at a third and two thirds of its
+height, among the hold buffers of the SRAM inputs. A lattice point under an
+SRAM, in its keep-out, or in a pin channel or the 10 um under it is moved to the
+nearest clear spot within 6 um, or left out where none is clear. The spares are
+placed after global placement and legalized with the other cells, so they count
+in the utilization.
 
 =========== ======================================================================== =====
 Group       Cells (RVT)                                                              Count
@@ -345,12 +346,13 @@ is locked in place from the repair after placement on.
 Each spare flop is clocked from the nearest ungated leaf of ``core_clk``, takes
 ``scan_en`` at SE, and is stitched by its place into one of chains 0 to 6, so
 it shifts with the flops around it and holds 0 in functional mode. The chain
-list gives its position like any other flop's.
+list gives its position like any other flop's, and the table in Scan gives the
+count in each chain.
 
-In the layout of the committed list, every flop of the design lies within
-17.8 um of the centre of a group, and every flop in a pin channel within 12.7
-um (``make spare-cells``). Distances run between cell centres, and a group's
-centre is the mean of its cells' centres.
+In run 44 every flop of the design lies within 17.8 um of the centre of a group,
+and every flop in a pin channel within 12.7 um (``make spare-cells``). Distances
+run between cell centres, and a group's centre is the mean of its cells'
+centres.
 
 To make a change on metal and via layers alone:
 
@@ -364,8 +366,8 @@ To make a change on metal and via layers alone:
    is inverted. QN also drives the next flop's SI, so the chain, its clock and
    its scan enable stay as they are.
 
-The list is views/ulverston_crf_spares.tsv, one line a cell, with these
-tab-separated columns:
+The list is views/1.3/ulverston_crf_spare_cells.tsv, one line a cell, with
+these tab-separated columns:
 
 =========== ====================================================================
 Column      Content
@@ -398,11 +400,11 @@ Known limits
   flops inside the block drive and capture every SRAM pin.
 - The kit gives one set of extraction rules, so the SS and FF parasitics, and
   the SPEF files of both corners, are the same extraction.
-- The block has 77,217 placed cells (94,008 in release 1.0), against the
-  plan's estimate of about 50,000 and under the specification's ceiling of
-  100,000. The outline was fixed at freeze, so this costs utilization (53.5%
-  with the SRAMs), not area.
+- The block has 80,615 placed cells in run 44 (77,217 in release 1.1 and
+  94,008 in release 1.0), against the plan's estimate of about 50,000 and under
+  the specification's ceiling of 100,000. The outline was fixed at freeze, so
+  this costs utilization (54.1% with the SRAMs), not area.
 - Only the ``func`` and ``shift`` modes are timed. Capture at speed is not.
-- The layout has no spare cells. Release 1.2 was made on release 1.1's base
-  layers with new cells in sites freed from fill, so a functional fix after
-  tape-out needs new base layers, not a metal-only change.
+- A metal-only change can use only the spare cells (see Spare cells). A fix
+  that needs more cells in one place than the nearby groups hold, or a cell
+  that no group has, needs new base layers.
