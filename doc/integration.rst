@@ -88,7 +88,8 @@ Clock        SS (ps)      FF (ps)
 
 The figures are the mean arrivals at the registers in the whole sign-off of run
 44 in the 937.5 ps configuration, whose tree has 30.8 ps of skew at SS. Both
-grades share the tree. The Liberty models carry the same delays inside their
+grades share the tree. The whole sign-off of run 44 in the 1.0 GHz configuration
+gives the same arrivals. The Liberty models carry the same delays inside their
 clock-to-output and setup and hold arcs. Balance the SoC's tree so that the
 registers at the far end of each port are clocked the insertion delay later than
 the block's clock pin, at each corner. The SoC then sees the budgets in the
@@ -249,24 +250,24 @@ scaled with the clock). That 3% is the block's share. Drops in the bumps, the
 package and the SoC grid above the feed points add to it, so the SoC must keep
 its own drop to those points within the rest of its budget.
 
-=========================== ========================= =====
-Figure                      1066.7 MHz                Limit
-=========================== ========================= =====
-Static drop on ``VDD``      1.81% (12.7 mV)           3%
-Static drop on ``VSS``      2.07% (14.5 mV)           3%
-Power on the workload, TT   78.9 mW                   none
-Of which in the SRAMs       51.4 mW                   none
-Leakage at TT               1.35 mW                   none
-=========================== ========================= =====
+=========================== ========================= ========================= =====
+Figure                      1066.7 MHz                1.0 GHz                   Limit
+=========================== ========================= ========================= =====
+Static drop on ``VDD``      1.81% (12.7 mV)           1.70% (11.9 mV)           3%
+Static drop on ``VSS``      2.07% (14.5 mV)           1.94% (13.6 mV)           3%
+Power on the workload, TT   78.9 mW                   74.3 mW                   none
+Of which in the SRAMs       51.4 mW                   48.3 mW                   none
+Leakage at TT               1.35 mW                   1.35 mW                   none
+=========================== ========================= ========================= =====
 
-The figures come from the whole sign-off of run 44 in the 937.5 ps
-configuration, with the workload run at 0.9375 ns. At 1066.7 MHz the worst drop
-on ``VDD`` lies at ``u_bank[3].u_ram`` and the worst on ``VSS`` at the output
-buffer of ``pt_out_data[88]`` (``output1033``) on the east edge. The power is
-the workload's activity at TT. It counts the SRAMs both by their Liberty tables
-and at their full-clock figure above, so it is an upper estimate. Leakage was
-not measured at SS. Release 1.2 took 73.3 mW at 1.0 GHz, with a static drop of
-1.69% on each rail, in the whole sign-off of run 40.
+The figures come from the whole sign-offs of run 44, one in each grade's
+configuration, with the workload run at that grade's clock. In both grades the
+worst drop on ``VDD`` lies at ``u_bank[3].u_ram`` and the worst on ``VSS`` at
+the output buffer of ``pt_out_data[88]`` (``output1033``) on the east edge. The
+power is the workload's activity at TT. It counts the SRAMs both by their
+Liberty tables and at their full-clock figure above, so it is an upper estimate.
+Leakage was not measured at SS. Release 1.2 took 73.3 mW at 1.0 GHz, with a
+static drop of 1.69% on each rail, in the whole sign-off of run 40.
 
 Hand-off files
 --------------
