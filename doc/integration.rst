@@ -102,8 +102,7 @@ at SS and 143.8 ps at FF for ``core_clk`` and 106.1 and 62.5 ps for ``pclk``,
 ``core_clk`` arrives 4.6 ps earlier at SS and 2.7 ps earlier at FF, and ``pclk``
 2.8 ps earlier at SS and 1.3 ps earlier at FF. Clock the SoC's registers at the
 block's ports earlier by the same amounts, at both instances. Release 1.2 kept
-release 1.1's tree, and release 1.1's ``core_clk`` arrived 18.3 ps later at SS
-than release 1.0's.
+release 1.1's tree.
 
 Resets
 ------
@@ -221,8 +220,9 @@ spare flops (see Spare cells), which are stitched by their place like any other
 flop. The layout flow writes the chain list (chain, clock, position, instance),
 and the release gives it as ulverston_crf_scan_chains.tsv. The table is read
 from the chain list of run 44. A shift of every chain through the final netlist
-is one of the release's checks (``make scan-shift``). Release 1.2's chains held
-18,716 flops with other ends, and release 1.1's held 18,714.
+is one of the release's checks (``make scan-shift``). The chains of release 1.2
+(run 40) held 18,716 flops with other ends, and those of release 1.1 (run 38)
+18,714.
 
 Power
 -----
@@ -401,9 +401,9 @@ Known limits
   flops inside the block drive and capture every SRAM pin.
 - The kit gives one set of extraction rules, so the SS and FF parasitics, and
   the SPEF files of both corners, are the same extraction.
-- The block has 80,615 placed cells in run 44 (77,217 in release 1.1 and
-  94,008 in release 1.0), against the plan's estimate of about 50,000 and under
-  the specification's ceiling of 100,000. The outline was fixed at freeze, so
+- The block has 80,615 placed cells in run 44 (77,217 in release 1.1's run
+  38), against the plan's estimate of about 50,000 and under the
+  specification's ceiling of 100,000. The outline was fixed at freeze, so
   this costs utilization (54.1% with the SRAMs), not area.
 - Only the ``func`` and ``shift`` modes are timed. Capture at speed is not.
 - A metal-only change can use only the spare cells (see Spare cells). A fix
