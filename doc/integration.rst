@@ -1,16 +1,23 @@
 Ulverston-CRF integration
 =========================
 
-Ulverston-CRF is one flat hard block, ``ulverston_crf``, on ASAP7 at 1.0 GHz at
-the slow corner (SS, 0.63 V, 100 C). It reads boxes of an RGB888 frame from
-memory through the NoC, resizes and normalizes them in three lanes, and streams
-INT8 planar rows to an NPU DMA port. A 288-bit bus from the ISP to the encoder
+Ulverston-CRF is one flat hard block, ``ulverston_crf``, on ASAP7. It comes in
+two speed grades from one layout, 1066.7 MHz and 1.0 GHz, each closed at the
+slow corner (SS, 0.63 V, 100 C). It reads boxes of an RGB888 frame from memory
+through the NoC, resizes and normalizes them in three lanes, and streams INT8
+planar rows to an NPU DMA port. A 288-bit bus from the ISP to the encoder
 passes through it from west to east. The SoC carries two instances, one for
-each NPU cluster. The ports and registers are specified in doc/interface.rst,
-and the design in doc/specification.rst. From release 1.2, FORMAT.OUT_UNSIGNED
-at offset 0x054 makes the stream carry UINT8 samples with a zero point of 128,
-for an NPU that takes them. Software finds the register by writing 1 and
-reading it back, because release 1.1 reads 0 there.
+each NPU cluster. The ports and registers are specified in the interface
+specification, and the design in the specification. FORMAT.OUT_UNSIGNED at
+offset 0x054 makes the stream carry UINT8 samples with a zero point of 128, for
+an NPU that takes them. Software finds the register by writing 1 and reading it
+back, because release 1.1 reads 0 there.
+
+Release 1.3 is a new layout of the block (run 44), in release 1.2's outline and
+with its pins, and adds the 1066.7 MHz grade and spare cells for metal-only
+changes. Its function is release 1.2's. Release 1.2 added FORMAT as a
+functional ECO on release 1.1's layout, and release 1.1 added the register
+clock gates.
 
 Placing the block
 -----------------
@@ -49,51 +56,53 @@ of the box store, and the clocks, resets and scan pins east of it.
 Clocks
 ------
 
-============ =========== ===================================================================
-Clock        Period      Source and relation
-============ =========== ===================================================================
-``core_clk`` 1.000 ns    The NoC clock, one eighth of the LPDDR5X rate (8000 MT/s). The NoC
-                         router on the north edge and the NPU DMA port on the east edge
-                         must run on the same clock.
-``pclk``     5.000 ns    The APB clock, asynchronous to ``core_clk`` at any phase
-(shift)      10.000 ns   Both clocks during scan shift
-============ =========== ===================================================================
+============ ============ =========== ==================================================
+Clock        1066.7 MHz   1.0 GHz     Source and relation
+============ ============ =========== ==================================================
+``core_clk`` 0.9375 ns    1.000 ns    The NoC clock, one eighth of the LPDDR5X rate
+                                      (8533 or 8000 MT/s). The NoC router on the north
+                                      edge and the NPU DMA port on the east edge must
+                                      run on the same clock.
+``pclk``     5.000 ns     5.000 ns    The APB clock, asynchronous to ``core_clk`` at
+                                      any phase
+(shift)      10.000 ns    10.000 ns   Both clocks during scan shift
+============ ============ =========== ==================================================
+
+Both grades are the same GDS, LEF and netlist. They differ in the ``core_clk``
+period that the sign-off, the timing views and the constraints use, so take the
+files of your SoC's bin (see Hand-off files).
 
 The AXI4 read port and the AXI4-Stream port are synchronous to ``core_clk``, and
 the APB port and ``irq`` to ``pclk``. The block handles every crossing between
-the two clocks itself. It gates the clocks of idle lanes inside, and from
-release 1.1 the clocks of its register groups that share an enable (1,780
-integrated clock gates in all), so you supply ungated clocks. Port delays count from the mean arrival of the clock at the
-block's registers, which is the block's insertion delay:
+the two clocks itself. It gates the clocks of idle lanes inside, and the clocks
+of its register groups that share an enable (1,780 integrated clock gates in
+all), so you supply ungated clocks. Port delays count from the mean arrival of
+the clock at the block's registers, which is the block's insertion delay:
 
-============ ============ ============ ===========================================
-Clock        SS (ps)      FF (ps)      Source
-============ ============ ============ ===========================================
-``core_clk`` 246.2        143.8        Mean arrival at the registers, sign-off
-``pclk``     106.0        62.5         Mean arrival at the registers, sign-off
-============ ============ ============ ===========================================
+============ ============ ============
+Clock        SS (ps)      FF (ps)
+============ ============ ============
+``core_clk`` 241.6        141.1
+``pclk``     103.3        61.2
+============ ============ ============
 
-The Liberty models of the release carry the same delays inside their
+The figures are the mean arrivals at the registers in the whole sign-off of run
+44 in the 937.5 ps configuration, whose tree has 30.8 ps of skew at SS. Both
+grades share the tree. The whole sign-off of run 44 in the 1.0 GHz configuration
+gives the same arrivals. The Liberty models carry the same delays inside their
 clock-to-output and setup and hold arcs. Balance the SoC's tree so that the
-registers at the far end of each port are clocked the insertion delay later
-than the block's clock pin, at each corner. The SoC then sees the budgets in
-the table of Port budgets as they stand. A register clocked earlier or later
-moves the difference from one side of the path to the other. The figures come
-from the release run of release 1.1, the seventh whole sign-off
-(runs/signoff-seventh.rst), on the layout of run 38, whose tree has 35.8 ps of
-skew at SS.
+registers at the far end of each port are clocked the insertion delay later than
+the block's clock pin, at each corner. The SoC then sees the budgets in the
+table of Port budgets as they stand. A register clocked earlier or later moves
+the difference from one side of the path to the other.
 
-Release 1.2 keeps release 1.1's tree. Its two new registers are sinks of ungated
-leaves, and the mean arrivals moved by less than 0.05 ps (246.2 and 143.8 ps for
-``core_clk``, 106.1 and 62.5 ps for ``pclk``, in the ECO's whole sign-off,
-runs/eco-format.rst), so a floorplan balanced to release 1.1 needs no change.
-
-Release 1.1 moves the insertion delay of ``core_clk``. It was 227.9 ps at SS and
-133.5 ps at FF in release 1.0, so it grew by 18.3 ps (8.0%) at SS and by 10.3 ps
-(7.7%) at FF, because most registers are now clocked through a gate. The
-insertion delay of ``pclk`` moved by less than 1 ps. If your floorplan was
-balanced to release 1.0, delay the SoC's ``core_clk`` registers at the block's
-ports by the difference, at both instances.
+The tree of release 1.3 is new, so a floorplan balanced to release 1.2 must be
+balanced again. Against release 1.2 (run 40), whose mean arrivals were 246.2 ps
+at SS and 143.8 ps at FF for ``core_clk`` and 106.1 and 62.5 ps for ``pclk``,
+``core_clk`` arrives 4.6 ps earlier at SS and 2.7 ps earlier at FF, and ``pclk``
+2.8 ps earlier at SS and 1.3 ps earlier at FF. Clock the SoC's registers at the
+block's ports earlier by the same amounts, at both instances. Release 1.2 kept
+release 1.1's tree.
 
 Resets
 ------
@@ -139,17 +148,19 @@ South       ``scan_*``                   2,500 in shift only      10
 
 A path through a port belongs to two owners. The block owns the part from its
 clock pin, through its tree and its register, to the pin, and the SoC owns the
-rest, from the pin to the register at the far end and that register's clock.
-The budget is the part of the clock period that the SoC may use outside the
-block, counted from the block's mean clock arrival. It holds in both modes for
-every functional port, with 28 ps of setup uncertainty on ``core_clk`` and 150
-ps on ``pclk`` and 8 ps of hold uncertainty taken by the block. The inputs are
-timed with a BUFx4 driver and the clocks with a BUFx8 driver (ASAP7, RVT), and
-the outputs with the loads in the table. The block's own share of each period
-is derived in the specification, Port budgets. The resets are bounded to one
-core period inside the block and have no input delay budget. For hold, the
-block needs nothing outside: a path from a port to its register meets hold
-with an input delay of 0 ps at the mean arrival.
+rest, from the pin to the register at the far end and that register's clock. The
+budget is the part of the clock period that the SoC may use outside the block,
+counted from the block's mean clock arrival. It holds in both modes for every
+functional port, with 28 ps of setup uncertainty on ``core_clk`` and 150 ps on
+``pclk`` and 8 ps of hold uncertainty taken by the block. The inputs are timed
+with a BUFx4 driver and the clocks with a BUFx8 driver (ASAP7, RVT), and the
+outputs with the loads in the table. The budgets are the same number of
+picoseconds in both grades, so the block's own share of each ``core_clk`` path
+is 62.5 ps smaller at 1066.7 MHz. The shares are derived in the specification,
+Port budgets. The resets are bounded to one core period inside the block and
+have no input delay budget. For hold, the block needs nothing outside: a path
+from a port to its register meets hold with an input delay of 0 ps at the mean
+arrival.
 
 The AXI4 read port has no ID, cache, protection, lock or QoS signals. Every
 burst uses one ID, so the NoC must return read data in the order of the
@@ -180,31 +191,38 @@ asynchronous reset.
 ======================== =============== =============== ===========================================
 Mode                     ``scan_mode``   ``scan_en``     Clocks
 ======================== =============== =============== ===========================================
-Functional (``func``)    0               0               ``core_clk`` 1.0 GHz, ``pclk`` 200 MHz
+Functional (``func``)    0               0               ``core_clk`` at the grade's period,
+                                                         ``pclk`` 200 MHz
 Scan shift (``shift``)   1               1               Both at 100 MHz
 ======================== =============== =============== ===========================================
 
-``scan_mode`` bypasses the reset synchronizers, so ``core_rst_n`` and ``presetn``
-act directly from the pins in test, and it enables ``scan_out``, which is 0
-while ``scan_mode`` is 0. ``scan_en`` is also the test enable of the lanes'
-clock gates and of the 1,777 register clock gates that synthesis inserts, so
-every gate is open while a chain shifts. Only these two modes are timed.
+``scan_mode`` bypasses the reset synchronizers, so ``core_rst_n`` and
+``presetn`` act directly from the pins in test, and it enables ``scan_out``,
+which is 0 while ``scan_mode`` is 0. ``scan_en`` is also the test enable of the
+lanes' clock gates and of the 1,777 register clock gates that synthesis inserts,
+so every gate is open while a chain shifts. Only these two modes are timed.
 
-======= ============ ======= ===========================================
-Chain   Clock        Flops   Ends at
-======= ============ ======= ===========================================
-0       ``core_clk`` 2,601   ``u_fill.near_ok_q[3]``
-1 to 6  ``core_clk`` 2,602   one register each, in the chain list
-7       ``pclk``     501     ``u_cdc.u_commit.u_ack_sync.sync_q``
-======= ============ ======= ===========================================
+======= ============ ======= ====== ===========================================
+Chain   Clock        Flops   Spares Ends at
+======= ============ ======= ====== ===========================================
+0       ``core_clk`` 2,611   13     ``u_fill.product_q[24]``
+1       ``core_clk`` 2,611   6      ``u_box_store.rd_q[20]``
+2       ``core_clk`` 2,611   10     ``u_seq.sort_key_q[55][12]``
+3       ``core_clk`` 2,611   6      ``u_seq.sort_valid_q[6]``
+4       ``core_clk`` 2,611   6      ``u_seq.sort_key_q[12][17]``
+5       ``core_clk`` 2,611   12     ``u_out.table_q[1][7]``
+6       ``core_clk`` 2,611   10     ``u_stream.out_user_q[0]``
+7       ``pclk``     502     0      ``u_regs.prdata_q[8]``
+======= ============ ======= ====== ===========================================
 
-In release 1.2 chain 5 has 2,603 flops and chain 7 has 502, because each takes
-one of the ECO's two registers, so its chains hold 18,716 flops. The ends of the
-chains do not change. In release 1.1 the chains hold 18,714 flops. The layout
-flow writes the chain list (chain,
-clock, position, instance), and the release gives it as
-ulverston_crf_scan_chains.tsv. A shift of every chain through the final
-netlist is one of the release's checks (``make scan-shift``).
+The chains hold 18,779 flops: the 18,716 scan flops of the design and the 63
+spare flops (see Spare cells), which are stitched by their place like any other
+flop. The layout flow writes the chain list (chain, clock, position, instance),
+and the release gives it as ulverston_crf_scan_chains.tsv. The table is read
+from the chain list of run 44. A shift of every chain through the final netlist
+is one of the release's checks (``make scan-shift``). The chains of release 1.2
+(run 40) held 18,716 flops with other ends, and those of release 1.1 (run 38)
+18,714.
 
 Power
 -----
@@ -227,75 +245,90 @@ The M9 straps run north to south over the whole height, and the M8 straps
 east to west. Feed the supply from bumps on a 50 um pitch for each rail, on
 the M9 straps. The block's static IR drop is judged at 3% of the supply on each
 rail, from points on its M9 straps under 16 um pads on that pitch, with each
-SRAM taken as 2 mW at full clock. That 3% is the block's share. Drops in the
-bumps, the package and the SoC grid above the feed points add to it, so the
-SoC must keep its own drop to those points within the rest of its budget.
+SRAM at full clock taken as 2 mW at 1.0 GHz and 2.134 mW at 1066.7 MHz (2 mW
+scaled with the clock). That 3% is the block's share. Drops in the bumps, the
+package and the SoC grid above the feed points add to it, so the SoC must keep
+its own drop to those points within the rest of its budget.
 
-=========================== ============================================ =================
-Figure                      Value                                        Limit
-=========================== ============================================ =================
-Static drop on ``VDD``      1.69% (11.8 mV)                              3%
-Static drop on ``VSS``      1.69% (11.8 mV)                              3%
-Power on the workload, TT   73.3 mW, of which 48.3 mW in the SRAMs       none
-Leakage at TT               1.3 mW                                       none
-=========================== ============================================ =================
+=========================== ========================= ========================= =====
+Figure                      1066.7 MHz                1.0 GHz                   Limit
+=========================== ========================= ========================= =====
+Static drop on ``VDD``      1.81% (12.7 mV)           1.70% (11.9 mV)           3%
+Static drop on ``VSS``      2.07% (14.5 mV)           1.94% (13.6 mV)           3%
+Power on the workload, TT   78.9 mW                   74.3 mW                   none
+Of which in the SRAMs       51.4 mW                   48.3 mW                   none
+Leakage at TT               1.35 mW                   1.35 mW                   none
+=========================== ========================= ========================= =====
 
-The figures come from the release run of release 1.1
-(runs/signoff-seventh.rst). Release 1.2's ECO moved the power on the workload
-from 73.304 to 73.312 mW and left the static drop at 1.69% on each rail
-(runs/eco-format.rst). The power is the workload's activity at TT. It
-counts the SRAMs both by their Liberty tables (28.3 mW) and by the 2 mW each
-above, so it is an upper estimate. Counted once, by their tables, the block
-takes 53.3 mW: 10.3 mW in the flops, 7.6 mW in the clock tree and its gates,
-7.1 mW in the other logic and 28.3 mW in the SRAMs (``make power-groups``,
-runs/clock-gating.rst). Release 1.0 took 66.6 mW counted so, of which 38.2 mW
-in the standard cells against 25.0 mW now. Leakage was not measured at SS.
+The figures come from the whole sign-offs of run 44, one in each grade's
+configuration, with the workload run at that grade's clock. In both grades the
+worst drop on ``VDD`` lies at ``u_bank[3].u_ram`` and the worst on ``VSS`` at
+the output buffer of ``pt_out_data[88]`` (``output1033``) on the east edge. The
+power is the workload's activity at TT. It counts the SRAMs both by their
+Liberty tables and at their full-clock figure above, so it is an upper estimate.
+Leakage was not measured at SS. Release 1.2 took 73.3 mW at 1.0 GHz, with a
+static drop of 1.69% on each rail, in the whole sign-off of run 40.
 
 Hand-off files
 --------------
 
 The release gives GDS, LEF, Liberty models at SS and FF, the final netlist,
-SPEF, SDCs and the scan chain list. doc/release.rst lists each
-file of release 1.1 with its size, checksum, the check that covers it, that
-check's result and the run and commit that made it, and doc/release-1.2.rst
-those of release 1.2. ``make views`` builds release 1.1's into build/flow/views
-and ``make eco-views`` release 1.2's into build/eco/views. The two Liberty models
-and the four SDCs of each release are also committed, release 1.1's under
-views/ and release 1.2's under views/1.2, with the LEF, which both releases
-share byte for byte, under views/. Every whole sign-off of each configuration
-checks that the build gives them again. Release 1.2's chain list has one more
-flop in chain 5 and in chain 7.
+SPEF, SDCs, the scan chain list and the spare cell list. The GDS, LEF, netlist,
+SPEF and both lists serve both grades. The Liberty models and the SDCs are
+written for a ``core_clk`` period, so each grade has its own, committed as
+``make views`` builds them:
 
-The SDCs of the release stand alone, one for each mode and corner. Each gives
-the clocks, uncertainties, derates, drivers and loads, the case analysis of its
-mode, and each exception with its reason. Its clocks are propagated, and each
+=============== ============================================================ ==========
+Folder          Files                                                        Grade
+=============== ============================================================ ==========
+views/1.3/1067  Liberty at SS and FF (``ulverston_crf_slow.lib``,            1066.7 MHz
+                ``ulverston_crf_fast.lib``) and the SDC of each mode and
+                corner (``ulverston_crf_func_slow.sdc`` and the like)
+views/1.3/1000  The same files                                               1.0 GHz
+views/1.3       The spare cell list, ``ulverston_crf_spare_cells.tsv``       both
+views           The LEF, ``ulverston_crf.lef``, unchanged from release 1.1   both
+=============== ============================================================ ==========
+
+Every whole sign-off of either grade checks that the build gives the committed
+files again. The file list of release 1.3 (Ulverston-CRF release 1.3 files),
+which ``make release`` writes, gives each file of the release with its size,
+checksum, the check that covers it and that check's result, for each grade.
+Earlier releases have file lists of their own, and their committed views stay
+under views/ (release 1.1) and views/1.2.
+
+The SDCs stand alone, one for each mode and corner, but for the period. Each
+gives the clocks, uncertainties, derates, drivers and loads, the case analysis
+of its mode, and each exception with its reason. The ``func`` files take the
+``core_clk`` period from the environment variable ``CORE_PERIOD_PS`` and stop
+with an error where it is not set, so set it to 937.5 for the 1066.7 MHz grade
+or to 1000 for 1.0 GHz before you read them. For the same reason the two
+grades' folders hold the same SDC text. The clocks are propagated, and each
 port delay is a number that holds the tree's arrival at the register nearest
 the tree's mean at that corner, so the SS and FF files of a mode differ in
-their port delays. Read the file of the corner you time. A plain OpenSTA
-session reads each with no warning, and its slack on the final netlist and
-SPEF agrees with the sign-off's within 1 ps (``make handoff-sdc-check``,
-runs/views.rst).
+their port delays. Read the file of the corner you time. ``make
+handoff-sdc-check`` reads each file in a plain OpenSTA session with the final
+netlist and SPEF, and compares its slack with the sign-off of its grade.
 
-The Liberty models are written from the routed layout, one corner a session,
-from the constraints without the driving cells. Their arcs were compared with
-flat timing of the netlist and SPEF at SS and at FF (``make liberty-check``),
-with the largest differences in runs/views.rst. Derate the block's delay arcs
-in them as you derate your own cells (5% early and late), and leave its setup
-and hold tables as they are, because the tables carry the block's derates
-already and the delays do not. The models have no arcs for the inputs that
-nothing reads (``apb_paddr[1:0]``, ``apb_penable``).
+The Liberty models are written from the routed layout, one grade and corner a
+session, from the constraints without the driving cells. ``make liberty-check``
+compares their arcs with flat timing of the netlist and SPEF at SS and at FF.
+Derate the block's delay arcs in them as you derate your own cells (5% early
+and late), and leave its setup and hold tables as they are, because the tables
+carry the block's derates already and the delays do not. The models have no
+arcs for the inputs that nothing reads (``apb_paddr[1:0]``, ``apb_penable``).
 
 Spare cells
 -----------
 
-Layouts after release 1.2 carry 812 spare cells in 71 groups for metal-only
+Release 1.3's layout carries 812 spare cells in 71 groups for metal-only
 changes. 63 groups lie on a lattice of 11 columns by 7 rows over the
-standard-cell rows, 23.2 um apart east to west and 22.8 um north to south. Each of the four SRAM pin channels holds two more, at a third and two
-thirds of its height, among the hold buffers of the SRAM inputs. A lattice
-point under an SRAM, in its keep-out, or in a pin channel or the 10 um under
-it is moved to the nearest clear spot within 6 um, or left out where none is
-clear. The spares are placed after global placement and legalized with the
-other cells, so they count in the utilization.
+standard-cell rows, 23.2 um apart east to west and 22.8 um north to south. Each
+of the four SRAM pin channels holds two more, at a third and two thirds of its
+height, among the hold buffers of the SRAM inputs. A lattice point under an
+SRAM, in its keep-out, or in a pin channel or the 10 um under it is moved to the
+nearest clear spot within 6 um, or left out where none is clear. The spares are
+placed after global placement and legalized with the other cells, so they count
+in the utilization.
 
 =========== ======================================================================== =====
 Group       Cells (RVT)                                                              Count
@@ -314,12 +347,13 @@ is locked in place from the repair after placement on.
 Each spare flop is clocked from the nearest ungated leaf of ``core_clk``, takes
 ``scan_en`` at SE, and is stitched by its place into one of chains 0 to 6, so
 it shifts with the flops around it and holds 0 in functional mode. The chain
-list gives its position like any other flop's.
+list gives its position like any other flop's, and the table in Scan gives the
+count in each chain.
 
-In the layout of the committed list, every flop of the design lies within
-17.8 um of the centre of a group, and every flop in a pin channel within 12.7
-um (``make spare-cells``). Distances run between cell centres, and a group's
-centre is the mean of its cells' centres.
+In run 44 every flop of the design lies within 17.8 um of the centre of a group,
+and every flop in a pin channel within 12.7 um (``make spare-cells``). Distances
+run between cell centres, and a group's centre is the mean of its cells'
+centres.
 
 To make a change on metal and via layers alone:
 
@@ -333,8 +367,8 @@ To make a change on metal and via layers alone:
    is inverted. QN also drives the next flop's SI, so the chain, its clock and
    its scan enable stay as they are.
 
-The list is views/ulverston_crf_spares.tsv, one line a cell, with these
-tab-separated columns:
+The list is views/1.3/ulverston_crf_spare_cells.tsv, one line a cell, with
+these tab-separated columns:
 
 =========== ====================================================================
 Column      Content
@@ -367,11 +401,11 @@ Known limits
   flops inside the block drive and capture every SRAM pin.
 - The kit gives one set of extraction rules, so the SS and FF parasitics, and
   the SPEF files of both corners, are the same extraction.
-- The block has 77,217 placed cells (94,008 in release 1.0), against the
-  plan's estimate of about 50,000 and under the specification's ceiling of
-  100,000. The outline was fixed at freeze, so this costs utilization (53.5%
-  with the SRAMs), not area.
+- The block has 80,615 placed cells in run 44 (77,217 in release 1.1's run
+  38), against the plan's estimate of about 50,000 and under the
+  specification's ceiling of 100,000. The outline was fixed at freeze, so
+  this costs utilization (54.1% with the SRAMs), not area.
 - Only the ``func`` and ``shift`` modes are timed. Capture at speed is not.
-- The layout has no spare cells. Release 1.2 was made on release 1.1's base
-  layers with new cells in sites freed from fill, so a functional fix after
-  tape-out needs new base layers, not a metal-only change.
+- A metal-only change can use only the spare cells (see Spare cells). A fix
+  that needs more cells in one place than the nearby groups hold, or a cell
+  that no group has, needs new base layers.
