@@ -28,7 +28,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.
 	@cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	@echo "synthesis: $(TOP), LANES=$(LANES), $(words $(RTL_FILES)) sources"
 	SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) \
-	SYNTH_SOURCES="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(abspath constraints/func.sdc) \
+	SYNTH_SOURCES="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(abspath constraints/func.sdc) CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
 	SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
