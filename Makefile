@@ -6,8 +6,11 @@ CONFIG := signoff/ulverston_crf.toml
 CONFIG_1067 := signoff/ulverston_crf_1067.toml
 JOBS ?= 8
 
-# The layout is built for the 1066.7 MHz grade and signed off at both core periods
-export CORE_PERIOD_PS ?= 937.5
+# The layout is built for the 1066.7 MHz grade and signed off at both core periods.
+# FLOW_PERIOD_PS is the layout's own, fixed; CORE_PERIOD_PS is the period that a check
+# reads, and changing it never rebuilds the layout.
+FLOW_PERIOD_PS := 937.5
+export CORE_PERIOD_PS ?= $(FLOW_PERIOD_PS)
 
 include tools/tools.mk
 include flow/flow.mk
@@ -124,16 +127,16 @@ period-paths-selftest:
 	  echo "selftest: the paths passed without a SPEF file"; exit 1; fi
 	@grep "^FAIL period_paths: no file" $(PERIOD_OUT)/selftest/none.log
 
-# Release: both grades' whole sign-offs and the own checks, then each grade's release
-# bars, then the record of the hand-off files, written by this run
-RELEASE_OUT := build/signoff/release
-
+# Release: the layout and views, each grade's release run (a whole sign-off with the
+# release bars, in the grade's sign-off folder), the own checks on those runs, then the
+# record of the hand-off files, written by this run
 .PHONY: release
-release: signoff
-	$(SIGNOFF) run $(CONFIG_1067) -j 15 --release --out $(RELEASE_OUT)_1067
-	$(SIGNOFF) run $(CONFIG) -j 15 --release --out $(RELEASE_OUT)_1000
+release: flow-final views
+	$(SIGNOFF) run $(CONFIG_1067) -j 15 --release --out $(SIGNOFF_OUT_1067)
+	$(SIGNOFF) run $(CONFIG) -j 15 --release --out $(SIGNOFF_OUT_1000)
+	$(MAKE) own-checks
 	$(PYTHON3) scripts/release_manifest.py --views $(VIEWS) \
-	  $(foreach grade,$(VIEW_GRADES),--grade $(grade):$(grade):$(SIGNOFF_OUT_$(grade))/report.json:$(RELEASE_OUT)_$(grade)/report.json) \
+	  $(foreach grade,$(VIEW_GRADES),--grade $(grade):$(grade):$(SIGNOFF_OUT_$(grade))/report.json) \
 	  $(foreach check,$(OWN_CHECKS),--passed $(check)) --title "Ulverston-CRF release 1.3 files" -o doc/release-1.3.rst
 
 # Worst setup and hold paths by mode and corner, from a whole sign-off's report

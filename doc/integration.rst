@@ -296,13 +296,11 @@ checksum, the check that covers it and that check's result, for each grade.
 Earlier releases have file lists of their own, and their committed views stay
 under views/ (release 1.1) and views/1.2.
 
-The SDCs stand alone, one for each mode and corner, but for the period. Each
-gives the clocks, uncertainties, derates, drivers and loads, the case analysis
-of its mode, and each exception with its reason. The ``func`` files take the
-``core_clk`` period from the environment variable ``CORE_PERIOD_PS`` and stop
-with an error where it is not set, so set it to 937.5 for the 1066.7 MHz grade
-or to 1000 for 1.0 GHz before you read them. For the same reason the two
-grades' folders hold the same SDC text. The clocks are propagated, and each
+The SDCs stand alone, one for each grade, mode and corner. Each gives the
+clocks, uncertainties, derates, drivers and loads, the case analysis of its
+mode, and each exception with its reason. The ``func`` files give their grade's
+``core_clk`` period as a number (937.5 or 1000 ps), and the bounds of one core
+period follow it. The clocks are propagated, and each
 port delay is a number that holds the tree's arrival at the register nearest
 the tree's mean at that corner, so the SS and FF files of a mode differ in
 their port delays. Read the file of the corner you time. ``make

@@ -13,7 +13,7 @@ FLOW_COMMON := flow/config.mk@Design flow/config.mk@Libraries flow/config.mk@Run
 # The RVT clock gates without DC stay free, so that repair and the tree can size them.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*DC_* ICG*_75t_L ICG*_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage's key holds a digest of its inputs and its settings, and is rewritten only
 # when that changes, so a stage reruns only when the content of its inputs changes.
 FLOW_KEY = $(PYTHON3) flow/stage_key.py $(FLOW_KEYS)/$(1).key $(2) $(FLOW_COMMON) \
-	DONT_USE="$(FLOW_DONT_USE)" THREADS=$(FLOW_THREADS) CORE_PERIOD_PS=$(CORE_PERIOD_PS)
+	DONT_USE="$(FLOW_DONT_USE)" THREADS=$(FLOW_THREADS) CORE_PERIOD_PS=$(FLOW_PERIOD_PS)
 
 # stage name, its inputs, its sections of the settings; the stage writes RESULTS/name.odb
 define flow_stage
@@ -236,9 +236,10 @@ SIGNOFF_OUT_1000 := build/signoff/ulverston_crf
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT_$(VIEW_GRADE))
 GRADE_DIR = $(VIEWS)/$(VIEW_GRADE)
 VIEW_CHECKS := $(FLOW_WORK)/view_checks/$(VIEW_GRADE)
-HANDOFF_CHECK = CORE_PERIOD_PS=$(PERIOD_PS_$(VIEW_GRADE)) $(PYTHON3) scripts/check_handoff_sdc.py \
+# The hand-off files stand alone, so the checks read them without the period's variable.
+HANDOFF_CHECK = env -u CORE_PERIOD_PS $(PYTHON3) scripts/check_handoff_sdc.py \
 	--netlist $(VIEWS)/ulverston_crf.v --platform $(PLATFORM_DIR) --signoff $(HANDOFF_SIGNOFF)
-LIBERTY_CHECK = CORE_PERIOD_PS=$(PERIOD_PS_$(VIEW_GRADE)) $(PYTHON3) scripts/check_liberty.py \
+LIBERTY_CHECK = env -u CORE_PERIOD_PS $(PYTHON3) scripts/check_liberty.py \
 	--netlist $(VIEWS)/ulverston_crf.v --platform $(PLATFORM_DIR)
 
 # corner, its timing view; gives the check's corner argument

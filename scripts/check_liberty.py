@@ -118,8 +118,11 @@ def run_session(view, corner, environment, work):
 
 def clock_periods(sdc):
     with open(sdc) as stream:
-        found = re.findall(r"create_clock -name (\S+) -period (\S+)", stream.read())
-    return {name: float(period) for name, period in found}
+        text = stream.read()
+    numbers = dict(re.findall(r"^set (\w+) ([0-9.]+)$", text, re.M))
+    found = re.findall(r"create_clock -name (\S+) -period (\S+)", text)
+    return {name: float(numbers.get(period[1:], period) if period.startswith("$") else period)
+            for name, period in found}
 
 
 def read_times(path):
