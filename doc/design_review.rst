@@ -551,7 +551,9 @@ record Planted faults for the review findings).
      - medium
      - The 937.5 ps configuration has its own design description,
        ``design_1067.json``, with ``core_clk`` at 0.9375 ns.
-     - The power and IR checks of the 937.5 ps configuration's whole run.
+     - The power and IR checks of the 937.5 ps configuration's whole run,
+       whose workload ran ``core_clk`` at 0.938 ns against the mode's
+       0.9375 ns, shown.
    * - SG-4
      - The new lock breaks the sign-off of earlier releases at their commits,
        which hold release 1.1's testbench and no copy of the new limits.
@@ -577,7 +579,7 @@ record Planted faults for the review findings).
        (``CORE_PERIOD_PS``) and derives the scan input, reset and crossing
        bounds from it.
      - Both configurations read the same SDC files, and the sign-off's
-       ``sdc``, ``constrained`` and ``exceptions`` checks pass in each.
+       ``sdc``, ``constrained`` and ``exceptions`` checks pass in each, shown.
    * - R-9
      - Release 1.2's record was written by its step alone at a later commit,
        and no full ``make release`` ran on that commit.

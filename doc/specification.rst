@@ -160,7 +160,8 @@ own. In trial synthesis at four lanes, before repair and with wires estimated
 by fan-out, the worst path from ``loop_mask_q`` was 15 cells deep with +31 ps of
 slack and ended in the fill's ``rows_pending_q``, and the lane grant settled
 after about eight cells. The first placement at four lanes gave the group
-+257 ps. The loop has not yet been timed at three lanes.
++257 ps. At three lanes, on release 1.3's routed layout with the sign-off's
+parasitics, the group has +322.1 ps at SS at 937.5 ps (``make grant-loop``).
 
 With every tile resident and every lane requesting in every cycle, exact
 enumeration over x[2:0] gives 0.609 grants per lane per cycle with three

@@ -77,3 +77,72 @@ SLVT share                   4.0%       n/m        3.9%       3.7%
 Hold buffers and spread are the clock report's (``make clock-report
 CLOCK_STAGE=6_final`` with the flow's SPEF); run 42's hold buffers are the sum
 of the repairs' counts. n/m: not measured.
+
+Sign-off of run 44
+------------------
+
+Each configuration's whole sign-off ran on run 44 at fifteen jobs, with
+``--record``, which wrote its figures to runs/signoff.csv.
+
+The 937.5 ps configuration passed 29 checks and failed one::
+
+    FAIL  crossings    6 of 7 items passed, 276 s
+            fail unlisted/func: 1 crossings with no [[crossing]] entry:
+            u_regs.reg_format (pclk) to u_cdc.cfg_format (core_clk)
+
+FORMAT, now in the RTL, was missing from the frame registers of the qualified
+crossing, where release 1.2's own configuration had it. It was added to
+signoff/common.toml with release 1.2's two FORMAT faults, and a partial run of
+that configuration (``--only crossings,faults``) then passed both::
+
+    PASS  crossings    7 of 7 items passed, 125 s
+    PASS  faults       12 of 12 items passed, 256 s
+
+The 1.0 GHz configuration, run after that change, gave SIGNOFF PASS with 30
+checks passed (``record`` was written, not compared). The layout was then
+rebuilt once by mistake at 1,000 ps, when a check was run with
+``CORE_PERIOD_PS=1000`` and the flow's stages took that period. The flow now
+keeps its own period (``FLOW_PERIOD_PS``), and the rebuild at 937.5 ps gave
+run 44's final DEF again (SHA-256 ``613664936072...``, as in both sign-offs'
+inputs).
+
+Worst paths (ps), from each run's report (``make worst-paths``):
+
+========= ======= ========== ========== ==================================================
+Mode      Corner  937.5 ps   1.0 GHz    Worst path (the same at both periods)
+========= ======= ========== ========== ==================================================
+func      SS      +32.2      +94.7      ``u_cdc.cfg_scale_g[2]`` to ``u_norm.s3_low_q[1][16]``
+func      TT      +173.5     +236.0     ``m_axis_tready`` to ``u_stream.out_user_q[1]``
+func      FF      +234.2     +296.7     ``m_axis_tready`` to ``u_stream.out_user_q[1]``
+shift     SS      +632.8     +632.8     ``u_regs.reg_scale_g[7]`` to ``u_cdc.cfg_scale_g[7]``
+hold      FF      +7.3       +7.3       ``u_seq.need_before_q[8][1]`` to ``u_seq.rows_left_q[3][3]`` (scan in)
+hold      SS      +16.6      +16.6      ``u_lane[1].x1_q[4]`` to ``u_lane[1].spare_q[51]`` (scan in)
+========= ======= ========== ========== ==================================================
+
+TNS is 0 in every mode and corner at both periods. At 937.5 ps,
+``make period-paths`` on the sign-off parasitics names the stream's ready
+input (SG-2): ``m_axis_tready`` has +56.9 ps into ``u_stream.out_user_q``,
++68.6 ps into ``u_stream.credit_q`` and +70.1 ps into ``u_out.state_q``. The
+twenty worst paths at SS all end in the normalizer's stage 3 and 4 registers,
+with a skew of 35 to 50 ps against them and no net longer than 8.5 um. The
+grant loop has +322.1 ps at 937.5 ps (``make grant-loop``), with no clock gate
+enable reached from the loop.
+
+============================== ============== ============== =================
+Figure                         937.5 ps       1.0 GHz        Release 1.2
+============================== ============== ============== =================
+Power on the workload, TT      78.9 mW        74.3 mW        73.3 mW
+Static drop, VDD / VSS         1.81% / 2.07%  1.70% / 1.94%  1.69% / 1.69%
+Cell area                      13,340 um2     the same       13,105 um2
+Placed cells                   80,615         the same       77,265
+Clock skew at SS               30.8 ps        the same       35.8 ps
+Insertion delay, core_clk      241.6 / 141.1  the same       246.2 / 143.8
+(SS / FF, ps)
+Mutants (all / control)        86.7% / 95.0%  86.7% / 90.0%  pass
+============================== ============== ============== =================
+
+The power at 937.5 ps counts each SRAM at 2.134 mW and the drop takes the
+workload at 1066.7 MHz (SG-3). The worst VSS point moved to the output buffer
+of ``pt_out_data[88]`` on the east edge. The control mutants' share differs
+between the two runs of the same RTL (19 and 18 of 20); the cause was not
+looked into, and both are above the specification's 70%.
