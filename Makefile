@@ -130,8 +130,11 @@ period-paths-selftest:
 # Release: the layout and views, each grade's release run (a whole sign-off with the
 # release bars, in the grade's sign-off folder), the own checks on those runs, then the
 # record of the hand-off files, written by this run
+# The views are independent files, so they are built four at a time once the layout is.
 .PHONY: release
-release: flow-final views
+release:
+	$(MAKE) flow-final
+	$(MAKE) -j 4 views
 	$(SIGNOFF) run $(CONFIG_1067) -j 15 --release --out $(SIGNOFF_OUT_1067)
 	$(SIGNOFF) run $(CONFIG) -j 15 --release --out $(SIGNOFF_OUT_1000)
 	$(MAKE) own-checks

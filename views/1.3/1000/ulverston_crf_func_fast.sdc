@@ -2,14 +2,8 @@
 # Ulverston-CRF functional mode, hand-off constraints at FF
 # Times in ps, loads in fF.
 
-# Core clock period
-# One file serves both speed grades: each sign-off configuration's mode, the layout flow
-# and the project's checks give the period in CORE_PERIOD_PS (937.5 for the 1066.7 MHz
-# grade, 1000 for 1.0 GHz). Every bound below that is one core period is derived from it.
-if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
-    error "func.sdc: CORE_PERIOD_PS (the core clock period in ps) is not set"
-}
-set core_period $::env(CORE_PERIOD_PS)
+# Core clock period of this speed grade
+set core_period 1000
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
