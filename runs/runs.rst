@@ -57,7 +57,8 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 41    6_final      3      67,661  +22.1  0     +9.4  3        0     80,263 n/m       speed-grade.rst
 42    6_final      3      67,661  +24.5  0     +6.9  n/m      n/m   n/m    n/m       speed-grade.rst
 43    6_final      3      67,661  +23.3  0     +8.1  n/m      n/m   80,827 n/m       speed-grade.rst
-44    6_final      3      67,661  +15.5  0     +6.5  1        0     80,615 n/m       speed-grade.rst
+44    6_final      3      67,661  +15.5  0     +6.5  1        0     80,615 13,340    speed-grade.rst
+45    6_final      3      67,661  +15.5  0     +6.5  1        0     80,615 13,340    speed-grade.rst
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -86,4 +87,5 @@ reference netlist, which is not laid out, and its global route is incremental, o
 the changed nets only, so it reports no overflow. Runs 41 to 44 are release 1.3,
 laid out again at a core period of 937.5 ps with FORMAT in the RTL (its WNS is
 at 937.5 ps); run 44, with the spare cells and hold repaired to 8 ps, is
-release 1.3's layout (speed-grade.rst).
+release 1.3's layout (speed-grade.rst). Run 45 is run 44 rebuilt from a fresh
+clone of the release commit by ``make release``, with the same final DEF.
