@@ -586,4 +586,5 @@ record Planted faults for the review findings).
      - low
      - Release 1.3's record is written by the last step of the fresh-clone
        ``make release`` that signs it off, on the release commit.
-     - doc/release-1.3.rst.
+     - doc/release-1.3.rst, written by the last step of ``make release``
+       from a fresh clone of ``d0b36e1``, shown.

@@ -146,3 +146,18 @@ workload at 1066.7 MHz (SG-3). The worst VSS point moved to the output buffer
 of ``pt_out_data[88]`` on the east edge. The control mutants' share differs
 between the two runs of the same RTL (19 and 18 of 20); the cause was not
 looked into, and both are above the specification's 70%.
+
+Release build
+-------------
+
+``make release`` from a fresh clone of ``d0b36e1``, with build/ linked to an
+empty folder, took 99 minutes. Synthesis and the flow gave run 44's final DEF
+again (SHA-256 ``613664936072...``), and the views equal the committed ones.
+Each configuration's release run, a whole sign-off with the release bars, gave::
+
+    SIGNOFF PASS ulverston_crf_1067: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ulverston_crf: 31 passed; not applicable: frozen, antenna, levels
+
+with ``record`` 17 of 17 in each against the figures above. The project's own
+checks then passed at both periods, and the last step wrote
+doc/release-1.3.rst. This is run 45 of runs/runs.rst.

@@ -19,7 +19,11 @@ rebuilt the layout of run 44 (the same final DEF, SHA-256 `613664936072...`),
 and each configuration's release run, a whole sign-off with the release bars,
 gave **SIGNOFF PASS**: `ulverston_crf_1067` at 937.5 ps and `ulverston_crf` at
 1.0 GHz, each with 31 checks passed and `record` 17 of 17 against
-runs/signoff.csv. OWN_CHECKS_SENTENCE The tool
+runs/signoff.csv. The project's own checks passed in the same
+run at both periods (grant loop, gating slack, hand-off SDC and Liberty checks
+at each; layout check, scan shift with the spare flops, four-state runs, SLVT
+share, lane clock gates and the spare cells once), and its last step wrote the
+release record, doc/release-1.3.rst, on the release commit. The tool
 that runs each step is listed in tools/README.rst.
 
 ## Releases
