@@ -55,6 +55,46 @@ coverage:
 early: $(FLOW_WORK)/$(FLOW_CI_STAGE).def
 	$(SIGNOFF) run $(CONFIG_1067) -j $(JOBS) --early $< --out build/signoff/early
 
+# Release 1.4: the patched copy of the design
+# eco/zero_point.patch changes the RTL, the reference model, the case generator and the
+# testbench of a copy under build/eco/design, and the copy's generator writes its cases.
+# rtl/, model/, tb/ and tests/ stay release 1.3's, so that make still builds its layout.
+ECO_DIR := build/eco
+ECO_DESIGN := $(ECO_DIR)/design
+ECO_PATCH := eco/zero_point.patch
+ECO_CONFIG := signoff/ulverston_crf_eco.toml
+ECO_CONFIG_1067 := signoff/ulverston_crf_1067_eco.toml
+ECO_COPIED := rtl model tb tests/cases
+ECO_SOURCES = $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f)
+
+.PHONY: eco-design eco-bench eco-check-model
+eco-design: $(ECO_DESIGN)/applied
+
+$(ECO_DIR)/design.key: $(ECO_PATCH) $(ECO_SOURCES) FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(PYTHON3) flow/stage_key.py $@ $(ECO_PATCH) $(ECO_SOURCES)
+
+$(ECO_DESIGN)/applied: $(ECO_DIR)/design.key
+	@echo "eco: copy the design to $(ECO_DESIGN) and apply $(ECO_PATCH)"
+	@rm -rf $(ECO_DESIGN) && mkdir -p $(ECO_DESIGN)/tests
+	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_DESIGN)
+	@patch -p1 -s -d $(ECO_DESIGN) < $(ECO_PATCH)
+	@cd $(ECO_DESIGN) && $(PYTHON3) model/gen_cases.py > /dev/null
+	@touch $@
+
+eco-check-model: $(ECO_DESIGN)/applied
+	cd $(ECO_DESIGN) && $(PYTHON3) model/test_crf_model.py
+	cd $(ECO_DESIGN) && $(PYTHON3) model/gen_cases.py --check
+
+# The ECO's function at the 1066.7 MHz grade's period
+eco-bench: $(ECO_DESIGN)/applied
+	$(SIGNOFF) run $(ECO_CONFIG_1067) -j $(JOBS) --only lock,design,bench --out build/signoff/eco_bench_1067
+
+# Lane clock gates of the patched copy
+.PHONY: eco-lane-clock
+eco-lane-clock: eco-design
+	$(MAKE) lane-clock RTL_FILES="$(sort $(wildcard $(ECO_DESIGN)/rtl/*.sv))" TB_DIR=$(ECO_DESIGN)/tb
+
 # Whole sign-offs and the project's own checks on the routed layout
 # One layout serves both speed grades. Each grade has its own configuration and sign-off
 # folder, and the checks that depend on the period run once for each grade.

@@ -1,5 +1,5 @@
 # Ulverston-CRF sign-off configuration, 1.0 GHz
-include = ["signoff/ulverston_crf.limits.toml", "signoff/common.toml"]
+include = ["signoff/ulverston_crf.limits.toml", "signoff/common.toml", "signoff/base.toml"]
 design = "design.json"
 
 # Modes

@@ -1,5 +1,5 @@
 # Ulverston-CRF sign-off configuration, 1066.7 MHz
-include = ["signoff/ulverston_crf_1067.limits.toml", "signoff/common.toml"]
+include = ["signoff/ulverston_crf_1067.limits.toml", "signoff/common.toml", "signoff/base.toml"]
 design = "design_1067.json"
 
 # Modes
