@@ -404,3 +404,87 @@ clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	  CORNER_NAME=$(LIB_CORNER_$(corner)) $(LAYOUT_EXE) -exit -no_splash -threads 4 flow/clock_report.tcl \
 	  > $(CLOCK_REPORT)/$(LIB_CORNER_$(corner)).log 2>&1 || { tail -20 $(CLOCK_REPORT)/$(LIB_CORNER_$(corner)).log; exit 1; };)
 	@grep -hE "^Clock report:|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(CLOCK_REPORT)/$(LIB_CORNER_$(corner)).log)
+
+# Release 1.4: the metal-only ECO on release 1.3's final database
+# The change list is committed. make eco-changes writes it again from the base's netlist
+# and the reference netlist, and make eco-changes-check fails where the two differ.
+ECO_WORK := $(abspath build/eco/layout)
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/ulverston_crf/eco
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/ulverston_crf/eco
+ECO_CHANGES := eco/zero_point.changes
+ECO_BASE_SPARES := views/1.3/ulverston_crf_spare_cells.tsv
+ECO_BASE_SHA256 := 613664936072346c13cc031941c7006b2500ef0b8ea47c30ee388d4f8425408f
+ECO_CHANGE_LIBS = $(call VIEW_LIBS,SS)
+ECO_BASE_SLACK := $(ECO_WORK)/base_slack.tsv
+ECO_CHANGE_RUN = $(PYTHON3) scripts/spare_changes.py --base $(FLOW_RESULTS)/6_final.v --def $(FLOW_WORK)/final.def \
+	--spares $(ECO_BASE_SPARES) --reference $(ECO_SYNTH_NETLIST) --liberty $(ECO_CHANGE_LIBS) --slack $(ECO_BASE_SLACK)
+
+.PHONY: eco-changes eco-changes-check eco-base eco-layout eco-stage-selftest
+eco-changes: eco-base $(ECO_SYNTH_NETLIST) $(ECO_BASE_SLACK)
+	$(ECO_CHANGE_RUN) -o $(ECO_CHANGES)
+
+eco-changes-check: eco-base $(ECO_SYNTH_NETLIST) $(ECO_BASE_SLACK)
+	$(ECO_CHANGE_RUN) -o $(ECO_CHANGES) --check
+
+# Slack of the stream's output register on the base, which places the selects
+$(ECO_BASE_SLACK): $(FLOW_RESULTS)/6_final.odb scripts/eco_base_slack.tcl constraints/func.sdc
+	@mkdir -p $(ECO_WORK)
+	@echo "eco: slack of the stream's output register on the base"
+	@$(ORFS) run RUN_SCRIPT=$(abspath scripts/eco_base_slack.tcl) ODB_FILE=$(FLOW_RESULTS)/6_final.odb \
+	  OUT_FILE=$@ RUN_LOG_NAME_STEM=eco_base_slack > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/eco_base_slack.log; exit 1; }
+	@grep -E "^(eco_base_slack|FAIL)" $(FLOW_LOGS)/eco_base_slack.log
+
+# The base must be release 1.3's layout
+eco-base: $(FLOW_WORK)/final.def
+	@sum=$$(sha256sum < $< | cut -d' ' -f1); echo "eco: base $< SHA-256 $$sum"; \
+	  if [ "$$sum" != "$(ECO_BASE_SHA256)" ]; then \
+	    echo "eco: FAIL: the base is not release 1.3's layout ($(ECO_BASE_SHA256))"; exit 1; fi
+
+ECO_STAGE_INPUTS := $(FLOW_RESULTS)/6_final.odb $(ECO_CHANGES) flow/spare_eco.tcl flow/global_route.tcl \
+	constraints/func.sdc constraints/shift.sdc
+
+$(FLOW_KEYS)/eco_layout.key: $(ECO_STAGE_INPUTS) flow/config.mk FORCE
+	@$(call FLOW_KEY,eco_layout,$(ECO_STAGE_INPUTS) $(foreach section,Routing Finish,flow/config.mk@$(section)))
+
+ECO_STAGE_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spare_eco.tcl) \
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) \
+	ECO_CHANGES=$(abspath $(ECO_CHANGES)) SETUP_SCENE=slow HOLD_SCENE=fast
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_KEYS)/eco_layout.key
+	@$(MAKE) --no-print-directory eco-base
+	@echo "flow: metal-only ECO with $(ECO_CHANGES)"
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)
+	@$(ECO_STAGE_RUN) RUN_LOG_NAME_STEM=eco_layout ECO_ODB_FILE=$@ ECO_DEF_FILE=$(ECO_RESULTS)/6_final.def \
+	  ECO_NETLIST_FILE=$(ECO_RESULTS)/6_final.v ECO_REPORT_FILE=$(ECO_WORK)/eco.txt \
+	  > /dev/null 2>&1 || { tail -30 $(ECO_LOGS)/eco_layout.log; exit 1; }
+	@cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
+	@grep -E "^SECO: " $(ECO_LOGS)/eco_layout.log | tail -4
+
+# The stage's stop on a moved cell, seen to fail on a planted move of a used spare
+ECO_PLANT := spare_g8_oai
+
+eco-stage-selftest: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_WORK)/selftest
+	@echo "selftest: the ECO stage with $(ECO_PLANT) moved by one site"
+	@$(ECO_STAGE_RUN) RUN_LOG_NAME_STEM=eco_selftest ECO_PLANT_MOVE='$(ECO_PLANT)' \
+	  ECO_ODB_FILE=$(ECO_WORK)/selftest/eco.odb ECO_DEF_FILE=$(ECO_WORK)/selftest/eco.def \
+	  ECO_NETLIST_FILE=$(ECO_WORK)/selftest/eco.v ECO_REPORT_FILE=$(ECO_WORK)/selftest/eco.txt > /dev/null 2>&1; status=$$?; \
+	  grep -E "cells added, removed, moved or resized after" $(ECO_LOGS)/eco_selftest.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "cells added, removed, moved or resized after the change list" $(ECO_LOGS)/eco_selftest.log; then \
+	    echo "selftest: the ECO stage did not stop on the moved cell"; exit 1; fi
+
+# GDS of the ECO, merged from its DEF as the base's is
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	@echo "flow: GDS of the ECO"
+	@$(ORFS) FLOW_VARIANT=eco do-gds > $(ECO_LOGS)/6_gds.log 2>&1 || { tail -30 $(ECO_LOGS)/6_gds.log; exit 1; }
+
+$(ECO_WORK)/final.def: $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_WORK)/final.v: $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(ECO_WORK)/final.gds: $(ECO_RESULTS)/6_final.gds flow/gds_date.py
+	@$(PYTHON3) flow/gds_date.py $< $@
+
+eco-layout: $(ECO_WORK)/final.def $(ECO_WORK)/final.v $(ECO_WORK)/final.gds
