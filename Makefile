@@ -225,17 +225,21 @@ layout-check: $(FINAL_DEF) $(FLOW_WORK)/2_floorplan.def
 
 # Spare cells: the committed list, written from the final layout once every spare there
 # is found in its group, tied, unloaded, and each spare flop clocked and stitched
+# With SPARE_CHANGES, an ECO's change list, the spares it names must be wired as it says,
+# and the list gives the net that each of them drives.
 SPARE_LIST := $(VIEWS)/ulverston_crf_spare_cells.tsv
 SPARE_PLAN ?= $(FLOW_RESULTS)/spares.tsv
+SPARE_CHANGES ?=
 SPARE_CELLS = $(PYTHON3) scripts/spare_cells.py --plan $(SPARE_PLAN) --chains $(LAYOUT_CHAINS) \
 	$(foreach lef,$(FLOW_LEFS),--lef $(lef))
-SPARE_SELFTEST := $(FLOW_WORK)/spare_selftest
+SPARE_SELFTEST := build/spare/selftest
 SPARE_SELFTEST_GROUP := 20
 
 .PHONY: spare-cells spare-cells-selftest
 spare-cells: $(FINAL_DEF)
-	@mkdir -p $(VIEWS)
-	@$(SPARE_CELLS) --def $< --source $(patsubst $(CURDIR)/%,%,$(abspath $<)) -o $(SPARE_LIST)
+	@mkdir -p $(dir $(SPARE_LIST))
+	@$(SPARE_CELLS) --def $< --source $(patsubst $(CURDIR)/%,%,$(abspath $<)) \
+	  $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES)) -o $(SPARE_LIST)
 
 # The list is a hand-off view, committed in views/1.3 and compared by the sign-off
 views: $(SPARE_LIST)
@@ -243,16 +247,20 @@ views: $(SPARE_LIST)
 $(SPARE_LIST): $(FINAL_DEF) scripts/spare_cells.py
 	@$(MAKE) --no-print-directory spare-cells
 
-# label, wrong layout, text of the failure
+# label, wrong layout, text of the failure, more options
 define spare_failure
 	@echo "selftest: spare list on a layout with $(1)"
-	@$(SPARE_CELLS) --def $(SPARE_SELFTEST)/$(2).def -o $(SPARE_SELFTEST)/$(2).tsv > $(SPARE_SELFTEST)/$(2).log 2>&1; \
+	@$(SPARE_CELLS) --def $(SPARE_SELFTEST)/$(2).def $(4) -o $(SPARE_SELFTEST)/$(2).tsv > $(SPARE_SELFTEST)/$(2).log 2>&1; \
 	  status=$$?; grep "FAIL" $(SPARE_SELFTEST)/$(2).log | head -3; \
 	  if [ $$status -ne 1 ] || ! grep -q "FAIL: [0-9]* $(3)" $(SPARE_SELFTEST)/$(2).log; then \
 	    echo "selftest: the spare list did not fail on $(1)"; exit 1; fi
 endef
 
-# The spare list, given a layout that lacks or breaks a spare, must fail
+# The spare list, given a layout that lacks or breaks a spare, must fail. Given a small ECO
+# on one group's spares and its change list, it must pass, and fail on ECO copies that
+# do not follow the list.
+SPARE_ECO_CHANGES := --changes $(SPARE_SELFTEST)/eco.changes
+
 spare-cells-selftest: $(FINAL_DEF)
 	@rm -rf $(SPARE_SELFTEST) && mkdir -p $(SPARE_SELFTEST)
 	@$(PYTHON3) scripts/spare_bad_inputs.py $(SPARE_SELFTEST) $< $(SPARE_SELFTEST_GROUP)
@@ -260,6 +268,14 @@ spare-cells-selftest: $(FINAL_DEF)
 	$(call spare_failure,a spare NOR2 input on scan_mode,spare_untied,spare inputs not on their group's tie cells)
 	$(call spare_failure,a spare inverter driving scan_mode's net,spare_loaded,spare outputs loaded)
 	$(call spare_failure,the spare flop behind a clock gate,spare_flop_gated,spare flops off core_clk)
+	@echo "selftest: spare list on an ECO copy that follows its change list"
+	@$(SPARE_CELLS) --def $(SPARE_SELFTEST)/eco.def $(SPARE_ECO_CHANGES) -o $(SPARE_SELFTEST)/eco.tsv \
+	  > $(SPARE_SELFTEST)/eco.log 2>&1 || { grep "FAIL" $(SPARE_SELFTEST)/eco.log; exit 1; }
+	@grep "^# 2 used spares: 2 in group $(SPARE_SELFTEST_GROUP)$$" $(SPARE_SELFTEST)/eco.tsv
+	@grep -P "^$(SPARE_SELFTEST_GROUP)\t.*\tspare_g$(SPARE_SELFTEST_GROUP)_eco_(nand|d)$$" $(SPARE_SELFTEST)/eco.tsv
+	$(call spare_failure,a used NAND2 input on scan_mode against the change list,eco_disagrees,used spares not as the change list says,$(SPARE_ECO_CHANGES))
+	$(call spare_failure,a flop D left on its net against the change list,eco_not_moved,moved pins not on their nets,$(SPARE_ECO_CHANGES))
+	$(call spare_failure,a spare that the change list does not name off its tie,eco_unnamed,spare inputs not on their group's tie cells,$(SPARE_ECO_CHANGES))
 	@echo "selftest: the spare list failed on every wrong layout"
 
 # Register groups left on hold multiplexers by clock gating, with the worst setup slack

@@ -108,6 +108,37 @@ def read_chains(path):
     return chains
 
 
+def read_changes(path):
+    """New nets, used spares and moved pins of an ECO's change list."""
+    nets, used, moves = [], {}, []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            where = f"{path}:{number}"
+            if words[0] == "net" and len(words) == 2:
+                nets.append(words[1])
+            elif words[0] == "spare" and len(words) >= 4:
+                instance, master = words[1], words[2]
+                if instance in used:
+                    raise ValueError(f"{where}: {instance} is listed twice")
+                pins = {}
+                for word in words[3:]:
+                    pin, _, net = word.partition("=")
+                    if not pin or not net or pin in pins:
+                        raise ValueError(f"{where}: unparsed pin {word!r} of {instance}")
+                    pins[pin] = net
+                used[instance] = (master, pins)
+            elif words[0] == "move" and len(words) == 4:
+                moves.append(tuple(words[1:]))
+            else:
+                raise ValueError(f"{where}: unparsed line {line.strip()[:80]!r}")
+    if not used and not moves:
+        raise ValueError(f"{path} names no spare and no move")
+    return nets, used, moves
+
+
 class Netlist:
     """Nets of the DEF by pin, and the driver of each net."""
 
@@ -148,13 +179,18 @@ def centre(component, sizes):
     return x + width / 2, y + height / 2
 
 
-def check_spares(plan, netlist, sizes, inputs, outputs, chains, channels):
-    """Each planned spare is placed in its group, tied, unloaded, and each spare flop clocked and stitched."""
+def check_spares(plan, netlist, sizes, inputs, outputs, chains, channels, used=None):
+    """Each planned spare is placed in its group, tied, unloaded, and each spare flop clocked and stitched.
+
+    A used spare has the pins that the change list names on their nets instead, and only its other pins
+    are held to the rules of an unused one.
+    """
     components = netlist.components
+    used = used or {}
     groups = defaultdict(list)
     for group, where, x, y, instance, master in plan:
         groups[group].append((where, x, y, instance, master))
-    missing, moved, untied, loaded, unclocked, unchained = [], [], [], [], [], []
+    missing, moved, untied, loaded, unclocked, unchained, disagree = [], [], [], [], [], [], []
     order = {(chain, position): name for name, (chain, _, position) in chains.items()}
     for group, members in sorted(groups.items()):
         ties = {instance for _, _, _, instance, master in members if TIE.match(master)}
@@ -179,12 +215,26 @@ def check_spares(plan, netlist, sizes, inputs, outputs, chains, channels):
                 if not (x0 <= cell_x <= x1 and y0 <= cell_y <= y1):
                     moved.append(f"{instance} at ({cell_x:.2f}, {cell_y:.2f}) um, outside {where}")
             cell = component[0]
+
+            # Pins of a used spare on the change list's nets
+            listed = {}
+            if instance in used:
+                listed_master, listed = used[instance]
+                problems = [] if listed_master == cell else [f"is a {cell}, listed as a {listed_master}"]
+                for pin, net in sorted(listed.items()):
+                    found = netlist.pin_net.get((instance, pin))
+                    if pin not in inputs[cell] | outputs[cell]:
+                        problems.append(f"has no pin {pin}")
+                    elif found is None or plain(found) != net:
+                        problems.append(f"{pin} is on {plain(found) if found else 'no net'}, not on {net}")
+                if problems:
+                    disagree.append(f"{instance}: {', '.join(problems)}")
             if TIE.match(cell):
                 continue
 
             # Inputs on the group's own tie cells, the flop's clock and scan pins aside
             for pin in sorted(inputs[cell]):
-                if FLOP.match(cell) and pin in ("CLK", "SE", "SI"):
+                if (FLOP.match(cell) and pin in ("CLK", "SE", "SI")) or pin in listed:
                     continue
                 driver, _ = netlist.source(instance, pin, NOTHING)
                 if driver is None or driver[0] not in ties:
@@ -193,17 +243,19 @@ def check_spares(plan, netlist, sizes, inputs, outputs, chains, channels):
             # Flop on the ungated clock, the scan enable and its chain
             if FLOP.match(cell):
                 clock, inversions = netlist.source(instance, "CLK", BUFFERS)
-                if clock != ("PIN", "core_clk") or inversions % 2:
+                if "CLK" not in listed and (clock != ("PIN", "core_clk") or inversions % 2):
                     unclocked.append(f"{instance} clocked from {'/'.join(clock) if clock else 'nothing'}"
                                      f"{', inverted' if inversions % 2 else ''}")
                 enable, inversions = netlist.source(instance, "SE", BUFFERS)
-                if enable != ("PIN", "scan_en") or inversions % 2:
+                if "SE" not in listed and (enable != ("PIN", "scan_en") or inversions % 2):
                     unclocked.append(f"{instance} has its scan enable from {'/'.join(enable) if enable else 'nothing'}")
-                listed = chains.get(instance)
-                if listed is None or listed[1] != SCAN_CHAIN_CLOCK:
-                    unchained.append(f"{instance} is on {'no chain' if listed is None else 'chain %d on %s' % listed[:2]}")
+                if "SI" in listed:
                     continue
-                chain, _, position = listed
+                link = chains.get(instance)
+                if link is None or link[1] != SCAN_CHAIN_CLOCK:
+                    unchained.append(f"{instance} is on {'no chain' if link is None else 'chain %d on %s' % link[:2]}")
+                    continue
+                chain, _, position = link
                 expected = ("PIN", f"scan_in[{chain}]") if position == 0 else (order.get((chain, position - 1)), "QN")
                 found, inversions = netlist.source(instance, "SI", BUFFERS)
                 if found != expected or inversions % 2:
@@ -213,19 +265,55 @@ def check_spares(plan, netlist, sizes, inputs, outputs, chains, channels):
                 continue
 
             # Outputs open
-            for pin in sorted(outputs[cell]):
+            for pin in sorted(outputs[cell] - set(listed)):
                 net = netlist.pin_net.get((instance, pin))
                 others = [p for p in netlist.pins.get(net, []) if p != (instance, pin)] if net else []
                 if others:
                     loaded.append(f"{instance}/{pin} drives {len(others)} pins, such as {'/'.join(others[0])}")
     for title, found in (("planned spares missing or changed", missing), ("spares moved out of their group", moved),
                          ("spare inputs not on their group's tie cells", untied), ("spare outputs loaded", loaded),
-                         ("spare flops off core_clk or scan_en", unclocked), ("spare flops out of a chain", unchained)):
+                         ("spare flops off core_clk or scan_en", unclocked), ("spare flops out of a chain", unchained),
+                         ("used spares not as the change list says", disagree)):
         for line in found[:5]:
             say(f"  {line}")
         if found:
             fail(f"{len(found)} {title}")
     return groups
+
+
+def check_changes(nets, used, moves, netlist, spares):
+    """Spares named by the change list are planned ones, moved pins sit on their nets, new nets join listed pins."""
+    pins_of = {plain(net): pins for net, pins in netlist.pins.items()}
+    unplanned = [f"{instance} is not a planned spare" for instance in sorted(used) if instance not in spares]
+    astray = []
+    for cell, pin, net in moves:
+        found = netlist.pin_net.get((cell, pin))
+        if cell not in netlist.components:
+            astray.append(f"{cell} is not in the layout")
+        elif found is None or plain(found) != net:
+            astray.append(f"{cell}/{pin} is on {plain(found) if found else 'no net'}, not on {net}")
+    listed = defaultdict(set)
+    for instance, (_, pins) in used.items():
+        for pin, net in pins.items():
+            listed[net].add((instance, pin))
+    for cell, pin, net in moves:
+        listed[net].add((cell, pin))
+    strays = []
+    for net in nets:
+        if net not in pins_of:
+            strays.append(f"{net} is not in the layout")
+            continue
+        others = sorted(set(pins_of[net]) - listed[net])
+        if others:
+            strays.append(f"{net} joins {len(others)} pins that the change list does not put on it, "
+                          f"such as {'/'.join(others[0])}")
+    for title, found in (("spares in the change list that are not planned spares", unplanned),
+                         ("moved pins not on their nets", astray),
+                         ("new nets missing or joining pins the change list does not name", strays)):
+        for line in found[:5]:
+            say(f"  {line}")
+        if found:
+            fail(f"{len(found)} {title}")
 
 
 def channel_boxes(components, sizes):
@@ -252,12 +340,14 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list of the stitch step")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--source", help="name of the layout in the list's header, if not the DEF's path")
+    parser.add_argument("--changes", help="change list of a metal-only ECO that puts spares to use")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     try:
         sizes, inputs, outputs = read_lef(args.lef)
         plan = read_plan(args.plan)
         chains = read_chains(args.chains)
+        nets, used, moves = read_changes(args.changes) if args.changes else ([], {}, [])
         say(f"reading {args.layout}")
         design = read_def(args.layout, sizes)
         netlist = Netlist(design, outputs)
@@ -268,10 +358,14 @@ def main():
         sys.exit(2)
     components = netlist.components
     say(f"{len(plan)} planned spares in {len({row[0] for row in plan})} groups, {len(chains)} flops in the chain list")
+    if args.changes:
+        say(f"{args.changes}: {len(used)} used spares, {len(moves)} moved pins, {len(nets)} new nets")
 
-    # Check every planned spare
-    groups = check_spares(plan, netlist, sizes, inputs, outputs, chains, channels)
+    # Check every planned spare, then the rest of the change list
+    groups = check_spares(plan, netlist, sizes, inputs, outputs, chains, channels, used)
     spares = {instance for _, _, _, _, instance, _ in plan}
+    if args.changes:
+        check_changes(nets, used, moves, netlist, spares)
     centres = {}
     for group, members in groups.items():
         placed = [centre(components[instance], sizes) for _, _, _, instance, _ in members
@@ -317,23 +411,48 @@ def main():
     for group in groups:
         counts["channel" if where_of[group].startswith("channel") else "rows"] += 1
     spare_flops = sum(1 for *_, master in plan if FLOP.match(master))
+
+    # Net that each used spare drives
+    drives = {}
+    for instance in used:
+        nets_out = [netlist.pin_net.get((instance, pin)) for pin in sorted(outputs[components[instance][0]])]
+        drives[instance] = ",".join(plain(net) for net in nets_out if net) or "-"
+    used_by_group = defaultdict(int)
+    for group, _, _, _, instance, _ in plan:
+        used_by_group[group] += instance in used
+    used_counts = ", ".join(f"{count} in group {group}" for group, count in sorted(used_by_group.items()) if count)
+
     with open(args.output, "w") as stream:
-        stream.write(f"# Generated by scripts/spare_cells.py (make spare-cells) from {args.source or args.layout} and the "
-                     f"placement stage's plan; do not edit\n")
+        if args.changes:
+            stream.write(f"# Generated by scripts/spare_cells.py (make spare-cells) from {args.source or args.layout}, the "
+                         f"placement stage's plan and {args.changes}; do not edit\n")
+        else:
+            stream.write(f"# Generated by scripts/spare_cells.py (make spare-cells) from {args.source or args.layout} and "
+                         f"the placement stage's plan; do not edit\n")
         stream.write(f"# {len(groups)} groups ({counts['rows']} in the rows, {counts['channel']} in the pin channels), "
                      f"{len(plan)} cells, {spare_flops} flops on core_clk chains\n")
+        if args.changes:
+            stream.write(f"# {len(used)} used spares{': ' + used_counts if used_counts else ''}\n")
         stream.write("# place: lower left corner in um; distances from cell centres to the mean centre of a group\n")
         for line in summary:
             stream.write(f"# {line}\n")
-        stream.write("group\twhere\tinstance\tmaster\tx\ty\n")
+        stream.write("group\twhere\tinstance\tmaster\tx\ty" + ("\tdrives" if args.changes else "") + "\n")
         for group, where, _, _, instance, master in plan:
             component = components.get(instance)
             if component is None or component[1] is None:
                 continue
-            stream.write(f"{group}\t{where}\t{instance}\t{component[0]}\t{component[1]:.3f}\t{component[2]:.3f}\n")
+            row = f"{group}\t{where}\t{instance}\t{component[0]}\t{component[1]:.3f}\t{component[2]:.3f}"
+            if args.changes:
+                row += f"\t{drives.get(instance, '-')}"
+            stream.write(row + "\n")
     say(f"wrote {args.output}")
-    print(f"PASS: spare cells, {len(plan)} cells in {len(groups)} groups, each placed in its group, tied and unloaded, "
-          f"{spare_flops} flops clocked and stitched")
+    if args.changes:
+        print(f"PASS: spare cells, {len(plan)} cells in {len(groups)} groups, each placed in its group, {len(used)} used "
+              f"as {args.changes} says and the rest tied and unloaded, {len(moves)} moved pins on their nets, "
+              f"{spare_flops} flops clocked and stitched")
+    else:
+        print(f"PASS: spare cells, {len(plan)} cells in {len(groups)} groups, each placed in its group, tied and unloaded, "
+              f"{spare_flops} flops clocked and stitched")
 
 
 if __name__ == "__main__":
