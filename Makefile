@@ -278,6 +278,55 @@ spare-cells-selftest: $(FINAL_DEF)
 	$(call spare_failure,a spare that the change list does not name off its tie,eco_unnamed,spare inputs not on their group's tie cells,$(SPARE_ECO_CHANGES))
 	@echo "selftest: the spare list failed on every wrong layout"
 
+# Release 1.4's masks: the layers of the ECO's GDS that differ from release 1.3's, which
+# must be metal and via layers alone, with every cell instance in place
+PYTHON_EXE ?= python3
+MASK_BASE ?= build/flow/final.gds
+MASK_ECO ?= build/eco/layout/final.gds
+MASK_REPORT ?= build/eco/mask_list.txt
+MASK_KIT_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+MASK_LIST = $(PYTHON_EXE) scripts/mask_list.py --platform-map $(PLATFORM_DIR)/KLayout/asap7.lyt --kit-map $(MASK_KIT_MAP)
+MASK_SELFTEST := build/eco/mask_selftest
+
+.PHONY: mask-list mask-list-selftest
+mask-list:
+	@mkdir -p $(dir $(MASK_REPORT))
+	@$(MASK_LIST) --base $(MASK_BASE) --eco $(MASK_ECO) -o $(MASK_REPORT)
+
+# label, copy of the base, text of the failure
+define mask_failure
+	@echo "selftest: mask list of a copy with $(1)"
+	@$(MASK_LIST) --base $(MASK_BASE) --eco $(MASK_SELFTEST)/$(2).gds -o $(MASK_SELFTEST)/$(2).txt \
+	  > $(MASK_SELFTEST)/$(2).log 2>&1; status=$$?; grep "FAIL" $(MASK_SELFTEST)/$(2).log | head -3; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL: $(3)" $(MASK_SELFTEST)/$(2).log; then \
+	    echo "selftest: the mask list did not fail on $(1)"; exit 1; fi
+endef
+
+# label, copy of the base, the layers that it must list
+define mask_pass
+	@echo "selftest: mask list of $(1)"
+	@$(MASK_LIST) --base $(MASK_BASE) --eco $(2) -o $(MASK_SELFTEST)/$(notdir $(basename $(2))).txt \
+	  > $(MASK_SELFTEST)/$(notdir $(basename $(2))).log 2>&1 \
+	  || { grep "FAIL" $(MASK_SELFTEST)/$(notdir $(basename $(2))).log; exit 1; }
+	@grep "^Masks changed: $(3)$$" $(MASK_SELFTEST)/$(notdir $(basename $(2))).txt
+endef
+
+# The mask list must pass the base against itself and a copy with one more M2 wire, and
+# fail a copy with a cell moved by one site, one with a V0 cut added, and a missing file.
+mask-list-selftest:
+	@rm -rf $(MASK_SELFTEST) && mkdir -p $(MASK_SELFTEST)
+	@$(PYTHON_EXE) scripts/mask_bad_inputs.py $(MASK_SELFTEST) $(MASK_BASE) \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+	$(call mask_pass,the base against itself,$(MASK_BASE),none)
+	$(call mask_pass,a copy with one M2 shape added,$(MASK_SELFTEST)/m2_added.gds,M2)
+	$(call mask_failure,one cell instance moved by a site,cell_moved,cell instances changed: 1 moved)
+	$(call mask_failure,one V0 shape added,v0_added,1 base layers changed: V0)
+	@echo "selftest: mask list of a missing GDS"
+	@$(MASK_LIST) --base $(MASK_BASE) --eco $(MASK_SELFTEST)/none.gds -o $(MASK_SELFTEST)/none.txt \
+	  > $(MASK_SELFTEST)/none.log 2>&1; status=$$?; grep "FAIL" $(MASK_SELFTEST)/none.log; \
+	  if [ $$status -ne 2 ]; then echo "selftest: the mask list gave exit $$status on a missing GDS"; exit 1; fi
+	@echo "selftest: the mask list passed the base and the M2 copy and failed every wrong copy"
+
 # Register groups left on hold multiplexers by clock gating, with the worst setup slack
 # of each at SS on the routed layout
 UNGATED := $(FLOW_WORK)/ungated
