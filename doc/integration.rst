@@ -376,6 +376,8 @@ where       ``rows``, or ``channel 0`` to ``channel 3`` from west to east
 instance    Cell name (``spare_g12_nand0``)
 master      Cell as placed. Repair may size the flops
 x, y        Lower left corner of the cell in um from the block's origin
+drives      Only in a list made with a change list: the net that a used spare
+            drives, or ``-``
 =========== ====================================================================
 
 The lines that begin with ``#`` give the counts and the farthest flop from a
@@ -385,8 +387,28 @@ if a planned spare is missing or another cell, lies more than 6 um from its
 group's planned centre or outside its channel, has an input that is not on its
 group's tie cells or an output with a load, or is a flop that is not clocked
 from ``core_clk`` through buffers alone, not on ``scan_en``, or not at its
-place in a ``core_clk`` chain. A layout after a metal-only change fails this
-check on the spares that the change used.
+place in a ``core_clk`` chain.
+
+After a metal-only change, give ``make spare-cells`` the change's list in
+``SPARE_CHANGES``, with ``FINAL_DEF`` and ``SPARE_LIST`` naming the changed
+layout and its list. Net names are written as in the DEF without the escapes
+(``u_stream.x[3]``), and lines that begin with ``#`` are comments:
+
+=================================== ============================================
+Line                                Meaning
+=================================== ============================================
+``net NAME``                        A new net
+``spare INSTANCE MASTER PIN=NET``   A used spare, with each listed pin on NET.
+                                    Its other inputs stay on the tie cells
+``move CELL PIN NET``               A pin of a design cell, such as a flop's D,
+                                    moved onto NET
+=================================== ============================================
+
+Each used spare must then have its master, its listed pins on their nets and
+its other inputs on its group's tie cells. Each moved pin must be on its net,
+and each new net may join only pins that the change list puts on it. Every
+spare that the list does not name is checked as before. The list gets the
+``drives`` column and a header line that counts the used spares in each group.
 
 Known limits
 ------------

@@ -173,7 +173,8 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make power-groups` | Power at TT on the workload of a whole sign-off (`POWER_OUT`) by flops, clock tree, logic and SRAMs, the SRAMs counted once (runs/power-groups.rst) |
 | `make power-selftest` | The power groups on four wrong inputs, each of which must fail |
 | `make own-checks` | SLVT share, layout check, four-state runs of the RTL and the final netlist, lane clock gates, spare cells, scan shift, and for each grade the grant loop, gating slack and view checks, on the routed layout |
-| `make spare-cells`, `spare-cells-selftest` | The spare cell list from the final layout, with its checks, and the same on four broken layouts, each of which must fail |
+| `make spare-cells`, `spare-cells-selftest` | The spare cell list from the final layout, with its checks, and the same on four broken layouts, each of which must fail. With `SPARE_CHANGES`, an ECO's change list, the spares it names must be wired as it says, and the list marks them; the self-test also passes a two-spare ECO copy and fails three copies that break its change list |
+| `make mask-list`, `mask-list-selftest` | The layers of the ECO's GDS (`MASK_ECO`) that differ from release 1.3's, into build/eco/mask_list.txt; fails if a base layer (any but M1 to M9, V1 to V8 and labels, so V0 too) or a cell instance changes. The self-test passes a copy with one more M2 wire and fails a cell moved by one site and an added V0 cut |
 | `make period-paths` | Paths of a routed layout at the core period from its sign-off parasitics: failing endpoints by unit, the twenty worst, the port paths and the grant loop (runs/speed-grade-measure.rst) |
 | `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout (runs/ungated-groups.rst) |
 | `make picture` | doc/layout.png from the routed layout |
