@@ -293,8 +293,8 @@ Every whole sign-off of either grade checks that the build gives the committed
 files again. The file list of release 1.3 (Ulverston-CRF release 1.3 files),
 which ``make release`` writes, gives each file of the release with its size,
 checksum, the check that covers it and that check's result, for each grade.
-Earlier releases have file lists of their own, and their committed views stay
-under views/ (release 1.1) and views/1.2.
+Earlier releases have file lists of their own, and their committed Liberty
+models and SDCs stay in views/1.1 and views/1.2.
 
 The SDCs stand alone, one for each grade, mode and corner. Each gives the
 clocks, uncertainties, derates, drivers and loads, the case analysis of its

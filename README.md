@@ -137,7 +137,7 @@ Open:
 | scripts/ | The project's own checks |
 | tools/ | Everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | signoff/ | Sign-off configurations of the two speed grades and their shared part (common.toml), the specification's limits of each grade, and the open items (signoff/pending) |
-| views/ | The hand-off LEF, shared by releases 1.1 to 1.3; release 1.3's Liberty at SS and FF and SDCs of each grade in views/1.3/1067 and views/1.3/1000, and its spare cell list; release 1.2's in views/1.2 and release 1.1's at the top, as history |
+| views/ | The hand-off LEF, shared by releases 1.1 to 1.3; release 1.3's Liberty at SS and FF and SDCs of each grade in views/1.3/1067 and views/1.3/1000, and its spare cell list; release 1.2's in views/1.2 and release 1.1's in views/1.1, as history |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Run table (runs/runs.rst), run records, and the sign-off figures (runs/signoff.csv) |
 
