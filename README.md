@@ -23,8 +23,9 @@ runs/signoff.csv. The project's own checks passed in the same
 run at both periods (grant loop, gating slack, hand-off SDC and Liberty checks
 at each; layout check, scan shift with the spare flops, four-state runs, SLVT
 share, lane clock gates and the spare cells once), and its last step wrote the
-release record, doc/release-1.3.rst, on the release commit. The tool
-that runs each step is listed in tools/README.rst.
+release record ("Ulverston-CRF release 1.3 files", doc/release-1.3.rst) on
+the release commit. The tool that runs each step is listed in the tools notes
+in tools/ ("Tools", section "Steps").
 
 ## Releases
 
@@ -35,21 +36,24 @@ that runs each step is listed in tools/README.rst.
 | 1.1 | `9e091e9` (records in the commits after it) | Register clock gates inserted by synthesis; layout closed again at every target | `git checkout 9e091e9`, link `build/` to an empty folder, `make release` |
 | 1.0 | `e607e0d` (records in `5874be7`) | First release | `git checkout e607e0d`, link `build/` to an empty folder, `make release` |
 
-Each release builds from its own commit with the tools of tools/README.rst. The
+Each release builds from its own commit with the tools listed in tools/. The
 sign-off's `lock` check compares the project with the locked testbench and
 limits, which are now release 1.3's: release 1.2's testbench with FORMAT, and
 the limits of both speed grades. A release before 1.3 rebuilt at its own
 commit therefore fails `lock` alone, and every other check of that rebuild is
 its own. A rebuild of 1.0 gives its release's files, but for the GDS checksum,
 because 1.0 wrote the build time into the GDS header; from 1.1 on the GDS
-carries a fixed date, and two builds give the same checksum (runs/gds-date.rst).
+carries a fixed date, and two builds give the same checksum (run record "GDS
+with a fixed date").
 
 ## Targets and results
 
-Measured by the whole sign-offs of run 44, the layout of release 1.3 (runs/speed-grade.rst):
+Measured by the whole sign-offs of run 44, the layout of release 1.3 (run record
+"Release 1.3: the 1066.7 MHz speed grade on a new layout", section "Sign-off of run 44"):
 the 1066.7 MHz configuration (`signoff/ulverston_crf_1067.toml`) and the 1.0 GHz
 configuration (`signoff/ulverston_crf.toml`), which judge the same build.
-Release 1.2's figure at 1.0 GHz (runs/eco-format.rst) is in brackets.
+Release 1.2's figure at 1.0 GHz (run record "Release 1.2: the unsigned output as a
+functional ECO (run 40)", section "Whole sign-off") is in brackets.
 
 | Target | Limit | 937.5 ps | 1.0 GHz | State |
 |---|---|---|---|---|
@@ -64,7 +68,7 @@ Release 1.2's figure at 1.0 GHz (runs/eco-format.rst) is in brackets.
 | Layers | signals M1 to M7, power M8 and M9 | routing check passes | the same layout | met |
 | Outline | release 1.2's die, core and pins | die 257.634 x 162.000 um, core 255.474 x 159.840 um; the LEF equals release 1.2's byte for byte | the same layout | met |
 | DRC and LVS | no marker beyond a stock block's | pass | pass | met |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDCs | views/1.3/1067; doc/release-1.3.rst | views/1.3/1000 | met |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDCs | views/1.3/1067; file list "Ulverston-CRF release 1.3 files" | views/1.3/1000 | met |
 | Mutants | 85% of 30 and 70% of 20 | 86.7% and 95.0% | the same RTL | met |
 | Coverage | 90% of lines and branches | 100% and 99.6% | the same RTL | met |
 | Size | about 50,000 placed cells | 80,615 placed; 67,661 from synthesis (limit 100,000) | the same layout | above plan |
@@ -82,9 +86,10 @@ The project's own aims for the speed grade, at 937.5 ps against release 1.2:
 
 No RTL change was made for the speed grade. Release 1.2's layout timed at
 937.5 ps missed func setup at SS by 35.2 ps on 68 endpoints, in the
-normalizer's and the lanes' multiplies and on the stream's ready input
-(runs/speed-grade-measure.rst). The new layout, placed and repaired at
-937.5 ps from the start, met every path (runs/speed-grade.rst). The worst
+normalizer's and the lanes' multiplies and on the stream's ready input (run
+record "Release 1.2's layout at the 1066.7 MHz grade's period"). The new layout,
+placed and repaired at 937.5 ps from the start, met every path (run record
+"Release 1.3: the 1066.7 MHz speed grade on a new layout", section "Runs"). The worst
 setup path at SS runs from `u_cdc.cfg_scale_g[2]` into the normalizer's
 `u_norm.s3_low_q[1][16]`; the stream's ready input `m_axis_tready` has
 +56.9 ps into `u_stream.out_user_q` and +68.6 ps into `u_stream.credit_q`
@@ -95,7 +100,8 @@ The layout carries 812 spare cells in 71 groups (1.00% of the placed cells),
 with 63 spare flops clocked from ungated `core_clk` leaves and stitched into
 the `core_clk` chains. Every flop of the design is within 17.8 um of a group,
 and every flop in an SRAM pin channel within 12.7 um
-(views/1.3/ulverston_crf_spare_cells.tsv, doc/integration.rst).
+(views/1.3/ulverston_crf_spare_cells.tsv, and the integration notes, section
+"Spare cells").
 
 Open:
 
@@ -112,12 +118,13 @@ Open:
 - After a metal-only change uses a spare, `make spare-cells` fails on it,
   because the list has no way yet to mark a spare as used.
 - The four mutants that survived before still survive the draw (now
-  numbered 4, 12, 18 and 19, runs/mutants.rst), and the control draw leaves
-  one survivor at 937.5 ps and two at 1.0 GHz (19 and 18 of 20, both above
-  70%); the second was not looked into.
+  numbered 4, 12, 18 and 19, run record "Mutants on the three-lane RTL"),
+  and the control draw leaves one survivor at 937.5 ps and two at 1.0 GHz
+  (19 and 18 of 20, both above 70%); the second was not looked into.
 - Carried from earlier releases: `make ungated-groups` counts by register
   where synthesis counts by shared enable; DR-2 and DR-14 have no planted
-  fault (runs/faults.rst); the Liberty views' delay arcs carry no derate,
+  fault (run record "Planted faults for the review findings", section
+  "Findings without a fault"); the Liberty views' delay arcs carry no derate,
   figures through the SRAMs rest on typical-only views, the SS and FF
   parasitics are one extraction, and the Liberty check covers the func mode
   only; the own gating check times the gate enables but, with `scan_en` held
@@ -129,21 +136,21 @@ Open:
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
-| tb/ | Self-checking testbench (see tb/README.rst) |
+| tb/ | Self-checking testbench, with its notes ("Testbench") |
 | model/ | Python reference model, case generator, Murphi models of tile residency, macro and cell simulation models |
 | tests/ | Generated cases (tests/cases/), scan shift and four-state harnesses |
 | constraints/ | One SDC for each mode (`func`, `shift`); the func SDC takes the core period from `CORE_PERIOD_PS` |
 | flow/ | Layout settings and hook scripts: floorplan, macros, pins, power grid, spare cells, scan, clock tree, repair, routing, post-route ECO, views |
 | scripts/ | The project's own checks |
-| tools/ | Everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
+| tools/ | Everything that names the synthesis, layout, simulation and equivalence tools, with their notes ("Tools") |
 | signoff/ | Sign-off configurations of the two speed grades and their shared part (common.toml), the specification's limits of each grade, and the open items (signoff/pending) |
 | views/ | The hand-off LEF, shared by releases 1.1 to 1.3; release 1.3's Liberty at SS and FF and SDCs of each grade in views/1.3/1067 and views/1.3/1000, and its spare cell list; release 1.2's in views/1.2 and release 1.1's in views/1.1, as history |
 | doc/ | Specification, interface, integration notes, design review |
-| runs/ | Run table (runs/runs.rst), run records, and the sign-off figures (runs/signoff.csv) |
+| runs/ | Run table ("Layout runs"), run records, and the sign-off figures (runs/signoff.csv) |
 
 ## Use
 
-The project needs the tools of tools/README.rst, OpenROAD-flow-scripts in
+The project needs the tools listed in tools/, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Verilator, Python 3, rumur (for `make model`) and the sign-off
 command `signoff`. Only a `signoff` verdict of SIGNOFF PASS counts as signed
 off. Make `build/` a link to a folder outside the checkout (for example under
@@ -165,18 +172,18 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make scan-shift` | Scan shift through every chain of a placed netlist |
 | `make four-state-netlist` | Four-state simulation of the final netlist after reset, each register and output against the RTL (record "Four-state run of the netlist after reset" in runs/) |
 | `make four-state-netlist-selftest` | The same run with each of its planted faults, which must fail |
-| `make views` | Hand-off views: GDS, LEF, netlist, scan chain and spare cell lists, and for each grade Liberty at SS and FF, SPEF and an SDC for each mode and corner (runs/views.rst) |
+| `make views` | Hand-off views: GDS, LEF, netlist, scan chain and spare cell lists, and for each grade Liberty at SS and FF, SPEF and an SDC for each mode and corner (run record "Hand-off views of run 31") |
 | `make handoff-sdc-check` | Hand-off SDCs of one grade (`VIEW_GRADE`, 1067 or 1000) in a plain timer against that grade's sign-off run on the same layout |
 | `make liberty-check` | Liberty views of one grade against the flat netlist at SS and FF, port by port |
 | `make views-selftest` | Both view checks on a wrong input each, which must fail |
 | `make lane-clock` | The bench with the lane clock gate checker, on the RTL |
-| `make power-groups` | Power at TT on the workload of a whole sign-off (`POWER_OUT`) by flops, clock tree, logic and SRAMs, the SRAMs counted once (runs/power-groups.rst) |
+| `make power-groups` | Power at TT on the workload of a whole sign-off (`POWER_OUT`) by flops, clock tree, logic and SRAMs, the SRAMs counted once (run record "Power by group") |
 | `make power-selftest` | The power groups on four wrong inputs, each of which must fail |
 | `make own-checks` | SLVT share, layout check, four-state runs of the RTL and the final netlist, lane clock gates, spare cells, scan shift, and for each grade the grant loop, gating slack and view checks, on the routed layout |
 | `make spare-cells`, `spare-cells-selftest` | The spare cell list from the final layout, with its checks, and the same on four broken layouts, each of which must fail |
-| `make period-paths` | Paths of a routed layout at the core period from its sign-off parasitics: failing endpoints by unit, the twenty worst, the port paths and the grant loop (runs/speed-grade-measure.rst) |
-| `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout (runs/ungated-groups.rst) |
+| `make period-paths` | Paths of a routed layout at the core period from its sign-off parasitics: failing endpoints by unit, the twenty worst, the port paths and the grant loop (run record "Release 1.2's layout at the 1066.7 MHz grade's period") |
+| `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout, written to runs/ungated-groups.rst ("Register groups left on hold multiplexers") |
 | `make picture` | doc/layout.png from the routed layout |
 | `make signoff` | Everything to GDS, then the whole sign-off of each grade (`signoff-1067`, `signoff-1000`) and the project's own checks |
 | `make worst-paths` | The worst setup and hold path of each mode and corner of a whole sign-off (`SIGNOFF_OUT`) |
-| `make release` | `make signoff`, then `signoff run --release` on each grade's configuration and doc/release-1.3.rst |
+| `make release` | `make signoff`, then `signoff run --release` on each grade's configuration and the release record, doc/release-1.3.rst |
