@@ -349,12 +349,15 @@ record Planted faults for the review findings).
      - Each finding whose fix is a small RTL change and whose fault a run can
        show has a fault under tests/faults/, named in the sign-off
        configuration with the run that must fail. DR-2 has none, because its
-       fault leaves the workload at 0.4932, above the goal of 0.4 (runs/faults.rst).
+       fault leaves the workload at 0.4932, above the goal of 0.4 (run record
+       "Planted faults for the review findings", section "Findings without a
+       fault").
      - The sign-off's faults check: faults ``fill_wrap``, ``frame_bottom``,
        ``page_cross``, ``coordinate_wrap``, ``unpinned``,
        ``victim_unstalled``, ``pt_reset``, ``stray_taken``, ``late_entry``
        (DR-13) and ``lane_gate_open`` (R-2), 10 of 10 caught in the release
-       run, shown (runs/faults.rst, runs/signoff-sixth.rst).
+       run, shown (run records "Planted faults for the review findings" and
+       "Sixth whole sign-off: release 1.0").
    * - R-2
      - Mutants 12 and 18 survived as test holes. Nothing checked that an
        idle lane's clock stops, and the bench memory answered every burst
@@ -370,7 +373,8 @@ record Planted faults for the review findings).
      - ``make lane-clock`` with fault ``lane_gate_open``, shown. Mutant 12
        still survives the sign-off's draw, whose flat netlist has no lane
        for the checker to bind to. Mutant 18 survives every latency and seed
-       tried, and runs/mutants.rst gives the reason. Mutants 3 and 19 only
+       tried, and the run record "Mutants on the three-lane RTL", section
+       "Mutant 18", gives the reason. Mutants 3 and 19 only
        slow the workload and stay listed.
    * - R-3
      - Every run but the slow-clock commits had ``core_clk`` at 1 ns and
@@ -392,7 +396,8 @@ record Planted faults for the review findings).
        delays resolved to numbers against the built tree at that corner.
      - ``make handoff-sdc-check``: a plain OpenSTA session reads each with no
        warning, and its worst setup and hold agree with the sign-off's at SS
-       and FF within 1 ps, shown (runs/views.rst). The committed files are
+       and FF within 1 ps, shown (run record "Hand-off views of run 31",
+       section "Hand-off SDC check"). The committed files are
        judged by the sign-off's rebuilt check.
    * - R-5
      - The Liberty models were checked against nothing but a rebuild.
@@ -402,7 +407,8 @@ record Planted faults for the review findings).
        fails past 2 ps on the optimistic side or 2% of the period on the
        pessimistic side.
      - ``make liberty-check``, shown, with its self-test on a model of the
-       wrong corner (runs/views.rst).
+       wrong corner (run record "Hand-off views of run 31", section "Liberty
+       check").
    * - CG-1
      - Gated registers are clocked one gate delay late. With about 86% of
        the flops behind gates and the pass-through port registers free, an
@@ -418,8 +424,9 @@ record Planted faults for the review findings).
        each gate drives its flops directly.
      - ``make clock-report`` at SS and FF after the tree stage, before
        routing, and the sign-off's port skew (13.9 ps at SS against a window
-       of 50 ps) and hold checks, shown (runs/clock-gating.rst). The clock
-       skew at SS, 35.8 ps, stays above the 30 ps aim.
+       of 50 ps) and hold checks, shown (run record "Register clock gating:
+       synthesis, tree stage and layout", sections "Tree stage" and "Sign-off
+       of run 38"). The clock skew at SS, 35.8 ps, stays above the 30 ps aim.
    * - CG-2
      - Nothing connected the test enable of the gates that synthesis
        inserts, so in ``shift`` a closed gate would stop its flops and the
@@ -446,10 +453,11 @@ record Planted faults for the review findings).
      - The sign-off's setup and hold checks in both modes at SS, TT and FF,
        which include the gates, and ``make gating-slack`` at SS and FF in
        both modes (worst +87.6 ps setup and +44.8 ps hold), shown
-       (runs/clock-gating.rst); ``make ungated-groups`` lists the groups left
-       on multiplexers with their slack (runs/ungated-groups.rst), though its
-       split between small groups and late enables does not reproduce
-       synthesis's counts; the grant loop check fails on a gate enable that
+       (run record "Register clock gating: synthesis, tree stage and layout",
+       section "Sign-off of run 38"); ``make ungated-groups`` lists the groups
+       left on multiplexers with their slack (run record "Register groups left
+       on hold multiplexers"), though its split between small groups and late
+       enables does not reproduce synthesis's counts; the grant loop check fails on a gate enable that
        the grant loop reaches (bad input ``gate_ena_grant.def``), shown.
    * - CG-5
      - The hand-off views and the integration figures kept release 1.0's
@@ -461,7 +469,9 @@ record Planted faults for the review findings).
      - The sign-off's ``rebuilt`` check, ``make handoff-sdc-check`` and
        ``make liberty-check``, shown. The hand-off check found that the shift
        constraints left OpenSTA timing no gated register, and the hand-off
-       SDCs now hold ``scan_en`` at the scan flops (runs/clock-gating.rst).
+       SDCs now hold ``scan_en`` at the scan flops (run record "Register clock
+       gating: synthesis, tree stage and layout", section "Sign-off of run
+       38").
    * - R-6
      - The release record gave a GDS checksum that no rebuild could repeat,
        because the GDS header carries the time of the build.
@@ -469,7 +479,7 @@ record Planted faults for the review findings).
      - The flow writes the GDS with a fixed date (flow/gds_date.py), and the
        release record checks it.
      - Two rebuilds of release 1.0's layout gave the same SHA-256
-       (runs/gds-date.rst), shown.
+       (run record "GDS with a fixed date", section "Result"), shown.
    * - ECO-1
      - FORMAT at 0x050 broke the locked register test, which writes 0x050 while
        BUSY as an unmapped offset and expects no error.
@@ -511,13 +521,14 @@ record Planted faults for the review findings).
        layers.
      - low
      - None in release 1.2. The integration notes and the README state it.
-     - doc/integration.rst, Known limits, shown.
+     - The integration notes, Known limits, shown.
    * - R-8
      - The record of the seventh whole sign-off named no worst setup path.
      - low
      - Each sign-off record names the worst setup and hold paths by mode and
-       corner, from the run's report (``scripts/worst_paths.py``).
-     - runs/signoff-seventh.rst and the ECO's record, shown.
+       corner, from the run's report (``make worst-paths``).
+     - The run records "Seventh whole sign-off: release 1.1" and "Release 1.2:
+       the unsigned output as a functional ECO (run 40)", shown.
    * - SG-1
      - A spare flop with its clock tied off is an unclocked register whose
        data pin is an unconstrained endpoint, and out of the chains it breaks
@@ -542,7 +553,8 @@ record Planted faults for the review findings).
        before any flop gets a short leaf. The new layout closes the path
        without an RTL change, so the stream is unchanged.
      - The 937.5 ps configuration's setup check at SS, whose worst path is
-       the ready path (runs/speed-grade.rst), shown. The stream is unchanged,
+       the ready path (run record "Release 1.3: the 1066.7 MHz speed grade on
+       a new layout", section "Sign-off of run 44"), shown. The stream is unchanged,
        so the backpressure run is release 1.2's.
    * - SG-3
      - The speed grade's power check would run the workload at 1.0 GHz against
@@ -586,5 +598,6 @@ record Planted faults for the review findings).
      - low
      - Release 1.3's record is written by the last step of the fresh-clone
        ``make release`` that signs it off, on the release commit.
-     - doc/release-1.3.rst, written by the last step of ``make release``
+     - The release record "Ulverston-CRF release 1.3 files"
+       (doc/release-1.3.rst), written by the last step of ``make release``
        from a fresh clone of ``d0b36e1``, shown.

@@ -134,7 +134,7 @@ in the grant loop.
 A lane takes an entry of its eight-entry pair queue when it queues the fetch of
 a pair's first pixel, not when the fetch is granted. A queued fetch therefore
 waits only for the arbiter. The first version took the entry at the grant and
-deadlocked on case random3 (DR-13 in doc/design_review.rst). Lanes whose queued
+deadlocked on case random3 (DR-13 in the design review). Lanes whose queued
 fetches were stalled for output room waited for an output half that a lane
 waiting for a tile still held. That tile's fill waited for a slot that the
 stalled lanes' queues still named.
@@ -155,7 +155,7 @@ every lane, so the fill is not in the loop.
 
 The loop has no multicycle or false-path exception. The constraints put the
 paths from ``u_lane*loop_mask_q*`` to ``u_lane*loop_*`` in the path group
-``grant_loop``, and scripts/grant_loop.tcl reports its worst slack at SS on its
+``grant_loop``, and ``make grant-loop`` reports its worst slack at SS on its
 own. In trial synthesis at four lanes, before repair and with wires estimated
 by fan-out, the worst path from ``loop_mask_q`` was 15 cells deep with +31 ps of
 slack and ended in the fill's ``rows_pending_q``, and the lane grant settled
@@ -776,7 +776,8 @@ below and from the tree stage. At 16 bits synthesis needs 780 fewer gates, but
 it puts up to 16 flops behind a gate, and the tree builder then split some
 groups behind their gates over two levels of buffers. At 8 bits the tree
 stage's spread of clock arrival at SS fell from 33.4 to 31.9 ps, with 553 fewer
-hold buffers and 1,043 fewer cells (runs/clock-gating.rst). The gate's enable
+hold buffers and 1,043 fewer cells (run record "Register clock gating:
+synthesis, tree stage and layout", section "Tree stage"). The gate's enable
 is the register's load condition, including a synchronous reset that takes
 priority, so a gated flop still sees its reset. In the lanes the new gates sit
 behind the lane's own gate.
@@ -1101,7 +1102,8 @@ Case            Frame                                Boxes  Contents
 
 The self-checking testbench (tb/) was written from the interface
 specification, not from the RTL, and drives the block at its ports only. Its
-common checks and the arguments of each run are given in tb/README.rst. Every
+common checks and the arguments of each run are given in the testbench notes
+("Testbench"). Every
 run compares each stream beat with the case bit-exactly, checks the
 pass-through against its inputs of two cycles earlier in every cycle, checks
 the AXI rules on every burst (no 4 KB crossing, no read outside the frame, at
@@ -1168,4 +1170,5 @@ corners, the layout checks, power and IR drop, DRC and LVS. The project's own
 scripts cover a scan shift through every chain, a four-state simulation after
 reset, the grant loop's slack, the SLVT share of cells, and the floorplan and
 scan targets. At three lanes only the sign-off's lock, design and bench checks
-have run so far. The layout runs are recorded in runs/.
+have run so far. The layout runs are listed in the run table ("Layout runs"),
+which names the record of each.
