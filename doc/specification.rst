@@ -503,7 +503,8 @@ From release 1.2, FORMAT.OUT_UNSIGNED selects ``r + 128`` as an unsigned byte
 for every output sample. ``u_norm`` inverts bit 7 of each of the six S5 bytes
 with one XOR after the S5 register, so the S5 timing stays as it was and the
 packing registers take the result as before. The stream masks the bytes past
-the end of a row to 0 after the output buffer, so they stay 0 in both formats.
+the end of a row to 0 after the output buffer, so in releases 1.2 and 1.3 they
+stay 0 in both formats. Release 1.4 fills them with the format's zero point.
 
 FORMAT is a frame register. ``u_regs.reg_format`` holds it in the APB domain,
 and ``u_cdc.cfg_format`` takes it on the START load, beside MEAN and SCALE, so
@@ -559,7 +560,9 @@ the output register when the buffer is empty, so the port can send one beat
 every cycle.
 
 The output register is loaded only with a beat, with the data ANDed with the
-keep mask, so bytes past the end of the row are 0. ``m_axis_tkeep``,
+keep mask, so bytes past the end of the row are 0. From release 1.4 they carry
+the zero point of the frame's format instead (see Release 1.4: zero-point
+padding). ``m_axis_tkeep``,
 ``m_axis_tlast`` and ``m_axis_tuser`` are reset, so no control output is
 unknown after reset. ``m_axis_tvalid`` is the output flop ANDed with the
 synchronized core reset, so it falls as soon as ``core_rst_n`` is asserted. The
@@ -975,6 +978,54 @@ Pass-through      510          462                     399.5
 APB and ``irq``   2,500        2,350 of the 5 ns       2,350 of the 5 ns
                                ``pclk`` period         ``pclk`` period
 ================= ============ ======================= =========================
+
+Release 1.4: zero-point padding
+-------------------------------
+
+Release 1.4 fills the bytes past the end of a row with the zero point of the
+frame's output format. A byte whose ``m_axis_tkeep`` bit is low carries 0x80
+while FORMAT.OUT_UNSIGNED is 1 and 0x00 while it is 0. Every other byte,
+``m_axis_tkeep``, ``m_axis_tuser``, ``m_axis_tlast``, the packet order and the
+throughput stay as in release 1.3, and with OUT_UNSIGNED at 0 the block is
+release 1.3 bit for bit.
+
+============== ======================= =========
+OUT_UNSIGNED   Byte with keep high     Pad byte
+============== ======================= =========
+0              ``r`` as INT8           0x00
+1              ``r + 128`` as UINT8    0x80
+============== ======================= =========
+
+The NPU DMA writes whole beats into its tensor buffer, so the bytes past the
+end of each row are kept there. With OUT_UNSIGNED at 1 the NPU reads UINT8 with
+a zero point of 128, and a pad byte of 0x00 was read as -128, which corrupted
+the convolutions over the padded columns.
+
+The stream takes the format from the frame's copy, ``u_cdc.cfg_format``, which
+is loaded at START and held for the frame (see Unsigned output). A core reset
+clears the copy and an APB reset leaves it, so a frame that outlives an APB
+reset keeps its zero point. ``u_stream`` gains the input ``cfg_format``. Before
+the output register, bit 7 of each byte k is ORed with
+``~keep[k] & cfg_format`` after the keep mask, and bits 6:0 of a pad byte stay
+0. Byte 0 is never a pad byte, because the last beat of a plane holds at least
+one pixel, so bytes 1 to 15 need the term, and each must take it from its own
+keep bit.
+
+Release 1.4 is a metal-only ECO on release 1.3's routed database (run 44). Only
+spare cells placed in release 1.3 are connected. No cell is added, removed,
+moved or resized, and the base layers stay. One ECO database is signed off in
+both speed grades, by ``signoff/ulverston_crf_1067_eco.toml`` and
+``signoff/ulverston_crf_eco.toml``. Both freeze release 1.3's ports, pins,
+outline, placement, clock tree and base layers, allow no added, removed, moved
+or resized cell and at most 150 rerouted nets, and let the setup and hold
+slack of each mode and corner fall at most 5 ps below release 1.3's in that
+grade.
+
+rtl/, model/ and tb/ stay release 1.3's, so that the layout flow still builds
+release 1.3. The change is eco/zero_point.patch, which ``make eco-design``
+applies to a copy of the design in build/eco/design. The block has no revision
+register, so software cannot tell release 1.4 from 1.3 by a read (see the
+integration notes, Release 1.4).
 
 Release 1.3: a 1066.7 MHz speed grade
 -------------------------------------
