@@ -250,10 +250,11 @@ The normalizer then computes
 With FORMAT.OUT_UNSIGNED at 1 (release 1.2), the output sample is ``r + 128``
 as an unsigned byte instead, which is the two's complement byte with bit 7
 inverted: -128 gives 0x00, 0 gives 0x80 and 127 gives 0xFF. This suits an NPU
-that takes UINT8 input with a zero point of 128. Padding bytes stay 0, and
-``m_axis_tkeep``, ``m_axis_tuser``, ``m_axis_tlast``, the packet order and the
-throughput are the same in both formats. With OUT_UNSIGNED at 0 the block
-behaves exactly as release 1.1.
+that takes UINT8 input with a zero point of 128. ``m_axis_tkeep``,
+``m_axis_tuser``, ``m_axis_tlast``, the packet order and the throughput are the
+same in both formats. Padding bytes are 0 in releases 1.2 and 1.3, and carry the
+format's zero point from release 1.4 (see Release 1.4: zero-point padding).
+With OUT_UNSIGNED at 0 the block behaves exactly as release 1.1.
 
 Stream format
 -------------
@@ -261,9 +262,11 @@ Stream format
 Each output row of a box is one packet. The packet holds the row's red samples,
 then its green samples, then its blue samples. Each plane takes
 ``ceil(OUT_WIDTH / 16)`` beats. Byte k of beat n of a plane holds the sample of
-output pixel ``16 n + k``. Bytes past the end of the row are 0, with their
-``m_axis_tkeep`` bits low. All other ``m_axis_tkeep`` bits are high.
-``m_axis_tlast`` is high on the last blue beat.
+output pixel ``16 n + k``. Bytes past the end of the row have their
+``m_axis_tkeep`` bits low, and all other ``m_axis_tkeep`` bits are high. From
+release 1.4 a byte past the end of the row carries the zero point of the frame's
+format, and before it the byte is 0. ``m_axis_tlast`` is high on the last blue
+beat.
 
 ================ =========================================================
 ``m_axis_tuser`` Field
@@ -278,6 +281,32 @@ The rows of one box come in ascending order. Packets of different boxes may
 interleave, one whole packet at a time, and the order between boxes is free.
 The port keeps to the AXI4-Stream rules: once ``m_axis_tvalid`` is high, it and
 the beat stay unchanged until ``m_axis_tready`` is high.
+
+Release 1.4: zero-point padding
+-------------------------------
+
+From release 1.4 a pad byte, a byte of the stream whose ``m_axis_tkeep`` bit is
+low, carries the zero point of the frame's output format:
+
+=================== ========================= ==========
+FORMAT.OUT_UNSIGNED Samples                   Pad byte
+=================== ========================= ==========
+0                   INT8                      0x00
+1                   UINT8, zero point of 128  0x80
+=================== ========================= ==========
+
+The format is the one that the frame took at START. A write to FORMAT while
+BUSY ends with ``apb_pslverr`` and an APB reset clears FORMAT, and neither
+changes the pad bytes of the running frame. Byte 0 of a beat is never a pad
+byte. A box whose OUT_WIDTH is not a multiple of 16 ends each plane of each row
+with pad bytes. With OUT_WIDTH 24, for example, bytes 8 to 15 of the second
+beat of each plane are pad bytes.
+
+Every other byte, ``m_axis_tkeep``, ``m_axis_tuser``, ``m_axis_tlast``, the
+packet order and the throughput are as in release 1.3, and with OUT_UNSIGNED at
+0 the stream is release 1.3's bit for bit. No register tells release 1.4 from
+release 1.3. ID reads the same value, and FORMAT is found in both by writing 1
+and reading it back.
 
 Memory reads
 ------------
