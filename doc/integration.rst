@@ -13,9 +13,11 @@ offset 0x054 makes the stream carry UINT8 samples with a zero point of 128, for
 an NPU that takes them. Software finds the register by writing 1 and reading it
 back, because release 1.1 reads 0 there.
 
-Release 1.3 is a new layout of the block (run 44), in release 1.2's outline and
-with its pins, and adds the 1066.7 MHz grade and spare cells for metal-only
-changes. Its function is release 1.2's. Release 1.2 added FORMAT as a
+Release 1.4 fills the bytes past the end of each stream row with the zero point
+of the output format, as a metal-only change of release 1.3's layout (see
+Release 1.4). Release 1.3 is a new layout of the block (run 44), in release
+1.2's outline and with its pins, and adds the 1066.7 MHz grade and spare cells
+for metal-only changes. Its function is release 1.2's. Release 1.2 added FORMAT as a
 functional ECO on release 1.1's layout, and release 1.1 added the register
 clock gates.
 
@@ -387,6 +389,75 @@ group's tie cells or an output with a load, or is a flop that is not clocked
 from ``core_clk`` through buffers alone, not on ``scan_en``, or not at its
 place in a ``core_clk`` chain. A layout after a metal-only change fails this
 check on the spares that the change used.
+
+Release 1.4
+-----------
+
+Release 1.4 changes one thing that software and the NPU see. A byte of the
+stream whose ``m_axis_tkeep`` bit is low carries the zero point of the frame's
+format, 0x80 with FORMAT.OUT_UNSIGNED at 1 and 0x00 with it at 0 (interface
+specification, Release 1.4: zero-point padding). The NPU DMA writes whole beats
+into its tensor buffer, so these bytes land past the end of each row. With the
+unsigned format the NPU reads them as UINT8 with a zero point of 128, so they
+now count as zero, where the 0x00 of release 1.3 counted as -128 in the
+convolutions over the padded columns. Software programs FORMAT as before. Every
+other byte, ``m_axis_tkeep``, ``m_axis_tuser``, ``m_axis_tlast``, the packet
+order and the throughput are unchanged, and with OUT_UNSIGNED at 0 the block is
+release 1.3 bit for bit.
+
+The block has no revision register, so software cannot tell release 1.4 from
+release 1.3 by a read. ID reads the same value, and the FORMAT probe finds the
+register in both. Software that must tell the two apart has to learn the
+release from the SoC, not from the block. A later release that changes the base
+layers should add a revision register with its value on tie cells, so that a
+metal-only change can alter it.
+
+The change uses only spare cells placed in release 1.3 (see Spare cells), and no
+cell is added, removed, moved or resized. The outline, the pins and the
+placement are release 1.3's, and the LEF is views/ulverston_crf.lef, unchanged
+byte for byte, so the block drops into a floorplan of release 1.3 as it is. One layout
+serves both grades, as in release 1.3. Its views will be in these folders:
+
+=============== ============================================================ ==========
+Folder          Files                                                        Grade
+=============== ============================================================ ==========
+views/1.4/1067  Liberty at SS and FF and the SDC of each mode and corner     1066.7 MHz
+views/1.4/1000  The same files                                               1.0 GHz
+views/1.4       The spare cell list, with the spares that the change used    both
+                marked
+views           The LEF, ``ulverston_crf.lef``, unchanged                    both
+=============== ============================================================ ==========
+
+Take the timing views and SDCs of release 1.4, which are written from the
+changed layout, in place of those of release 1.3.
+
+Masks changed in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only metal and via masks change. The table gives the shapes that release 1.4
+adds and removes on each signal layer against release 1.3, from the mask list
+of the two layouts. Every other layer, the base layers and the power grid's M8,
+M9, V7 and V8 among them, must show no change.
+
+====== ============ ==============
+Layer  Shapes added Shapes removed
+====== ============ ==============
+M1     n/m          n/m
+V1     n/m          n/m
+M2     n/m          n/m
+V2     n/m          n/m
+M3     n/m          n/m
+V3     n/m          n/m
+M4     n/m          n/m
+V4     n/m          n/m
+M5     n/m          n/m
+V5     n/m          n/m
+M6     n/m          n/m
+V6     n/m          n/m
+M7     n/m          n/m
+====== ============ ==============
+
+n/m: not measured yet.
 
 Known limits
 ------------
