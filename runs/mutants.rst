@@ -277,3 +277,82 @@ cycle after the lane went idle", and the sign-off's faults check judges that.
 In a copy of the project with the patch applied, ``make lane-clock`` failed at
 25 ns of random1 in all three lanes. Mutant 12 stays listed as a survivor of
 the sign-off's draw, for the reason above.
+
+Release 1.3's control survivor 99
+---------------------------------
+
+Both release runs of release 1.3 drew the same mutants. The control draw
+caught 19 of 20 at 937.5 ps and 18 of 20 at 1.0 GHz. Survivor 112 is common to
+both, and mutant 99 survived at 1.0 GHz alone. The 1.0 GHz report names it::
+
+    survivor 99 (control): rtl/crf_seq.sv:306: bit 0 of a constant inverted in
+        'if (box_rd_valid && !read_for_hand_q) begin', in the logic of u_seq.prepare_state_q
+
+and the 937.5 ps run caught it at the bench's watchdog::
+
+    99,control,caught,"test=backpressure,case=random3,seed=3,case2=slow_row",...
+    backpressure: watchdog after 80001 core cycles, last progress at cycle 80001
+
+The constant is the code of ``PREPARE_WAIT`` in the compare that selects that
+arm of the preparer's state register in the mutants check's netlist. Inverted,
+the arm is taken in ``PREPARE_READ`` instead. The preparer then stays in
+``PREPARE_READ`` when it reads a box, and moves to ``PREPARE_MULTIPLY`` when
+any box store read returns while ``read_for_hand_q`` is 0. The capture of the
+descriptor tests the state in a compare of its own, which the mutant leaves, so
+it never loads. The box's origin, steps and sizes keep what they held since
+power-up and the multiply's step count is never cleared, so every prepared box
+gets the same tile range and the prefetch probes the wrong tiles. ``prepare_index_q`` is loaded
+at the read and the hand-out reads the descriptor again, so each lane gets its
+own box and every beat stays bit-exact. Only the cycles change.
+
+The mutant was written by hand into a copy of the RTL outside the repository,
+switched by a plusarg, and built with the bench of this commit as in the
+sign-off (``--x-initial unique``, run with ``+verilator+rand+reset+1``). In the
+backpressure run it gave the sign-off's figures exactly, 46,406 and 29,404
+cycles at 1.0 ns and the watchdog at 80,001 core cycles at 0.9375 ns. All
+twelve runs passed with it at 1.0 ns. Core cycles from START to the last beat:
+
+=========================================== ================= =================
+Run                                         Without mutant    With mutant 99
+=========================================== ================= =================
+``workload`` (pixels per lane per cycle)    30,375 (0.5394)   49,597 (0.3303)
+``scattered``                               7,566             29,276
+``backpressure``, random3 and slow_row      35,571 and 20,710 46,406 and 29,404
+``random``, random1                         10,029            10,920
+``random``, random2                         4,665             7,046
+``random``, wide                            13,335            16,514
+``edges``, edges and last_column            16,681 and 1,801  18,583 and 2,559
+=========================================== ================= =================
+
+The bench judges cycles only by its watchdog, at 80,000 core cycles for a run
+(120,000 for the workload) or 20,000 without progress. The workload prints its
+figure, and the mutants check judges a run by pass or fail alone, so 0.3303
+passes there although the specification asks for 0.4. The backpressure run
+ended at 78 us, under its limit at 1.0 ns. The same seed gives other counts at
+937.5 ps (25,486 cycles for random3 without the mutant), and there random3
+alone ran past the limit with 663 of 1,044 beats sent.
+
+The mutant has a second effect, which changes the output. ``read_for_hand_q``
+has no reset and keeps the kind of the last box store read. If it is 0 at
+START, the mutated preparer takes each returning read of the sort as its own
+and pushes the index that it last prepared as a prepared box, so a box is sent
+twice. It is 0 at START only after a core reset that cut a frame between a
+read of the preparer and the next read of the hand-out. A probe in the copy
+found it at 1 at all 32 STARTs and all core resets of the twelve runs. The
+first frame starts from power-up, every frame that ends has its last read from
+the hand-out, and the ``core_reset`` run cuts its frames in mid-packet, when the
+last read had also come from the hand-out.
+
+A core reset 50 to 300 core cycles after START of case ``small``, before the
+first beat, followed by the frame again from the kept box store, catches the
+mutant. With that step added to a copy of the bench, the mutant failed the
+restarted frame at every cut from 50 to 300 cycles in steps of 10, after three
+pushes of box 3 during the sort::
+
+    stream: box 3 sent row 0 where row 1 was due
+
+Without the mutant the step passed at every cut from 0 to 300. A workload run
+that failed below 0.4 pixels per lane per cycle would also catch it. Both are
+changes to the locked testbench and are not made here, so mutant 99 stays a
+survivor of the 1.0 GHz draw. The cut was tried at 1.0 ns on case ``small``
+alone, and survivor 112 was not looked into.
