@@ -17,7 +17,10 @@ nothing, and R-6 from a rebuild of release 1.0. ECO-1 to ECO-4 came from a
 review of the release 1.2 plan (unsigned output as a functional ECO) that ran
 nothing, and R-7 and R-8 from a review of release 1.1. SG-1 to SG-6 came from
 a review of the release 1.3 plan (a 1066.7 MHz speed grade on a new layout)
-that ran nothing, and R-9 from a review of release 1.2. The last column names
+that ran nothing, and R-9 from a review of release 1.2. R-10 to R-12 came from
+a review of release 1.3, and ME-1 and ME-2 from a review of the release 1.4
+plan (zero-point padding as a metal-only ECO), each in a section of its own
+below. The last column names
 the test or run that covers each finding, and its state. A check marked shown
 passed in the first bench run at three lanes or in the last run of
 ``make model``. A check marked open has not yet run, or does not yet exist.
@@ -601,3 +604,100 @@ record Planted faults for the review findings).
      - The release record "Ulverston-CRF release 1.3 files"
        (doc/release-1.3.rst), written by the last step of ``make release``
        from a fresh clone of ``d0b36e1``, shown.
+
+Release 1.3 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-10
+     - The README and the documents cited run records and other documents by
+       file path. A path does not tell the reader what the record holds or
+       which part of it applies, and it breaks when a file moves, as R-12
+       moved files.
+     - low
+     - The README and every document cite records and documents by title and
+       section. A path stays only where the file itself is the subject: a file
+       to take, the output of a make target, or the folders of the views.
+     - A search of the README and doc/ for the folders of records and
+       documents (``git grep``), which finds only the picture, the sign-off
+       figures, the release record that ``make release`` writes and the
+       table written by ``make ungated-groups``, shown.
+   * - R-11
+     - The control draw of release 1.3 left one survivor at 937.5 ps and two
+       at 1.0 GHz on the same RTL, and mutant 99, the one that survived at
+       1.0 GHz alone, was not looked into.
+     - low
+     - The run record "Mutants on the three-lane RTL", section "Release 1.3's
+       control survivor 99", names the mutant and what it changes. The
+       preparer skips its wait state and never captures the descriptor, so
+       the prefetch probes the wrong tiles and every frame stays bit-exact but
+       slower. After a core reset between a read of the preparer and the next
+       read of the hand-out, it sends a box twice. The RTL and the bench are
+       unchanged.
+     - In a copy of the RTL and bench, the mutant gave the sign-off's figures
+       of the backpressure run at both periods, and a core reset 50 to 300
+       core cycles after START of case ``small``, followed by the frame again,
+       failed with it and passed without it, shown by hand. That step is not
+       in the locked testbench, so mutant 99 stays a survivor at 1.0 GHz,
+       open.
+   * - R-12
+     - Release 1.1's Liberty models and SDCs lay at the top of views/, beside
+       the LEF that releases 1.1 to 1.3 share, so that a reader who took the
+       files at the top of views/ took release 1.1's timing views with the
+       current LEF.
+     - low
+     - Release 1.1's Liberty models and SDCs moved to views/1.1 unchanged.
+       views/ holds the LEF and one folder for each release, and the README,
+       the integration notes and the record of the views follow the move.
+     - A search of the repository for the old places (``git grep``), which
+       finds them only in the run record "Hand-off views of run 31", in a
+       quoted report and in the note of the move below it, shown. The
+       sign-off's ``rebuilt`` check still reads the LEF at
+       views/ulverston_crf.lef.
+
+Release 1.4 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ME-1
+     - The spares near the stream's output register cannot build every
+       select. The change needs 15 selects, one for each of bytes 1 to 15.
+       Groups 8, 17 and 27, within 20 um, give about 9 to 12, and the rest
+       must come from groups 7, 16 and 26 across the output buffer, about
+       50 um away.
+     - medium
+     - The change list is drawn from a reading of release 1.3's layout and
+       takes the selects from groups 8, 17 and 27 first and the rest from
+       groups 7, 16 and 26. Each select's group is named in the committed
+       change list, and the 15 endpoints are timed at SS in both grades.
+     - The run record "Release 1.4 base reading", the committed change list
+       with each select's group, and setup at SS in both ECO sign-offs with
+       the slack of the 15 endpoints (run record "Release 1.4 ECO"), open.
+   * - ME-2
+     - A ``~keep & format`` term shared by two bytes gives wrong pad bytes.
+       With OUT_WIDTH 24 the last beat of each plane keeps bytes 0 to 7, so a
+       term shared by bytes 7 and 8 either sets bit 7 of the sample in byte 7
+       or leaves pad byte 8 at 0x00.
+     - high
+     - Each pad byte takes its term from its own keep bit, as the patch
+       writes it.
+     - The equivalence of the ECO's netlist with the patched RTL in both ECO
+       sign-offs, and a bench case with OUT_UNSIGNED at 1, OUT_WIDTH 24 and
+       every last-beat width from 1 to 16 (run record "Release 1.4 ECO"),
+       open.
