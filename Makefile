@@ -109,6 +109,7 @@ GRADE_ARGS = VIEW_GRADE=$(1) CORE_PERIOD_PS=$(PERIOD_PS_$(1)) SIGNOFF_OUT=$(SIGN
 .PHONY: signoff signoff-1067 signoff-1000 own-checks grade-checks grant-loop vt-share layout-check
 signoff: signoff-1067 signoff-1000
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 signoff-%: flow-final views
 	$(SIGNOFF) run $(GRADE_CONFIG_$*) -j 15 --out $(SIGNOFF_OUT_$*)
@@ -123,6 +124,37 @@ own-checks: vt-share layout-check four-state four-state-netlist lane-clock spare
 	$(MAKE) grade-checks $(call GRADE_ARGS,1000)
 
 grade-checks: $(GRADE_CHECKS) gating-selftest views-selftest
+
+# Release 1.4: the ECO's whole sign-offs and the own checks on its database, in both grades
+ECO_SIGNOFF_OUT_1067 := build/signoff/ulverston_crf_1067_eco
+ECO_SIGNOFF_OUT_1000 := build/signoff/ulverston_crf_eco
+ECO_GRADE_CONFIG_1067 := $(ECO_CONFIG_1067)
+ECO_GRADE_CONFIG_1000 := $(ECO_CONFIG)
+ECO_FINAL_DEF := $(ECO_WORK)/final.def
+ECO_NETLIST := $(ECO_WORK)/final.v
+ECO_GRADE_ARGS = VIEW_GRADE=$(1) CORE_PERIOD_PS=$(PERIOD_PS_$(1)) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT_$(1)) \
+	HANDOFF_SIGNOFF=$(ECO_SIGNOFF_OUT_$(1)) FINAL_DEF=$(ECO_FINAL_DEF) CHECK_VIEWS=$(ECO_VIEWS) VIEW_TARGET=eco-views
+ECO_OWN_CHECKS := vt-share layout-check four-state four-state-netlist eco-lane-clock scan-shift spare-cells \
+	mask-list eco-changes-check $(foreach grade,$(VIEW_GRADES),$(addsuffix @$(grade),$(GRADE_CHECKS)))
+
+.PHONY: eco-signoff eco-signoff-1067 eco-signoff-1000 eco-own-checks
+eco-signoff: eco-signoff-1067 eco-signoff-1000
+	$(MAKE) eco-own-checks
+
+eco-signoff-%: eco-layout eco-views eco-design eco-synth
+	$(SIGNOFF) run $(ECO_GRADE_CONFIG_$*) -j 15 --out $(ECO_SIGNOFF_OUT_$*)
+
+eco-own-checks: eco-layout eco-views eco-design eco-synth
+	$(MAKE) vt-share layout-check FINAL_DEF=$(ECO_FINAL_DEF)
+	$(MAKE) four-state RTL_DIR=$(ECO_DESIGN)/rtl
+	$(MAKE) four-state-netlist FOUR_STATE_NETLIST=$(ECO_NETLIST) FOUR_STATE_REGISTERS=$(ECO_SYNTH_DIR)/registers.tsv \
+	  FOUR_STATE_RTL=$(ECO_DESIGN)/rtl
+	$(MAKE) eco-lane-clock
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_RESULTS)/scan_chains.tsv
+	$(MAKE) spare-cells-selftest
+	$(MAKE) mask-list mask-list-selftest eco-changes-check eco-stage-selftest
+	$(MAKE) grade-checks $(call ECO_GRADE_ARGS,1067)
+	$(MAKE) grade-checks $(call ECO_GRADE_ARGS,1000)
 
 # Paths of a routed layout at the core period from its own sign-off parasitics, with setup
 # at SS and hold at FF in both modes, one corner a session
@@ -167,20 +199,24 @@ period-paths-selftest:
 	  echo "selftest: the paths passed without a SPEF file"; exit 1; fi
 	@grep "^FAIL period_paths: no file" $(PERIOD_OUT)/selftest/none.log
 
-# Release: the layout and views, each grade's release run (a whole sign-off with the
-# release bars, in the grade's sign-off folder), the own checks on those runs, then the
-# record of the hand-off files, written by this run
+# Release 1.4: release 1.3's layout, checked against its DEF, the ECO on it and the ECO's
+# views, each grade's release run of the ECO (a whole sign-off with the release bars, in the
+# grade's ECO sign-off folder), the own checks on the ECO's database, then the record of
+# the hand-off files, written by this run
 # The views are independent files, so they are built four at a time once the layout is.
 .PHONY: release
 release:
 	$(MAKE) flow-final
-	$(MAKE) -j 4 views
-	$(SIGNOFF) run $(CONFIG_1067) -j 15 --release --out $(SIGNOFF_OUT_1067)
-	$(SIGNOFF) run $(CONFIG) -j 15 --release --out $(SIGNOFF_OUT_1000)
-	$(MAKE) own-checks
-	$(PYTHON3) scripts/release_manifest.py --views $(VIEWS) \
-	  $(foreach grade,$(VIEW_GRADES),--grade $(grade):$(grade):$(SIGNOFF_OUT_$(grade))/report.json) \
-	  $(foreach check,$(OWN_CHECKS),--passed $(check)) --title "Ulverston-CRF release 1.3 files" -o doc/release-1.3.rst
+	$(MAKE) eco-base
+	$(MAKE) eco-layout eco-design eco-synth
+	$(MAKE) -j 4 eco-views
+	$(SIGNOFF) run $(ECO_CONFIG_1067) -j 15 --release --out $(ECO_SIGNOFF_OUT_1067)
+	$(SIGNOFF) run $(ECO_CONFIG) -j 15 --release --out $(ECO_SIGNOFF_OUT_1000)
+	$(MAKE) eco-own-checks
+	$(PYTHON3) scripts/release_manifest.py --views $(ECO_VIEWS) \
+	  $(foreach grade,$(VIEW_GRADES),--grade $(grade):$(grade):$(ECO_SIGNOFF_OUT_$(grade))/report.json) \
+	  $(foreach check,$(ECO_OWN_CHECKS),--passed $(check)) --made-by "\`\`make eco-views\`\`" \
+	  --title "Ulverston-CRF release 1.4 files" -o doc/release-1.4.rst
 
 # Worst setup and hold paths by mode and corner, from a whole sign-off's report
 .PHONY: worst-paths

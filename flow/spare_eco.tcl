@@ -118,9 +118,11 @@ if {[info exists ::env(ECO_PLANT_MOVE)] && $::env(ECO_PLANT_MOVE) ne ""} {
     progress "planted a move of [$victim getName] by one site"
 }
 
-# Set the router's layers and reserves as the flow did
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Set the router's reserves as the flow did, and keep the new routes to the ECO's layers
+# Every touched net is routed again whole, so a net that used a higher layer in the base
+# changes that layer too; the mask list gives the layers that changed.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_MAX_ROUTING_LAYER)
 
 # Apply the change list
 global_route -start_incremental

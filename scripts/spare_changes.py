@@ -4,6 +4,7 @@
 import argparse
 import gzip
 import hashlib
+import math
 import json
 import os
 import random
@@ -333,6 +334,72 @@ def read_places(path):
     return places
 
 
+# Boxes of the macros, from their places and their LEF sizes
+def macro_boxes(path, lefs):
+    sizes = {}
+    for lef in lefs:
+        macro = None
+        with open(lef) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif len(words) >= 4 and words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    boxes = []
+    dbu = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                dbu = float(line.split()[3])
+            match = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if match and match.group(2) in sizes:
+                width, height = sizes[match.group(2)]
+                if match.group(5) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x, y = float(match.group(3)) / dbu, float(match.group(4)) / dbu
+                boxes.append((match.group(1).replace("\\", ""), x, y, x + width, y + height))
+            if line.startswith("END COMPONENTS"):
+                break
+    if lefs and not boxes:
+        sys.exit(f"spare_changes: FAIL: no macro of the LEFs is placed in {path}")
+    return boxes
+
+
+def crosses_macro(a, b, boxes):
+    """Both L-shaped paths between two points cross a macro."""
+    def horizontal(y, x0, x1, box):
+        return box[2] < y < box[4] and min(x0, x1) < box[3] and max(x0, x1) > box[1]
+
+    def vertical(x, y0, y1, box):
+        return box[1] < x < box[3] and min(y0, y1) < box[4] and max(y0, y1) > box[2]
+
+    first = any(horizontal(a[1], a[0], b[0], box) or vertical(b[0], a[1], b[1], box) for box in boxes)
+    second = any(vertical(a[0], a[1], b[1], box) or horizontal(b[1], a[0], b[0], box) for box in boxes)
+    return first and second
+
+
+# Routing layers above the limit in each named net's wires
+def net_layers(path, names, limit):
+    wanted = set(names)
+    above = set()
+    limit_number = int(limit[1:])
+    with open(path) as stream:
+        text = stream.read()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        sys.exit(f"spare_changes: FAIL: no NETS section in {path}")
+    for statement in text[start:end].split(";"):
+        match = re.match(r"\s*- (\S+)", statement)
+        if not match or match.group(1).replace("\\", "") not in wanted:
+            continue
+        layers = {int(layer) for layer in re.findall(r"(?:ROUTED|NEW) M(\d+)", statement)}
+        if any(layer > limit_number for layer in layers):
+            above.add(match.group(1).replace("\\", ""))
+    return above
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -378,7 +445,10 @@ FUNCTIONS = {
 GATE_PS = 65.0
 WIRE_PS_PER_UM = 2.8
 ACROSS_UM = 30.0
-ACROSS_FACTOR = 1.2
+FEED_SPAN_UM = 60.0
+LOCAL_REGISTERS = 16
+LOCAL_REACH_UM = 30.0
+ACROSS_FACTOR = 1.8
 TIE_LEVEL = {"INV": 0, "BUF": 0, "NOR2": 0, "AO22": 0, "NAND2": 1, "AOI21": 1, "OAI21": 1}
 
 
@@ -400,6 +470,9 @@ def main():
     parser.add_argument("--prefix", default="eco_zp_")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--orders", type=int, default=2000, help="shuffled orders of the ends to try")
+    parser.add_argument("--max-layer", default="M5", help="the ECO's highest routing layer")
+    parser.add_argument("--macro-lef", nargs="*", default=[],
+                        help="LEFs of macros that block the ECO's layers: no select is built across one")
     parser.add_argument("--slack", required=True,
                         help="setup slack in ps of each changed register's D pin on the base, a register and a slack a line")
     parser.add_argument("-o", "--output", required=True)
@@ -416,6 +489,7 @@ def main():
     reference = read_netlist(args.reference, args.liberty, args.top, work)
     os.rmdir(work)
     places = read_places(args.def_file)
+    boxes = macro_boxes(args.def_file, args.macro_lef)
     groups = read_spares(args.spares)
     spare_names = {cell[0] for entry in groups.values() for cell in entry["cells"].values()}
     say(f"{len(groups)} spare groups, {len(spare_names)} spare cells, {len(places)} placed cells")
@@ -572,6 +646,23 @@ def main():
                         return (kind, first, second, "keep")
         return None
 
+    # Registers that a net reaches through logic: a new load on a net that few registers
+    # read slows no other path, so the pad and keep nets are taken from the most local ones
+    def fanout_registers(bit, limit=2000):
+        seen, stack, count = {bit}, [bit], 0
+        while stack and count < limit:
+            current = stack.pop()
+            for cell_name, pin in base_sim.loads.get(current, []):
+                if cell_name == "" or cell_name in base_sim.sequential:
+                    count += 1
+                    continue
+                cell = base["cells"][cell_name]
+                for out_pin, bits in cell["pins"].items():
+                    if library[cell["type"]]["pins"][out_pin]["direction"] == "output" and bits[0] not in seen:
+                        seen.add(bits[0])
+                        stack.append(bits[0])
+        return count
+
     # Pad nets of each end: a net that is the pad bit wherever the format is 1 and the old D is 0
     say("finding each end's pad and keep nets")
     for end in ends:
@@ -582,8 +673,12 @@ def main():
                 pads.extend(bits)
             elif (mask ^ value) & window == end["delta"]:
                 keeps.extend(bits)
+        high = net_layers(args.def_file, [name_of(bit) for bit in pads + keeps], args.max_layer)
+        pads = [bit for bit in pads if name_of(bit) not in high]
+        keeps = [bit for bit in keeps if name_of(bit) not in high]
         for kind, found in (("pad", pads), ("keep", keeps)):
-            found.sort(key=lambda bit: (distance(driver_place(bit) or (1e9, 1e9), end["place"]), name_of(bit)))
+            found.sort(key=lambda bit: (fanout_registers(bit), distance(driver_place(bit) or (1e9, 1e9), end["place"]),
+                                        name_of(bit)))
             end[kind] = found[0] if found else None
         end["derive"] = None
         if end["pad"] is None and end["keep"] is None:
@@ -593,8 +688,17 @@ def main():
             kind, first, second, made = end["derive"]
             say(f"  {end['name']}: {made} from {kind} of {name_of(first)} and {name_of(second)}")
             continue
+        # Take only the more local polarity where the other one reaches beyond a couple of bytes
+        reach = {kind: fanout_registers(end[kind]) for kind in ("pad", "keep") if end[kind] is not None}
+        if len(reach) == 2:
+            local = min(reach, key=lambda kind: (reach[kind], kind))
+            wide = "keep" if local == "pad" else "pad"
+            if reach[wide] > LOCAL_REGISTERS:
+                end["wide_" + wide] = end[wide]
+                end[wide] = None
         say(f"  {end['name']}: pad {name_of(end['pad']) if end['pad'] is not None else '-'}, "
-            f"keep {name_of(end['keep']) if end['keep'] is not None else '-'}")
+            f"keep {name_of(end['keep']) if end['keep'] is not None else '-'} "
+            f"(registers reached: {', '.join(f'{kind} {count}' for kind, count in sorted(reach.items()))})")
 
     # Take the spares, nearest group first, with the fewest cells
     free = {group: dict(entry["cells"]) for group, entry in groups.items()}
@@ -624,17 +728,30 @@ def main():
             chosen[step] = cell_kind
         return chosen
 
+    # A pad or keep net that many registers read is taken only by a group beside its driver,
+    # where the new branch is short
+    def local_sources(end, group):
+        sources = {"pad": end["pad"], "keep": end["keep"]}
+        for kind in ("pad", "keep"):
+            wide = end.get("wide_" + kind)
+            if sources[kind] is None and wide is not None and \
+                    distance(groups[group]["centre"], driver_place(wide) or (1e9, 1e9)) <= LOCAL_REACH_UM:
+                sources[kind] = wide
+        if end["derive"] is not None:
+            sources[end["derive"][3]] = "derived"
+        return sources
+
     # Give each select, in the order given, the nearest group that can still build it
     def allocate(order):
         free = {group: dict(cells) for group, cells in spare_free.items()}
         selects = []
         for end in order:
-            sources = {"pad": end["pad"], "keep": end["keep"]}
-            if end["derive"] is not None:
-                sources[end["derive"][3]] = "derived"
             placed = None
             recipes = RECIPES if end["y0"] is not None else POSITIVE_RECIPES
             for group in sorted(groups, key=lambda g: (distance(groups[g]["centre"], end["place"]), g)):
+                if crosses_macro(groups[group]["centre"], end["place"], boxes):
+                    continue
+                sources = dict(local_sources(end, group))
                 for label, recipe in recipes:
                     recipe = with_derived(recipe, end)
                     chosen = fit(free, group, recipe, sources)
@@ -648,7 +765,8 @@ def main():
             group, label, recipe, chosen = placed
             for cell_kind in chosen.values():
                 del free[group][cell_kind]
-            selects.append({"end": end, "group": group, "label": label, "recipe": recipe, "chosen": chosen})
+            selects.append({"end": end, "group": group, "label": label, "recipe": recipe, "chosen": chosen,
+                            "sources": local_sources(end, group)})
         reach = [distance(groups[select["group"]]["centre"], select["end"]["place"]) for select in selects]
         left = [predicted_slack(select) for select in selects]
         return selects, free, (-round(min(left), 3), round(sum(reach), 3))
@@ -695,29 +813,41 @@ def main():
                      if value in ("format", "format_n")})
     centre_points = [select["end"]["place"] for select in selects]
     centre = (sum(p[0] for p in centre_points) / len(centre_points), sum(p[1] for p in centre_points) / len(centre_points))
-    feeds = {}
-    for polarity in needed:
-        same = format_nets if polarity == "format" else format_n_nets
-        other = format_n_nets if polarity == "format" else format_nets
-        feed = None
-        for group in sorted(groups, key=lambda g: (distance(groups[g]["centre"], centre), g)):
-            if same:
-                kind = next((k for k in KIND_CELLS["buf"] if k in free[group]), None)
-                source = same
-            else:
-                kind = None
-            if kind is None and other:
-                kind = next((k for k in KIND_CELLS["inverter"] if k in free[group]), None)
-                source = other
-            if kind is not None:
-                source_bit = sorted(source, key=lambda bit: (distance(driver_place(bit) or (1e9, 1e9), centre),
-                                                              name_of(bit)))[0]
-                feed = (group, kind, source_bit)
-                del free[group][kind]
-                break
-        if feed is None:
-            sys.exit(f"spare_changes: FAIL: no spare can feed the {polarity} net")
-        feeds[polarity] = feed
+    # The feed: a chain of spare buffers from the nearest base net of one polarity, the first
+    # beside its driver, so that neither the base net nor a spare drives more than a span of
+    # wire, and one spare inverter at its end for the other polarity. The source is a net
+    # whose base wires stay on the ECO's layers, because a touched net is routed again whole.
+    high = net_layers(args.def_file, [name_of(bit) for bit in format_nets + format_n_nets], args.max_layer)
+    sources = [(polarity, bit) for polarity, nets in (("format", format_nets), ("format_n", format_n_nets))
+               for bit in nets if name_of(bit) not in high]
+    if not sources:
+        sys.exit(f"spare_changes: FAIL: every net carrying the format has wires above {args.max_layer}")
+    primary, source_bit = sorted(sources, key=lambda item: (distance(driver_place(item[1]) or (1e9, 1e9), centre),
+                                                             item[0], name_of(item[1])))[0]
+    start = driver_place(source_bit)
+    span = distance(start, centre)
+    stages = math.ceil(span / FEED_SPAN_UM) if span > FEED_SPAN_UM else 0
+    points = [(start[0] + (centre[0] - start[0]) * k / stages, start[1] + (centre[1] - start[1]) * k / stages)
+              for k in range(stages + 1)] if stages else [centre]
+    chain = []
+    for point in points:
+        group = next((g for g in sorted(groups, key=lambda g: (distance(groups[g]["centre"], point), g))
+                      if any(k in free[g] for k in KIND_CELLS["buf"])), None)
+        if group is None:
+            sys.exit(f"spare_changes: FAIL: no spare buffer can feed the {primary} net")
+        kind = next(k for k in KIND_CELLS["buf"] if k in free[group])
+        del free[group][kind]
+        chain.append((group, kind))
+    other = "format_n" if primary == "format" else "format"
+    inverter = None
+    if other in needed:
+        group = next((g for g in sorted(groups, key=lambda g: (distance(groups[g]["centre"], centre), g))
+                      if any(k in free[g] for k in KIND_CELLS["inverter"])), None)
+        if group is None:
+            sys.exit(f"spare_changes: FAIL: no spare inverter can feed the {other} net")
+        kind = next(k for k in KIND_CELLS["inverter"] if k in free[group])
+        del free[group][kind]
+        inverter = (group, kind)
 
     # Net names and the change lines
     lines_net, lines_spare, lines_move, notes = [], [], [], []
@@ -729,24 +859,37 @@ def main():
             tie_low[group] = name_of(bits[0]) if bits else None
     feed_nets = {}
     feed_values = {}
-    for polarity, (group, kind, source_bit) in sorted(feeds.items()):
+    net_in = name_of(source_bit)
+    value = base_sim.value(source_bit)
+    for index, (group, kind) in enumerate(chain):
         instance, master = groups[group]["cells"][kind][:2]
-        net = f"{args.prefix}{polarity}"
-        feed_nets[polarity] = net
+        net = f"{args.prefix}{primary}" if index == len(chain) - 1 else f"{args.prefix}{primary}_{index}"
         lines_net.append(f"net {net}")
-        lines_spare.append(f"spare {instance} {master} A={name_of(source_bit)} Y={net}")
+        lines_spare.append(f"spare {instance} {master} A={net_in} Y={net}")
+        value = FUNCTIONS[function_name(master)]({"A": value}, mask) & mask
+        where = groups[group]["centre"]
+        notes.append(f"# {primary} feed {index + 1} of {len(chain)}: {instance} ({master}) in group {group} "
+                     f"at {where[0]:.2f} {where[1]:.2f} um, from {net_in}")
+        net_in = net
+    feed_nets[primary] = net_in
+    feed_values[primary] = value
+    if inverter is not None:
+        group, kind = inverter
+        instance, master = groups[group]["cells"][kind][:2]
+        net = f"{args.prefix}{other}"
+        lines_net.append(f"net {net}")
+        lines_spare.append(f"spare {instance} {master} A={net_in} Y={net}")
         function = function_name(master)
-        source_value = base_sim.value(source_bit)
-        pins = {"A": source_value, "B": mask if TIE_LEVEL[function] else 0}
-        feed_values[polarity] = FUNCTIONS[function](pins, mask) & mask
+        feed_values[other] = FUNCTIONS[function]({"A": value, "B": mask if TIE_LEVEL[function] else 0}, mask) & mask
+        feed_nets[other] = net
+        where = groups[group]["centre"]
+        notes.append(f"# {other} feed: {instance} ({master}) in group {group} at {where[0]:.2f} {where[1]:.2f} um, "
+                     f"from {net_in}")
+    for polarity in feed_values:
         expected = format_value if polarity == "format" else mask ^ format_value
         if feed_values[polarity] != expected:
-            sys.exit(f"spare_changes: FAIL: the {polarity} feed from {instance} is wrong")
-        where = groups[group]["centre"]
-        notes.append(f"# {polarity} feed: {instance} ({master}) in group {group} from {name_of(source_bit)}, "
-                     f"{distance(where, centre):.1f} um from the selects' centre")
+            sys.exit(f"spare_changes: FAIL: the {polarity} feed is wrong")
 
-    rerouted = set()
     for select in sorted(selects, key=lambda s: s["end"]["name"]):
         end = select["end"]
         group = select["group"]
@@ -760,9 +903,9 @@ def main():
             values_of["Y0"] = base_sim.value(end["y0"])
             nets_of["Y0"] = name_of(end["y0"])
         for kind in ("pad", "keep"):
-            if end[kind] is not None:
-                values_of[kind] = base_sim.value(end[kind])
-                nets_of[kind] = name_of(end[kind])
+            if select["sources"][kind] not in (None, "derived"):
+                values_of[kind] = base_sim.value(select["sources"][kind])
+                nets_of[kind] = name_of(select["sources"][kind])
         if end["derive"] is not None:
             for label, source_bit in zip(("first", "second"), end["derive"][1:3]):
                 values_of[label] = base_sim.value(source_bit)

@@ -18,6 +18,65 @@ start = "build/flow/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 
+# Hand-off views of release 1.4, committed as built by make eco-views: the abstract, which
+# stays release 1.3's byte for byte, the spare list with the used spares, and for each speed
+# grade the timing views and hand-off constraints
+[[rebuilt]]
+committed = "views/ulverston_crf.lef"
+built = "build/eco/views/ulverston_crf.lef"
+
+[[rebuilt]]
+committed = "views/1.4/ulverston_crf_spare_cells.tsv"
+built = "build/eco/views/ulverston_crf_spare_cells.tsv"
+
+[[rebuilt]]
+committed = "views/1.4/1067/ulverston_crf_slow.lib"
+built = "build/eco/views/1067/ulverston_crf_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.4/1067/ulverston_crf_fast.lib"
+built = "build/eco/views/1067/ulverston_crf_fast.lib"
+
+[[rebuilt]]
+committed = "views/1.4/1067/ulverston_crf_func_slow.sdc"
+built = "build/eco/views/1067/ulverston_crf_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/1067/ulverston_crf_func_fast.sdc"
+built = "build/eco/views/1067/ulverston_crf_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/1067/ulverston_crf_shift_slow.sdc"
+built = "build/eco/views/1067/ulverston_crf_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/1067/ulverston_crf_shift_fast.sdc"
+built = "build/eco/views/1067/ulverston_crf_shift_fast.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/1000/ulverston_crf_slow.lib"
+built = "build/eco/views/1000/ulverston_crf_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.4/1000/ulverston_crf_fast.lib"
+built = "build/eco/views/1000/ulverston_crf_fast.lib"
+
+[[rebuilt]]
+committed = "views/1.4/1000/ulverston_crf_func_slow.sdc"
+built = "build/eco/views/1000/ulverston_crf_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/1000/ulverston_crf_func_fast.sdc"
+built = "build/eco/views/1000/ulverston_crf_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/1000/ulverston_crf_shift_slow.sdc"
+built = "build/eco/views/1000/ulverston_crf_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/1000/ulverston_crf_shift_fast.sdc"
+built = "build/eco/views/1000/ulverston_crf_shift_fast.sdc"
+
 # The ECO's own targets, as both grades share them
 [[goal]]
 figure = "cells_added"
