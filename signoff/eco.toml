@@ -118,6 +118,24 @@ patch = "tests/faults/format_start.patch"
 build = "make eco-design"
 fails = "bench:run/test=apb_reset,case=small"
 
+# Release 1.4's zero-point faults, planted in the patched copy after it is made: byte 8's pad
+# select on byte 7's keep bit (ME-2), pad bytes that follow the APB register, and pad bytes
+# that change while tready holds the beat
+[[fault]]
+name = "zero_point_shared"
+build = "make eco-design && patch -p1 -d build/eco/design < tests/faults/zero_point_shared.patch"
+fails = "bench:run/test=registers,case=small,seed=5"
+
+[[fault]]
+name = "zero_point_format"
+build = "make eco-design && patch -p1 -d build/eco/design < tests/faults/zero_point_format.patch"
+fails = "bench:run/test=apb_reset,case=small"
+
+[[fault]]
+name = "zero_point_held"
+build = "make eco-design && patch -p1 -d build/eco/design < tests/faults/zero_point_held.patch"
+fails = "bench:run/test=backpressure,case=random3,seed=3,case2=slow_row"
+
 # The lane gate checker binds into the lanes, so it runs on the RTL in an own check
 [[fault]]
 name = "lane_gate_open"
