@@ -167,6 +167,65 @@ period-paths-selftest:
 	  echo "selftest: the paths passed without a SPEF file"; exit 1; fi
 	@grep "^FAIL period_paths: no file" $(PERIOD_OUT)/selftest/none.log
 
+# Release 1.4: release 1.3's routed layout around the output register
+# The zero-point change adds a select ahead of bit 7 of bytes 1 to 15 of u_stream.out_data_q.
+# These figures read the sign-off DEF, the spare list, the route guides and the sign-off
+# parasitics, and rebuild nothing: places, FORMAT's nets, the spare groups in reach, slack
+# into the 15 D pins at SS at both periods and at FF, and the routing use around them.
+ZERO_POINT_OUT := build/zero_point
+ZERO_POINT_DEF ?= $(FINAL_DEF)
+ZERO_POINT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+ZERO_POINT_SPARES ?= views/1.3/ulverston_crf_spare_cells.tsv
+ZERO_POINT_GUIDE ?= $(FLOW_RESULTS)/route.guide
+ZERO_POINT_CONGESTION ?= $(FLOW_WORK)/reports/asap7/ulverston_crf/base/congestion.rpt
+ZERO_POINT_RUNS := SS:937.5 SS:1000 FF:937.5
+ZERO_POINT = PLATFORM_DIR=$(PLATFORM_DIR) SPARE_FILE=$(ZERO_POINT_SPARES) \
+	openroad -exit -no_splash -no_init -threads 4 scripts/zero_point_base.tcl
+ZERO_POINT_ROUTING = $(PYTHON3) scripts/zero_point_routing.py --tech-lef $(word 1,$(FLOW_LEFS)) \
+	$(foreach lef,$(wordlist 2,4,$(FLOW_LEFS)),--cell-lef $(lef))
+ZERO_POINT_LOG = grep -vE "^\[(INFO|WARNING)"
+
+.PHONY: zero-point-base zero-point-base-selftest
+zero-point-base:
+	@out=$(ZERO_POINT_OUT)/layout; mkdir -p $$out; \
+	  FIGURES=layout DEF_FILE=$(ZERO_POINT_DEF) OUT_DIR=$$out $(ZERO_POINT) > $$out/run.log 2>&1; status=$$?; \
+	  $(ZERO_POINT_LOG) $$out/run.log; exit $$status
+	@out=$(ZERO_POINT_OUT)/layout; $(ZERO_POINT_ROUTING) --def $(ZERO_POINT_DEF) --windows $$out/windows.tsv \
+	  --macros $$out/macros.tsv --guide $(ZERO_POINT_GUIDE) --congestion $(ZERO_POINT_CONGESTION) -o $$out/routing.tsv
+	@status=0; for run in $(ZERO_POINT_RUNS); do corner=$${run%%:*}; period=$${run#*:}; \
+	  out=$(ZERO_POINT_OUT)/$${corner}_$$period; mkdir -p $$out; \
+	  FIGURES=timing CORNER=$$corner CORE_PERIOD_PS=$$period SDC_FILE=constraints/func.sdc \
+	    SPEF_FILE=$(ZERO_POINT_SPEF_DIR)/$$corner.spef DEF_FILE=$(ZERO_POINT_DEF) OUT_DIR=$$out \
+	    $(ZERO_POINT) > $$out/run.log 2>&1 || status=1; \
+	  $(ZERO_POINT_LOG) $$out/run.log; done; exit $$status
+
+# The figures, given a layout without the 15 flops, no parasitics or no routing, must fail
+ZERO_POINT_SELFTEST := $(ZERO_POINT_OUT)/selftest
+zero-point-base-selftest:
+	@test -f $(ZERO_POINT_OUT)/layout/windows.tsv || { echo "selftest: run make zero-point-base first"; exit 1; }
+	@rm -rf $(ZERO_POINT_SELFTEST) && mkdir -p $(ZERO_POINT_SELFTEST)
+	@echo "selftest: zero-point figures on a layout whose u_stream.out_data_q flops are renamed"
+	@sed 's/u_stream\.out_data_q\\\[/u_stream.renamed_q\\[/g' $(ZERO_POINT_DEF) > $(ZERO_POINT_SELFTEST)/renamed.def
+	@if FIGURES=layout DEF_FILE=$(ZERO_POINT_SELFTEST)/renamed.def OUT_DIR=$(ZERO_POINT_SELFTEST)/renamed \
+	  $(ZERO_POINT) > $(ZERO_POINT_SELFTEST)/renamed.log 2>&1; then \
+	  echo "selftest: the figures passed a layout without the flops"; exit 1; fi
+	@grep "^FAIL" $(ZERO_POINT_SELFTEST)/renamed.log
+	@grep -q "^FAIL zero_point_base: no flop u_stream.out_data_q" $(ZERO_POINT_SELFTEST)/renamed.log
+	@echo "selftest: zero-point timing without a SPEF file"
+	@if FIGURES=timing CORNER=SS CORE_PERIOD_PS=937.5 SDC_FILE=constraints/func.sdc DEF_FILE=$(ZERO_POINT_DEF) \
+	  SPEF_FILE=$(ZERO_POINT_SELFTEST)/none.spef OUT_DIR=$(ZERO_POINT_SELFTEST)/none $(ZERO_POINT) \
+	  > $(ZERO_POINT_SELFTEST)/none.log 2>&1; then \
+	  echo "selftest: the figures passed without a SPEF file"; exit 1; fi
+	@grep "^FAIL zero_point_base: no file" $(ZERO_POINT_SELFTEST)/none.log
+	@echo "selftest: routing use on the floorplan DEF, which has no routed net"
+	@if $(ZERO_POINT_ROUTING) --def $(FLOW_WORK)/2_floorplan.def --windows $(ZERO_POINT_OUT)/layout/windows.tsv \
+	  --macros $(ZERO_POINT_OUT)/layout/macros.tsv -o $(ZERO_POINT_SELFTEST)/routing.tsv \
+	  > $(ZERO_POINT_SELFTEST)/routing.log 2>&1; then \
+	  echo "selftest: the routing use passed a layout without routing"; exit 1; fi
+	@grep "^FAIL" $(ZERO_POINT_SELFTEST)/routing.log
+	@grep -q "^FAIL zero_point_routing: .* no routed net" $(ZERO_POINT_SELFTEST)/routing.log
+	@echo "selftest: the zero-point figures failed on every bad input"
+
 # Release: the layout and views, each grade's release run (a whole sign-off with the
 # release bars, in the grade's sign-off folder), the own checks on those runs, then the
 # record of the hand-off files, written by this run
