@@ -442,13 +442,13 @@ FUNCTIONS = {
     "OAI21": lambda p, m: m ^ ((p["A1"] | p["A2"]) & p["B"]),
     "AO22": lambda p, m: (p["A1"] & p["A2"]) | (p["B1"] & p["B2"]),
 }
-GATE_PS = 65.0
-WIRE_PS_PER_UM = 2.8
+GATE_PS = 60.0
+WIRE_PS_PER_UM = 2.6
 ACROSS_UM = 30.0
 FEED_SPAN_UM = 60.0
 LOCAL_REGISTERS = 16
 LOCAL_REACH_UM = 30.0
-ACROSS_FACTOR = 1.8
+ACROSS_FACTOR = 1.4
 TIE_LEVEL = {"INV": 0, "BUF": 0, "NOR2": 0, "AO22": 0, "NAND2": 1, "AOI21": 1, "OAI21": 1}
 
 
@@ -469,7 +469,7 @@ def main():
     parser.add_argument("--vectors", type=int, default=1 << 14)
     parser.add_argument("--prefix", default="eco_zp_")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--orders", type=int, default=2000, help="shuffled orders of the ends to try")
+    parser.add_argument("--orders", type=int, default=20000, help="shuffled orders of the ends to try")
     parser.add_argument("--max-layer", default="M5", help="the ECO's highest routing layer")
     parser.add_argument("--macro-lef", nargs="*", default=[],
                         help="LEFs of macros that block the ECO's layers: no select is built across one")
@@ -742,11 +742,12 @@ def main():
         return sources
 
     # Give each select, in the order given, the nearest group that can still build it
-    def allocate(order):
+    def allocate(order, skips=None):
         free = {group: dict(cells) for group, cells in spare_free.items()}
         selects = []
         for end in order:
             placed = None
+            skip = skips.get(end["name"], 0) if skips else 0
             recipes = RECIPES if end["y0"] is not None else POSITIVE_RECIPES
             for group in sorted(groups, key=lambda g: (distance(groups[g]["centre"], end["place"]), g)):
                 if crosses_macro(groups[group]["centre"], end["place"], boxes):
@@ -758,6 +759,10 @@ def main():
                     if chosen is not None:
                         placed = (group, label, recipe, chosen)
                         break
+                if placed and skip > 0:
+                    skip -= 1
+                    placed = None
+                    continue
                 if placed:
                     break
             if placed is None:
@@ -791,8 +796,9 @@ def main():
         wire = WIRE_PS_PER_UM * reach * (ACROSS_FACTOR if across else 1.0)
         return select["end"]["slack"] - GATE_PS * data_depth(select["recipe"]) - wire
 
-    # Try the ends with the least slack first, then in shuffled orders, and keep the
-    # allocation whose worst select leaves the most slack
+    # Try the ends with the least slack first, then in shuffled orders in which some ends
+    # pass over the nearest groups that could build them, and keep the allocation whose
+    # worst select leaves the most slack
     spare_free = free
     order = sorted(ends, key=lambda end: (end["slack"], end["name"]))
     selects, free, cost = allocate(order)
@@ -800,7 +806,8 @@ def main():
     for _ in range(args.orders):
         trial = list(order)
         shuffler.shuffle(trial)
-        trial_selects, trial_free, trial_cost = allocate(trial)
+        skips = {end["name"]: shuffler.choice((0, 0, 0, 0, 1, 1, 2)) for end in trial}
+        trial_selects, trial_free, trial_cost = allocate(trial, skips)
         if trial_selects is not None and (selects is None or trial_cost < cost):
             selects, free, cost = trial_selects, trial_free, trial_cost
     if selects is None:
