@@ -418,9 +418,9 @@ ECO_CHANGES := eco/zero_point.changes
 # The ECO's routes stay on M2 to M6, under M7 and the grid. M6 is the one horizontal
 # layer over the output buffer, which the selects west of it and the format feed cross;
 # kept to M5, they went round the buffer and two selects missed their setup aim.
-ECO_MAX_ROUTING_LAYER := M6
+ECO_MAX_ROUTING_LAYER := M5
 # Macros that block every layer on which the ECO could cross them; none with M6
-ECO_BLOCKING_MACROS :=
+ECO_BLOCKING_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 ECO_BASE_SPARES := views/1.3/ulverston_crf_spare_cells.tsv
 ECO_BASE_SHA256 := 613664936072346c13cc031941c7006b2500ef0b8ea47c30ee388d4f8425408f
 ECO_CHANGE_LIBS = $(call VIEW_LIBS,SS)

@@ -448,6 +448,7 @@ ACROSS_UM = 30.0
 FEED_SPAN_UM = 60.0
 LOCAL_REGISTERS = 16
 LOCAL_REACH_UM = 30.0
+REPEAT_REACH_UM = 60.0
 ACROSS_FACTOR = 1.4
 TIE_LEVEL = {"INV": 0, "BUF": 0, "NOR2": 0, "AO22": 0, "NAND2": 1, "AOI21": 1, "OAI21": 1}
 
@@ -897,6 +898,7 @@ def main():
         if feed_values[polarity] != expected:
             sys.exit(f"spare_changes: FAIL: the {polarity} feed is wrong")
 
+    bit_of_name = {name: bit for bit, name in base["names"].items()}
     for select in sorted(selects, key=lambda s: s["end"]["name"]):
         end = select["end"]
         group = select["group"]
@@ -918,6 +920,29 @@ def main():
                 values_of[label] = base_sim.value(source_bit)
                 nets_of[label] = name_of(source_bit)
         cells = []
+
+        # Buffer each base net that a far select reads beside its driver, so that the base
+        # net gets a short branch and a spare buffer drives the long wire to the group
+        if distance(groups[group]["centre"], end["place"]) > REPEAT_REACH_UM:
+            read = {value for _, _, pins in select["recipe"] for value in pins.values()}
+            for source in sorted(read & {"Y0", "D", "pad", "keep", "first", "second"}):
+                if source not in nets_of or source in [step for step, _, _ in select["recipe"]]:
+                    continue
+                driver = base_sim.driver.get(bit_of_name.get(nets_of[source]))
+                where = places.get(driver[0], end["place"]) if driver and driver[0] else end["place"]
+                near = next((g for g in sorted(groups, key=lambda g: (distance(groups[g]["centre"], where), g))
+                             if any(k in free[g] for k in KIND_CELLS["buf"])
+                             and not crosses_macro(groups[g]["centre"], where, boxes)), None)
+                if near is None:
+                    sys.exit(f"spare_changes: FAIL: no spare buffer for the {source} net of {end['name']}")
+                buffer_kind = next(k for k in KIND_CELLS["buf"] if k in free[near])
+                del free[near][buffer_kind]
+                instance, master = groups[near]["cells"][buffer_kind][:2]
+                net = f"{args.prefix}{source.lower()}{bit}_buffered"
+                lines_net.append(f"net {net}")
+                lines_spare.append(f"spare {instance} {master} A={nets_of[source]} Y={net}")
+                cells.append(instance)
+                nets_of[source] = net
         for step, kind, pins in select["recipe"]:
             cell_kind = select["chosen"][step]
             instance, master = groups[group]["cells"][cell_kind][:2]
