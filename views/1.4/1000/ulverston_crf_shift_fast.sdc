@@ -39,33 +39,33 @@ set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
 # core_clk reaches u_seq.reserved_q[1][14]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 133.402 ps early and 154.326 ps late at FF. The port delays below include it.
+# 133.400 ps early and 154.325 ps late at FF. The port delays below include it.
 # pclk reaches u_regs.box_words_q[7][25]$_DFFE_PP_/CLK, the register nearest its mean arrival,
 # 57.055 ps early and 66.032 ps late at FF. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 574.326 $axi_inputs
-set_input_delay -clock core_clk -min 133.402 $axi_inputs
-set_output_delay -clock core_clk -max 265.674 $axi_outputs
-set_output_delay -clock core_clk -min -133.402 $axi_outputs
+set_input_delay -clock core_clk -max 574.325 $axi_inputs
+set_input_delay -clock core_clk -min 133.400 $axi_inputs
+set_output_delay -clock core_clk -max 265.675 $axi_outputs
+set_output_delay -clock core_clk -min -133.400 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 624.326 $stream_inputs
-set_input_delay -clock core_clk -min 133.402 $stream_inputs
-set_output_delay -clock core_clk -max 315.674 $stream_outputs
-set_output_delay -clock core_clk -min -133.402 $stream_outputs
+set_input_delay -clock core_clk -max 624.325 $stream_inputs
+set_input_delay -clock core_clk -min 133.400 $stream_inputs
+set_output_delay -clock core_clk -max 315.675 $stream_outputs
+set_output_delay -clock core_clk -min -133.400 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 664.326 $pt_inputs
-set_input_delay -clock core_clk -min 133.402 $pt_inputs
-set_output_delay -clock core_clk -max 355.674 $pt_outputs
-set_output_delay -clock core_clk -min -133.402 $pt_outputs
+set_input_delay -clock core_clk -max 664.325 $pt_inputs
+set_input_delay -clock core_clk -min 133.400 $pt_inputs
+set_output_delay -clock core_clk -max 355.675 $pt_outputs
+set_output_delay -clock core_clk -min -133.400 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -79,10 +79,10 @@ set_output_delay -clock pclk -min -57.055 $apb_outputs
 # Chains 0 to 6 shift on core_clk and chain 7 on pclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 2654.326 $core_scan_in
-set_input_delay -clock core_clk -min 133.402 $core_scan_in
-set_output_delay -clock core_clk -max 2345.674 $core_scan_out
-set_output_delay -clock core_clk -min -133.402 $core_scan_out
+set_input_delay -clock core_clk -max 2654.325 $core_scan_in
+set_input_delay -clock core_clk -min 133.400 $core_scan_in
+set_output_delay -clock core_clk -max 2345.675 $core_scan_out
+set_output_delay -clock core_clk -min -133.400 $core_scan_out
 set_input_delay -clock pclk -max 2566.032 [get_ports {scan_in[7]}]
 set_input_delay -clock pclk -min 57.055 [get_ports {scan_in[7]}]
 set_output_delay -clock pclk -max 2433.968 [get_ports {scan_out[7]}]

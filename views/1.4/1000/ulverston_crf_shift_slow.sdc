@@ -38,34 +38,34 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_seq.reserved_q[0][9]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 222.903 ps early and 261.069 ps late at SS. The port delays below include it.
+# core_clk reaches u_pt.stage2_data[116]$_DFF_P_/CLK, the register nearest its mean arrival,
+# 222.646 ps early and 261.319 ps late at SS. The port delays below include it.
 # pclk reaches u_regs.reg_stride[16]$_DFFE_PP_/CLK, the register nearest its mean arrival,
 # 96.015 ps early and 112.734 ps late at SS. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 681.069 $axi_inputs
-set_input_delay -clock core_clk -min 222.903 $axi_inputs
-set_output_delay -clock core_clk -max 158.931 $axi_outputs
-set_output_delay -clock core_clk -min -222.903 $axi_outputs
+set_input_delay -clock core_clk -max 681.319 $axi_inputs
+set_input_delay -clock core_clk -min 222.646 $axi_inputs
+set_output_delay -clock core_clk -max 158.681 $axi_outputs
+set_output_delay -clock core_clk -min -222.646 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 731.069 $stream_inputs
-set_input_delay -clock core_clk -min 222.903 $stream_inputs
-set_output_delay -clock core_clk -max 208.931 $stream_outputs
-set_output_delay -clock core_clk -min -222.903 $stream_outputs
+set_input_delay -clock core_clk -max 731.319 $stream_inputs
+set_input_delay -clock core_clk -min 222.646 $stream_inputs
+set_output_delay -clock core_clk -max 208.681 $stream_outputs
+set_output_delay -clock core_clk -min -222.646 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 771.069 $pt_inputs
-set_input_delay -clock core_clk -min 222.903 $pt_inputs
-set_output_delay -clock core_clk -max 248.931 $pt_outputs
-set_output_delay -clock core_clk -min -222.903 $pt_outputs
+set_input_delay -clock core_clk -max 771.319 $pt_inputs
+set_input_delay -clock core_clk -min 222.646 $pt_inputs
+set_output_delay -clock core_clk -max 248.681 $pt_outputs
+set_output_delay -clock core_clk -min -222.646 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -79,10 +79,10 @@ set_output_delay -clock pclk -min -96.015 $apb_outputs
 # Chains 0 to 6 shift on core_clk and chain 7 on pclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 2761.069 $core_scan_in
-set_input_delay -clock core_clk -min 222.903 $core_scan_in
-set_output_delay -clock core_clk -max 2238.931 $core_scan_out
-set_output_delay -clock core_clk -min -222.903 $core_scan_out
+set_input_delay -clock core_clk -max 2761.319 $core_scan_in
+set_input_delay -clock core_clk -min 222.646 $core_scan_in
+set_output_delay -clock core_clk -max 2238.681 $core_scan_out
+set_output_delay -clock core_clk -min -222.646 $core_scan_out
 set_input_delay -clock pclk -max 2612.734 [get_ports {scan_in[7]}]
 set_input_delay -clock pclk -min 96.015 [get_ports {scan_in[7]}]
 set_output_delay -clock pclk -max 2387.266 [get_ports {scan_out[7]}]

@@ -37,34 +37,34 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_seq.sort_key_q[8][10]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 129.042 ps early and 151.948 ps late at FF. The port delays below include it.
+# core_clk reaches u_norm.s3_tag_q[5]$_DFF_P_/CLK, the register nearest its mean arrival,
+# 129.522 ps early and 151.466 ps late at FF. The port delays below include it.
 # pclk reaches u_regs.box_words_q[7][25]$_DFFE_PP_/CLK, the register nearest its mean arrival,
 # 57.055 ps early and 66.032 ps late at FF. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 571.948 $axi_inputs
-set_input_delay -clock core_clk -min 129.042 $axi_inputs
-set_output_delay -clock core_clk -max 268.052 $axi_outputs
-set_output_delay -clock core_clk -min -129.042 $axi_outputs
+set_input_delay -clock core_clk -max 571.466 $axi_inputs
+set_input_delay -clock core_clk -min 129.522 $axi_inputs
+set_output_delay -clock core_clk -max 268.534 $axi_outputs
+set_output_delay -clock core_clk -min -129.522 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 621.948 $stream_inputs
-set_input_delay -clock core_clk -min 129.042 $stream_inputs
-set_output_delay -clock core_clk -max 318.052 $stream_outputs
-set_output_delay -clock core_clk -min -129.042 $stream_outputs
+set_input_delay -clock core_clk -max 621.466 $stream_inputs
+set_input_delay -clock core_clk -min 129.522 $stream_inputs
+set_output_delay -clock core_clk -max 318.534 $stream_outputs
+set_output_delay -clock core_clk -min -129.522 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 661.948 $pt_inputs
-set_input_delay -clock core_clk -min 129.042 $pt_inputs
-set_output_delay -clock core_clk -max 358.052 $pt_outputs
-set_output_delay -clock core_clk -min -129.042 $pt_outputs
+set_input_delay -clock core_clk -max 661.466 $pt_inputs
+set_input_delay -clock core_clk -min 129.522 $pt_inputs
+set_output_delay -clock core_clk -max 358.534 $pt_outputs
+set_output_delay -clock core_clk -min -129.522 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

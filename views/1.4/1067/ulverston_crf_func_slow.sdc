@@ -37,34 +37,34 @@ set_load 5 [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_
 set_load 15 [get_ports {pt_out_*}]
 
 # Port delays count from the mean clock arrival at the registers
-# core_clk reaches u_seq.sort_valid_q[41]$_DFFE_PP_/CLK, the register nearest its mean arrival,
-# 220.852 ps early and 261.850 ps late at SS. The port delays below include it.
+# core_clk reaches u_lane[1].request_coords_q[33]$_DFFE_PP_/CLK, the register nearest its mean arrival,
+# 220.608 ps early and 262.088 ps late at SS. The port delays below include it.
 # pclk reaches u_regs.reg_stride[16]$_DFFE_PP_/CLK, the register nearest its mean arrival,
 # 96.015 ps early and 112.734 ps late at SS. The port delays below include it.
 
 # AXI4 read master, north
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set_input_delay -clock core_clk -max 681.850 $axi_inputs
-set_input_delay -clock core_clk -min 220.852 $axi_inputs
-set_output_delay -clock core_clk -max 158.150 $axi_outputs
-set_output_delay -clock core_clk -min -220.852 $axi_outputs
+set_input_delay -clock core_clk -max 682.088 $axi_inputs
+set_input_delay -clock core_clk -min 220.608 $axi_inputs
+set_output_delay -clock core_clk -max 157.912 $axi_outputs
+set_output_delay -clock core_clk -min -220.608 $axi_outputs
 
 # AXI4-Stream master, east
 set stream_inputs [get_ports m_axis_tready]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser*}]
-set_input_delay -clock core_clk -max 731.850 $stream_inputs
-set_input_delay -clock core_clk -min 220.852 $stream_inputs
-set_output_delay -clock core_clk -max 208.150 $stream_outputs
-set_output_delay -clock core_clk -min -220.852 $stream_outputs
+set_input_delay -clock core_clk -max 732.088 $stream_inputs
+set_input_delay -clock core_clk -min 220.608 $stream_inputs
+set_output_delay -clock core_clk -max 207.912 $stream_outputs
+set_output_delay -clock core_clk -min -220.608 $stream_outputs
 
 # Pass-through, west to east
 set pt_inputs [get_ports {pt_in_*}]
 set pt_outputs [get_ports {pt_out_*}]
-set_input_delay -clock core_clk -max 771.850 $pt_inputs
-set_input_delay -clock core_clk -min 220.852 $pt_inputs
-set_output_delay -clock core_clk -max 248.150 $pt_outputs
-set_output_delay -clock core_clk -min -220.852 $pt_outputs
+set_input_delay -clock core_clk -max 772.088 $pt_inputs
+set_input_delay -clock core_clk -min 220.608 $pt_inputs
+set_output_delay -clock core_clk -max 247.912 $pt_outputs
+set_output_delay -clock core_clk -min -220.608 $pt_outputs
 
 # APB slave and interrupt, south
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
