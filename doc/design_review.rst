@@ -681,23 +681,32 @@ Release 1.4 plan review
        Groups 8, 17 and 27, within 20 um, give about 9 to 12, and the rest
        must come from groups 7, 16 and 26 across the output buffer, about
        50 um away.
-     - medium
-     - The change list is drawn from a reading of release 1.3's layout and
-       takes the selects from groups 8, 17 and 27 first and the rest from
-       groups 7, 16 and 26. Each select's group is named in the committed
-       change list, and the 15 endpoints are timed at SS in both grades.
-     - The run record "Release 1.4 base reading", the committed change list
-       with each select's group, and setup at SS in both ECO sign-offs with
-       the slack of the 15 endpoints (run record "Release 1.4 ECO"), open.
+     - high
+     - The change list is written from a reading of release 1.3's layout and
+       maps each select onto the spare masters, placing each by the base's
+       slack into its D pin. With the routes on M2 to M5, which keep six
+       masks unchanged, no select crosses the output buffer: groups 8, 17
+       and 27 take 11 selects, groups 37 and 48 the other four, 50.2 to
+       85.2 um away, and the farthest reads its base nets through two spare
+       buffers. Each select's group and reach are in the committed change
+       list.
+     - The run record "Release 1.4 base reading"; the change list; setup at
+       SS into the 15 D pins from the sign-off parasitics of run 47, +53.4 ps
+       at 937.5 ps and +115.9 ps at 1.0 GHz (run record "Release 1.4:
+       zero-point padding as a metal-only ECO (runs 46 to 48)"), and the
+       ``goals`` check of both ECO sign-offs.
    * - ME-2
      - A ``~keep & format`` term shared by two bytes gives wrong pad bytes.
        With OUT_WIDTH 24 the last beat of each plane keeps bytes 0 to 7, so a
        term shared by bytes 7 and 8 either sets bit 7 of the sample in byte 7
        or leaves pad byte 8 at 0x00.
-     - high
+     - medium
      - Each pad byte takes its term from its own keep bit, as the patch
-       writes it.
-     - The equivalence of the ECO's netlist with the patched RTL in both ECO
-       sign-offs, and a bench case with OUT_UNSIGNED at 1, OUT_WIDTH 24 and
-       every last-beat width from 1 to 16 (run record "Release 1.4 ECO"),
-       open.
+       writes it, and each select in the change list reads its own byte's
+       pad or keep net.
+     - The ``equiv`` check of both ECO sign-offs, which proves the ECO's
+       netlist equal to the reference netlist of the patched RTL; the bench
+       case ``pad_widths`` with OUT_UNSIGNED at 1, every last-beat width from
+       1 to 16 and OUT_WIDTH 24; and the planted fault ``zero_point_shared``
+       (byte 8's select on byte 7's keep bit), which the ``registers`` run
+       catches in the ``faults`` check.

@@ -438,7 +438,7 @@ The change uses only spare cells placed in release 1.3 (see Spare cells), and no
 cell is added, removed, moved or resized. The outline, the pins and the
 placement are release 1.3's, and the LEF is views/ulverston_crf.lef, unchanged
 byte for byte, so the block drops into a floorplan of release 1.3 as it is. One layout
-serves both grades, as in release 1.3. Its views will be in these folders:
+serves both grades, as in release 1.3. Its views are in these folders:
 
 =============== ============================================================ ==========
 Folder          Files                                                        Grade
@@ -456,30 +456,26 @@ changed layout, in place of those of release 1.3.
 Masks changed in release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only metal and via masks change. The table gives the shapes that release 1.4
-adds and removes on each signal layer against release 1.3, from the mask list
-of the two layouts. Every other layer, the base layers and the power grid's M8,
-M9, V7 and V8 among them, must show no change.
+Only metal and via masks change: M1 to M5 and V1 to V4, nine masks. Every other
+layer stays as in release 1.3, the base layers, M6, M7 and the power grid's M8, M9,
+V7 and V8 among them. The table gives the shapes and via instances that release
+1.4 adds and removes on each changed layer, from the mask list of the two layouts
+(``make mask-list``, run 47 in the run table). M1 and V1 change only where the
+new routes reach the spare cells' pins and the pins that lost a route.
 
-====== ============ ==============
-Layer  Shapes added Shapes removed
-====== ============ ==============
-M1     n/m          n/m
-V1     n/m          n/m
-M2     n/m          n/m
-V2     n/m          n/m
-M3     n/m          n/m
-V3     n/m          n/m
-M4     n/m          n/m
-V4     n/m          n/m
-M5     n/m          n/m
-V5     n/m          n/m
-M6     n/m          n/m
-V6     n/m          n/m
-M7     n/m          n/m
-====== ============ ==============
-
-n/m: not measured yet.
+====== ============ ============== ========== ============
+Layer  Shapes added Shapes removed Vias added Vias removed
+====== ============ ============== ========== ============
+M1     0            0              136        113
+V1     0            0              136        113
+M2     241          188            343        227
+V2     0            0              207        114
+M3     219          98             373        141
+V3     0            0              166        27
+M4     225          26             371        35
+V4     0            0              205        8
+M5     105          4              205        8
+====== ============ ============== ========== ============
 
 Known limits
 ------------

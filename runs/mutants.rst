@@ -83,7 +83,7 @@ stops at the first wrong beat: box 11 of ``wide`` with mutant 25, box 14 of
 and entry 4 of the ``registers`` frame with mutant 2.
 
 The last row is the mutants check of the third whole sign-off
-(signoff-third.rst), on the RTL with the fill's fix after freeze and the bench
+(the record "Third whole sign-off: SIGNOFF PASS"), on the RTL with the fill's fix after freeze and the bench
 of commit ef472d4: the same four mutants of the main draw survive, and 99 and
 112 of the control draw. The fourth and fifth rows are ``signoff run signoff/ulverston_crf.toml -j 4
 --only lock,design,bench,mutants`` on the working tree after commit af3e0ec,
@@ -138,7 +138,7 @@ Memory timing, APB clock and lane clock gates
 The bench now draws the memory latency of each burst (1 to 250 core cycles)
 and leaves gaps in ``m_axi_rvalid`` in the ``random``, ``edges`` and
 ``backpressure`` runs, and draws the APB period (5 to 20 ns) and phase in the
-``random`` and ``registers`` runs (tb/README.rst, Drawn timing). The
+``random`` and ``registers`` runs (the testbench notes, section "Drawn timing"). The
 ``workload`` run keeps its fixed timing and its figure of 0.5394. A lane clock
 checker runs in an extra bench of the sign-off configuration. Each mutant below
 was applied by hand to a copy of the RTL outside the repository, with a
