@@ -125,3 +125,79 @@ the global router held to M2 to M5. It runs no repair. ``make eco-stage-selftest
 moves ``spare_g8_oai`` by one site before the change list is applied and sees
 the stage stop. In run 47 the stage touched 95 nets, and the detailed router ended
 with no violation.
+
+Sign-off
+--------
+
+Run 47's whole sign-offs judge the ECO of trial 7 in the working build. The
+1066.7 MHz configuration gave SIGNOFF PASS, 31 checks passed, with ``antenna``
+(the kit has no antenna rules), ``levels`` (no hardened block) and ``record``
+(the run wrote the configuration's first rows into runs/signoff.csv) not
+applicable. The 1.0 GHz configuration's first whole run was stopped by the
+machine's memory limit in its ``faults`` check, while a whole sign-off of the
+base ran beside it. Every check before that one had passed. Its figures were
+then recorded in a run of the checks that give them.
+
+``frozen`` against release 1.3's final DEF: cells added, removed, moved and
+resized 0, nets rerouted 95 (the goal is at most 150), and ports, clock tree,
+placement, base layers, pins, pin order, outline and the M8, M9, V7 and V8
+layers unchanged. ``equiv`` proved the ECO's netlist equal to the reference
+netlist, and ``rtl`` matched it to the patched RTL.
+
+Slack in ps by mode and corner, release 1.3's in brackets (TNS 0 everywhere):
+
+====== ====== ================ ================ ================
+Mode   Corner Setup, 937.5 ps  Setup, 1.0 GHz   Hold, both
+====== ====== ================ ================ ================
+func   SS     +32.2 [+32.2]    +94.7 [+94.7]     +16.6 [+16.6]
+func   TT     +173.9 [+173.5]  +236.4 [+236.0]    +12.5 [+12.5]
+func   FF     +234.6 [+234.2]  +297.1 [+296.7]    +7.3 [+7.3]
+shift  SS     +632.8 [+632.8]  +632.8 [+632.8]  +16.6 [+16.6]
+shift  TT     +759.8 [+759.8]  +759.8 [+759.8]  +12.5 [+12.5]
+shift  FF     +830.1 [+830.1]  +830.1 [+830.1]  +7.3 [+7.3]
+====== ====== ================ ================ ================
+
+The worst paths are release 1.3's: the normalizer's stage 3 at SS, the ready
+input into ``u_stream.out_user_q`` at TT and FF, and scan-in paths for hold.
+The 15 changed D pins, timed with the sign-off's parasitics of the 1066.7 MHz
+run (``make zero-point-base`` with ``ZERO_POINT_DEF`` on the ECO's DEF and
+``ZERO_POINT_SPEF_DIR`` on that run's parasitics):
+
+========= =============== =============== ==========
+Byte (D)  Setup SS 937.5  Setup SS 1.0    Hold FF
+========= =============== =============== ==========
+1 (15)    +114.6          +177.1          +57.2
+2 (23)    +149.2          +211.7          +63.8
+3 (31)    +203.5          +266.0          +46.1
+4 (39)    +176.1          +238.6          +79.2
+5 (47)    +125.9          +188.4          +67.5
+6 (55)    +150.6          +213.1          +71.4
+7 (63)    +74.2           +136.7          +78.2
+8 (71)    +91.7           +154.2          +108.5
+9 (79)    +85.1           +147.6          +68.8
+10 (87)   +53.4           +115.9          +87.6
+11 (95)   +91.6           +154.1          +71.6
+12 (103)  +108.4          +170.9          +80.1
+13 (111)  +122.5          +185.0          +61.8
+14 (119)  +58.4           +120.9          +87.5
+15 (127)  +81.6           +144.1          +78.9
+========= =============== =============== ==========
+
+The format's new paths from ``u_cdc.cfg_format`` have +127.2 ps of setup at
+SS at 937.5 ps, into byte 8's D pin, and +40.8 ps of hold at FF.
+
+Against release 1.3's rows in runs/signoff.csv, the ECO's main figures at
+937.5 ps are the same but for power, 78.912 mW against 78.907 mW (+0.01%),
+the wire length, 567,806 um against 565,919 um (+0.33%), and the synthesis
+figure, which counts the reference netlist (67,679 against 67,661). The IR
+drop is 2.07% as before, and the clock skew 30.8 ps. Mutants on the patched
+RTL and bench: 86.7%, with survivors 4, 12, 18 and 19 as in release 1.3, and
+95.0% in the control draw at both periods, with survivor 112 alone. Mutant 99,
+which release 1.3's control draw left alive at 1.0 GHz, was caught in both
+grades by the patched bench; which run caught it was not read. The ``faults``
+check caught all 15 planted faults, the three of release 1.4 among them.
+
+Not run: a whole sign-off of the base's 1.0 GHz configuration on this tree
+(its configuration files were split into shared parts and were read by
+``signoff validate``). The base's 1066.7 MHz configuration on this tree gave
+SIGNOFF PASS, 31 checks passed and ``record`` 17 of 17 against release 1.3's rows.

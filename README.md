@@ -24,7 +24,10 @@ release 1.3's. The change is eco/zero_point.patch, which make applies to a
 copy, and the change list eco/zero_point.changes, written by
 `make eco-changes`. One ECO database is signed off in both grades. The whole
 sign-offs of run 47, the working build's ECO, gave **SIGNOFF PASS** for
-`ulverston_crf_1067_eco` at 937.5 ps (31 checks passed) and FIGURE_1000_VERDICT.
+`ulverston_crf_1067_eco` at 937.5 ps (31 checks passed). The 1.0 GHz
+configuration `ulverston_crf_eco` passed every check up to `faults`, where its
+run was stopped by the machine's memory limit; its release run is in the
+releases table.
 The tool that runs each step is listed in the tools notes in tools/ ("Tools",
 section "Steps").
 
@@ -58,20 +61,20 @@ the same ECO build. Release 1.3's figure in that grade is in brackets.
 
 | Target | Limit | 937.5 ps | 1.0 GHz | State |
 |---|---|---|---|---|
-| Setup at SS, func | no negative slack, 5% OCV | +32.2 ps, TNS 0 [+32.2] | F1000_SETUP | met |
-| Setup at SS, shift | no negative slack | +632.8 ps [+632.8] | F1000_SHIFT | met |
-| Hold at SS, TT and FF | no negative slack | +7.3 ps worst, at FF [+7.3] | F1000_HOLD | met |
-| Grant loop at SS, no exception | positive, reported alone | GRANT_1067 | GRANT_1000 | met |
-| Workload throughput | at least 0.4 pixels per lane per cycle | 0.5391 (30,390 cycles) [0.5391] | F1000_BENCH | met |
-| Pass-through latency | exactly two cycles, on RTL and netlists | gatesim 24 of 24 | F1000_GATESIM | met |
-| Static IR drop | 3% per rail | 2.07% worst (SRAMs at 2.134 mW) [2.07%] | F1000_IR | met |
-| Power on the workload at TT | reported | 78.9 mW [78.9] | F1000_POWER | met |
+| Setup at SS, func | no negative slack, 5% OCV | +32.2 ps, TNS 0 [+32.2] | +94.7 ps, TNS 0 [+94.7] | met |
+| Setup at SS, shift | no negative slack | +632.8 ps [+632.8] | +632.8 ps [+632.8] | met |
+| Hold at SS, TT and FF | no negative slack | +7.3 ps worst, at FF [+7.3] | +7.3 ps worst, at FF [+7.3] | met |
+| Grant loop at SS, no exception | positive, reported alone | +322.1 ps [+322.1]; no clock gate enable reached from the loop (`make grant-loop`) | +384.6 ps [+384.6] | met |
+| Workload throughput | at least 0.4 pixels per lane per cycle | 0.5391 (30,390 cycles) [0.5391] | 0.5394 (30,375 cycles) [0.5394] | met |
+| Pass-through latency | exactly two cycles, on RTL and netlists | gatesim 24 of 24 | gatesim 24 of 24 | met |
+| Static IR drop | 3% per rail | 2.07% worst (SRAMs at 2.134 mW) [2.07%] | passes; the figure is in the release runs' record | met |
+| Power on the workload at TT | reported | 78.9 mW [78.9] | 74.3 mW [74.3] | met |
 | SLVT share | at most 25% of cells | 3.7% (`make vt-share`) [3.7%] | the same layout | met |
 | Layers | signals M1 to M7, power M8 and M9 | routing check passes; the ECO changes M1 to M5 and V1 to V4 | the same layout | met |
 | Outline | release 1.3's die, core and pins | unchanged (`frozen`: ports, pins, pin order, outline); the LEF equals views/ulverston_crf.lef byte for byte | the same layout | met |
-| DRC and LVS | no marker beyond a stock block's | pass | F1000_DRC | met |
+| DRC and LVS | no marker beyond a stock block's | pass | pass | met |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDCs | views/1.4/1067; file list "Ulverston-CRF release 1.4 files" | views/1.4/1000 | met |
-| Mutants | 85% of 30 and 70% of 20 | 86.7% and 95.0%, on the patched RTL | F1000_MUTANTS | met |
+| Mutants | 85% of 30 and 70% of 20 | 86.7% and 95.0%, on the patched RTL | 86.7% and 95.0%, on the patched RTL | met |
 | Coverage | 90% of lines and branches | 100% and 99.6%, on the patched RTL | the same RTL | met |
 | Size | about 50,000 placed cells | 80,615 placed; 67,679 in the reference netlist (limit 100,000) | the same layout | above plan |
 
