@@ -61,6 +61,7 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 45    6_final      3      67,661  +15.5  0     +6.5  1        0     80,615 13,340    "Release 1.3: the 1066.7 MHz speed grade on a new layout"
 46    ECO          3      67,679  -22.8  -24.4 +7.5  n/r      0     80,615 13,340    "Release 1.4: zero-point padding as a metal-only ECO (runs 46 to 48)"
 47    ECO          3      67,679  +15.5  0     +7.5  n/r      0     80,615 13,340    "Release 1.4: zero-point padding as a metal-only ECO (runs 46 to 48)"
+48    ECO          3      67,679  +15.5  0     +7.5  n/r      0     80,615 13,340    "Release 1.4: zero-point padding as a metal-only ECO (runs 46 to 48)"
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -90,11 +91,12 @@ the changed nets only, so it reports no overflow. Runs 41 to 44 are release 1.3,
 laid out again at a core period of 937.5 ps with FORMAT in the RTL (its WNS is
 at 937.5 ps); run 44, with the spare cells and hold repaired to 8 ps, is
 release 1.3's layout (the record "Release 1.3: the 1066.7 MHz speed grade on a new layout"). Run 45 is run 44 rebuilt from a fresh
-clone of the release commit by ``make release``, with the same final DEF. Runs 46 and 47 are release 1.4,
+clone of the release commit by ``make release``, with the same final DEF. Runs 46 to 48 are release 1.4,
 the metal-only ECO of the zero-point padding on run 44's final database. Run 46 is the
 first of seven trials of the change list, with the routes on M2 to M7; run 47, the
 seventh, routed on M2 to M5, is release 1.4's layout. Their synthesis figure is that of
 the reference netlist, which is not laid out; their cells and cell area are run 44's,
 because no cell is added, removed, moved or resized, and their global route is
 incremental, so no overflow is reported. Run 46 failed setup at two of the changed
-registers.
+registers. Run 48 is run 47 rebuilt from a fresh clone of the release commit by
+``make release``, with the same base and ECO final DEF and GDS.

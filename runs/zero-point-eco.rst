@@ -201,3 +201,16 @@ Not run: a whole sign-off of the base's 1.0 GHz configuration on this tree
 (its configuration files were split into shared parts and were read by
 ``signoff validate``). The base's 1066.7 MHz configuration on this tree gave
 SIGNOFF PASS, 31 checks passed and ``record`` 17 of 17 against release 1.3's rows.
+
+Release run
+-----------
+
+Run 48 is ``make release`` from a fresh clone of the release commit, with
+build/ linked to an empty folder. It rebuilt release 1.3's layout with its
+final DEF's SHA-256, and the ECO with the same final DEF (SHA-256
+820cb6401c2e...) and GDS as run 47. Both ECO configurations' release runs
+gave SIGNOFF PASS with 32 checks passed, ``record`` among them: the same
+figures as run 47 within the record's window. The IR drop was 2.07% at
+1066.7 MHz and 1.94% at 1.0 GHz, as in release 1.3. The own checks then
+passed on the ECO's database at both periods, and the run wrote the release
+record.

@@ -22,12 +22,16 @@ resized, and nine masks change, M1 to M5 and V1 to V4 (the integration notes,
 section "Masks changed in release 1.4"). rtl/, model/, tb/ and the flow stay
 release 1.3's. The change is eco/zero_point.patch, which make applies to a
 copy, and the change list eco/zero_point.changes, written by
-`make eco-changes`. One ECO database is signed off in both grades. The whole
-sign-offs of run 47, the working build's ECO, gave **SIGNOFF PASS** for
-`ulverston_crf_1067_eco` at 937.5 ps (31 checks passed). The 1.0 GHz
-configuration `ulverston_crf_eco` passed every check up to `faults`, where its
-run was stopped by the machine's memory limit; its release run is in the
-releases table.
+`make eco-changes`. One ECO database is signed off in both grades.
+`make release` from a fresh clone of `fa2f375` (run 48) rebuilt release 1.3's
+layout and the ECO, with the same final DEF and GDS as the working build's run
+47, and each ECO configuration's release run, a whole sign-off with the release
+bars, gave **SIGNOFF PASS**: `ulverston_crf_1067_eco` at 937.5 ps and
+`ulverston_crf_eco` at 1.0 GHz, each with 32 checks passed and `record`
+against runs/signoff.csv among them. The project's own checks passed on the
+ECO's database in the same run at both periods, and its last step wrote the
+release record ("Ulverston-CRF release 1.4 files", doc/release-1.4.rst) on the
+release commit.
 The tool that runs each step is listed in the tools notes in tools/ ("Tools",
 section "Steps").
 
@@ -35,7 +39,7 @@ section "Steps").
 
 | Release | Commit | Change | How to rebuild |
 |---|---|---|---|
-| 1.4 | RELEASE_COMMIT (records in the commits after it) | Zero-point padding as a metal-only ECO on release 1.3's layout, signed off at 937.5 ps and at 1.0 GHz | `git checkout RELEASE_COMMIT`, link `build/` to an empty folder, `make release` |
+| 1.4 | `fa2f375` (records in the commits after it) | Zero-point padding as a metal-only ECO on release 1.3's layout, signed off at 937.5 ps and at 1.0 GHz | `git checkout fa2f375`, link `build/` to an empty folder, `make release` |
 | 1.3 | `d0b36e1` (records in the commits after it) | A 1066.7 MHz speed grade on a new layout, signed off at 937.5 ps and at 1.0 GHz; FORMAT in the RTL; 812 spare cells | `git checkout d0b36e1`, link `build/` to an empty folder, `make release` |
 | 1.2 | `d05729b` (records in the commits after it) | Unsigned output (FORMAT) as a functional ECO on release 1.1's layout | `git checkout d05729b`, link `build/` to an empty folder, `make release` |
 | 1.1 | `9e091e9` (records in the commits after it) | Register clock gates inserted by synthesis; layout closed again at every target | `git checkout 9e091e9`, link `build/` to an empty folder, `make release` |
@@ -67,7 +71,7 @@ the same ECO build. Release 1.3's figure in that grade is in brackets.
 | Grant loop at SS, no exception | positive, reported alone | +322.1 ps [+322.1]; no clock gate enable reached from the loop (`make grant-loop`) | +384.6 ps [+384.6] | met |
 | Workload throughput | at least 0.4 pixels per lane per cycle | 0.5391 (30,390 cycles) [0.5391] | 0.5394 (30,375 cycles) [0.5394] | met |
 | Pass-through latency | exactly two cycles, on RTL and netlists | gatesim 24 of 24 | gatesim 24 of 24 | met |
-| Static IR drop | 3% per rail | 2.07% worst (SRAMs at 2.134 mW) [2.07%] | passes; the figure is in the release runs' record | met |
+| Static IR drop | 3% per rail | 2.07% worst (SRAMs at 2.134 mW) [2.07%] | 1.94% worst (SRAMs at 2 mW) [1.94%] | met |
 | Power on the workload at TT | reported | 78.9 mW [78.9] | 74.3 mW [74.3] | met |
 | SLVT share | at most 25% of cells | 3.7% (`make vt-share`) [3.7%] | the same layout | met |
 | Layers | signals M1 to M7, power M8 and M9 | routing check passes; the ECO changes M1 to M5 and V1 to V4 | the same layout | met |
@@ -143,7 +147,8 @@ Open:
   at 1 in shift, OpenSTA passes no clock edge through the gates there, so it
   sees only part of the shift mode.
 
-The figures above are those of commit FIGURES_COMMIT.
+The figures above are those of run 47 at commit `fa2f375`, the release commit,
+whose release runs (run 48) gave the same figures.
 
 ## Layout of the repository
 
