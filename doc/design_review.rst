@@ -646,8 +646,10 @@ Release 1.3 review
        of the backpressure run at both periods, and a core reset 50 to 300
        core cycles after START of case ``small``, followed by the frame again,
        failed with it and passed without it, shown by hand. That step is not
-       in the locked testbench, so mutant 99 stays a survivor at 1.0 GHz,
-       open.
+       in the locked testbench, so mutant 99 stays a survivor of release
+       1.3's configuration at 1.0 GHz. The patched bench of release 1.4,
+       whose backpressure run carries a third frame, catches it in both ECO
+       sign-offs (run 47), which run was not read.
    * - R-12
      - Release 1.1's Liberty models and SDCs lay at the top of views/, beside
        the LEF that releases 1.1 to 1.3 share, so that a reader who took the

@@ -344,7 +344,7 @@ Checks and what was not checked
 
 ``make zero-point-base-selftest`` gives the script a copy of the DEF with
 ``u_stream.out_data_q`` renamed, a timing session without a SPEF file, and the
-routing helper the floorplan DEF, which has no routed net. Each run exits 1 with a
+routing script the floorplan DEF, which has no routed net. Each run exits 1 with a
 FAIL line, and the target checks each message::
 
     FAIL zero_point_base: no flop u_stream.out_data_q\[15\]$_DFFE_PP_ in the layout
