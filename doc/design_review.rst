@@ -648,8 +648,8 @@ Release 1.3 review
        failed with it and passed without it, shown by hand. That step is not
        in the locked testbench, so mutant 99 stays a survivor of release
        1.3's configuration at 1.0 GHz. The patched bench of release 1.4,
-       whose backpressure run carries a third frame, catches it in both ECO
-       sign-offs (run 47), which run was not read.
+       catches it in both ECO sign-offs of run 47; which of its runs fails
+       on it was not read.
    * - R-12
      - Release 1.1's Liberty models and SDCs lay at the top of views/, beside
        the LEF that releases 1.1 to 1.3 share, so that a reader who took the
