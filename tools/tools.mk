@@ -35,27 +35,6 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.
 	@grep -E "FLOW-040|FLOW-042" $(SYNTH_DIR)/synth.log || true
 	@$(PYTHON3) scripts/count_cells.py $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/count.txt
 
-# Reference netlist of release 1.4: the patched copy's RTL with release 1.3's settings.
-# The ECO's change list is written from it, and the ECO's netlist is proved equal to it;
-# it is never laid out.
-ECO_SYNTH_DIR := build/eco/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_SYNTH_RTL = $(addprefix $(ECO_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_SYNTH_NETLIST): build/eco/design/applied constraints/func.sdc tools/synth.tcl tools/tools.mk
-	@rm -rf $(ECO_SYNTH_DIR)/rtl && mkdir -p $(ECO_SYNTH_DIR)/rtl
-	@cp $(addprefix build/eco/design/rtl/,$(notdir $(RTL_FILES))) $(ECO_SYNTH_DIR)/rtl/
-	@echo "synthesis: reference netlist of the patched RTL, LANES=$(LANES)"
-	SYNTH_OUT=$(abspath $(ECO_SYNTH_DIR)) SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) \
-	SYNTH_SOURCES="$(abspath $(ECO_SYNTH_RTL))" SYNTH_SDC=$(abspath constraints/func.sdc) CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
-	SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@$(PYTHON3) scripts/count_cells.py $(ECO_SYNTH_NETLIST) | tee $(ECO_SYNTH_DIR)/count.txt
-
 # Clock gating of synthesis, for the list of registers left on hold multiplexers (make
 # ungated-groups): the register record, the exceptions and least group size of
 # synth.tcl, and the counts of SEQ-011 in the log
