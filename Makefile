@@ -55,46 +55,6 @@ coverage:
 early: $(FLOW_WORK)/$(FLOW_CI_STAGE).def
 	$(SIGNOFF) run $(CONFIG_1067) -j $(JOBS) --early $< --out build/signoff/early
 
-# Release 1.4: the patched copy of the design
-# eco/zero_point.patch changes the RTL, the reference model, the case generator and the
-# testbench of a copy under build/eco/design, and the copy's generator writes its cases.
-# rtl/, model/, tb/ and tests/ stay release 1.3's, so that make still builds its layout.
-ECO_DIR := build/eco
-ECO_DESIGN := $(ECO_DIR)/design
-ECO_PATCH := eco/zero_point.patch
-ECO_CONFIG := signoff/ulverston_crf_eco.toml
-ECO_CONFIG_1067 := signoff/ulverston_crf_1067_eco.toml
-ECO_COPIED := rtl model tb tests/cases
-ECO_SOURCES = $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f)
-
-.PHONY: eco-design eco-bench eco-check-model
-eco-design: $(ECO_DESIGN)/applied
-
-$(ECO_DIR)/design.key: $(ECO_PATCH) $(ECO_SOURCES) FORCE
-	@mkdir -p $(ECO_DIR)
-	@$(PYTHON3) flow/stage_key.py $@ $(ECO_PATCH) $(ECO_SOURCES)
-
-$(ECO_DESIGN)/applied: $(ECO_DIR)/design.key
-	@echo "eco: copy the design to $(ECO_DESIGN) and apply $(ECO_PATCH)"
-	@rm -rf $(ECO_DESIGN) && mkdir -p $(ECO_DESIGN)/tests
-	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_DESIGN)
-	@patch -p1 -s -d $(ECO_DESIGN) < $(ECO_PATCH)
-	@cd $(ECO_DESIGN) && $(PYTHON3) model/gen_cases.py > /dev/null
-	@touch $@
-
-eco-check-model: $(ECO_DESIGN)/applied
-	cd $(ECO_DESIGN) && $(PYTHON3) model/test_crf_model.py
-	cd $(ECO_DESIGN) && $(PYTHON3) model/gen_cases.py --check
-
-# The ECO's function at the 1066.7 MHz grade's period
-eco-bench: $(ECO_DESIGN)/applied
-	$(SIGNOFF) run $(ECO_CONFIG_1067) -j $(JOBS) --only lock,design,bench --out build/signoff/eco_bench_1067
-
-# Lane clock gates of the patched copy
-.PHONY: eco-lane-clock
-eco-lane-clock: eco-design
-	$(MAKE) lane-clock RTL_FILES="$(sort $(wildcard $(ECO_DESIGN)/rtl/*.sv))" TB_DIR=$(ECO_DESIGN)/tb
-
 # Whole sign-offs and the project's own checks on the routed layout
 # One layout serves both speed grades. Each grade has its own configuration and sign-off
 # folder, and the checks that depend on the period run once for each grade.
@@ -109,7 +69,6 @@ GRADE_ARGS = VIEW_GRADE=$(1) CORE_PERIOD_PS=$(PERIOD_PS_$(1)) SIGNOFF_OUT=$(SIGN
 .PHONY: signoff signoff-1067 signoff-1000 own-checks grade-checks grant-loop vt-share layout-check
 signoff: signoff-1067 signoff-1000
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff
 
 signoff-%: flow-final views
 	$(SIGNOFF) run $(GRADE_CONFIG_$*) -j 15 --out $(SIGNOFF_OUT_$*)
@@ -124,37 +83,6 @@ own-checks: vt-share layout-check four-state four-state-netlist lane-clock spare
 	$(MAKE) grade-checks $(call GRADE_ARGS,1000)
 
 grade-checks: $(GRADE_CHECKS) gating-selftest views-selftest
-
-# Release 1.4: the ECO's whole sign-offs and the own checks on its database, in both grades
-ECO_SIGNOFF_OUT_1067 := build/signoff/ulverston_crf_1067_eco
-ECO_SIGNOFF_OUT_1000 := build/signoff/ulverston_crf_eco
-ECO_GRADE_CONFIG_1067 := $(ECO_CONFIG_1067)
-ECO_GRADE_CONFIG_1000 := $(ECO_CONFIG)
-ECO_FINAL_DEF := $(ECO_WORK)/final.def
-ECO_NETLIST := $(ECO_WORK)/final.v
-ECO_GRADE_ARGS = VIEW_GRADE=$(1) CORE_PERIOD_PS=$(PERIOD_PS_$(1)) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT_$(1)) \
-	HANDOFF_SIGNOFF=$(ECO_SIGNOFF_OUT_$(1)) FINAL_DEF=$(ECO_FINAL_DEF) CHECK_VIEWS=$(ECO_VIEWS) VIEW_TARGET=eco-views
-ECO_OWN_CHECKS := vt-share layout-check four-state four-state-netlist eco-lane-clock scan-shift spare-cells \
-	mask-list eco-changes-check $(foreach grade,$(VIEW_GRADES),$(addsuffix @$(grade),$(GRADE_CHECKS)))
-
-.PHONY: eco-signoff eco-signoff-1067 eco-signoff-1000 eco-own-checks
-eco-signoff: eco-signoff-1067 eco-signoff-1000
-	$(MAKE) eco-own-checks
-
-eco-signoff-%: eco-layout eco-views eco-design eco-synth
-	$(SIGNOFF) run $(ECO_GRADE_CONFIG_$*) -j 15 --out $(ECO_SIGNOFF_OUT_$*)
-
-eco-own-checks: eco-layout eco-views eco-design eco-synth
-	$(MAKE) vt-share layout-check FINAL_DEF=$(ECO_FINAL_DEF)
-	$(MAKE) four-state RTL_DIR=$(ECO_DESIGN)/rtl
-	$(MAKE) four-state-netlist FOUR_STATE_NETLIST=$(ECO_NETLIST) FOUR_STATE_REGISTERS=$(ECO_SYNTH_DIR)/registers.tsv \
-	  FOUR_STATE_RTL=$(ECO_DESIGN)/rtl
-	$(MAKE) eco-lane-clock
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_RESULTS)/scan_chains.tsv
-	$(MAKE) spare-cells-selftest
-	$(MAKE) mask-list mask-list-selftest eco-changes-check eco-stage-selftest
-	$(MAKE) grade-checks $(call ECO_GRADE_ARGS,1067)
-	$(MAKE) grade-checks $(call ECO_GRADE_ARGS,1000)
 
 # Paths of a routed layout at the core period from its own sign-off parasitics, with setup
 # at SS and hold at FF in both modes, one corner a session
@@ -199,83 +127,19 @@ period-paths-selftest:
 	  echo "selftest: the paths passed without a SPEF file"; exit 1; fi
 	@grep "^FAIL period_paths: no file" $(PERIOD_OUT)/selftest/none.log
 
-# Release 1.4: release 1.3's routed layout around the output register
-# The zero-point change adds a select ahead of bit 7 of bytes 1 to 15 of u_stream.out_data_q.
-# These figures read the sign-off DEF, the spare list, the route guides and the sign-off
-# parasitics, and rebuild nothing: places, FORMAT's nets, the spare groups in reach, slack
-# into the 15 D pins at SS at both periods and at FF, and the routing use around them.
-ZERO_POINT_OUT := build/zero_point
-ZERO_POINT_DEF ?= $(FINAL_DEF)
-ZERO_POINT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
-ZERO_POINT_SPARES ?= views/1.3/ulverston_crf_spare_cells.tsv
-ZERO_POINT_GUIDE ?= $(FLOW_RESULTS)/route.guide
-ZERO_POINT_CONGESTION ?= $(FLOW_WORK)/reports/asap7/ulverston_crf/base/congestion.rpt
-ZERO_POINT_RUNS := SS:937.5 SS:1000 FF:937.5
-ZERO_POINT = PLATFORM_DIR=$(PLATFORM_DIR) SPARE_FILE=$(ZERO_POINT_SPARES) \
-	openroad -exit -no_splash -no_init -threads 4 scripts/zero_point_base.tcl
-ZERO_POINT_ROUTING = $(PYTHON3) scripts/zero_point_routing.py --tech-lef $(word 1,$(FLOW_LEFS)) \
-	$(foreach lef,$(wordlist 2,4,$(FLOW_LEFS)),--cell-lef $(lef))
-ZERO_POINT_LOG = grep -vE "^\[(INFO|WARNING)"
-
-.PHONY: zero-point-base zero-point-base-selftest
-zero-point-base:
-	@out=$(ZERO_POINT_OUT)/layout; mkdir -p $$out; \
-	  FIGURES=layout DEF_FILE=$(ZERO_POINT_DEF) OUT_DIR=$$out $(ZERO_POINT) > $$out/run.log 2>&1; status=$$?; \
-	  $(ZERO_POINT_LOG) $$out/run.log; exit $$status
-	@out=$(ZERO_POINT_OUT)/layout; $(ZERO_POINT_ROUTING) --def $(ZERO_POINT_DEF) --windows $$out/windows.tsv \
-	  --macros $$out/macros.tsv --guide $(ZERO_POINT_GUIDE) --congestion $(ZERO_POINT_CONGESTION) -o $$out/routing.tsv
-	@status=0; for run in $(ZERO_POINT_RUNS); do corner=$${run%%:*}; period=$${run#*:}; \
-	  out=$(ZERO_POINT_OUT)/$${corner}_$$period; mkdir -p $$out; \
-	  FIGURES=timing CORNER=$$corner CORE_PERIOD_PS=$$period SDC_FILE=constraints/func.sdc \
-	    SPEF_FILE=$(ZERO_POINT_SPEF_DIR)/$$corner.spef DEF_FILE=$(ZERO_POINT_DEF) OUT_DIR=$$out \
-	    $(ZERO_POINT) > $$out/run.log 2>&1 || status=1; \
-	  $(ZERO_POINT_LOG) $$out/run.log; done; exit $$status
-
-# The figures, given a layout without the 15 flops, no parasitics or no routing, must fail
-ZERO_POINT_SELFTEST := $(ZERO_POINT_OUT)/selftest
-zero-point-base-selftest:
-	@test -f $(ZERO_POINT_OUT)/layout/windows.tsv || { echo "selftest: run make zero-point-base first"; exit 1; }
-	@rm -rf $(ZERO_POINT_SELFTEST) && mkdir -p $(ZERO_POINT_SELFTEST)
-	@echo "selftest: zero-point figures on a layout whose u_stream.out_data_q flops are renamed"
-	@sed 's/u_stream\.out_data_q\\\[/u_stream.renamed_q\\[/g' $(ZERO_POINT_DEF) > $(ZERO_POINT_SELFTEST)/renamed.def
-	@if FIGURES=layout DEF_FILE=$(ZERO_POINT_SELFTEST)/renamed.def OUT_DIR=$(ZERO_POINT_SELFTEST)/renamed \
-	  $(ZERO_POINT) > $(ZERO_POINT_SELFTEST)/renamed.log 2>&1; then \
-	  echo "selftest: the figures passed a layout without the flops"; exit 1; fi
-	@grep "^FAIL" $(ZERO_POINT_SELFTEST)/renamed.log
-	@grep -q "^FAIL zero_point_base: no flop u_stream.out_data_q" $(ZERO_POINT_SELFTEST)/renamed.log
-	@echo "selftest: zero-point timing without a SPEF file"
-	@if FIGURES=timing CORNER=SS CORE_PERIOD_PS=937.5 SDC_FILE=constraints/func.sdc DEF_FILE=$(ZERO_POINT_DEF) \
-	  SPEF_FILE=$(ZERO_POINT_SELFTEST)/none.spef OUT_DIR=$(ZERO_POINT_SELFTEST)/none $(ZERO_POINT) \
-	  > $(ZERO_POINT_SELFTEST)/none.log 2>&1; then \
-	  echo "selftest: the figures passed without a SPEF file"; exit 1; fi
-	@grep "^FAIL zero_point_base: no file" $(ZERO_POINT_SELFTEST)/none.log
-	@echo "selftest: routing use on the floorplan DEF, which has no routed net"
-	@if $(ZERO_POINT_ROUTING) --def $(FLOW_WORK)/2_floorplan.def --windows $(ZERO_POINT_OUT)/layout/windows.tsv \
-	  --macros $(ZERO_POINT_OUT)/layout/macros.tsv -o $(ZERO_POINT_SELFTEST)/routing.tsv \
-	  > $(ZERO_POINT_SELFTEST)/routing.log 2>&1; then \
-	  echo "selftest: the routing use passed a layout without routing"; exit 1; fi
-	@grep "^FAIL" $(ZERO_POINT_SELFTEST)/routing.log
-	@grep -q "^FAIL zero_point_routing: .* no routed net" $(ZERO_POINT_SELFTEST)/routing.log
-	@echo "selftest: the zero-point figures failed on every bad input"
-
-# Release 1.4: release 1.3's layout, checked against its DEF, the ECO on it and the ECO's
-# views, each grade's release run of the ECO (a whole sign-off with the release bars, in the
-# grade's ECO sign-off folder), the own checks on the ECO's database, then the record of
-# the hand-off files, written by this run
+# Each grade's release run (a whole sign-off with the release bars, in the grade's sign-off
+# folder), the own checks, then the record of the hand-off files, written by this run
 # The views are independent files, so they are built four at a time once the layout is.
 .PHONY: release
 release:
 	$(MAKE) flow-final
-	$(MAKE) eco-base
-	$(MAKE) eco-layout eco-design eco-synth
-	$(MAKE) -j 4 eco-views
-	$(SIGNOFF) run $(ECO_CONFIG_1067) -j 15 --release --out $(ECO_SIGNOFF_OUT_1067)
-	$(SIGNOFF) run $(ECO_CONFIG) -j 15 --release --out $(ECO_SIGNOFF_OUT_1000)
-	$(MAKE) eco-own-checks
-	$(PYTHON3) scripts/release_manifest.py --views $(ECO_VIEWS) \
-	  $(foreach grade,$(VIEW_GRADES),--grade $(grade):$(grade):$(ECO_SIGNOFF_OUT_$(grade))/report.json) \
-	  $(foreach check,$(ECO_OWN_CHECKS),--passed $(check)) --made-by "\`\`make eco-views\`\`" \
-	  --title "Ulverston-CRF release 1.4 files" -o doc/release-1.4.rst
+	$(MAKE) -j 4 views
+	$(SIGNOFF) run $(CONFIG_1067) -j 15 --release --out $(SIGNOFF_OUT_1067)
+	$(SIGNOFF) run $(CONFIG) -j 15 --release --out $(SIGNOFF_OUT_1000)
+	$(MAKE) own-checks
+	$(PYTHON3) scripts/release_manifest.py --views $(VIEWS) \
+	  $(foreach grade,$(VIEW_GRADES),--grade $(grade):$(grade):$(SIGNOFF_OUT_$(grade))/report.json) \
+	  $(foreach check,$(OWN_CHECKS),--passed $(check)) --title "Ulverston-CRF release 1.5 files" -o doc/release-1.5.rst
 
 # Worst setup and hold paths by mode and corner, from a whole sign-off's report
 .PHONY: worst-paths
@@ -372,55 +236,6 @@ spare-cells-selftest: $(FINAL_DEF)
 	$(call spare_failure,a flop D left on its net against the change list,eco_not_moved,moved pins not on their nets,$(SPARE_ECO_CHANGES))
 	$(call spare_failure,a spare that the change list does not name off its tie,eco_unnamed,spare inputs not on their group's tie cells,$(SPARE_ECO_CHANGES))
 	@echo "selftest: the spare list failed on every wrong layout"
-
-# Release 1.4's masks: the layers of the ECO's GDS that differ from release 1.3's, which
-# must be metal and via layers alone, with every cell instance in place
-PYTHON_EXE ?= python3
-MASK_BASE ?= build/flow/final.gds
-MASK_ECO ?= build/eco/layout/final.gds
-MASK_REPORT ?= build/eco/mask_list.txt
-MASK_KIT_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
-MASK_LIST = $(PYTHON_EXE) scripts/mask_list.py --platform-map $(PLATFORM_DIR)/KLayout/asap7.lyt --kit-map $(MASK_KIT_MAP)
-MASK_SELFTEST := build/eco/mask_selftest
-
-.PHONY: mask-list mask-list-selftest
-mask-list:
-	@mkdir -p $(dir $(MASK_REPORT))
-	@$(MASK_LIST) --base $(MASK_BASE) --eco $(MASK_ECO) -o $(MASK_REPORT)
-
-# label, copy of the base, text of the failure
-define mask_failure
-	@echo "selftest: mask list of a copy with $(1)"
-	@$(MASK_LIST) --base $(MASK_BASE) --eco $(MASK_SELFTEST)/$(2).gds -o $(MASK_SELFTEST)/$(2).txt \
-	  > $(MASK_SELFTEST)/$(2).log 2>&1; status=$$?; grep "FAIL" $(MASK_SELFTEST)/$(2).log | head -3; \
-	  if [ $$status -ne 1 ] || ! grep -q "FAIL: $(3)" $(MASK_SELFTEST)/$(2).log; then \
-	    echo "selftest: the mask list did not fail on $(1)"; exit 1; fi
-endef
-
-# label, copy of the base, the layers that it must list
-define mask_pass
-	@echo "selftest: mask list of $(1)"
-	@$(MASK_LIST) --base $(MASK_BASE) --eco $(2) -o $(MASK_SELFTEST)/$(notdir $(basename $(2))).txt \
-	  > $(MASK_SELFTEST)/$(notdir $(basename $(2))).log 2>&1 \
-	  || { grep "FAIL" $(MASK_SELFTEST)/$(notdir $(basename $(2))).log; exit 1; }
-	@grep "^Masks changed: $(3)$$" $(MASK_SELFTEST)/$(notdir $(basename $(2))).txt
-endef
-
-# The mask list must pass the base against itself and a copy with one more M2 wire, and
-# fail a copy with a cell moved by one site, one with a V0 cut added, and a missing file.
-mask-list-selftest:
-	@rm -rf $(MASK_SELFTEST) && mkdir -p $(MASK_SELFTEST)
-	@$(PYTHON_EXE) scripts/mask_bad_inputs.py $(MASK_SELFTEST) $(MASK_BASE) \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-	$(call mask_pass,the base against itself,$(MASK_BASE),none)
-	$(call mask_pass,a copy with one M2 shape added,$(MASK_SELFTEST)/m2_added.gds,M2)
-	$(call mask_failure,one cell instance moved by a site,cell_moved,cell instances changed: 1 moved)
-	$(call mask_failure,one V0 shape added,v0_added,1 base layers changed: V0)
-	@echo "selftest: mask list of a missing GDS"
-	@$(MASK_LIST) --base $(MASK_BASE) --eco $(MASK_SELFTEST)/none.gds -o $(MASK_SELFTEST)/none.txt \
-	  > $(MASK_SELFTEST)/none.log 2>&1; status=$$?; grep "FAIL" $(MASK_SELFTEST)/none.log; \
-	  if [ $$status -ne 2 ]; then echo "selftest: the mask list gave exit $$status on a missing GDS"; exit 1; fi
-	@echo "selftest: the mask list passed the base and the M2 copy and failed every wrong copy"
 
 # Register groups left on hold multiplexers by clock gating, with the worst setup slack
 # of each at SS on the routed layout

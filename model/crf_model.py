@@ -135,6 +135,11 @@ def output_byte(r, out_unsigned=False):
     return (r + 128 if out_unsigned else r) & 0xFF
 
 
+def pad_byte(out_unsigned=False):
+    """Byte past the end of a row: the format's zero point, 0x80 with OUT_UNSIGNED, else 0x00."""
+    return output_byte(0, out_unsigned)
+
+
 def box_pixels(frame, box):
     """Normalized (red, green, blue) samples of every output pixel, row by row."""
     rows = []
@@ -170,7 +175,8 @@ def tuser(entry, row, plane, end_of_frame=False):
 
 
 def row_packet(row, entry, j, out_unsigned=False):
-    """Beats of one output row: red plane, green plane, blue plane, each padded to whole beats."""
+    """Beats of one output row: red plane, green plane, blue plane, each padded to whole beats
+    with the format's zero point."""
     width = len(row)
     beats = []
     for plane in range(PLANES):
@@ -182,6 +188,8 @@ def row_packet(row, entry, j, out_unsigned=False):
                 if i < width:
                     tdata |= output_byte(row[i][plane], out_unsigned) << (8 * k)
                     tkeep |= 1 << k
+                else:
+                    tdata |= pad_byte(out_unsigned) << (8 * k)
             beats.append(Beat(tdata, tkeep, False, tuser(entry, j, plane)))
     beats[-1].tlast = True
     return beats

@@ -287,6 +287,30 @@ def unsigned():
     return case(frame, boxes)
 
 
+# Rows whose last beat keeps each width from 1 to 16 bytes, with the pad bytes after it
+def pad_widths(out_unsigned=True):
+    rng = random.Random(80)
+    frame = m.Frame(0x0_7800_0000, 256, 64, 3 * 256,
+                    mean=(0x800, 0x7C0, 0x840), scale=(0x3000, -0x3000, 0x2000), out_unsigned=out_unsigned)
+
+    # Widths w, w + 16 and w + 32 in turn, so that a plane's last beat follows zero, one or two full beats.
+    # Width 24 ends the row on byte 7, and byte 8 is the first pad byte.
+    boxes = []
+    for width in range(1, 17):
+        boxes.append(m.Box(
+            rng.randrange(0, 240 * ONE),
+            rng.randrange(0, 56 * ONE),
+            rng.randint(q16(0.3), q16(2.0)),
+            rng.randint(q16(0.3), q16(2.0)),
+            width + 16 * ((width - 1) % 3), 2))
+
+    # Check that every plane's last beat keeps each width from 1 to 16 bytes
+    kept = {(beat.tuser >> 14, bin(beat.tkeep).count("1")) for beat in m.expected_stream(frame, boxes)}
+    assert kept == {(plane, width) for plane in range(m.PLANES) for width in range(1, 17)}
+    assert any(box.out_width == 24 for box in boxes)
+    return case(frame, boxes)
+
+
 CASE_LIST = {
     "workload": workload,
     "random1": lambda: random_case(1),
@@ -299,6 +323,8 @@ CASE_LIST = {
     "last_column": last_column,
     "slow_row": slow_row,
     "unsigned": unsigned,
+    "pad_widths": pad_widths,
+    "pad_widths_signed": lambda: pad_widths(out_unsigned=False),
 }
 
 

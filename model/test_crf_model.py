@@ -95,24 +95,48 @@ def test_unsigned_bytes():
 
 
 def test_unsigned_packet():
-    # The single pixel of test_single_pixel_packet with its sign bits inverted
+    # The single pixel of test_single_pixel_packet with its sign bits inverted, and 0x80 in bytes 1 to 15
     frame = m.Frame(1, 16, 16, 48, mean=(0x800, 0x800, 0x800), out_unsigned=True)
     (packet,) = m.box_packets(frame, m.Box(0, 0, ONE, ONE, 1, 1), entry=5)
-    assert [(beat.tkeep, beat.tdata) for beat in packet] == [(1, 30 ^ 0x80), (1, 0xBC ^ 0x80), (1, 90 ^ 0x80)]
+    pads = int.from_bytes(bytes([0] + [0x80] * 15), "little")
+    assert [(beat.tkeep, beat.tdata) for beat in packet] == \
+        [(1, pads | 30 ^ 0x80), (1, pads | 0xBC ^ 0x80), (1, pads | 90 ^ 0x80)]
 
-    # Pad bytes stay 0 with their keep bits low, and kept bytes are the signed ones offset by 128
+    # Kept bytes are the signed ones offset by 128, and pad bytes go from 0x00 to the zero point 0x80
     frame = m.Frame(0x1000, 64, 32, 192, scale=(0x7FFF, -0x8000, 0x4000))
     box = m.Box(ONE, 2 * ONE, ONE, ONE, 17, 3)
     signed = m.box_packets(frame, box)
     frame.out_unsigned = True
     offset = m.box_packets(frame, box)
+    flip = int.from_bytes(bytes([0x80] * 16), "little")
     for row_signed, row_offset in zip(signed, offset):
         for beat_signed, beat_offset in zip(row_signed, row_offset):
-            flip = int.from_bytes(bytes(0x80 if beat_signed.tkeep >> k & 1 else 0 for k in range(16)), "little")
             assert beat_offset.tkeep == beat_signed.tkeep
             assert beat_offset.tdata == beat_signed.tdata ^ flip
             assert (beat_offset.tlast, beat_offset.tuser) == (beat_signed.tlast, beat_signed.tuser)
-    assert offset[0][1].tkeep == 1 and offset[0][1].tdata >> 8 == 0
+    assert signed[0][1].tkeep == 1 and signed[0][1].tdata >> 8 == 0
+    assert offset[0][1].tkeep == 1 and offset[0][1].tdata >> 8 == int.from_bytes(bytes([0x80] * 15), "little")
+
+
+def test_pad_bytes():
+    assert (m.pad_byte(), m.pad_byte(True)) == (0x00, 0x80)
+
+    # Width 24: byte 7 of the second beat is the last sample and byte 8 the first pad byte
+    frame = m.Frame(0x1000, 64, 32, 192, out_unsigned=True)
+    (packet,) = m.box_packets(frame, m.Box(ONE, 2 * ONE, ONE // 2, ONE, 24, 1))
+    assert [beat.tkeep for beat in packet] == [0xFFFF, 0x00FF] * 3
+    for beat in packet[1::2]:
+        assert beat.tdata >> 64 == int.from_bytes(bytes([0x80] * 8), "little")
+
+    # Every last-beat width from 1 to 16 in both formats: pad bytes and only they carry the zero point
+    for out_unsigned in (False, True):
+        frame.out_unsigned = out_unsigned
+        for width in range(1, 17):
+            (packet,) = m.box_packets(frame, m.Box(0, 0, ONE, ONE, 16 + width, 1))
+            for beat in packet[1::2]:
+                assert beat.tkeep == (1 << width) - 1
+                pads = [beat.tdata >> 8 * k & 0xFF for k in range(width, 16)]
+                assert pads == [0x80 if out_unsigned else 0x00] * (16 - width)
 
 
 def test_format_register():
@@ -132,6 +156,16 @@ def test_generated_case_reads_back():
     assert [box.words()[:5] for box in boxes] == [box.words()[:5] for box in record["boxes"]]
     assert m.read_memh(os.path.join(folder, "frame.memh"))[5] == m.frame_beats(boxes)
     assert not frame.out_unsigned
+
+
+def test_pad_width_cases_read_back():
+    import gen_cases
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    unsigned, boxes = m.read_case(os.path.join(folder, "pad_widths"))
+    signed, signed_boxes = m.read_case(os.path.join(folder, "pad_widths_signed"))
+    assert unsigned.out_unsigned and not signed.out_unsigned
+    assert [box.words() for box in boxes] == [box.words() for box in signed_boxes]
+    assert [box.words()[:5] for box in boxes] == [box.words()[:5] for box in gen_cases.pad_widths()["boxes"]]
 
 
 def test_unsigned_case_reads_back():

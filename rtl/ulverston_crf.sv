@@ -609,6 +609,7 @@ module ulverston_crf #(
   crf_stream u_stream (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .cfg_format     (cfg_format),
     .half_offer     (half_offer),
     .half_index     (half_index),
     .half_rows      (half_rows),

@@ -134,6 +134,24 @@ name = "format_start"
 patch = "tests/faults/format_start.patch"
 fails = "bench:run/test=apb_reset,case=small"
 
+# Zero-point padding, taken from release 1.4 (ME-2): byte 8's pad select on byte 7's keep
+# bit, pad bytes that follow the APB register, and pad bytes that change while tready holds
+# the beat
+[[fault]]
+name = "zero_point_shared"
+patch = "tests/faults/zero_point_shared.patch"
+fails = "bench:run/test=registers,case=small,seed=5"
+
+[[fault]]
+name = "zero_point_format"
+patch = "tests/faults/zero_point_format.patch"
+fails = "bench:run/test=apb_reset,case=small"
+
+[[fault]]
+name = "zero_point_held"
+patch = "tests/faults/zero_point_held.patch"
+fails = "bench:run/test=backpressure,case=random3,seed=3,case2=slow_row"
+
 # The lane gate checker binds into the lanes, so it runs on the RTL in an own check
 [[fault]]
 name = "lane_gate_open"

@@ -13,6 +13,9 @@ module crf_tb;
   localparam int  LATENCY_MAX = 250;
   localparam int  GAP_PERCENT = 20;
 
+  // Cycles that the backpressure run holds each beat with pad bytes
+  localparam int  PAD_HOLD = 4;
+
   // Run settings
   string       test_name;
   string       case_name;
@@ -241,6 +244,7 @@ module crf_tb;
     note($sformatf("pass-through: %0d cycles checked, %0d with valid", u_pt.words_checked, u_pt.valid_words));
     note($sformatf("stream: %0d beats accepted, %0d cycles held by tready", u_sink.beats_accepted,
                    u_sink.stalled_cycles));
+    note($sformatf("stream: %0d pad bytes compared, %0d of them 0x80", u_sink.pad_bytes, u_sink.zero_point_bytes));
     note($sformatf("memory: %0d bursts, at most %0d outstanding, %0d beats, %0d with SLVERR, %0d gap cycles",
                    u_memory.accepted_bursts, u_memory.peak_outstanding, u_memory.accepted_beats,
                    u_memory.error_beats, u_memory.gap_cycles));
@@ -1308,22 +1312,28 @@ module crf_tb;
     run_frame();
   endtask
 
+  // Start a frame of the loaded case and assert the core reset with the stream held in mid-packet
+  task automatic abort_frame(input string what);
+    logic [31:0] status;
+    set_irq_enable(ABORTED);
+    u_sink.stop_mid_packet = 1'b1;
+    start_frame();
+    wait (u_sink.stall || u_sink.complete);
+    if (u_sink.complete)
+      fail($sformatf("the %s frame ended before the core reset", what));
+    assert_core_reset();
+    note($sformatf("core_rst_n asserted with %0d bursts outstanding, packet of box %0d row %0d cut after %0d beats",
+                   u_memory.outstanding, u_sink.packet_box, u_sink.packet_row, u_sink.packet_beat));
+    poll_status(CORE_IN_RESET | ABORTED | BUSY, CORE_IN_RESET | ABORTED, 12, {"abort of the ", what, " frame"}, status);
+  endtask
+
   task automatic test_format_core_reset();
     logic [31:0] status;
 
     // Abort an unsigned frame with the stream held in mid-packet
     note("core reset during an unsigned frame");
     switch_case("unsigned");
-    set_irq_enable(ABORTED);
-    u_sink.stop_mid_packet = 1'b1;
-    start_frame();
-    wait (u_sink.stall || u_sink.complete);
-    if (u_sink.complete)
-      fail("the unsigned frame ended before the core reset");
-    assert_core_reset();
-    note($sformatf("core_rst_n asserted with %0d bursts outstanding, packet of box %0d row %0d cut after %0d beats",
-                   u_memory.outstanding, u_sink.packet_box, u_sink.packet_row, u_sink.packet_beat));
-    poll_status(CORE_IN_RESET | ABORTED | BUSY, CORE_IN_RESET | ABORTED, 12, "abort of the unsigned frame", status);
+    abort_frame("unsigned");
 
     // FORMAT keeps its value and takes writes in core reset
     check_register(FORMAT, 32'h1, '1, "FORMAT in core reset");
@@ -1385,6 +1395,50 @@ module crf_tb;
     run_frame();
   endtask
 
+  // Zero-point padding
+
+  // Change the format between two frames of the same boxes, whose rows end at every byte of a beat
+  task automatic test_pad_format_change();
+    note("signed frame of every last-beat width after an unsigned frame");
+    switch_case("pad_widths_signed");
+    run_frame();
+    note("unsigned frame of every last-beat width after a signed frame");
+    switch_case("pad_widths");
+    run_frame();
+  endtask
+
+  // Cut an unsigned frame in mid-packet, then run a signed frame of the same boxes
+  task automatic test_pad_core_reset();
+    logic [31:0] status;
+    note("core reset during an unsigned frame of every last-beat width");
+    switch_case("pad_widths");
+    abort_frame("unsigned");
+    wait_core_cycles(20);
+    release_core_reset();
+    poll_status(CORE_IN_RESET, 32'h0, 10, "CORE_IN_RESET clears", status);
+    write_register(STATUS, STICKY);
+    check_register(STATUS, 32'h0, '1, "STATUS after clearing ABORTED");
+
+    note("signed frame after the core reset");
+    set_irq_enable(DONE);
+    switch_case("pad_widths_signed");
+    run_frame();
+  endtask
+
+  // Hold each beat with pad bytes for PAD_HOLD cycles in an unsigned frame, with the random tready,
+  // arready and memory timing of the run. The sink checks that a held beat does not change.
+  task automatic test_pad_hold();
+    note($sformatf("unsigned frame of every last-beat width, beats with pad bytes held %0d cycles", PAD_HOLD));
+    switch_case("pad_widths");
+    u_sink.pad_hold = PAD_HOLD;
+    run_frame();
+    u_sink.pad_hold = 0;
+    note($sformatf("%0d beats with pad bytes, %0d of them held %0d cycles or more", u_sink.padded_beats,
+                   u_sink.padded_beats_held, PAD_HOLD));
+    if (u_sink.padded_beats == 0 || u_sink.padded_beats_held != u_sink.padded_beats)
+      fail("not every beat with pad bytes was held");
+  endtask
+
   // Main sequence
   initial begin
     errors = 0;
@@ -1426,6 +1480,7 @@ module crf_tb;
       "core_reset": begin
         test_core_reset();
         test_format_core_reset();
+        test_pad_core_reset();
       end
       "commit_reset": test_commit_reset();
       "apb_reset": begin
@@ -1436,6 +1491,7 @@ module crf_tb;
       "registers": begin
         test_registers();
         test_format_registers();
+        test_pad_format_change();
       end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1446,6 +1502,10 @@ module crf_tb;
       load_case();
       test_frame();
     end
+
+    // End the backpressure run with held beats of pad bytes
+    if (test_name == "backpressure")
+      test_pad_hold();
 
     finish_run();
   end

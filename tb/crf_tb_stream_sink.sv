@@ -33,6 +33,7 @@ module crf_tb_stream_sink (
   int           ready_percent = 100;
   bit           stop_mid_packet = 1'b0;
   bit           stall = 1'b0;
+  int           pad_hold = 0;
   logic [31:0]  random_state;
 
   // Frame progress
@@ -44,6 +45,10 @@ module crf_tb_stream_sink (
   int           beats_done = 0;
   longint       beats_accepted = 0;
   longint       stalled_cycles = 0;
+  longint       pad_bytes = 0;
+  longint       zero_point_bytes = 0;
+  int           padded_beats = 0;
+  int           padded_beats_held = 0;
   realtime      last_beat_time = 0;
 
   // Packet in progress
@@ -59,6 +64,7 @@ module crf_tb_stream_sink (
 
   // Beat offered without tready, for the stability rule
   bit           held = 1'b0;
+  int           held_cycles = 0;
   logic [160:0] held_beat = '0;
 
   initial begin
@@ -132,6 +138,8 @@ module crf_tb_stream_sink (
       next_row[b] = 0;
     packets_done = 0;
     beats_done = 0;
+    padded_beats = 0;
+    padded_beats_held = 0;
     in_packet = 1'b0;
     complete = (total_packets == 0);
     armed = !complete;
@@ -145,11 +153,20 @@ module crf_tb_stream_sink (
     return sum;
   endfunction
 
+  // Byte mask of a keep word
+  function automatic logic [127:0] keep_mask(input logic [15:0] keep);
+    logic [127:0] mask;
+    for (int k = 0; k < 16; k++)
+      mask[8*k +: 8] = {8{keep[k]}};
+    return mask;
+  endfunction
+
   // Check one accepted beat against the case
   task automatic check_beat();
     int          index;
     int          plane;
     logic [143:0] expected;
+    bit          pad_only;
 
     if (!armed) begin
       fail($sformatf("beat outside a frame, tuser %04h", tuser));
@@ -193,9 +210,21 @@ module crf_tb_stream_sink (
                      packet_beat, tuser[13], packet_end_of_frame));
     if (tlast !== (packet_beat == 3 * plane_beats - 1))
       fail($sformatf("box %0d row %0d beat %0d: tlast %b", packet_box, packet_row, packet_beat, tlast));
-    if ({tkeep, tdata} !== expected)
-      fail($sformatf("box %0d row %0d beat %0d: got %04h %032h, expected %04h %032h", packet_box,
-                     packet_row, packet_beat, tkeep, tdata, expected[143:128], expected[127:0]));
+    if ({tkeep, tdata} !== expected) begin
+      pad_only = (tkeep === expected[143:128]) && (((tdata ^ expected[127:0]) & keep_mask(tkeep)) === '0);
+      fail($sformatf("box %0d row %0d beat %0d: got %04h %032h, expected %04h %032h%s", packet_box,
+                     packet_row, packet_beat, tkeep, tdata, expected[143:128], expected[127:0],
+                     pad_only ? ", pad bytes differ" : ""));
+    end
+
+    // Count the pad bytes compared, and those that carry the unsigned zero point
+    for (int k = 0; k < 16; k++) begin
+      if (tkeep[k] === 1'b0) begin
+        pad_bytes++;
+        if (tdata[8*k +: 8] === 8'h80)
+          zero_point_bytes++;
+      end
+    end
 
     beats_done++;
     packet_beat++;
@@ -226,8 +255,8 @@ module crf_tb_stream_sink (
 
       // Stability of a beat offered without tready
       if (held && (tvalid !== 1'b1 || {tuser, tlast, tkeep, tdata} !== held_beat))
-        fail($sformatf("beat changed or withdrawn before tready: tvalid %b tuser %04h, offered tuser %04h",
-                       tvalid, tuser, held_beat[160:145]));
+        fail($sformatf("beat changed or withdrawn before tready: tvalid %b tuser %04h %032h, offered %04h %032h",
+                       tvalid, tuser, tdata, held_beat[160:145], held_beat[127:0]));
       held = (tvalid === 1'b1 && tready !== 1'b1);
       if (held)
         stalled_cycles++;
@@ -235,6 +264,11 @@ module crf_tb_stream_sink (
 
       if (tvalid === 1'b1 && tready === 1'b1) begin
         beats_accepted++;
+        if (armed && tkeep !== 16'hFFFF) begin
+          padded_beats++;
+          if (held_cycles >= pad_hold)
+            padded_beats_held++;
+        end
         check_beat();
         if (stop_mid_packet && in_packet) begin
           stop_mid_packet = 1'b0;
@@ -243,7 +277,13 @@ module crf_tb_stream_sink (
       end
     end
 
+    held_cycles = held ? held_cycles + 1 : 0;
+
+    // With pad_hold set, offer tready only to a beat already seen waiting: a full beat after one cycle,
+    // a beat with pad bytes after pad_hold cycles
     ready = (draw() % 100) < 32'(ready_percent);
+    if (pad_hold > 0)
+      ready &= held && held_cycles >= ((tkeep === 16'hFFFF) ? 1 : pad_hold);
     tready_next = !stall && ready;
   end
 
