@@ -16,6 +16,7 @@
   "rtl/crf_regs.sv",
   "rtl/crf_reset_sync.sv",
   "rtl/crf_seq.sv",
+  "rtl/crf_sram_clock_gate.sv",
   "rtl/crf_stream.sv",
   "rtl/crf_sync.sv",
   "rtl/crf_xbar.sv",

@@ -3,6 +3,7 @@
 module crf_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -16,6 +17,7 @@ module crf_bank (
   logic [47:0] wdata_q;
   logic        read_q;
   logic [63:0] macro_rdata;
+  logic        ram_clk;
 
   // Register the macro pins
   always_ff @(posedge clk) begin
@@ -33,8 +35,16 @@ module crf_bank (
     wdata_q <= wdata;
   end
 
+  // Clock the macro only in the cycles in which it is accessed
+  crf_sram_clock_gate u_ram_gate (
+    .clk       (clk),
+    .enable    (ce_q),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),

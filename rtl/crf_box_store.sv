@@ -2,6 +2,7 @@
 
 module crf_box_store (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         wr_en,
   input  logic [5:0]   wr_index,
   input  logic [255:0] wr_data,
@@ -18,6 +19,7 @@ module crf_box_store (
   logic [255:0] ram_rd;
   logic [255:0] rd_q;
   logic [2:0]   read_pipe_q;
+  logic         ram_clk;
 
   // Drive the macro pins from flops
   always_ff @(posedge clk) begin
@@ -38,8 +40,16 @@ module crf_box_store (
     end
   end
 
+  // Clock the macro only in the cycles in which it is accessed
+  crf_sram_clock_gate u_ram_gate (
+    .clk       (clk),
+    .enable    (ce_q),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   fakeram7_64x256 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),

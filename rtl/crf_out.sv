@@ -5,6 +5,7 @@ module crf_out #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     frame_start,
   input  logic                     lanes_done,
 
@@ -116,6 +117,7 @@ module crf_out #(
   logic [7:0]           addr_q;
   logic [127:0]         wd_q;
   logic [127:0]         ram_rd;
+  logic                 ram_clk;
   logic [127:0]         rd_q;
   logic [2:0]           read_pipe_q;
 
@@ -435,8 +437,16 @@ module crf_out #(
     end
   end
 
+  // Clock the macro only in the cycles in which it is accessed
+  crf_sram_clock_gate u_ram_gate (
+    .clk       (clk),
+    .enable    (ce_q),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),

@@ -239,6 +239,7 @@ module ulverston_crf #(
 
   crf_box_store u_box_store (
     .clk      (core_clk),
+    .scan_en  (scan_en),
     .wr_en    (box_wr_en),
     .wr_index (box_wr_index),
     .wr_data  (box_wr_data),
@@ -411,13 +412,14 @@ module ulverston_crf #(
   );
 
   crf_bank u_bank [7:0] (
-    .clk   (core_clk),
-    .rst_n (rst_n),
-    .ce    (bank_ce),
-    .we    (bank_we),
-    .addr  (bank_addr),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata)
+    .clk     (core_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .ce      (bank_ce),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .wdata   (bank_wdata),
+    .rdata   (bank_rdata)
   );
 
   crf_xbar #(
@@ -569,6 +571,7 @@ module ulverston_crf #(
   ) u_out (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .frame_start    (frame_start),
     .lanes_done     (lanes_done),
     .room_request   (room_request),

@@ -125,7 +125,7 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="simulator command; {sources} stands for the file list that this script writes")
     parser.add_argument("--rtl", default="rtl")
-    parser.add_argument("--models", nargs="+", default=sorted(glob.glob("model/macros/*.sv")) + ["model/cells/ICGx1_ASAP7_75t_R.sv"])
+    parser.add_argument("--models", nargs="+", default=sorted(glob.glob("model/macros/*.sv")) + sorted(glob.glob("model/cells/*.sv")))
     parser.add_argument("--harness", default="tests/four_state/four_state_tb.sv")
     parser.add_argument("--work", default="build/sim/four_state")
     parser.add_argument("--fault", choices=sorted(FAULTS), help="run on a copy of the RTL with this known fault")

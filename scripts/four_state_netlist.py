@@ -523,7 +523,7 @@ def main():
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--macros", nargs="+", required=True, help="SRAM models")
     parser.add_argument("--rtl", default="rtl")
-    parser.add_argument("--rtl-cells", nargs="+", default=["model/cells/ICGx1_ASAP7_75t_R.sv"],
+    parser.add_argument("--rtl-cells", nargs="+", default=sorted(glob.glob("model/cells/*.sv")),
                         help="cell models that the RTL instantiates")
     parser.add_argument("--harness", default="tests/four_state/four_state_netlist_tb.sv")
     parser.add_argument("--cell-harness", default="tests/four_state/icg_cell_tb.sv")
