@@ -78,7 +78,7 @@ OWN_CHECKS := vt-share layout-check four-state four-state-netlist lane-clock sca
 	$(foreach grade,$(VIEW_GRADES),$(addsuffix @$(grade),$(GRADE_CHECKS)))
 
 own-checks: vt-share layout-check four-state four-state-netlist lane-clock spare-cells spare-cells-selftest
-	$(MAKE) scan-shift SCAN_STAGE=6_final
+	$(MAKE) scan-shift SCAN_STAGE=6_final SCAN_CHAIN_LIST=$(LAYOUT_CHAINS)
 	$(MAKE) grade-checks $(call GRADE_ARGS,1067)
 	$(MAKE) grade-checks $(call GRADE_ARGS,1000)
 
@@ -174,7 +174,7 @@ grant-loop: $(FINAL_DEF)
 vt-share: $(FINAL_DEF)
 	$(PYTHON3) scripts/vt_share.py $<
 
-LAYOUT_CHAINS ?= $(FLOW_RESULTS)/scan_chains.tsv
+LAYOUT_CHAINS ?= $(FLOW_RESULTS)/scan_chains_cts.tsv
 LAYOUT_CHANGES ?=
 
 layout-check: $(FINAL_DEF) $(FLOW_WORK)/2_floorplan.def

@@ -591,6 +591,14 @@ enabled. All macro pins are on the left edge on M4, so each macro is turned (R0
 or MY) to face its logic. Figures that depend on the macros' timing or power
 rest on these abstract views and are estimates.
 
+Each macro's clock pin is driven by a clock gate of its own in the wrapper
+(``crf_sram_clock_gate``, an ICGx5 for the 25 fF pin), enabled by the wrapper's
+``ce_q``, the flop that drives the macro's ``ce_in``, and opened by ``scan_en``.
+The macro is therefore clocked only in the cycles in which it is accessed, and
+holds ``rd_out`` from one access to the next. No unit may read a macro's
+``rd_out`` later than the cycle after its access; every wrapper captures it in
+that cycle.
+
 The box store returns read data three cycles after a read. Its write data
 register loads only on a commit, and it has no reset, so it keeps its contents
 through either reset.
@@ -979,6 +987,29 @@ APB and ``irq``   2,500        2,350 of the 5 ns       2,350 of the 5 ns
                                ``pclk`` period         ``pclk`` period
 ================= ============ ======================= =========================
 
+Release 1.5: SRAM clock gates
+-----------------------------
+
+Release 1.5 has release 1.4's function bit for bit, with the same ports,
+registers and throughput (30,390 cycles on the workload at 937.5 ps and 30,375
+at 1.0 GHz). It lowers the power on a new layout in the same outline, pins and
+power grid, in two ways.
+
+- Each SRAM has a clock gate in its wrapper (see Memories). The kit's SRAM
+  views put all of a macro's internal power on its clock pin, 1.345 pJ an
+  edge whether the macro is enabled or not, so before release 1.5 a bank that
+  was not read cost as much as one that was.
+- The clock tree stage feeds each SRAM gate from a point of the tree early by
+  the gate's own delay, so that a macro is clocked no later than the flops at
+  its pins and up to 30 ps ahead of them, which spares hold buffers on its
+  input pins. The stage then reorders each scan chain by the flops' clock
+  arrival before hold repair. A flop moves at most 10 um from its place in the
+  placed order. The flops of one leaf net stay together, and inside a window
+  the launching flop's clock arrives no earlier than the capturing flop's.
+  Chains keep their ports and clocks, and chains 0 to 6 keep 2,611 flops each.
+
+The integration notes give the insertion delays and each macro's clock offset.
+
 Release 1.4: zero-point padding
 -------------------------------
 
@@ -1021,9 +1052,10 @@ or resized cell and at most 150 rerouted nets, and let the setup and hold
 slack of each mode and corner fall at most 5 ps below release 1.3's in that
 grade.
 
-rtl/, model/ and tb/ stay release 1.3's, so that the layout flow still builds
-release 1.3. The change is eco/zero_point.patch, which ``make eco-design``
-applies to a copy of the design in build/eco/design. The block has no revision
+In release 1.4, rtl/, model/ and tb/ stayed release 1.3's, so that the layout
+flow still built release 1.3, and the change was a patch applied to a copy of
+the design. Release 1.5 takes the change into rtl/, model/ and tb/, and release
+1.4 rebuilds from its own commit. The block has no revision
 register, so software cannot tell release 1.4 from 1.3 by a read (see the
 integration notes, Release 1.4).
 

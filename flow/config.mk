@@ -57,11 +57,22 @@ export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
 
 # Clock
+# The tree builder spends skew on timing up to its bound: at 55 ps it left 41 ps in the
+# tree and 55 ps after routing. At 20 ps it reaches its least, 21 ps, for about 220 more
+# clock buffers.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -max_skew 55 -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+export CTS_ARGS = -max_skew 20 -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
 	-sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# Each SRAM is clocked up to 30 ps ahead of the flops at its pins, to spare hold buffers
+# on its inputs. Each scan flop moves at most 10 um from its place in the stitched order;
+# a hop whose capture clock is more than 5 ps later than its launch clock counts as rising.
+export SRAM_CLOCK_LEAD = 30
+export SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
+export SCAN_REORDER_REACH = 10
+export SCAN_REORDER_SKEW = 5
 
 # Routing
 export MIN_ROUTING_LAYER = M2

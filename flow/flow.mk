@@ -70,7 +70,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 	cp $< $@
 
 # Clock tree, with repair behind it
-$(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc constraints/func.sdc flow/cts_pre.tcl flow/cts_post.tcl,Repair Clock))
+$(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc constraints/func.sdc flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl,Repair Clock))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 	cp $< $@
@@ -219,7 +219,7 @@ $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(V
 # Scan chain list: chain, clock, position and instance of each scan flop
 $(VIEWS)/ulverston_crf_scan_chains.tsv: $(FLOW_RESULTS)/6_final.odb
 	@mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/scan_chains.tsv $@
+	cp $(FLOW_RESULTS)/scan_chains_cts.tsv $@
 
 GRADE_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/ulverston_crf_$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/ulverston_crf_$(corner).lib)
@@ -367,6 +367,12 @@ check-selftest: $(CI_DEF) $(CI_ODB) $(FLOW_WORK)/2_floorplan.def
 	$(call expect_failure,layout outline moved,$(LAYOUT_CHECK) --def $(SELFTEST)/outline_moved.def --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk)
 	@grep -q "FAIL: die " $(SELFTEST)/layout_outline_moved.log \
 	  || { echo "selftest: layout outline moved failed for another reason"; exit 1; }
+	$(call expect_failure,layout SRAM past its gate,$(LAYOUT_CHECK) --def $(SELFTEST)/sram_past_gate.def --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk)
+	@grep -q "FAIL: .* SRAM clock pins" $(SELFTEST)/layout_SRAM_past_its_gate.log \
+	  || { echo "selftest: layout SRAM past its gate failed for another reason"; exit 1; }
+	$(call expect_failure,layout chains unbalanced,$(LAYOUT_CHECK) --def $(CI_DEF) --chains $(SELFTEST)/chains_unbalanced.tsv --settings flow/config.mk)
+	@grep -q "FAIL: chains 0 to 6 within 2%" $(SELFTEST)/layout_chains_unbalanced.log \
+	  || { echo "selftest: layout chains unbalanced failed for another reason"; exit 1; }
 	$(call expect_failure,layout gate SE on scan_mode,$(LAYOUT_CHECK) --def $(SELFTEST)/gate_se_mode.def --chains $(FLOW_RESULTS)/scan_chains.tsv --settings flow/config.mk)
 	@grep -q "FAIL: .* clock gates" $(SELFTEST)/layout_gate_SE_on_scan_mode.log \
 	  || { echo "selftest: layout gate SE on scan_mode failed for another reason"; exit 1; }

@@ -64,6 +64,13 @@ def main():
     # Drive one inserted clock gate's enable from a grant loop mask register
     write(f"{out}/gate_ena_grant.def", move_pin(design, gate, "ENA", r"\( \S*loop_mask_q\S* QN \)"))
 
+    # Hang one bank's clock pin on its gate's clock input, past the gate
+    bank = re.search(r"^\s*- (\S*u_bank\S*\.u_ram) fakeram_256x64 ", design, re.M)
+    if not bank:
+        sys.exit("bad_inputs.py: no bank in the DEF")
+    gate = re.sub(r"u_ram$", "u_ram_gate.u_icg", bank.group(1))
+    write(f"{out}/sram_past_gate.def", move_pin(design, bank.group(1), "clk", rf"\( {re.escape(gate)} CLK \)"))
+
     # Make every RVT cell an SLVT cell
     write(f"{out}/slvt_heavy.def", re.sub(r"(_ASAP7_75t_)R ", r"\1SL ", design))
 
@@ -72,6 +79,12 @@ def main():
     body = [i for i, line in enumerate(lines) if line[:1].isdigit()]
     del lines[body[len(body) // 2]]
     write(f"{out}/chains_short.tsv", "".join(lines))
+
+    # Move the last 60 flops of chain 0 into chain 1
+    unbalanced = open(chains).read().splitlines(keepends=True)
+    for i in [i for i, line in enumerate(unbalanced) if line.startswith("0\t")][-60:]:
+        unbalanced[i] = "1" + unbalanced[i][1:]
+    write(f"{out}/chains_unbalanced.tsv", "".join(unbalanced))
 
     # Start the floorplan fuller than the specification's utilization
     write(f"{out}/config_full.mk", re.sub(r"FLOOR_UTILIZATION = \S+", "FLOOR_UTILIZATION = 0.60", open(config).read()))

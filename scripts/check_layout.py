@@ -328,6 +328,9 @@ def check_chains(design, outputs, chains_path):
             clocks.setdefault(int(index), set()).add(clock)
     check(sorted(chains) == list(range(CHAINS)), f"{len(chains)} chains ({CHAINS})")
     check(all(clocks[k] == {CHAIN_CLOCKS.get(k)} for k in chains), "chains 0 to 6 on core_clk, chain 7 on pclk, none mixed")
+    lengths = [len(chains.get(k, [])) for k in range(CHAINS - 1)]
+    check(min(lengths) > 0 and max(lengths) <= 1.02 * min(lengths),
+          f"chains 0 to 6 within 2% of each other ({min(lengths)} to {max(lengths)} flops)")
     components = design["components"]
     scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
     listed = [inst for order in chains.values() for inst in order]
@@ -438,6 +441,39 @@ def check_clock_gates(design, outputs):
           f"({on_port} on the port's net, the rest behind its buffers)")
 
 
+def check_sram_gates(design, outputs):
+    print("SRAM clock gates")
+    components = design["components"]
+    pin_net, driver = index_nets(design, outputs)
+
+    # Follow a net back through buffers and inverters to the cell that drives it
+    def source(net):
+        for _ in range(64):
+            if net not in driver:
+                return None
+            cell, pin = driver[net]
+            if cell == "PIN" or not re.match(r"(BUF|INV|HB|CKINV)", components[cell][0]):
+                return cell, pin
+            net = pin_net.get((cell, "A"))
+        return None
+
+    macros = sorted(n for n, c in components.items() if c[0].startswith("fakeram"))
+    wrong = 0
+    for macro in macros:
+        gate = re.sub(r"u_ram$", "u_ram_gate.u_icg", macro)
+        net = pin_net.get((macro, "clk"))
+        pins = design["nets"].get(net, [])
+        own = (driver.get(net) == (gate, "GCLK") and components.get(gate, ("",))[0] == "ICGx5_ASAP7_75t_R"
+               and len(pins) == 2)
+        enabled = own and source(pin_net.get((gate, "ENA"))) == source(pin_net.get((macro, "ce_in")))
+        if not (own and enabled):
+            wrong += 1
+            print(f"    {macro} clk on {net}, driven by {driver.get(net)}, {len(pins)} pins"
+                  f"{'; enable not its ce_in' if own and not enabled else ''}")
+    check(len(macros) == 10 and wrong == 0,
+          f"{len(macros)} SRAM clock pins, each alone on its own x5 gate enabled by its ce_in ({wrong} not)")
+
+
 def check_new_registers(design, outputs, changes_path):
     """Each register that a functional ECO adds is clocked from an ungated leaf of its clock."""
     print("registers of the ECO")
@@ -518,6 +554,7 @@ def main():
         check_pins(design)
         check_chains(design, outputs, args.chains)
         check_clock_gates(design, outputs)
+        check_sram_gates(design, outputs)
         if args.changes:
             check_new_registers(design, outputs, args.changes)
         check_settings(settings, design)

@@ -295,3 +295,56 @@ set apart_text [expr {abs($worst) < 0.0005 ? "every figure agrees to 0.001 mW"
 puts [format "power: the sign-off counts the %d SRAMs again at %.3f mW each (%.3f mW) in power_mw and\
     macro_power_mw, and apart from that %s" $cells(srams) [expr {$extra / $cells(srams)}] $extra $apart_text]
 puts "power: table in $tsv_file"
+
+# Each SRAM's clock rate against its access rate
+# The clock rate is the share of core clock cycles in which the macro's clock pin has an
+# edge, read from the workload's activity on that pin and on its gate's clock input. With
+# ACCESS_FILE, each macro's measured access rate (cycles with ce_q high), it may not
+# exceed that by more than ACCESS_MARGIN, since a gated macro sees no other edge.
+set access [dict create]
+if {[info exists ::env(ACCESS_FILE)] && $::env(ACCESS_FILE) ne ""} {
+    if {![file isfile $::env(ACCESS_FILE)]} { fail "no access rate file $::env(ACCESS_FILE)" }
+    set stream [open $::env(ACCESS_FILE)]
+    while {[gets $stream line] >= 0} {
+        if {[string match "#*" $line] || $line eq ""} continue
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "macro"} continue
+        if {[llength $fields] < 2 || ![string is double -strict [lindex $fields end]]} {
+            fail "unparsed access rate line: $line"
+        }
+        dict set access [lindex $fields 0] [lindex $fields end]
+    }
+    close $stream
+}
+set margin [expr {[info exists ::env(ACCESS_MARGIN)] ? $::env(ACCESS_MARGIN) : 0.01}]
+puts ""
+puts [format "%-22s %10s %10s %10s" SRAM "clock rate" "access" "TT, mW"]
+set overclocked 0
+foreach inst $insts {
+    if {$group([get_full_name $inst]) ne "srams"} continue
+    set name [get_full_name $inst]
+    set plain [string map {\\ {}} $name]
+    set gate_input [get_pins -quiet "[regsub {u_ram$} $name u_ram_gate.u_icg]/CLK"]
+    if {$gate_input eq ""} { fail "no clock gate found for $plain" }
+    set clock_activity [get_property [get_pins "$name/clk"] activity]
+    set gate_activity [get_property $gate_input activity]
+    if {[lindex $clock_activity 2] ne "user" || [lindex $gate_activity 2] ne "user"} {
+        fail "the workload's activity does not name the clock pin of $plain or of its gate"
+    }
+    set edges [lindex $clock_activity 0]
+    set cycles [lindex $gate_activity 0]
+    if {$cycles <= 0} { fail "no clock activity at the gate of $plain" }
+    set rate [expr {$edges / $cycles}]
+    set watts [expr {[tcl::mathop::+ {*}[lrange [sta::instance_power $inst $scene] 0 2]]}]
+    set accessed [expr {[dict exists $access $plain] ? [format %.4f [dict get $access $plain]] : "-"}]
+    puts [format "%-22s %10.4f %10s %10.3f" $plain $rate $accessed [mw $watts]]
+    if {[dict size $access]} {
+        if {![dict exists $access $plain]} { fail "no access rate for $plain in $::env(ACCESS_FILE)" }
+        if {$rate > [dict get $access $plain] + $margin} {
+            puts [format "FAIL power_groups: %s is clocked in %.4f of the cycles and accessed in %.4f" \
+                $plain $rate [dict get $access $plain]]
+            incr overclocked
+        }
+    }
+}
+if {$overclocked} { exit 1 }
