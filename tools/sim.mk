@@ -111,3 +111,70 @@ lane-clock:
 	  if ! grep -q "gate closed" $$log; then echo "FAIL: lane clock, $$run: no gate checker reported"; exit 1; fi; \
 	done
 	@echo "PASS: lane clock gates in $(words $(LANE_CLOCK_RUNS)) runs"
+
+# Late reads of the SRAM macros: the bench on the RTL with the models in tests/late_read,
+# whose rd_out turns unknown from the second cycle after an access
+# Every bench run counts, the registers run too. Its slow-clock commits are judged against
+# the 1 ns period, which can only fail a read there, never pass a late one.
+LATE_READ_WORK ?= $(SIM_WORK)/late_read
+LATE_READ_MODELS := $(sort $(wildcard tests/late_read/*.sv))
+LATE_READ_SOURCES = $(RTL_FILES) $(LATE_READ_MODELS) \
+	$(addprefix $(TB_DIR)/,crf_tb_pkg.sv crf_tb_apb_driver.sv crf_tb_axi_memory.sv crf_tb_stream_sink.sv \
+	crf_tb_passthrough.sv crf_tb.sv)
+LATE_READ_MACROS := 10
+LATE_READ_RUNS := test=workload,case=workload test=random,case=random1,seed=1 test=random,case=random2,seed=2 \
+	test=edges,case=edges,case2=last_column test=scattered,case=scattered test=random,case=wide,seed=4 \
+	test=core_reset,case=small test=commit_reset,case=small test=apb_reset,case=small \
+	test=backpressure,case=random3,seed=3,case2=slow_row test=axi_error,case=small \
+	test=registers,case=small,seed=5
+LATE_READ_SIM = $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -v $(LANE_CLOCK_CELLS) \
+	--top crf_tb +period_ns=1
+
+.PHONY: late-read late-read-selftest
+late-read:
+	@rm -rf $(LATE_READ_WORK) && mkdir -p $(LATE_READ_WORK)
+	@printf "%s\n" $(LATE_READ_SOURCES) > $(LATE_READ_WORK)/sources.f
+	@for run in $(LATE_READ_RUNS); do \
+	  log=$(LATE_READ_WORK)/$$run.log; \
+	  echo "late read: $$run"; \
+	  $(LATE_READ_SIM) -f $(LATE_READ_WORK)/sources.f $$(echo +$$run | sed "s/,/ +/g") > $$log 2>&1; \
+	  status=$$?; grep -E "^late-read model " $$log; grep -E "^ERROR" $$log | head -4; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log; then echo "FAIL: late read, $$run: bench failed (exit $$status)"; exit 1; fi; \
+	  models=$$(grep -c "^late-read model " $$log); \
+	  if [ $$models -ne $(LATE_READ_MACROS) ]; then echo "FAIL: late read, $$run: $$models of $(LATE_READ_MACROS) macro models reported"; exit 1; fi; \
+	  idle=$$(awk '/^late-read model / && ($$4 == 0 || $$8 == 0) { print $$3 }' $$log); \
+	  if [ -n "$$idle" ]; then echo "FAIL: late read, $$run: no read or no unknown rd_out in" $$idle; exit 1; fi; \
+	done
+	@echo "PASS: no late macro read in $(words $(LATE_READ_RUNS)) runs"
+
+# The planted fault must pass every run with the project's own macro models, and fail the
+# late-read run in the bench itself, with all ten models reporting
+LATE_READ_FAULT := tests/faults/late_read.patch
+LATE_READ_FAULT_WORK := $(SIM_WORK)/late_read_fault
+LATE_READ_FAULT_RTL = $(addprefix $(LATE_READ_FAULT_WORK)/design/,$(RTL_FILES))
+LATE_READ_HELD_SOURCES = $(LATE_READ_FAULT_RTL) $(sort $(wildcard model/macros/*.sv)) \
+	$(filter-out $(RTL_FILES) $(LATE_READ_MODELS),$(LATE_READ_SOURCES))
+
+late-read-selftest:
+	@rm -rf $(LATE_READ_FAULT_WORK) && mkdir -p $(LATE_READ_FAULT_WORK)/design
+	@tar -cf - $(RTL_FILES) | tar -xf - -C $(LATE_READ_FAULT_WORK)/design
+	@patch -p1 -s -d $(LATE_READ_FAULT_WORK)/design < $(LATE_READ_FAULT)
+	@printf "%s\n" $(LATE_READ_HELD_SOURCES) > $(LATE_READ_FAULT_WORK)/held.f
+	@for run in $(LATE_READ_RUNS); do \
+	  log=$(LATE_READ_FAULT_WORK)/held_$$run.log; \
+	  echo "selftest: $$run with the project's macro models on the fault"; \
+	  $(LATE_READ_SIM) -f $(LATE_READ_FAULT_WORK)/held.f $$(echo +$$run | sed "s/,/ +/g") > $$log 2>&1; \
+	  status=$$?; grep -E "^ERROR" $$log | head -4; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log; then \
+	    echo "selftest: the bench failed on the fault with held rd_out, $$run (exit $$status)"; exit 1; fi; \
+	done
+	@echo "selftest: late-read run on the fault"
+	@$(MAKE) --no-print-directory late-read LATE_READ_WORK=$(LATE_READ_FAULT_WORK)/late \
+	  RTL_FILES="$(LATE_READ_FAULT_RTL)" > $(LATE_READ_FAULT_WORK)/late.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|ERROR)" $(LATE_READ_FAULT_WORK)/late.log | head -4; \
+	  if [ $$status -eq 0 ]; then echo "selftest: the late-read run passed the fault"; exit 1; fi; \
+	  if ! grep -q "^FAIL: late read, .*: bench failed" $(LATE_READ_FAULT_WORK)/late.log; then \
+	    echo "selftest: the late-read run failed, but not in the bench"; exit 1; fi; \
+	  if [ $$(grep -c "^late-read model .*times unknown" $(LATE_READ_FAULT_WORK)/late.log) -ne $(LATE_READ_MACROS) ]; then \
+	    echo "selftest: the late-read run failed without a report from every macro model"; exit 1; fi
+	@echo "selftest: the late-read run failed on the planted late read, which the bench passes"
