@@ -178,3 +178,8 @@ late-read-selftest:
 	  if [ $$(grep -c "^late-read model .*times unknown" $(LATE_READ_FAULT_WORK)/late.log) -ne $(LATE_READ_MACROS) ]; then \
 	    echo "selftest: the late-read run failed without a report from every macro model"; exit 1; fi
 	@echo "selftest: the late-read run failed on the planted late read, which the bench passes"
+
+# SRAM access rates: the bench with the monitor that scripts/access_rates.py writes as a
+# second top, and the kit's clock gate model
+ACCESS_RATES_SIM = $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -v $(LANE_CLOCK_CELLS) \
+	-f {sources} --top crf_tb --top sram_access_monitor {plusargs}
