@@ -169,12 +169,15 @@ if {$bare_share > $limit} { fail [format "%.3f%% of the nets have no parasitics"
 # The clocks are made only for 'all_inputs -no_clocks' and are deleted again. While a
 # clock is defined, the power engine can give the tree the clock's own toggle rate in
 # place of the workload's, which would count a gated branch as free running.
+# The SDC takes the core period from CORE_PERIOD_PS into a variable, so lines that set a
+# variable from the environment are run too.
 set stream [open $sdc_file]
 set port_lines 0
 foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(create_clock|set_driving_cell|set_load) } $line -> command]} {
+    if {[regexp {^(create_clock|set_driving_cell|set_load) } $line -> command]
+        || [regexp {^(set) \w+ \$::env\(\w+\)$} $line -> command]} {
         eval $line
-        if {$command ne "create_clock"} { incr port_lines }
+        if {$command ni {create_clock set}} { incr port_lines }
     }
 }
 close $stream
