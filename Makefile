@@ -294,3 +294,110 @@ power-selftest:
 	$(call power_failure,parasitics of 1000 nets,few_parasitics,.* of the nets have no parasitics)
 	$(call power_failure,a layout without SRAMs,no_srams,no cell falls in the group srams)
 	@echo "selftest: the power groups failed on every wrong input"
+
+# SRAM access rates on the workload run of the patched RTL, at both core periods: the
+# cycles with each macro's enable flop high over all core_clk cycles of the run
+ACCESS_DESIGN ?= $(ECO_DESIGN)
+ACCESS_OUT := build/sim/access_rates
+ACCESS_MACROS := 10
+ACCESS_BENCH = $(addprefix $(ACCESS_DESIGN)/tb/,crf_tb_pkg.sv crf_tb_apb_driver.sv crf_tb_axi_memory.sv \
+	crf_tb_stream_sink.sv crf_tb_passthrough.sv crf_tb.sv)
+ACCESS_RATES = $(PYTHON3) scripts/access_rates.py --macros $(sort $(wildcard $(ACCESS_DESIGN)/model/macros/*.sv)) \
+	--bench $(ACCESS_BENCH) --expect $(ACCESS_MACROS) --simulator "$(ACCESS_RATES_SIM)"
+ACCESS_SELFTEST := $(ACCESS_OUT)/selftest
+
+.PHONY: access-rates access-rates-selftest
+access-rates: $(if $(filter $(ECO_DESIGN),$(ACCESS_DESIGN)),eco-design)
+	@$(ACCESS_RATES) --rtl $(sort $(wildcard $(ACCESS_DESIGN)/rtl/*.sv)) \
+	  $(foreach grade,$(VIEW_GRADES),--period-ps $(PERIOD_PS_$(grade))) --work $(ACCESS_OUT) -o $(ACCESS_OUT)/rates.tsv
+
+# label, folder, more options, text of the failure
+define access_failure
+	@echo "selftest: access rates with $(1)"
+	@$(ACCESS_RATES) --period-ps $(PERIOD_PS_1067) --work $(ACCESS_SELFTEST)/$(2) $(3) > $(ACCESS_SELFTEST)/$(2).log 2>&1; \
+	  status=$$?; grep "^FAIL" $(ACCESS_SELFTEST)/$(2).log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL access_rates: $(4)" $(ACCESS_SELFTEST)/$(2).log; then \
+	    echo "selftest: the access rates did not fail on $(1)"; exit 1; fi
+endef
+
+# The rates must fail on RTL that lacks a macro, on a monitor path that the bench does
+# not have, and on a run stopped before the bench's end.
+ACCESS_RTL = $(sort $(wildcard $(ACCESS_DESIGN)/rtl/*.sv))
+
+access-rates-selftest: $(if $(filter $(ECO_DESIGN),$(ACCESS_DESIGN)),eco-design)
+	@rm -rf $(ACCESS_SELFTEST) && mkdir -p $(ACCESS_SELFTEST)/rtl
+	@cp $(ACCESS_RTL) $(ACCESS_SELFTEST)/rtl/
+	@sed -i 's/fakeram7_64x256 u_ram/descriptor_ram u_ram/' $(ACCESS_SELFTEST)/rtl/crf_box_store.sv
+	$(call access_failure,the box store's macro replaced by a module,replaced,--rtl $(ACCESS_SELFTEST)/rtl/*.sv,9 SRAM macros found)
+	$(call access_failure,the design under another name in the bench,no_root,--rtl $(ACCESS_RTL) --root crf_tb.missing,the simulator gave exit)
+	$(call access_failure,the run stopped at 20 us,stopped,--rtl $(ACCESS_RTL) --plusargs "+test=workload +case=workload +access_stop_ns=20000",the workload run did not finish)
+	@echo "selftest: the access rates failed on every bad input"
+
+# Hold buffers of a layout or netlist, each chain followed to its final loads and counted
+# by what those are: scan inputs, flop data inputs, logic, SRAM pins or output ports
+HOLD_LAYOUT ?= $(ECO_FINAL_DEF)
+HOLD_OUT := build/hold_buffers
+HOLD_BUFFERS = $(PYTHON3) scripts/hold_buffers.py $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+HOLD_SELFTEST := $(HOLD_OUT)/selftest
+
+.PHONY: hold-buffers hold-buffers-selftest
+hold-buffers: $(HOLD_LAYOUT)
+	@mkdir -p $(HOLD_OUT)
+	@$(HOLD_BUFFERS) $< --list $(HOLD_OUT)/$(notdir $(basename $<)).tsv
+
+# label, input, text of the failure
+define hold_failure
+	@echo "selftest: hold buffers of $(1)"
+	@$(HOLD_BUFFERS) $(2) > $(2).log 2>&1; status=$$?; grep "^FAIL" $(2).log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL hold_buffers: .*$(3)" $(2).log; then \
+	    echo "selftest: the hold buffer count did not fail on $(1)"; exit 1; fi
+endef
+
+# The count must fail on a layout whose hold buffers are renamed, on a DEF cut off in its
+# nets and on a netlist with a statement that is no instance.
+hold-buffers-selftest: $(HOLD_LAYOUT)
+	@rm -rf $(HOLD_SELFTEST) && mkdir -p $(HOLD_SELFTEST)
+	@sed -E 's/(^| )hold([0-9]+)/\1held\2/g' $< > $(HOLD_SELFTEST)/renamed.def
+	@awk '{ print } /^NETS/ { nets = 1 } nets && ++lines > 5000 { exit }' $< > $(HOLD_SELFTEST)/cut.def
+	@printf 'module broken (a, y);\n  input a;\n  output y;\n  BUFx2_ASAP7_75t_R hold1 (.A(a), .Y(y));\n  y = a & ;\nendmodule\n' \
+	  > $(HOLD_SELFTEST)/broken.v
+	$(call hold_failure,a layout without hold buffers,$(HOLD_SELFTEST)/renamed.def,no instance named)
+	$(call hold_failure,a DEF cut off in its nets,$(HOLD_SELFTEST)/cut.def,no complete NETS section)
+	$(call hold_failure,a netlist that cannot be read,$(HOLD_SELFTEST)/broken.v,cannot read)
+	@echo "selftest: the hold buffer count failed on every bad input"
+
+# SRAM clock arrival against the flops on its pins, at SS and FF, from a sign-off run's
+# parasitics: the flops that drive its inputs and those that capture its read data,
+# the worst hold into its inputs at FF and the worst setup from its read data at SS
+MACRO_CLOCK_DEF ?= $(ECO_FINAL_DEF)
+MACRO_CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+MACRO_CLOCK_OUT := build/macro_clocks
+MACRO_CLOCKS = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc \
+	openroad -exit -no_splash -no_init -threads 4 scripts/macro_clocks.tcl
+
+.PHONY: macro-clocks macro-clocks-selftest
+macro-clocks: $(MACRO_CLOCK_DEF)
+	@status=0; for corner in SS FF; do out=$(MACRO_CLOCK_OUT)/$(CORE_PERIOD_PS); mkdir -p $$out; \
+	  DEF_FILE=$< SPEF_FILE=$(MACRO_CLOCK_SPEF_DIR)/$$corner.spef CORNER=$$corner OUT_FILE=$$out/$$corner.tsv \
+	    $(MACRO_CLOCKS) > $$out/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(macro_clocks|FAIL)" $$out/$$corner.log; done; exit $$status
+
+# The arrivals must fail without a SPEF file and with the parasitics of the first
+# thousand nets alone.
+MACRO_CLOCK_SELFTEST := $(MACRO_CLOCK_OUT)/selftest
+
+macro-clocks-selftest: $(MACRO_CLOCK_DEF)
+	@rm -rf $(MACRO_CLOCK_SELFTEST) && mkdir -p $(MACRO_CLOCK_SELFTEST)
+	@echo "selftest: macro clocks without a SPEF file"
+	@if DEF_FILE=$< SPEF_FILE=$(MACRO_CLOCK_SELFTEST)/none.spef CORNER=SS OUT_FILE=$(MACRO_CLOCK_SELFTEST)/none.tsv \
+	  $(MACRO_CLOCKS) > $(MACRO_CLOCK_SELFTEST)/none.log 2>&1; then \
+	  echo "selftest: the macro clocks passed without a SPEF file"; exit 1; fi
+	@grep "^FAIL macro_clocks: no file" $(MACRO_CLOCK_SELFTEST)/none.log
+	@awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' $(MACRO_CLOCK_SPEF_DIR)/SS.spef \
+	  > $(MACRO_CLOCK_SELFTEST)/few.spef
+	@echo "selftest: macro clocks with the parasitics of 1000 nets"
+	@if DEF_FILE=$< SPEF_FILE=$(MACRO_CLOCK_SELFTEST)/few.spef CORNER=SS OUT_FILE=$(MACRO_CLOCK_SELFTEST)/few.tsv \
+	  $(MACRO_CLOCKS) > $(MACRO_CLOCK_SELFTEST)/few.log 2>&1; then \
+	  echo "selftest: the macro clocks passed with the parasitics of 1000 nets"; exit 1; fi
+	@grep "^FAIL macro_clocks: .* loaded nets have no parasitics" $(MACRO_CLOCK_SELFTEST)/few.log
+	@echo "selftest: the macro clocks failed on every bad input"
