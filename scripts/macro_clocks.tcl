@@ -72,9 +72,11 @@ foreach line [split $text \n] {
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
         incr loaded
     }
+    # Stop at the hundredth, as a wrong SPEF leaves most nets bare and each look-up is slow
+    if {$loaded >= 100} break
 }
 if {$loaded > 0} {
-    fail "$loaded loaded nets have no parasitics in [file tail $::env(SPEF_FILE)]"
+    fail "$loaded loaded nets have no parasitics in [file tail $::env(SPEF_FILE)][expr {$loaded >= 100 ? " (counted up to 100)" : ""}]"
 }
 
 # Midway between early and late arrival, as the clock tree report takes it
