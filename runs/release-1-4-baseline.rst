@@ -107,8 +107,9 @@ u_box_store.u_ram   fakeram7_64x256  192          0.0049       0.0050
 The enabled cycles are the same at both periods. The run has 38,946 core_clk cycles
 at 937.5 ps and 38,181 at 1.0 GHz, and the bench's own workload figure, from the START
 write to the last output beat, is 30,390 and 30,375 cycles, as in the sign-off. Over
-that window alone the banks' rates would be about a quarter higher. On average the
-ten macros are enabled in 43% of the cycles at 937.5 ps, and the box store in 0.5%.
+that window alone the rates would be at most 28% higher, if every access fell inside
+it. On average the ten macros are enabled in 46% of the cycles at 937.5 ps, the eight
+banks in 52% and the box store in 0.5%.
 
 ``make access-rates-selftest`` saw the script fail on each bad input::
 
