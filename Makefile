@@ -73,14 +73,18 @@ signoff: signoff-1067 signoff-1000
 signoff-%: flow-final views
 	$(SIGNOFF) run $(GRADE_CONFIG_$*) -j 15 --out $(SIGNOFF_OUT_$*)
 
-GRADE_CHECKS := grant-loop gating-slack handoff-sdc-check liberty-check
-OWN_CHECKS := vt-share layout-check four-state four-state-netlist lane-clock scan-shift spare-cells \
-	$(foreach grade,$(VIEW_GRADES),$(addsuffix @$(grade),$(GRADE_CHECKS)))
+# The power groups of each grade compare each SRAM's clock rate with its access rate, so
+# the access rates run first.
+GRADE_CHECKS := grant-loop gating-slack handoff-sdc-check liberty-check power-groups macro-clocks
+OWN_CHECKS := vt-share layout-check four-state four-state-netlist lane-clock late-read scan-shift spare-cells \
+	access-rates hold-buffers $(foreach grade,$(VIEW_GRADES),$(addsuffix @$(grade),$(GRADE_CHECKS)))
 
-own-checks: vt-share layout-check four-state four-state-netlist lane-clock spare-cells spare-cells-selftest
+own-checks: vt-share layout-check four-state four-state-netlist lane-clock late-read late-read-selftest \
+	spare-cells spare-cells-selftest access-rates access-rates-selftest hold-buffers hold-buffers-selftest
 	$(MAKE) scan-shift SCAN_STAGE=6_final SCAN_CHAIN_LIST=$(LAYOUT_CHAINS)
 	$(MAKE) grade-checks $(call GRADE_ARGS,1067)
 	$(MAKE) grade-checks $(call GRADE_ARGS,1000)
+	$(MAKE) power-selftest macro-clocks-selftest $(call GRADE_ARGS,1067)
 
 grade-checks: $(GRADE_CHECKS) gating-selftest views-selftest
 
@@ -263,8 +267,10 @@ ungated-groups: $(SYNTH_NETLIST) $(UNGATED_DEF)
 POWER_OUT ?= $(SIGNOFF_OUT)
 POWER_DIR := build/power
 POWER_LIMIT := 0.1
-POWER_GROUPS = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc UNANNOTATED_LIMIT=$(POWER_LIMIT) \
+ACCESS_FILE ?= build/sim/access_rates/rates.tsv
+POWER_RUN = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc UNANNOTATED_LIMIT=$(POWER_LIMIT) \
 	openroad -exit -no_splash -no_init -threads 4 scripts/power_groups.tcl
+POWER_GROUPS = ACCESS_FILE=$(ACCESS_FILE) $(POWER_RUN)
 
 .PHONY: power-groups power-selftest
 power-groups:
@@ -293,11 +299,20 @@ power-selftest:
 	  || { echo "selftest: the power groups did not fail on the activity entries of another netlist"; exit 1; }
 	$(call power_failure,parasitics of 1000 nets,few_parasitics,.* of the nets have no parasitics)
 	$(call power_failure,a layout without SRAMs,no_srams,no cell falls in the group srams)
+	@echo "selftest: access rates with the output buffer's at 0.1"
+	@mkdir -p $(POWER_SELFTEST)/overclocked
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$2 == "u_out.u_ram" { $$NF = "0.1000" } { print }' $(ACCESS_FILE) \
+	  > $(POWER_SELFTEST)/overclocked/rates.tsv
+	@OUT_DIR=$(POWER_OUT) WORK_DIR=$(POWER_SELFTEST)/overclocked TSV_FILE=$(POWER_SELFTEST)/overclocked.tsv \
+	  ACCESS_FILE=$(POWER_SELFTEST)/overclocked/rates.tsv $(POWER_RUN) > $(POWER_SELFTEST)/overclocked.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(POWER_SELFTEST)/overclocked.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL power_groups: u_out.u_ram is clocked in" $(POWER_SELFTEST)/overclocked.log; then \
+	    echo "selftest: the power groups did not fail on an SRAM clocked more often than accessed"; exit 1; fi
 	@echo "selftest: the power groups failed on every wrong input"
 
-# SRAM access rates on the workload run of the patched RTL, at both core periods: the
+# SRAM access rates on the workload run of the RTL, at both core periods: the
 # cycles with each macro's enable flop high over all core_clk cycles of the run
-ACCESS_DESIGN ?= $(ECO_DESIGN)
+ACCESS_DESIGN ?= .
 ACCESS_OUT := build/sim/access_rates
 ACCESS_MACROS := 10
 ACCESS_BENCH = $(addprefix $(ACCESS_DESIGN)/tb/,crf_tb_pkg.sv crf_tb_apb_driver.sv crf_tb_axi_memory.sv \
@@ -307,7 +322,7 @@ ACCESS_RATES = $(PYTHON3) scripts/access_rates.py --macros $(sort $(wildcard $(A
 ACCESS_SELFTEST := $(ACCESS_OUT)/selftest
 
 .PHONY: access-rates access-rates-selftest
-access-rates: $(if $(filter $(ECO_DESIGN),$(ACCESS_DESIGN)),eco-design)
+access-rates:
 	@$(ACCESS_RATES) --rtl $(sort $(wildcard $(ACCESS_DESIGN)/rtl/*.sv)) \
 	  $(foreach grade,$(VIEW_GRADES),--period-ps $(PERIOD_PS_$(grade))) --work $(ACCESS_OUT) -o $(ACCESS_OUT)/rates.tsv
 
@@ -324,7 +339,7 @@ endef
 # not have, and on a run stopped before the bench's end.
 ACCESS_RTL = $(sort $(wildcard $(ACCESS_DESIGN)/rtl/*.sv))
 
-access-rates-selftest: $(if $(filter $(ECO_DESIGN),$(ACCESS_DESIGN)),eco-design)
+access-rates-selftest:
 	@rm -rf $(ACCESS_SELFTEST) && mkdir -p $(ACCESS_SELFTEST)/rtl
 	@cp $(ACCESS_RTL) $(ACCESS_SELFTEST)/rtl/
 	@sed -i 's/fakeram7_64x256 u_ram/descriptor_ram u_ram/' $(ACCESS_SELFTEST)/rtl/crf_box_store.sv
@@ -335,7 +350,7 @@ access-rates-selftest: $(if $(filter $(ECO_DESIGN),$(ACCESS_DESIGN)),eco-design)
 
 # Hold buffers of a layout or netlist, each chain followed to its final loads and counted
 # by what those are: scan inputs, flop data inputs, logic, SRAM pins or output ports
-HOLD_LAYOUT ?= $(ECO_FINAL_DEF)
+HOLD_LAYOUT ?= $(FINAL_DEF)
 HOLD_OUT := build/hold_buffers
 HOLD_BUFFERS = $(PYTHON3) scripts/hold_buffers.py $(foreach lef,$(FLOW_LEFS),--lef $(lef))
 HOLD_SELFTEST := $(HOLD_OUT)/selftest
@@ -369,7 +384,7 @@ hold-buffers-selftest: $(HOLD_LAYOUT)
 # SRAM clock arrival against the flops on its pins, at SS and FF, from a sign-off run's
 # parasitics: the flops that drive its inputs and those that capture its read data,
 # the worst hold into its inputs at FF and the worst setup from its read data at SS
-MACRO_CLOCK_DEF ?= $(ECO_FINAL_DEF)
+MACRO_CLOCK_DEF ?= $(FINAL_DEF)
 MACRO_CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 MACRO_CLOCK_OUT := build/macro_clocks
 MACRO_CLOCKS = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc \

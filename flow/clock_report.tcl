@@ -80,12 +80,20 @@ foreach clock {core_clk pclk} {
     }
 }
 
-# Report the SRAM clock pins against the mean
+# Report the SRAM clock pins against the mean, with the delay of each SRAM's gate
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [get_pins "[$inst getName]/clk"]
     set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-    puts [format "Clock report: %s SRAM %s clock at %.1f ps" $corner [$inst getName] $time]
+    set gate [regsub {u_ram$} [$inst getName] u_ram_gate.u_icg]
+    set gate_input [get_pins -quiet "$gate/CLK"]
+    if {$gate_input eq ""} {
+        puts "Clock report: FAIL no clock gate $gate"
+        exit 1
+    }
+    set gate_time [expr {([get_property $gate_input arrival_min_rise] + [get_property $gate_input arrival_max_rise]) / 2.0}]
+    puts [format "Clock report: %s SRAM %s clock at %.1f ps, %.1f ps after its gate's input, edge %.1f ps" \
+        $corner [$inst getName] $time [expr {$time - $gate_time}] [get_property $pin slew_max_rise]]
 }
 
 # Count the clock gates and hold buffers

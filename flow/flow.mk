@@ -392,10 +392,16 @@ check-selftest: $(CI_DEF) $(CI_ODB) $(FLOW_WORK)/2_floorplan.def
 	  || { echo "selftest: grant loop gate enable failed for another reason"; exit 1; }
 	@echo "selftest: every check failed on its wrong input"
 
-# Picture of the routed layout for the README, at half the flow's size
+# Pictures of the routed layout and of its clock tree for the README, at half the
+# flow's size; PICTURE_TITLE names the release and the run in the clock tree's caption
+PICTURE_TITLE ?= Release 1.5, run 51.
 .PHONY: picture
-picture: $(FLOW_WORK)/final.png
+picture: $(FLOW_WORK)/final.png $(FLOW_WORK)/final.def scripts/clock_picture.py
 	convert $< -resize 50% -colors 256 doc/layout.png
+	$(PYTHON3) scripts/clock_picture.py --def $(FLOW_WORK)/final.def \
+	  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --title "$(PICTURE_TITLE)" -o $(FLOW_WORK)/clock_tree.mvg
+	convert mvg:$(FLOW_WORK)/clock_tree.mvg -resize 50% -colors 64 doc/clock_tree.png
 
 # Clock tree report at SS and FF, each corner in a session of its own: latency of free,
 # gated and lane-gated registers, port registers against the mean, SRAM clock pins,

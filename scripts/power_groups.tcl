@@ -308,24 +308,32 @@ set access [dict create]
 if {[info exists ::env(ACCESS_FILE)] && $::env(ACCESS_FILE) ne ""} {
     if {![file isfile $::env(ACCESS_FILE)]} { fail "no access rate file $::env(ACCESS_FILE)" }
     set stream [open $::env(ACCESS_FILE)]
+    set header [split [gets $stream] "\t"]
+    set columns [lmap name {period_ns macro rate} {lsearch -exact $header $name}]
+    if {-1 in $columns} { fail "$::env(ACCESS_FILE) lacks a period_ns, macro or rate column" }
+    lassign $columns period_column macro_column rate_column
     while {[gets $stream line] >= 0} {
-        if {[string match "#*" $line] || $line eq ""} continue
+        if {$line eq ""} continue
         set fields [split $line "\t"]
-        if {[lindex $fields 0] eq "macro"} continue
-        if {[llength $fields] < 2 || ![string is double -strict [lindex $fields end]]} {
+        set period [lindex $fields $period_column]
+        set rate [lindex $fields $rate_column]
+        if {![string is double -strict $period] || ![string is double -strict $rate]} {
             fail "unparsed access rate line: $line"
         }
-        dict set access [lindex $fields 0] [lindex $fields end]
+        if {abs($period * 1000.0 - $::env(CORE_PERIOD_PS)) < 0.01} {
+            dict set access [lindex $fields $macro_column] $rate
+        }
     }
     close $stream
+    if {[dict size $access] == 0} { fail "no access rate at $::env(CORE_PERIOD_PS) ps in $::env(ACCESS_FILE)" }
 }
 set margin [expr {[info exists ::env(ACCESS_MARGIN)] ? $::env(ACCESS_MARGIN) : 0.01}]
 puts ""
 puts [format "%-22s %10s %10s %10s" SRAM "clock rate" "access" "TT, mW"]
 set overclocked 0
 foreach inst $insts {
-    if {$group([get_full_name $inst]) ne "srams"} continue
     set name [get_full_name $inst]
+    if {![info exists group($name)] || $group($name) ne "srams"} continue
     set plain [string map {\\ {}} $name]
     set gate_input [get_pins -quiet "[regsub {u_ram$} $name u_ram_gate.u_icg]/CLK"]
     if {$gate_input eq ""} { fail "no clock gate found for $plain" }
