@@ -20,15 +20,24 @@ read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
 
 # Find the enable and test enable pins of every clock gate
+# The pins are looked up from the timer's own cells, since a name with escaped brackets
+# (the lane and bank gates) does not survive a rewrite into a pin pattern.
 set pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+set gates 0
+set missing 0
+foreach cell [get_cells -quiet * -filter "ref_name =~ ICG*"] {
+    incr gates
     foreach name {ENA SE} {
-        lappend pins [get_pins "[string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]]/$name"]
+        set pin [get_pins -quiet "[get_full_name $cell]/$name"]
+        if {$pin eq ""} { incr missing } else { lappend pins $pin }
     }
 }
-if {[llength $pins] == 0} {
-    puts "FAIL gating: no clock gate in [file tail $::env(DEF_FILE)]"
+if {$gates == 0 || $gates != [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {string match ICG* [[$inst getMaster] getName]}] 1]]} {
+    puts "FAIL gating: $gates clock gates found by the timer in [file tail $::env(DEF_FILE)], not every one in the layout"
+    exit 1
+}
+if {$missing} {
+    puts "FAIL gating: $missing enable or test enable pins of the $gates clock gates not found"
     exit 1
 }
 
@@ -47,6 +56,10 @@ foreach side {max min} {
         [get_full_name [get_property $worst endpoint]]]
     if {$slack < 0} {
         puts "FAIL gating: $label negative slack"
+        exit 1
+    }
+    if {$::env(MODE) eq "func" && [llength $paths] < $gates} {
+        puts "FAIL gating: $label: [expr {$gates - [llength $paths]}] of the $gates gate enables have no timed check"
         exit 1
     }
 }
