@@ -712,3 +712,134 @@ Release 1.4 plan review
        1 to 16 and OUT_WIDTH 24; and the planted fault ``zero_point_shared``
        (byte 8's select on byte 7's keep bit), which the ``registers`` run
        catches in the ``faults`` check.
+
+Release 1.4 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-13
+     - After the sign-off settings were split into common, base and ECO
+       parts, release 1.3's 1.0 GHz configuration was only validated, not
+       run, so a fault in the split parts could have reached a release.
+     - medium
+     - Every configuration that a change to the sign-off files touches is
+       run whole before the release run, and the run table says so.
+       Release 1.5 drops the ECO parts and changes ``base.toml`` (the views
+       of release 1.5, the scan chain list and the zero-point faults), so
+       both configurations were run whole.
+     - The whole sign-offs of both configurations on run 51 in the run
+       record "Release 1.5: SRAM clock gates and a clock-aware scan order
+       (runs 49 to 52)", each SIGNOFF PASS, before the release run.
+   * - R-14
+     - Release 1.4's ECO configurations froze only M8, M9, V7 and V8,
+       though the ECO left M6, M7, V5 and V6 unchanged too, so the sign-off
+       did not hold the nine-mask claim; only the own mask list did.
+     - low
+     - The rule for the next metal-only ECO: ``layers`` under ``[frozen]``
+       names every layer that the ECO leaves unchanged, and the mask claim
+       is taken from the sign-off's ``frozen`` check.
+     - Not applicable to release 1.5, which is a new layout. The rule is
+       kept here for the next metal-only ECO.
+   * - R-15
+     - The README's picture was release 1.3's layout, and its caption named
+       no release.
+     - low
+     - The picture is drawn from release 1.5's routed layout, with a
+       caption that names the release and the run, and a second picture
+       shows the clock tree with the ten SRAM gates and their feeds marked
+       (``make picture``).
+     - doc/layout.png and doc/clock_tree.png, both from run 51's final DEF,
+       shown in the README.
+   * - R-16
+     - CI took 19.6 minutes against its 20-minute aim.
+     - low
+     - With the ECO step gone, the README says what CI runs and for how
+       long, with a margin of at least two minutes.
+     - The CI time of the landing run, in the README.
+
+Release 1.5 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The tree stage took each macro's clock pin off its net and hung it
+       afterwards on a buffer fed from the nearest leaf with the same root.
+       With a gate in the wrapper, no leaf has the gate's output as its
+       root, and mending only the name match would hang the macro past its
+       gate, clocked every cycle, while every bench still passes.
+     - high
+     - The stage holds back each gate's clock input, leaves the macro on
+       the gate's output and feeds the gate from the tree net that clocks
+       the macro no later than its input flops. It stops on a macro whose
+       clock pin is not alone on a gate of its own.
+     - The layout check ("SRAM clock gates"), which fails a macro clock pin
+       not driven by its own x5 gate enabled by its ``ce_in``, seen to fail
+       in ``make check-selftest`` on a layout with one bank hung past its
+       gate; and ``make power-groups`` with the measured access rates,
+       which fails a macro clocked more often than it is accessed.
+   * - PR-2
+     - The lane gates' ICGx1 takes about 180 ps into the macro's 25 fF
+       clock pin at SS with a 357 ps edge, over the macro's limit, and the
+       tree stage resized gates by their register count.
+     - high
+     - The SRAM gate has a wrapper of its own, ``crf_sram_clock_gate``,
+       with ICGx5, and the tree stage leaves it at that size.
+     - The sign-off's ``electrical`` and ``clocks`` checks (clock-pin slew)
+       in both grades, and the gate delays in the run record.
+   * - PR-3
+     - The hold-buffer aim assumed that nearly every buffer sits on a scan
+       input; about a third sat on the SRAM input pins, which need about
+       50 ps of hold against about 36 ps of clock-to-output at FF.
+     - medium
+     - Release 1.4's buffers were counted by endpoint class first, the aim
+       is at most 3,000 in all, and each macro is clocked up to 30 ps ahead
+       of its input flops at SS, its offset reported apart from the skew.
+     - ``make hold-buffers`` at every run (run record "Release 1.5
+       baseline: release 1.4 measured", and the release 1.5 record), and
+       hold at FF in both grades' sign-off.
+   * - PR-4
+     - A global reorder loads functional nets and crosses the crossbar.
+       Judged by shift timing at 10 ns, it reads the wrong mode.
+     - medium
+     - Flops move only within 10 um of their place in the placed order, and
+       the reorder is judged by functional setup at SS and global-route
+       overflow.
+     - The tree-stage and global-route runs with and without the reorder in
+       the release 1.5 record, with the added scan wire, and both grades'
+       sign-off setup at SS.
+   * - PR-5
+     - Chain 7 cannot be within 2% of an equal length without mixing
+       clocks.
+     - low
+     - Chains 0 to 6 stay within 2% of each other, and chain 7 holds the
+       ``pclk`` flops.
+     - The layout check's chain rule, seen to fail in ``make
+       check-selftest`` on a chain list with 60 flops moved from chain 0 to
+       chain 1.
+   * - Also found
+     - The four-state runs bind the project's macro models, which hold
+       ``rd_out`` while ``ce_in`` is low, so they cannot show that no unit
+       reads a macro's output later than the cycle after its access.
+     - medium
+     - A bench run with macro models whose ``rd_out`` turns unknown from
+       the second cycle after an access (``make late-read``, the twelve
+       bench runs).
+     - ``make late-read-selftest``, in which the planted late read of the
+       box store (tests/faults/late_read.patch) passes the bench with the
+       project's models and fails ``late-read``.

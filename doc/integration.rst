@@ -13,9 +13,10 @@ offset 0x054 makes the stream carry UINT8 samples with a zero point of 128, for
 an NPU that takes them. Software finds the register by writing 1 and reading it
 back, because release 1.1 reads 0 there.
 
-Release 1.4 fills the bytes past the end of each stream row with the zero point
-of the output format, as a metal-only change of release 1.3's layout (see
-Release 1.4). Release 1.3 is a new layout of the block (run 44), in release
+Release 1.5 is a new layout of release 1.4's function that clocks each SRAM
+only when it is accessed (see Release 1.5). Release 1.4 fills the bytes past
+the end of each stream row with the zero point of the output format, as a
+metal-only change of release 1.3's layout (see Release 1.4). Release 1.3 is a new layout of the block (run 44), in release
 1.2's outline and with its pins, and adds the 1066.7 MHz grade and spare cells
 for metal-only changes. Its function is release 1.2's. Release 1.2 added FORMAT as a
 functional ECO on release 1.1's layout, and release 1.1 added the register
@@ -84,13 +85,13 @@ the clock at the block's registers, which is the block's insertion delay:
 ============ ============ ============
 Clock        SS (ps)      FF (ps)
 ============ ============ ============
-``core_clk`` 241.6        141.1
-``pclk``     103.3        61.2
+``core_clk`` 280.5        161.7
+``pclk``     103.3        61.3
 ============ ============ ============
 
 The figures are the mean arrivals at the registers in the whole sign-off of run
-44 in the 937.5 ps configuration, whose tree has 30.8 ps of skew at SS. Both
-grades share the tree. The whole sign-off of run 44 in the 1.0 GHz configuration
+51 in the 937.5 ps configuration, whose tree has 36.7 ps of skew at SS. Both
+grades share the tree. The whole sign-off of run 51 in the 1.0 GHz configuration
 gives the same arrivals. The Liberty models carry the same delays inside their
 clock-to-output and setup and hold arcs. Balance the SoC's tree so that the
 registers at the far end of each port are clocked the insertion delay later than
@@ -98,13 +99,10 @@ the block's clock pin, at each corner. The SoC then sees the budgets in the
 table of Port budgets as they stand. A register clocked earlier or later moves
 the difference from one side of the path to the other.
 
-The tree of release 1.3 is new, so a floorplan balanced to release 1.2 must be
-balanced again. Against release 1.2 (run 40), whose mean arrivals were 246.2 ps
-at SS and 143.8 ps at FF for ``core_clk`` and 106.1 and 62.5 ps for ``pclk``,
-``core_clk`` arrives 4.6 ps earlier at SS and 2.7 ps earlier at FF, and ``pclk``
-2.8 ps earlier at SS and 1.3 ps earlier at FF. Clock the SoC's registers at the
-block's ports earlier by the same amounts, at both instances. Release 1.2 kept
-release 1.1's tree.
+The tree of release 1.5 is new, so a floorplan balanced to release 1.3 or 1.4
+must be balanced again (see Release 1.5): ``core_clk`` arrives 38.9 ps later at
+SS and 20.6 ps later at FF than in release 1.4 (241.6 and 141.1 ps in run 44).
+Earlier trees are described in the integration notes of their releases.
 
 Resets
 ------
@@ -207,24 +205,26 @@ so every gate is open while a chain shifts. Only these two modes are timed.
 ======= ============ ======= ====== ===========================================
 Chain   Clock        Flops   Spares Ends at
 ======= ============ ======= ====== ===========================================
-0       ``core_clk`` 2,611   13     ``u_fill.product_q[24]``
+0       ``core_clk`` 2,611   13     ``u_cdc.cfg_base[14]``
 1       ``core_clk`` 2,611   6      ``u_box_store.rd_q[20]``
-2       ``core_clk`` 2,611   10     ``u_seq.sort_key_q[55][12]``
-3       ``core_clk`` 2,611   6      ``u_seq.sort_valid_q[6]``
-4       ``core_clk`` 2,611   6      ``u_seq.sort_key_q[12][17]``
-5       ``core_clk`` 2,611   12     ``u_out.table_q[1][7]``
-6       ``core_clk`` 2,611   10     ``u_stream.out_user_q[0]``
-7       ``pclk``     502     0      ``u_regs.prdata_q[8]``
+2       ``core_clk`` 2,611   10     ``u_seq.sort_after[39]``
+3       ``core_clk`` 2,611   6      ``u_seq.sort_after[7]``
+4       ``core_clk`` 2,611   6      ``u_norm.s3_high_q[5][18]``
+5       ``core_clk`` 2,611   12     ``u_out.table_q[1][41]``
+6       ``core_clk`` 2,611   10     ``u_stream.out_user_q[7]``
+7       ``pclk``     502     0      ``u_cdc.core_alive_q``
 ======= ============ ======= ====== ===========================================
 
 The chains hold 18,779 flops: the 18,716 scan flops of the design and the 63
 spare flops (see Spare cells), which are stitched by their place like any other
-flop. The layout flow writes the chain list (chain, clock, position, instance),
-and the release gives it as ulverston_crf_scan_chains.tsv. The table is read
-from the chain list of run 44. A shift of every chain through the final netlist
-is one of the release's checks (``make scan-shift``). The chains of release 1.2
-(run 40) held 18,716 flops with other ends, and those of release 1.1 (run 38)
-18,714.
+flop. The clock tree stage then reorders each chain by the flops' clock arrival,
+moving a flop at most 10 um from its place in the stitched order, and keeps each
+chain's first and last flop. The layout flow writes the chain list (chain, clock,
+position, instance) after the reorder, and the release gives it as
+views/1.5/ulverston_crf_scan_chains.tsv. The table is read from the chain list of
+run 51. A shift of every chain through the final netlist is one of the release's
+checks (``make scan-shift``). The chains of release 1.3 (run 44) had the same
+lengths in another order.
 
 Power
 -----
@@ -255,21 +255,21 @@ its own drop to those points within the rest of its budget.
 =========================== ========================= ========================= =====
 Figure                      1066.7 MHz                1.0 GHz                   Limit
 =========================== ========================= ========================= =====
-Static drop on ``VDD``      1.81% (12.7 mV)           1.70% (11.9 mV)           3%
-Static drop on ``VSS``      2.07% (14.5 mV)           1.94% (13.6 mV)           3%
-Power on the workload, TT   78.9 mW                   74.3 mW                   none
-Of which in the SRAMs       51.4 mW                   48.3 mW                   none
-Leakage at TT               1.35 mW                   1.35 mW                   none
+Static drop on ``VDD``      1.44% (10.1 mV)           1.35% (9.4 mV)               3%
+Static drop on ``VSS``      1.85% (13.0 mV)           1.74% (12.2 mV)               3%
+Power on the workload, TT   63.7 mW                   60.3 mW              none
+Of which in the SRAMs       36.1 mW                   34.2 mW              none
+Leakage at TT               1.33 mW                   1.33 mW             none
 =========================== ========================= ========================= =====
 
-The figures come from the whole sign-offs of run 44, one in each grade's
+The figures come from the whole sign-offs of run 51, one in each grade's
 configuration, with the workload run at that grade's clock. In both grades the
-worst drop on ``VDD`` lies at ``u_bank[3].u_ram`` and the worst on ``VSS`` at
-the output buffer of ``pt_out_data[88]`` (``output1033``) on the east edge. The
-power is the workload's activity at TT. It counts the SRAMs both by their
-Liberty tables and at their full-clock figure above, so it is an upper estimate.
-Leakage was not measured at SS. Release 1.2 took 73.3 mW at 1.0 GHz, with a
-static drop of 1.69% on each rail, in the whole sign-off of run 40.
+worst drop on both rails lies at ``_082027_``, at (247.8, 84.5) um, east of the
+output buffer. The power is the workload's activity at TT. It counts the SRAMs
+both by their Liberty tables and at their full-clock figure above, so it is an
+upper estimate; each SRAM is now clocked only when it is accessed, so its Liberty
+part fell by half against release 1.4 (78.9 mW at 1066.7 MHz and 74.3 mW at 1.0
+GHz in run 44). Leakage was not measured at SS.
 
 Hand-off files
 --------------
@@ -283,20 +283,21 @@ written for a ``core_clk`` period, so each grade has its own, committed as
 =============== ============================================================ ==========
 Folder          Files                                                        Grade
 =============== ============================================================ ==========
-views/1.3/1067  Liberty at SS and FF (``ulverston_crf_slow.lib``,            1066.7 MHz
+views/1.5/1067  Liberty at SS and FF (``ulverston_crf_slow.lib``,            1066.7 MHz
                 ``ulverston_crf_fast.lib``) and the SDC of each mode and
                 corner (``ulverston_crf_func_slow.sdc`` and the like)
-views/1.3/1000  The same files                                               1.0 GHz
-views/1.3       The spare cell list, ``ulverston_crf_spare_cells.tsv``       both
+views/1.5/1000  The same files                                               1.0 GHz
+views/1.5       The spare cell list, ``ulverston_crf_spare_cells.tsv``, and  both
+                the scan chain list, ``ulverston_crf_scan_chains.tsv``
 views           The LEF, ``ulverston_crf.lef``, unchanged from release 1.1   both
 =============== ============================================================ ==========
 
 Every whole sign-off of either grade checks that the build gives the committed
-files again. The file list of release 1.3 (Ulverston-CRF release 1.3 files),
+files again. The file list of release 1.5 (Ulverston-CRF release 1.5 files),
 which ``make release`` writes, gives each file of the release with its size,
 checksum, the check that covers it and that check's result, for each grade.
 Earlier releases have file lists of their own, and their committed Liberty
-models and SDCs stay in views/1.1 and views/1.2.
+models and SDCs stay in views/1.1 to views/1.4.
 
 The SDCs stand alone, one for each grade, mode and corner. Each gives the
 clocks, uncertainties, derates, drivers and loads, the case analysis of its
@@ -320,8 +321,8 @@ arcs for the inputs that nothing reads (``apb_paddr[1:0]``, ``apb_penable``).
 Spare cells
 -----------
 
-Release 1.3's layout carries 812 spare cells in 71 groups for metal-only
-changes. 63 groups lie on a lattice of 11 columns by 7 rows over the
+Release 1.5's layout carries 812 spare cells in 71 groups for metal-only
+changes, as release 1.3's did. 63 groups lie on a lattice of 11 columns by 7 rows over the
 standard-cell rows, 23.2 um apart east to west and 22.8 um north to south. Each
 of the four SRAM pin channels holds two more, at a third and two thirds of its
 height, among the hold buffers of the SRAM inputs. A lattice point under an
@@ -350,8 +351,9 @@ it shifts with the flops around it and holds 0 in functional mode. The chain
 list gives its position like any other flop's, and the table in Scan gives the
 count in each chain.
 
-In run 44 every flop of the design lies within 17.8 um of the centre of a group,
-and every flop in a pin channel within 12.7 um (``make spare-cells``). Distances
+In run 44 (release 1.3) every flop of the design lay within 17.8 um of the
+centre of a group, and every flop in a pin channel within 12.7 um (``make
+spare-cells``); these distances were not measured again on run 51. Distances
 run between cell centres, and a group's centre is the mean of its cells'
 centres.
 
@@ -411,6 +413,52 @@ its other inputs on its group's tie cells. Each moved pin must be on its net,
 and each new net may join only pins that the change list puts on it. Every
 spare that the list does not name is checked as before. The list gets the
 ``drives`` column and a header line that counts the used spares in each group.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.4's function, bit for bit, in the same
+die, core, pins and power grid. The LEF is views/ulverston_crf.lef, unchanged
+byte for byte, so the block drops into a floorplan of release 1.3 or 1.4 as it
+is. Software, the NPU and the ports see no change, and the throughput on the
+workload is release 1.4's. Every mask changes, since the cells are placed
+again. Its views are in these folders:
+
+=============== ============================================================ ==========
+Folder          Files                                                        Grade
+=============== ============================================================ ==========
+views/1.5/1067  Liberty at SS and FF and the SDC of each mode and corner     1066.7 MHz
+views/1.5/1000  The same files                                               1.0 GHz
+views/1.5       The spare cell list and the scan chain list                  both
+views           The LEF, ``ulverston_crf.lef``, unchanged                    both
+=============== ============================================================ ==========
+
+Each SRAM is now clocked only in the cycles in which it is accessed, through a
+clock gate in its wrapper, and the clock tree has a new shape. The mean clock
+arrival at the registers, which is the block's insertion delay, moves later:
+
+============ ============ ============ ============================
+Clock        SS (ps)      FF (ps)      Against release 1.4 (SS, FF)
+============ ============ ============ ============================
+``core_clk`` 280.5        161.7        +38.9, +20.6
+``pclk``     103.3        61.3         0.0, +0.1
+============ ============ ============ ============================
+
+The figures are those of the whole sign-off of run 51 in the 937.5 ps
+configuration; the 1.0 GHz configuration gives the same arrivals. Clock the
+SoC's registers at the block's ports later by the same amounts, at both
+instances. The tree's skew at SS is 36.7 ps, against 30.8 ps in release 1.4.
+
+Each SRAM is clocked up to 30 ps ahead of the flops that drive its inputs, which
+spares hold buffers on its pins. The offsets are inside the block and do not
+reach a port; they are given in the run record "Release 1.5: SRAM clock gates
+and a clock-aware scan order (runs 49 to 52)".
+
+The scan chains keep their ports, clocks and lengths, but the order of the flops
+in each chain changed: the layout reorders each chain by the flops' clock arrival.
+Generate the test patterns again from the chain list in views/1.5. The block
+still has no revision register, so software cannot tell release 1.5 from 1.4 or
+1.3 by a read.
 
 Release 1.4
 -----------
@@ -488,8 +536,8 @@ Known limits
   flops inside the block drive and capture every SRAM pin.
 - The kit gives one set of extraction rules, so the SS and FF parasitics, and
   the SPEF files of both corners, are the same extraction.
-- The block has 80,615 placed cells in run 44 (77,217 in release 1.1's run
-  38), against the plan's estimate of about 50,000 and under the
+- The block has 78,283 placed cells in run 51 (80,615 in release 1.3's run 44),
+  against the plan's estimate of about 50,000 and under the
   specification's ceiling of 100,000. The outline was fixed at freeze, so
   this costs utilization (54.1% with the SRAMs), not area.
 - Only the ``func`` and ``shift`` modes are timed. Capture at speed is not.

@@ -62,6 +62,9 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 46    ECO          3      67,679  -22.8  -24.4 +7.5  n/r      0     80,615 13,340    "Release 1.4: zero-point padding as a metal-only ECO (runs 46 to 48)"
 47    ECO          3      67,679  +15.5  0     +7.5  n/r      0     80,615 13,340    "Release 1.4: zero-point padding as a metal-only ECO (runs 46 to 48)"
 48    ECO          3      67,679  +15.5  0     +7.5  n/r      0     80,615 13,340    "Release 1.4: zero-point padding as a metal-only ECO (runs 46 to 48)"
+49    6_final      3      67,277  n/m    n/m   n/m   n/m      n/m   n/m    n/m       "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
+50    6_final      3      67,277  n/m    n/m   n/m   n/m      n/m   n/m    n/m       "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
+51    6_final      3      67,277  +22.6  0     +3.8  1        0     78,283 13,156    "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -100,3 +103,14 @@ because no cell is added, removed, moved or resized, and their global route is
 incremental, so no overflow is reported. Run 46 failed setup at two of the changed
 registers. Run 48 is run 47 rebuilt from a fresh clone of the release commit by
 ``make release``, with the same base and ECO final DEF and GDS.
+Runs 49 to 52 are release 1.5, a new layout of release 1.4's function with a clock
+gate ahead of each SRAM and the scan chains reordered at the clock tree stage (the
+record "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)").
+Run 49 fed the gates from the tree with a skew bound of 55 ps and repaired hold at
+the tree and at global route; only a partial sign-off judged it (setup +22.1 ps,
+hold +8.8 ps, skew 54.9 ps at 937.5 ps), and its flow figures were not kept. Run 50
+placed each gate by its macro's clock pin, chose its feed for the lead at FF and set
+the skew bound to 20 ps; its flow figures were not kept either, only its hold
+buffers. Run 51 repairs hold once, at global route, and is release 1.5's layout;
+both configurations were run whole on it, since the sign-off files changed. Run 52
+is run 51 rebuilt from a fresh clone of the release commit by ``make release``.

@@ -9,29 +9,27 @@ two cycles. It is one flat block, `ulverston_crf`, on ASAP7 at the slow corner
 (SS, 0.63 V, 100 C), with 10 SRAM macros, in two speed grades from one layout:
 1066.7 MHz (a 937.5 ps core clock, for the SoC's LPDDR5X-8533 bin) and 1.0 GHz.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.5, run 51](doc/layout.png)
 
-**Release 1.4** gives every pad byte of the output stream the zero point of the
-frame's format: 0x80 with FORMAT.OUT_UNSIGNED at 1 and 0x00 with it at 0, so
-that an NPU reading UINT8 with a zero point of 128 sees zero in the padded
-columns (the specification's section "Release 1.4: zero-point padding"). It is
-a metal-only ECO on release 1.3's routed database. Release 1.3 is rebuilt by
-make from the tree, its final DEF checked against SHA-256 `613664936072...`,
-and 38 of its spare cells are connected. No cell is added, removed, moved or
-resized, and nine masks change, M1 to M5 and V1 to V4 (the integration notes,
-section "Masks changed in release 1.4"). rtl/, model/, tb/ and the flow stay
-release 1.3's. The change is eco/zero_point.patch, which make applies to a
-copy, and the change list eco/zero_point.changes, written by
-`make eco-changes`. One ECO database is signed off in both grades.
-`make release` from a fresh clone of `fa2f375` (run 48) rebuilt release 1.3's
-layout and the ECO, with the same final DEF and GDS as the working build's run
-47, and each ECO configuration's release run, a whole sign-off with the release
-bars, gave **SIGNOFF PASS**: `ulverston_crf_1067_eco` at 937.5 ps and
-`ulverston_crf_eco` at 1.0 GHz, each with 32 checks passed and `record`
-against runs/signoff.csv among them. The project's own checks passed on the
-ECO's database in the same run at both periods, and its last step wrote the
-release record ("Ulverston-CRF release 1.4 files", doc/release-1.4.rst) on the
-release commit.
+*Release 1.5's routed layout (run 51): the bank row along the north edge, the
+box store on the south edge and the output buffer on the east side.*
+
+![Clock tree of release 1.5, run 51](doc/clock_tree.png)
+
+*Release 1.5's routed clock tree (run 51), with the ten SRAM clock gates (red)
+beside their macros' clock pins.*
+
+**Release 1.5** lowers the power on a new layout, with release 1.4's function
+bit for bit, in release 1.3's die, core, pins and power grid (the
+specification's section "Release 1.5: SRAM clock gates"). Each SRAM is now
+clocked only in the cycles in which it is accessed, through a clock gate of its
+own in its wrapper, and the clock tree stage feeds each gate from the point of
+the tree that clocks the macro a little ahead of the flops at its pins. Before
+hold repair the stage reorders the scan chains by the flops' clock arrival,
+each flop within 10 um of its place. On the workload at TT the sign-off's power
+is 63.7 mW at 1066.7 MHz and 60.3 mW at 1.0 GHz, 19% below release 1.4 in
+both grades, and the ten SRAMs, counted once by their views, take half as
+much. The whole sign-off of each grade on run 51 gave **SIGNOFF PASS**.
 The tool that runs each step is listed in the tools notes in tools/ ("Tools",
 section "Steps").
 
@@ -47,93 +45,91 @@ section "Steps").
 
 Each release builds from its own commit with the tools listed in tools/. The
 sign-off's `lock` check compares the project with the locked testbench and
-limits, which are release 1.3's: release 1.2's testbench with FORMAT, and the
-limits of both speed grades. A release before 1.3 rebuilt at its own commit
-therefore fails `lock` alone, and every other check of that rebuild is its
-own. A rebuild of 1.0 gives its release's files, but for the GDS checksum,
-because 1.0 wrote the build time into the GDS header; from 1.1 on the GDS
-carries a fixed date, and two builds give the same checksum (run record "GDS
-with a fixed date").
+limits: release 1.4's testbench, with the zero-point padding, and the limits of
+both speed grades. A release before 1.5 rebuilt at its own commit therefore
+fails `lock` alone (release 1.4 also because its configurations name the patched
+copy of the testbench), and every other check of that rebuild is its own. A
+rebuild of 1.0 gives its release's files, but for the GDS checksum, because 1.0
+wrote the build time into the GDS header; from 1.1 on the GDS carries a fixed
+date, and two builds give the same checksum (run record "GDS with a fixed
+date").
 
 ## Targets and results
 
-Measured by the whole sign-offs of run 47, the ECO of release 1.4 (run record
-"Release 1.4: zero-point padding as a metal-only ECO (runs 46 to 48)", section
-"Sign-off"): the 1066.7 MHz configuration (`signoff/ulverston_crf_1067_eco.toml`)
-and the 1.0 GHz configuration (`signoff/ulverston_crf_eco.toml`), which judge
-the same ECO build. Release 1.3's figure in that grade is in brackets.
+Measured by the whole sign-offs of run 51 (run record "Release 1.5: SRAM clock
+gates and a clock-aware scan order (runs 49 to 52)", section "Sign-off"): the
+1066.7 MHz configuration (`signoff/ulverston_crf_1067.toml`) and the 1.0 GHz
+configuration (`signoff/ulverston_crf.toml`), which judge the same layout, each
+SIGNOFF PASS. Release 1.4's figure in that grade is in brackets.
 
 | Target | Limit | 937.5 ps | 1.0 GHz | State |
 |---|---|---|---|---|
-| Setup at SS, func | no negative slack, 5% OCV | +32.2 ps, TNS 0 [+32.2] | +94.7 ps, TNS 0 [+94.7] | met |
-| Setup at SS, shift | no negative slack | +632.8 ps [+632.8] | +632.8 ps [+632.8] | met |
-| Hold at SS, TT and FF | no negative slack | +7.3 ps worst, at FF [+7.3] | +7.3 ps worst, at FF [+7.3] | met |
-| Grant loop at SS, no exception | positive, reported alone | +322.1 ps [+322.1]; no clock gate enable reached from the loop (`make grant-loop`) | +384.6 ps [+384.6] | met |
+| Setup at SS, func | no negative slack, 5% OCV | +29.2 ps, TNS 0 [+32.2] | +91.7 ps, TNS 0 [+94.7] | met |
+| Setup at SS, shift | no negative slack | +653.0 ps [+632.8] | +653.0 ps [+632.8] | met |
+| Hold at SS, TT and FF | no negative slack | +5.9 ps worst, at FF [+7.3] | +5.9 ps worst, at FF [+7.3] | met |
+| Grant loop at SS, no exception | positive, reported alone | +276.0 ps [+322.1]; no clock gate enable reached from the loop (`make grant-loop`) | +338.5 ps [+384.6] | met |
 | Workload throughput | at least 0.4 pixels per lane per cycle | 0.5391 (30,390 cycles) [0.5391] | 0.5394 (30,375 cycles) [0.5394] | met |
 | Pass-through latency | exactly two cycles, on RTL and netlists | gatesim 24 of 24 | gatesim 24 of 24 | met |
-| Static IR drop | 3% per rail | 2.07% worst (SRAMs at 2.134 mW) [2.07%] | 1.94% worst (SRAMs at 2 mW) [1.94%] | met |
-| Power on the workload at TT | reported | 78.9 mW [78.9] | 74.3 mW [74.3] | met |
-| SLVT share | at most 25% of cells | 3.7% (`make vt-share`) [3.7%] | the same layout | met |
-| Layers | signals M1 to M7, power M8 and M9 | routing check passes; the ECO changes M1 to M5 and V1 to V4 | the same layout | met |
-| Outline | release 1.3's die, core and pins | unchanged (`frozen`: ports, pins, pin order, outline); the LEF equals views/ulverston_crf.lef byte for byte | the same layout | met |
+| Static IR drop | 3% per rail | 1.85% worst (SRAMs at 2.134 mW) [2.07%] | 1.74% worst (SRAMs at 2 mW) [1.94%] | met |
+| Power on the workload at TT | reported | 63.7 mW [78.9] | 60.3 mW [74.3] | met |
+| SLVT share | at most 25% of cells | 2.6% (`make vt-share`) [3.7%] | the same layout | met |
+| Layers | signals M1 to M7, power M8 and M9 | routing check passes | the same layout | met |
+| Outline | release 1.3's die, core and pins | the LEF equals views/ulverston_crf.lef byte for byte (`rebuilt`) | the same layout | met |
 | DRC and LVS | no marker beyond a stock block's | pass | pass | met |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDCs | views/1.4/1067; file list "Ulverston-CRF release 1.4 files" | views/1.4/1000 | met |
-| Mutants | 85% of 30 and 70% of 20 | 86.7% and 95.0%, on the patched RTL | 86.7% and 95.0%, on the patched RTL | met |
-| Coverage | 90% of lines and branches | 100% and 99.6%, on the patched RTL | the same RTL | met |
-| Size | about 50,000 placed cells | 80,615 placed; 67,679 in the reference netlist (limit 100,000) | the same layout | above plan |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDCs | views/1.5/1067 | views/1.5/1000 | met |
+| Mutants | 85% of 30 and 70% of 20 | 86.7% and 95.0% | 86.7% and 95.0% | met |
+| Coverage | 90% of lines and branches | 100% and 99.6% | the same RTL | met |
+| Size | about 50,000 placed cells | 78,283 placed; 67,277 in synthesis (limit 100,000) | the same layout | above plan |
 
-The project's own aims for the ECO, against release 1.3:
+The project's own aims for release 1.5, against release 1.4 on the same
+workload:
 
 | Aim | Limit | Measured | State |
 |---|---|---|---|
-| Cells added, removed, moved or resized | 0 | 0, 0, 0, 0 (`frozen`, and the ECO stage's own stop) | met |
-| Spare cells used | at most 60, each select's group and reach stated | 38 in 8 groups (15 selects in groups 8, 17, 27, 37 and 48, 1.8 to 85.2 um from their flops; the format's chain of 4 buffers and an inverter; 2 buffers for the farthest select) | met |
-| Nets rerouted | at most 150 | 95 | met |
-| Metal and via layers changed | as few as the routes allow | 9: M1 to M5, V1 to V4 (`make mask-list`); routes on M6 changed 13 | met |
-| Setup and hold, every mode and corner, both grades | within 5 ps of release 1.3's | the same to 0.4 ps or better everywhere (`goals` 20 of 20 in each grade) | met |
-| The 15 changed D pins' own worst slack | stated | setup at SS +53.4 ps at 937.5 ps and +115.9 ps at 1.0 GHz (byte 10); hold at FF +46.1 ps (byte 3) | stated |
-| Grant loop, throughput, power and IR | as release 1.3's, within the record window | within 2% (`record` against release 1.3's rows: see the run record) | met |
-| LEF | views/ulverston_crf.lef byte for byte | equal (`rebuilt`) | met |
+| The ten SRAMs' power, counted once by their views, TT | at least 25% lower; each macro's clock rate equal to its access rate | 14.76 mW against 30.11 at 937.5 ps (51% lower), 14.18 against 28.32 at 1.0 GHz; every clock rate equals its access rate (banks 0.511 to 0.532, output buffer 0.473, box store 0.005 at 937.5 ps; `make power-groups`) | met |
+| Sign-off power at TT | at most 71.0 mW at 1066.7 MHz and 66.9 mW at 1.0 GHz | 63.7 mW and 60.3 mW | met |
+| Hold buffers | at most 3,000, by class before and after | 3,768 against 5,720: scan inputs 1,337 [2,243], data inputs 1,767 [1,386], SRAM pins 652 [2,084], other 12 [7] (`make hold-buffers`) | missed |
+| Clock skew at SS | at most 30 ps, the macros' offsets stated apart | 36.7 ps [30.8]; the SRAMs 13.9 ps ahead of their input flops to 2.2 ps behind at SS, 5.2 to 15.9 ps ahead at FF (`make macro-clocks`) | missed |
+| Standard-cell area | not above release 1.4's 13,340 um2 | 13,156 um2 | met |
+| Setup, hold, IR, SLVT share | every target met in both grades | see above | met |
+| Throughput | release 1.4's cycles | 30,390 and 30,375 | met |
 
-The change sits in 15 two-way selects ahead of bit 7 of bytes 1 to 15 of the
-stream's output register, built from spare OAI21, AOI21, NAND2, NOR2, AO22
-and inverter cells. The format is taken from the frame's copy
-`u_cdc.cfg_format`, 121 um from the nearest of those flops, through a chain
-of four spare buffers and one spare inverter. The routes stay on M2 to M5: no
-select is built across the output buffer, whose obstruction covers M1 to M4,
-and the one select 85 um from its flop reads its base nets through two spare
-buffers. How the change list was reached, over seven trials, is in the run
-record "Release 1.4: zero-point padding as a metal-only ECO (runs 46 to 48)",
-and the figures that placed it in "Release 1.4 base reading".
+How each change contributes is measured apart at global route in the run
+record: the SRAM clock lead saves about 1,330 hold buffers, mostly on the SRAM
+pins, and the reorder about 600, on the scan inputs, with no loss of setup and
+no added overflow; the reorder adds 8,540 um (20%) of scan wire. The gates save
+the SRAMs' clock power.
 
-The tests of the zero point ride on three existing bench runs, because the
-sign-off allows twelve runs and the bench has twelve: every last-beat width
-from 1 to 16 bytes in each plane and OUT_WIDTH 24 (`pad_widths`), a format
-change between two padded frames, a padded beat held by backpressure, and a
-core reset in mid-frame followed by a frame in the other format. Of the
-existing expectations only the unsigned case's changed: 1,038 pad bytes in
-96 of its 186 beats, each from 0x00 to 0x80. Three planted faults, one of
-them the shared term of ME-2, are caught.
+Closed since release 1.4: in the FF timing view's session, which reads the
+constraints without the input drivers, the worst hold is now +3.8 ps, where
+release 1.4 had -0.46 ps at `pt_in_data[136]`.
 
 Open:
 
-- The block has no revision register, so software cannot tell release 1.4
-  from 1.3 by a read (the integration notes, section "Release 1.4").
-- Clock skew at SS is 30.8 ps in both configurations, 0.8 ps above the 30 ps
-  aim, as in release 1.3. The ECO changed no clock net.
-- The size is above the plan's 50,000 placed cells: 80,615 placed, under the
+- Hold buffers: 3,768, above the aim of 3,000. Three attempts are in the run
+  record: placement's SRAM-pin hold buffers taken out before the tree (run 50),
+  the SRAM feed chosen for the lead at FF with the gate placed by its pin (run
+  50), and hold repaired once at global route (run 51). What limits it now is
+  the data-input class, 1,767 buffers, mostly on the paths from the
+  pass-through and AXI read data ports, which rose by 381 against release 1.4
+  and was not looked into further.
+- Clock skew at SS: 36.7 ps, above the 30 ps aim and above release 1.4's 30.8
+  ps. Three attempts: a skew bound of 20 ps (and 12) on the tree builder, which
+  gives 20.9 ps in the tree and 36.7 ps after routing; balancing the gated
+  branches' levels, which gave the same tree; clock nets held to M4 to M7 at
+  global route, which left the routes as they were. The latest registers sit
+  behind the fill unit's own clock gates. The bound of 20 ps raised the
+  insertion delay by 38.9 ps at SS (integration notes, Clocks).
+- The block has no revision register, so software cannot tell release 1.5
+  from 1.4 or 1.3 by a read (the integration notes, section "Release 1.5").
+  Release 1.5 keeps release 1.4's function bit for bit, so it adds none.
+- The size is above the plan's 50,000 placed cells: 78,283 placed, under the
   ceiling of 100,000.
-- In the timing view's session at FF, which reads the constraints without
-  the input drivers, the pass-through input `pt_in_data[136]` has -0.46 ps of
-  hold into `u_pt.stage1_data[136]`, as in release 1.3. The sign-off, with
-  the specified driver, passes it; the FF Liberty carries it as the port's
-  hold constraint, which the SoC must meet.
-- Mutants 4, 12, 18 and 19 still survive. The control draw's survivor 99 at
-  1.0 GHz is now explained (run record "Mutants on the three-lane RTL",
-  section "Release 1.3's control survivor 99"), and the test that catches
-  it, a core reset soon after START followed by the frame again, is not in
-  the locked testbench; survivor 112 survives in both grades and was not
-  looked into.
+- The planted late read ends in the bench's watchdog, not at the ports, so a
+  failing late-read run does not name the macro that was read late (testbench
+  notes, Known weaknesses).
+- Mutants 4, 12, 18 and 19 still survive, and the control draw's survivor 112;
+  their notes are in the run record "Mutants on the three-lane RTL".
 - The bench's change of format between frames checks the frame's copy only
   through the APB reset run: a core reset that leaves the core copy set is not
   seen at the ports.
@@ -147,8 +143,7 @@ Open:
   at 1 in shift, OpenSTA passes no clock edge through the gates there, so it
   sees only part of the shift mode.
 
-The figures above are those of run 47 at commit `fa2f375`, the release commit,
-whose release runs (run 48) gave the same figures.
+The figures above are those of run 51, laid out by the flow of commit `60f172b`.
 
 ## Layout of the repository
 
@@ -157,14 +152,13 @@ whose release runs (run 48) gave the same figures.
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | Self-checking testbench, with its notes ("Testbench") |
 | model/ | Python reference model, case generator, Murphi models of tile residency, macro and cell simulation models |
-| tests/ | Generated cases (tests/cases/), scan shift and four-state harnesses |
+| tests/ | Generated cases (tests/cases/), planted faults (tests/faults/), the late-read macro models (tests/late_read/), scan shift and four-state harnesses |
 | constraints/ | One SDC for each mode (`func`, `shift`); the func SDC takes the core period from `CORE_PERIOD_PS` |
 | flow/ | Layout settings and hook scripts: floorplan, macros, pins, power grid, spare cells, scan, clock tree, repair, routing, post-route ECO, views |
-| eco/ | Release 1.4's patch of the RTL, model, case generator and testbench, its design descriptions, and the change list of the metal-only ECO |
-| scripts/ | The project's own checks and the ECO's change list generator |
+| scripts/ | The project's own checks and reports |
 | tools/ | Everything that names the synthesis, layout, simulation and equivalence tools, with their notes ("Tools") |
-| signoff/ | Sign-off configurations of release 1.3's layout (`ulverston_crf.toml`, `ulverston_crf_1067.toml`) and of release 1.4's ECO (`ulverston_crf_eco.toml`, `ulverston_crf_1067_eco.toml`) in the two speed grades, their shared parts (`common.toml`, `base.toml`, `eco.toml`), the specification's limits of each grade, and the open items (signoff/pending) |
-| views/ | The hand-off LEF, shared by releases 1.1 to 1.4; release 1.4's Liberty at SS and FF and SDCs of each grade in views/1.4/1067 and views/1.4/1000, and its spare cell list with the used spares; release 1.3's in views/1.3, release 1.2's in views/1.2 and release 1.1's in views/1.1, as history |
+| signoff/ | Sign-off configurations of the layout in the two speed grades (`ulverston_crf.toml`, `ulverston_crf_1067.toml`), their shared parts (`common.toml`, `base.toml`), the specification's limits of each grade, and the open items (signoff/pending) |
+| views/ | The hand-off LEF, shared by releases 1.1 to 1.5; release 1.5's Liberty at SS and FF and SDCs of each grade in views/1.5/1067 and views/1.5/1000, and its spare cell and scan chain lists in views/1.5; the views of releases 1.4 to 1.1 in views/1.4 to views/1.1, as history |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Run table ("Layout runs"), run records, and the sign-off figures (runs/signoff.csv) |
 
@@ -175,6 +169,14 @@ The project needs the tools listed in tools/, OpenROAD-flow-scripts in
 command `signoff`. Only a `signoff` verdict of SIGNOFF PASS counts as signed
 off. Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before you start.
+
+CI runs `.ci/run`, the project's test command: the reference model and its
+cases; `lock`, `design`, `bench`, `coverage` and `mutants` at 1.0 GHz and
+`lock`, `design` and `bench` at 1066.7 MHz; the four-state run after reset; the
+lane clock gates; the late-read run and its self-test; synthesis; the layout
+through placement with the equivalence check, the scan shift and the four-state
+run of the placed netlist; the early sign-off at 1066.7 MHz; and the self-test of
+each own check on the placed layout.
 
 | Command | What it does |
 |---|---|
@@ -199,19 +201,16 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 | `make lane-clock` | The bench with the lane clock gate checker, on the RTL |
 | `make power-groups` | Power at TT on the workload of a whole sign-off (`POWER_OUT`) by flops, clock tree, logic and SRAMs, the SRAMs counted once (run record "Power by group") |
 | `make power-selftest` | The power groups on four wrong inputs, each of which must fail |
-| `make own-checks` | SLVT share, layout check, four-state runs of the RTL and the final netlist, lane clock gates, spare cells, scan shift, and for each grade the grant loop, gating slack and view checks, on the routed layout |
+| `make own-checks` | SLVT share, layout check, four-state runs of the RTL and the final netlist, lane clock gates, late reads, spare cells, SRAM access rates, hold buffers, scan shift, and for each grade the grant loop, gating slack, view checks, power groups against the access rates and SRAM clocks, on the routed layout |
 | `make spare-cells`, `spare-cells-selftest` | The spare cell list from the final layout, with its checks, and the same on four broken layouts, each of which must fail. With `SPARE_CHANGES`, an ECO's change list, the spares it names must be wired as it says, and the list marks them; the self-test also passes a two-spare ECO copy and fails three copies that break its change list |
-| `make mask-list`, `mask-list-selftest` | The layers of the ECO's GDS (`MASK_ECO`) that differ from release 1.3's, into build/eco/mask_list.txt; fails if a base layer (any but M1 to M9, V1 to V8 and labels, so V0 too) or a cell instance changes. The self-test passes a copy with one more M2 wire and fails a cell moved by one site and an added V0 cut |
 | `make period-paths` | Paths of a routed layout at the core period from its sign-off parasitics: failing endpoints by unit, the twenty worst, the port paths and the grant loop (run record "Release 1.2's layout at the 1066.7 MHz grade's period") |
 | `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout, written to runs/ungated-groups.rst ("Register groups left on hold multiplexers") |
-| `make eco-design`, `eco-bench` | The patched copy of the design in build/eco/design, and `lock`, `design` and `bench` of the 1066.7 MHz ECO configuration on it |
-| `make eco-synth` | The reference netlist: the patched RTL synthesized with release 1.3's settings, never laid out |
-| `make eco-changes`, `eco-changes-check` | The change list from the base's and the reference netlists onto named spares, or a check that the committed one is what they give |
-| `make eco-layout`, `eco-views` | The ECO stage on release 1.3's routed database, its DEF, netlist and GDS, and release 1.4's views |
-| `make eco-stage-selftest` | The ECO stage with one spare moved by a site, which must stop |
-| `make eco-signoff`, `eco-own-checks` | Whole sign-offs of both ECO configurations, and the own checks on the ECO database at both periods |
-| `make zero-point-base` | Places, format nets, spare groups in reach, slack into the 15 D pins and routing use around them on a routed layout (run record "Release 1.4 base reading") |
-| `make picture` | doc/layout.png from the routed layout |
-| `make signoff` | Everything to GDS, then the whole sign-off of each grade on release 1.3's layout (`signoff-1067`, `signoff-1000`) and the project's own checks, then the same for release 1.4's ECO (`make eco-signoff`) |
+| `make late-read`, `late-read-selftest` | The twelve bench runs on the RTL with SRAM models whose `rd_out` turns unknown from the second cycle after an access; the self-test plants a late read of the box store, which the bench passes and this run fails (testbench notes, "Late macro reads") |
+| `make access-rates`, `access-rates-selftest` | Each SRAM's access rate on the workload at both periods, the cycles with its `ce_q` high over all core cycles (run record "Release 1.5 baseline: release 1.4 measured") |
+| `make hold-buffers`, `hold-buffers-selftest` | Hold buffers of a DEF or netlist (`HOLD_LAYOUT`, the final DEF unless named) by what their chains end at: scan inputs, data inputs, logic or SRAM pins |
+| `make macro-clocks`, `macro-clocks-selftest` | Each SRAM's clock arrival against its input and capture flops at SS and FF, with its input hold and read setup, from a sign-off run's parasitics |
+| `make clock-report` | Register clock arrivals by kind, port registers, SRAM clocks with their gates' delay and edge, clock gates and hold buffers, at SS and FF, at a stage of the layout (`CLOCK_STAGE`, `CLOCK_SPEF`) |
+| `make picture` | doc/layout.png and doc/clock_tree.png from the routed layout |
+| `make signoff` | Everything to GDS, then the whole sign-off of each grade (`signoff-1067`, `signoff-1000`) and the project's own checks |
 | `make worst-paths` | The worst setup and hold path of each mode and corner of a whole sign-off (`SIGNOFF_OUT`) |
-| `make release` | Release 1.3's layout, checked against its SHA-256, the ECO on it and its views, `signoff run --release` on both ECO configurations, the own checks on the ECO, and the release record, doc/release-1.4.rst |
+| `make release` | The layout and its views, `signoff run --release` on both configurations, the own checks, and the release record, doc/release-1.5.rst |
