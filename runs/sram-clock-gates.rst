@@ -253,9 +253,15 @@ their self-tests, and the scan shift through every chain of the final netlist; a
 937.5 ps the grant loop (+276.0 ps), the gating check and its self-test, the power
 groups against the access rates with their self-test (which now also fails an
 SRAM clocked more often than it is accessed), and the SRAM clocks; at 1.0 GHz the
-grant loop (+338.5 ps) and the power groups. The view checks (hand-off SDCs and
-Liberty) were not run on the working build; the release run runs every own check
-at both periods.
+grant loop (+338.5 ps) and the power groups. The hand-off SDC check failed in both grades on the working build: in ``func`` at FF
+the plain timer with the hand-off SDC gives 240.2 ps of setup slack at 937.5 ps and
+302.7 ps at 1.0 GHz, against the sign-off's 237.3 and 299.8 ps, 2.9 ps apart where the
+check allows 1.0 ps, on the path from ``m_axis_tready`` to the enable of
+``clockgate$_592``. Setup and hold in every other mode and corner, and hold in
+``func`` at FF, agree exactly. The hand-off SDC resolves each port delay against
+the arrival of the register nearest the mean (``u_seq.sort_valid_q[63]`` at FF),
+which it takes from the views' own extraction; the 2.9 ps were not traced further.
+The check stays as it is and is listed as a miss.
 
 Not done: the hold buffers remain above the aim of 3,000, and the skew above 30 ps
 (see the README's open items). The access rates are over the whole workload run,

@@ -48,15 +48,16 @@ def gds_date(path):
     return result.stdout.strip().rsplit(" dated ", 1)[1]
 
 
-def check_results(report, own_passed, grade):
-    """Results of one grade's runs; an own check passed for every grade or for this one."""
+def check_results(report, own_passed, grade, own_failed=()):
+    """Results of one grade's runs; an own check passed or failed for every grade or for this one."""
     results = {}
     for name, check in report["checks"].items():
         results[name] = check["status"].upper()
-    for name in own_passed:
-        check, _, at = name.partition("@")
-        if not at or at == grade:
-            results["own:" + check] = "PASS"
+    for names, state in ((own_passed, "PASS"), (own_failed, "FAIL")):
+        for name in names:
+            check, _, at = name.partition("@")
+            if not at or at == grade:
+                results["own:" + check] = state
     results["release"] = report["verdict"]
     return results
 
@@ -69,6 +70,9 @@ def main():
                              "report.json of its release run, a whole sign-off with the release bars")
     parser.add_argument("--passed", action="append", default=[],
                         help="own check that passed in this make run, CHECK or CHECK@GRADE")
+    parser.add_argument("--failed", action="append", default=[],
+                        help="own check that failed in this make run, CHECK or CHECK@GRADE")
+    parser.add_argument("--note", default="", help="a paragraph on how this record was made, where it differs")
     parser.add_argument("--title", default="Ulverston-CRF release files")
     parser.add_argument("--made-by", default="``make views``", help="the make target that builds the views")
     parser.add_argument("-o", "--output", required=True)
@@ -85,7 +89,7 @@ def main():
             report = json.load(stream)
         if report.get("release") is not True:
             sys.exit(f"release_manifest.py: {report_path} is not a release run")
-        grades.append((name, folder, report, check_results(report, args.passed, name)))
+        grades.append((name, folder, report, check_results(report, args.passed, name, args.failed)))
     commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True,
                             check=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
@@ -134,8 +138,9 @@ def main():
         f"record. Each grade's release run is a whole sign-off with the release bars, and the",
         f"verdicts were {verdicts}.",
         f"Each file is in {os.path.relpath(args.views)} after {args.made_by}. A check named ``make`` is one",
-        "of the project's own, and it passed in the same make run.",
+        "of the project's own, with its result in the same make run.",
         "",
+    ] + ([args.note, ""] if args.note else []) + [
         f"The GDS carries the fixed date {date} in its library and structure headers",
         "in place of the build time, so a rebuild of the same layout gives the same SHA-256.",
         "",

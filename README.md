@@ -120,6 +120,15 @@ Open:
   global route, which left the routes as they were. The latest registers sit
   behind the fill unit's own clock gates. The bound of 20 ps raised the
   insertion delay by 38.9 ps at SS (integration notes, Clocks).
+- The hand-off SDC check (`make handoff-sdc-check`) fails in both grades: in
+  a plain timer with the hand-off SDC of `func` at FF, the worst setup slack is
+  240.2 ps at 937.5 ps and 302.7 ps at 1.0 GHz, against the sign-off's 237.3
+  and 299.8 ps, 2.9 ps apart where the check allows 1.0 ps, on the path from
+  `m_axis_tready` to the enable of `clockgate$_592` (run 51). Every other mode and corner agrees exactly. The
+  hand-off SDCs take the arrival of the reference register (the register
+  nearest the mean arrival) from the views' own extraction, which is not the
+  sign-off's; the 2.9 ps were not traced further. The hand-off SDC is the more
+  optimistic by that much on a path with 237 ps of slack.
 - The block has no revision register, so software cannot tell release 1.5
   from 1.4 or 1.3 by a read (the integration notes, section "Release 1.5").
   Release 1.5 keeps release 1.4's function bit for bit, so it adds none.
@@ -176,7 +185,13 @@ cases; `lock`, `design`, `bench`, `coverage` and `mutants` at 1.0 GHz and
 lane clock gates; the late-read run and its self-test; synthesis; the layout
 through placement with the equivalence check, the scan shift and the four-state
 run of the placed netlist; the early sign-off at 1066.7 MHz; and the self-test of
-each own check on the placed layout.
+each own check on the placed layout. On a clean clone of `6a19991` with an
+empty HOME, CI passed its 13 steps in 33.9 minutes, with release 1.5's release
+run on the same machine beside it (the `function` step, with the mutants, took
+10.2 minutes of that). CI of release 1.4's last records, alone on the machine,
+took 11.4 minutes with the ECO step that CI no longer runs; CI of this release
+was not timed alone, so the margin of two minutes under its 20-minute aim is
+not shown.
 
 | Command | What it does |
 |---|---|
