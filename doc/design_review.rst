@@ -756,14 +756,18 @@ Release 1.4 review
        caption that names the release and the run, and a second picture
        shows the clock tree with the ten SRAM gates and their feeds marked
        (``make picture``).
-     - doc/layout.png and doc/clock_tree.png, both from run 51's final DEF,
-       shown in the README.
+     - doc/layout.png and doc/clock_tree.png, both from run 51's final DEF
+       (``make picture``), shown in the README with captions that name the
+       release and the run.
    * - R-16
      - CI took 19.6 minutes against its 20-minute aim.
      - low
      - With the ECO step gone, the README says what CI runs and for how
        long, with a margin of at least two minutes.
-     - The CI time of the landing run, in the README.
+     - The README's list of CI's steps and the time of CI on a clean clone
+       of ``6a19991``: 33.9 minutes, with the release run beside it on the
+       same machine. CI was not timed alone, so the margin is not shown;
+       this finding stays open.
 
 Release 1.5 plan review
 -----------------------

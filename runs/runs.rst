@@ -65,6 +65,7 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 49    6_final      3      67,277  n/m    n/m   n/m   n/m      n/m   n/m    n/m       "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
 50    6_final      3      67,277  n/m    n/m   n/m   n/m      n/m   n/m    n/m       "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
 51    6_final      3      67,277  +22.6  0     +3.8  1        0     78,283 13,156    "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
+52    6_final      3      67,277  +22.6  0     +3.8  1        0     78,283 13,156    "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a

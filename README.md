@@ -29,7 +29,16 @@ hold repair the stage reorders the scan chains by the flops' clock arrival,
 each flop within 10 um of its place. On the workload at TT the sign-off's power
 is 63.7 mW at 1066.7 MHz and 60.3 mW at 1.0 GHz, 19% below release 1.4 in
 both grades, and the ten SRAMs, counted once by their views, take half as
-much. The whole sign-off of each grade on run 51 gave **SIGNOFF PASS**.
+much. The whole sign-off of each grade on run 51 gave **SIGNOFF PASS**, and
+`make release` from a fresh clone of `6a19991` (run 52) rebuilt the same final
+DEF and GDS, whose release runs, whole sign-offs with the release bars, gave
+**SIGNOFF PASS** in both grades with 31 checks each, `record` against the
+committed rows among them. Its own-check step was stopped and the own checks
+were run by hand on the same build to save time; every one passed but the
+hand-off SDC check, which fails in both grades by 2.9 ps, and the views'
+self-test that rests on it (see Open), and the
+record of the release files, doc/release-1.5.rst, was written by hand with the
+release script and says so.
 The tool that runs each step is listed in the tools notes in tools/ ("Tools",
 section "Steps").
 
@@ -37,6 +46,7 @@ section "Steps").
 
 | Release | Commit | Change | How to rebuild |
 |---|---|---|---|
+| 1.5 | `6a19991` (records in the commits after it) | SRAM clock gates and a clock-aware scan order on a new layout, release 1.4's function, signed off at 937.5 ps and at 1.0 GHz | `git checkout 6a19991`, link `build/` to an empty folder, `make release` |
 | 1.4 | `fa2f375` (records in the commits after it) | Zero-point padding as a metal-only ECO on release 1.3's layout, signed off at 937.5 ps and at 1.0 GHz | `git checkout fa2f375`, link `build/` to an empty folder, `make release` |
 | 1.3 | `d0b36e1` (records in the commits after it) | A 1066.7 MHz speed grade on a new layout, signed off at 937.5 ps and at 1.0 GHz; FORMAT in the RTL; 812 spare cells | `git checkout d0b36e1`, link `build/` to an empty folder, `make release` |
 | 1.2 | `d05729b` (records in the commits after it) | Unsigned output (FORMAT) as a functional ECO on release 1.1's layout | `git checkout d05729b`, link `build/` to an empty folder, `make release` |
@@ -128,7 +138,11 @@ Open:
   hand-off SDCs take the arrival of the reference register (the register
   nearest the mean arrival) from the views' own extraction, which is not the
   sign-off's; the 2.9 ps were not traced further. The hand-off SDC is the more
-  optimistic by that much on a path with 237 ps of slack.
+  optimistic by that much on a path with 237 ps of slack. The views' self-test
+  (`make views-selftest`) fails with it: its planted fault, `m_axis_tready`
+  2 ps later at FF, now brings the two within the tolerance instead of apart.
+- CI was timed only beside the release run (33.9 minutes), so its margin under
+  the 20-minute aim is not shown (design review R-16).
 - The block has no revision register, so software cannot tell release 1.5
   from 1.4 or 1.3 by a read (the integration notes, section "Release 1.5").
   Release 1.5 keeps release 1.4's function bit for bit, so it adds none.
@@ -152,7 +166,9 @@ Open:
   at 1 in shift, OpenSTA passes no clock edge through the gates there, so it
   sees only part of the shift mode.
 
-The figures above are those of run 51, laid out by the flow of commit `60f172b`.
+The figures above are those of run 51, laid out by the flow of commit `60f172b`;
+run 52, from the release commit `6a19991`, gave the same final DEF and GDS and the
+same figures in its release runs.
 
 ## Layout of the repository
 
