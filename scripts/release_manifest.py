@@ -134,8 +134,10 @@ def main():
         title,
         "=" * len(title),
         "",
-        f"The files below were built from commit {commit} by the make release run that wrote this",
-        f"record. Each grade's release run is a whole sign-off with the release bars, and the",
+        f"The files below were built from commit {commit} by the make release run that wrote this"
+        if not args.note else f"The files below were built from commit {commit} by a make release run (see below",
+        f"record. Each grade's release run is a whole sign-off with the release bars, and the"
+        if not args.note else f"for this record). Each grade's release run is a whole sign-off with the release bars, and the",
         f"verdicts were {verdicts}.",
         f"Each file is in {os.path.relpath(args.views)} after {args.made_by}. A check named ``make`` is one",
         "of the project's own, with its result in the same make run.",
