@@ -370,7 +370,8 @@ module crf_fill (
     end
   end
 
-  assign m_axi_arvalid = burst_valid_q;
+  // Hold arvalid low from the moment the core reset is asserted
+  assign m_axi_arvalid = burst_valid_q & rst_n;
   assign m_axi_araddr  = {burst_addr_q, 4'd0};
   assign m_axi_arlen   = {4'd0, burst_len_q};
   assign m_axi_arsize  = 3'd4;
@@ -435,7 +436,7 @@ module crf_fill (
   logic         tile_row_push;
   logic         tile_row_parity;
 
-  assign beat      = m_axi_rvalid && ready_q;
+  assign beat      = m_axi_rvalid && m_axi_rready;
   assign stray     = burst_count_q == 5'(burst_valid_q);
   assign beat_last = beat_count_q == burst_len_mem_q[burst_read_q];
   assign burst_pop = beat && !stray && beat_last;
@@ -576,7 +577,9 @@ module crf_fill (
     end
   end
 
-  assign m_axi_rready = ready_q;
+  // Hold rready low from the moment the core reset is asserted, so that no beat
+  // completes at the port while the fill unit is in reset
+  assign m_axi_rready = ready_q & rst_n;
 
   // Raise the fill above the lanes only while a lane waits for a tile and the
   // buffer is full, or no more beats are due so the buffer cannot fill up
