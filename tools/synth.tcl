@@ -42,7 +42,7 @@ set_design_rules -same_polarity
 set_tie_cells -per_port
 
 # Clock gates on register groups that share one enable
-# ICGx1 for each group of at least 16 bits; the layout may size it. Left on their hold
+# ICGx1 for each group of at least 8 bits; the layout may size it. Left on their hold
 # multiplexers: the grant loop registers of each lane, the pass-through stages and the
 # synchronizer flops. Synthesis also leaves a group on its multiplexer where its
 # enable is late or untimed (SEQ-011 in the log).
