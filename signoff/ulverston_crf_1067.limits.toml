@@ -3,7 +3,7 @@
 # outline fixed at RTL freeze.
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+cells = 50000                  # the planned size; synthesis may hold 1.5 times it
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
