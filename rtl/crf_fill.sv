@@ -436,7 +436,7 @@ module crf_fill (
   logic         tile_row_push;
   logic         tile_row_parity;
 
-  assign beat      = m_axi_rvalid && m_axi_rready;
+  assign beat      = m_axi_rvalid && ready_q;
   assign stray     = burst_count_q == 5'(burst_valid_q);
   assign beat_last = beat_count_q == burst_len_mem_q[burst_read_q];
   assign burst_pop = beat && !stray && beat_last;
