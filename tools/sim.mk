@@ -179,6 +179,52 @@ late-read-selftest:
 	    echo "selftest: the late-read run failed without a report from every macro model"; exit 1; fi
 	@echo "selftest: the late-read run failed on the planted late read, which the bench passes"
 
+# Read and stream ports in core reset: the harness in tests/reset_ports on the RTL, with the
+# project's macro models and the kit's clock gate model, once at each speed grade's period
+RESET_PORTS_WORK ?= $(SIM_WORK)/reset_ports
+RESET_PORTS_SOURCES = $(RTL_FILES) $(sort $(wildcard model/macros/*.sv)) \
+	$(addprefix $(TB_DIR)/,crf_tb_pkg.sv crf_tb_apb_driver.sv) tests/reset_ports/reset_ports_tb.sv
+RESET_PORTS_PERIODS := 1 0.9375
+RESET_PORTS_SIM = $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -v $(LANE_CLOCK_CELLS) \
+	--top reset_ports_tb
+
+.PHONY: reset-ports reset-ports-selftest
+reset-ports:
+	@rm -rf $(RESET_PORTS_WORK) && mkdir -p $(RESET_PORTS_WORK)
+	@printf "%s\n" $(RESET_PORTS_SOURCES) > $(RESET_PORTS_WORK)/sources.f
+	@failed=0; for period in $(RESET_PORTS_PERIODS); do \
+	  log=$(RESET_PORTS_WORK)/period_$$period.log; \
+	  echo "reset ports: core period $$period ns"; \
+	  $(RESET_PORTS_SIM) -f $(RESET_PORTS_WORK)/sources.f +period_ns=$$period > $$log 2>&1; status=$$?; \
+	  grep -E "^ *[0-9.]+ ns  reset ports: |^RESET PORTS " $$log; grep -E "^(ERROR|%Error)|[Ee]rror:" $$log | head -4; \
+	  if [ $$status -ne 0 ] || ! grep -q "^RESET PORTS PASS" $$log; then \
+	    echo "FAIL: reset ports, core period $$period ns (exit $$status)"; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi
+	@echo "PASS: reset ports at $(words $(RESET_PORTS_PERIODS)) core periods"
+
+# Each planted fault must fail the run, with a finding on the port that it breaks
+RESET_PORTS_FAULTS := reset_ports_arvalid reset_ports_rready
+RESET_PORTS_FAULT_WORK := $(SIM_WORK)/reset_ports_fault
+
+reset-ports-selftest:
+	@rm -rf $(RESET_PORTS_FAULT_WORK)
+	@for fault in $(RESET_PORTS_FAULTS); do \
+	  work=$(RESET_PORTS_FAULT_WORK)/$$fault; port=m_axi_$${fault#reset_ports_}; \
+	  mkdir -p $$work/design && tar -cf - $(RTL_FILES) | tar -xf - -C $$work/design; \
+	  patch -p1 -s -d $$work/design < tests/faults/$$fault.patch || { echo "selftest: fault $$fault does not apply"; exit 1; }; \
+	  echo "selftest: reset ports with fault $$fault"; \
+	  $(MAKE) --no-print-directory reset-ports RESET_PORTS_WORK=$$work/run \
+	    RTL_FILES="$(addprefix $$work/design/,$(RTL_FILES))" > $$work/run.log 2>&1; status=$$?; \
+	  grep -E "^FAIL" $$work/run.log; grep -m 2 -E "$$port 1" $$work/run.log; \
+	  if [ $$status -eq 0 ]; then echo "selftest: the reset-ports run passed fault $$fault"; exit 1; fi; \
+	  if [ $$(grep -c "^FAIL: reset ports, core period" $$work/run.log) -ne $(words $(RESET_PORTS_PERIODS)) ]; then \
+	    echo "selftest: fault $$fault did not fail the run at every core period"; exit 1; fi; \
+	  if ! grep -q "$$port 1" $$work/run.log; then \
+	    echo "selftest: the run failed on fault $$fault without a finding on $$port"; exit 1; fi; \
+	done
+	@echo "selftest: the reset-ports run failed on every planted fault"
+
 # SRAM access rates: the bench with the monitor that scripts/access_rates.py writes as a
 # second top, and the kit's clock gate model
 ACCESS_RATES_SIM = $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -v $(LANE_CLOCK_CELLS) \
