@@ -237,6 +237,7 @@ not shown.
 | `make period-paths` | Paths of a routed layout at the core period from its sign-off parasitics: failing endpoints by unit, the twenty worst, the port paths and the grant loop (run record "Release 1.2's layout at the 1066.7 MHz grade's period") |
 | `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout, written to runs/ungated-groups.rst ("Register groups left on hold multiplexers") |
 | `make late-read`, `late-read-selftest` | The twelve bench runs on the RTL with SRAM models whose `rd_out` turns unknown from the second cycle after an access; the self-test plants a late read of the box store, which the bench passes and this run fails (testbench notes, "Late macro reads") |
+| `make reset-ports`, `reset-ports-selftest` | A harness on the RTL that asserts `core_rst_n` with `core_clk` running and stopped, and requires `m_axi_arvalid`, `m_axi_rready` and `m_axis_tvalid` to be low from 1 ps after it and throughout the reset, at both core periods; the self-test plants the bare address and ready flops, each of which must fail (testbench notes, "Ports in core reset") |
 | `make access-rates`, `access-rates-selftest` | Each SRAM's access rate on the workload at both periods, the cycles with its `ce_q` high over all core cycles (run record "Release 1.5 baseline: release 1.4 measured") |
 | `make hold-buffers`, `hold-buffers-selftest` | Hold buffers of a DEF or netlist (`HOLD_LAYOUT`, the final DEF unless named) by what their chains end at: scan inputs, data inputs, logic or SRAM pins |
 | `make macro-clocks`, `macro-clocks-selftest` | Each SRAM's clock arrival against its input and capture flops at SS and FF, with its input hold and read setup, from a sign-off run's parasitics |
