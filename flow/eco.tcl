@@ -89,19 +89,86 @@ proc slack_table {slacks} {
     return $lines
 }
 
+# Count the pins over the libraries' slew and capacitance limits, with the test ports free
+# This timer gives no slew to a net that case analysis holds constant, so the flow's repair
+# never sizes the scan_en tree, whose slews the sign-off judges in both modes.
+proc electrical_report {} {
+    set_mode func
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    return [list $count $text]
+}
+
+proc electrical_count {} {
+    return [lindex [electrical_report] 0]
+}
+
+# List the drivers of the nets that break a slew or capacitance limit
+proc electrical_drivers {} {
+    set text [lindex [electrical_report] 1]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::error FLW 941 "ECO: pin $name of the slew and capacitance report not found"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set found 0
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            incr found
+        }
+        if {$found == 0} {
+            utl::error FLW 943 "ECO: net [get_full_name $net] over its limit at $name has no driving cell"
+        }
+    }
+    return [dict keys $drivers]
+}
+
+# Give a cell the next drive strength of its own kind and threshold
+proc upsize {name} {
+    set cell [get_cells $name]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regexp {^(.*)x(\d+)(_ASAP7_75t_\w+)$} $master -> kind strength flavor]} {
+        return ""
+    }
+    set best ""
+    set best_strength 0
+    foreach lib_cell [get_lib_cells "*/${kind}x*${flavor}"] {
+        set candidate [get_property $lib_cell name]
+        if {![regexp "^${kind}x(\\d+)${flavor}\$" $candidate -> other]} continue
+        if {$other <= $strength || [get_property $lib_cell dont_use]} continue
+        if {$best eq "" || $other < $best_strength} {
+            set best $candidate
+            set best_strength $other
+        }
+    }
+    if {$best ne ""} {
+        replace_cell $cell $best
+    }
+    return $best
+}
+
 extract $output_dir/eco_before.spef
 set before [scene_slacks]
+set electrical_before [electrical_count]
 puts "ECO: slack before"
 foreach line [slack_table $before] { puts "  $line" }
+puts "ECO: $electrical_before pins over a slew or capacitance limit before"
 
 # Pass a layout without failures on unchanged
 set report [open $::env(ECO_REPORT_FILE) w]
-if {[failing_ends $before max] == 0 && [failing_ends $before min] == 0} {
+if {[failing_ends $before max] == 0 && [failing_ends $before min] == 0 && $electrical_before == 0} {
     file copy -force $::env(ODB_FILE) $::env(ECO_ODB_FILE)
     file mtime $::env(ECO_ODB_FILE) [clock seconds]
     file delete $output_dir/eco_before.spef
-    set verdict "no setup or hold failure in func or shift at $::env(CORNERS);\
-        [file tail $::env(ODB_FILE)] passed on unchanged"
+    set verdict "no setup or hold failure in func or shift at $::env(CORNERS), no pin over a slew\
+        or capacitance limit; [file tail $::env(ODB_FILE)] passed on unchanged"
     progress $verdict
     puts $report "ECO: $verdict"
     puts $report "\nWorst slack, before and after:"
@@ -167,13 +234,24 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # A round's route moves the slack of ends beside the new cells by a few picoseconds,
 # so a second round mends what the first leaves just short.
 set slacks $before
+set electrical $electrical_before
 set rerouted {}
 for {set round 1} {$round <= 3} {incr round} {
     set setup_fails [failing_ends $slacks max]
     set hold_fails [failing_ends $slacks min]
-    if {$setup_fails == 0 && $hold_fails == 0} break
-    progress "round $round: $setup_fails setup and $hold_fails hold ends fail over the scenes"
+    if {$setup_fails == 0 && $hold_fails == 0 && $electrical == 0} break
+    progress "round $round: $setup_fails setup and $hold_fails hold ends fail over the scenes,\
+        $electrical pins over a slew or capacitance limit"
     set states [cell_states $block]
+
+    # Upsize the drivers of nets over a slew or capacitance limit
+    foreach name [electrical_drivers] {
+        set master [upsize $name]
+        if {$master eq ""} {
+            utl::error FLW 942 "ECO: no larger cell for $name, which drives a net over its limit"
+        }
+        progress "round $round: $name upsized to $master"
+    }
 
     # Repair the failing ends with the global routes open for edits
     global_route -start_incremental
@@ -235,7 +313,8 @@ for {set round 1} {$round <= 3} {incr round} {
     # Time the round on a new extraction
     extract $output_dir/eco_after.spef
     set slacks [scene_slacks]
-    progress "round $round: routed with 0 violations"
+    set electrical [electrical_count]
+    progress "round $round: routed with 0 violations, $electrical pins over a slew or capacitance limit"
     foreach line [slack_table $slacks] { puts "  $line" }
 }
 
@@ -270,6 +349,9 @@ set summary "ECO: [join $tally {, }] cells in [expr {$round - 1}] rounds,\
 set still [expr {[failing_ends $slacks max] + [failing_ends $slacks min]}]
 if {$still > 0} {
     append summary "; $still ends still fail"
+}
+if {$electrical > 0} {
+    append summary "; $electrical pins still over a slew or capacitance limit"
 }
 puts "ECO: changed cells"
 puts "  $header"
