@@ -23,8 +23,8 @@ Ports
 All functional ports except the APB port, the interrupt and ``presetn`` belong
 to ``core_clk``. Outputs are driven from flip-flops. ``apb_pready``,
 ``apb_pslverr`` and ``irq`` are also held low while ``presetn`` is low, and
-``m_axis_tvalid`` while ``core_rst_n`` is low, from the moment the reset is
-asserted.
+``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` while ``core_rst_n``
+is low, from the moment the reset is asserted.
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -706,13 +706,13 @@ Resets
 Each reset is asserted asynchronously at its port, released through a two-flop
 synchronizer in its own domain, and used synchronously by all other logic.
 Control state (state machines, counts, pointers, valid bits, ``priority_q``,
-``m_axi_arvalid``, ``m_axi_rready``, event pulses) is reset. Data registers that
-a valid bit qualifies are not. A core reset therefore drops every queued fetch,
-tile, burst count and sort state, and the box store keeps its contents. The
-pass-through stages have no reset. ``apb_pready``, ``apb_pslverr`` and ``irq``
-are flops ANDed with the synchronized APB reset, and ``m_axis_tvalid`` a flop
-ANDed with the synchronized core reset, so each falls as soon as its reset is
-asserted.
+event pulses) is reset. Data registers that a valid bit qualifies are not. A
+core reset therefore drops every queued fetch, tile, burst count and sort
+state, and the box store keeps its contents. The pass-through stages have no
+reset. ``apb_pready``, ``apb_pslverr`` and ``irq`` are flops ANDed with the
+synchronized APB reset, and ``m_axi_arvalid``, ``m_axi_rready`` and
+``m_axis_tvalid`` flops ANDed with the synchronized core reset, so each falls as
+soon as its reset is asserted, whether its clock runs or not.
 
 The crossing logic has two reset views. ``u_cdc.u_core_view`` is a reset
 synchronizer on ``pclk`` fed by the raw ``core_rst_n``, and STATUS.CORE_IN_RESET
@@ -967,10 +967,10 @@ Port budgets
 Port delays count from the mean clock arrival at the registers, so the budgets
 below hold against the built clock tree. Every port is driven from or captured
 by a flop placed at its pins. The exceptions are the AND gates of
-``apb_pready``, ``apb_pslverr``, ``irq`` and ``m_axis_tvalid`` with the
-synchronized resets (see Resets). The constraints bound ``presetn`` to the APB
-outputs at one ``pclk`` period and the resets to their other endpoints at one
-core period.
+``apb_pready``, ``apb_pslverr``, ``irq``, ``m_axi_arvalid``, ``m_axi_rready``
+and ``m_axis_tvalid`` with the synchronized resets (see Resets). The
+constraints bound ``presetn`` to the APB outputs at one ``pclk`` period and the
+resets to their other endpoints at one core period.
 
 The budgets outside are the same number of picoseconds in both speed grades,
 because the neighbours' delays do not scale with the core clock. The block's
