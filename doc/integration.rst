@@ -77,10 +77,11 @@ files of your SoC's bin (see Hand-off files).
 
 The AXI4 read port and the AXI4-Stream port are synchronous to ``core_clk``, and
 the APB port and ``irq`` to ``pclk``. The block handles every crossing between
-the two clocks itself. It gates the clocks of idle lanes inside, and the clocks
-of its register groups that share an enable (1,780 integrated clock gates in
-all), so you supply ungated clocks. Port delays count from the mean arrival of
-the clock at the block's registers, which is the block's insertion delay:
+the two clocks itself. It gates the clocks of idle lanes inside, of each SRAM
+between its accesses and of its register groups that share an enable (1,790
+integrated clock gates in all), so you supply ungated clocks. Port delays count
+from the mean arrival of the clock at the block's registers, which is the
+block's insertion delay:
 
 ============ ============ ============
 Clock        SS (ps)      FF (ps)

@@ -42,10 +42,10 @@ Port           Dir Width Description
 ``scan_out``   out 8     Scan chain outputs, 0 while ``scan_mode`` is 0
 ============== === ===== =====================================================
 
-``pclk`` can run at any period of 5 ns or more and at any phase to ``core_clk``,
-because the two clock domains meet only through four-phase handshakes and
-synchronized levels. The testbench exercises ``pclk`` periods from 5 ns to
-20 ns.
+``pclk`` can run at any period of 5 ns or more, which may change from one cycle
+to the next, and it may stop. It can have any phase to ``core_clk``, because the
+two clock domains meet only through four-phase handshakes and synchronized
+levels. The testbench exercises ``pclk`` periods from 5 ns to 20 ns.
 
 AXI4 read master
 ~~~~~~~~~~~~~~~~
@@ -118,9 +118,10 @@ Registers
 ---------
 
 Registers are 32 bits wide. Bits that are not listed read as 0 and ignore
-writes. An address that is not listed reads as 0, ignores writes and ends
-without error. Most accesses end in their first access cycle (no wait state);
-the exceptions are given with CTRL and BOX_COMMIT.
+writes, and CTRL and BOX_COMMIT read as 0. An address that is not listed reads
+as 0, ignores writes and ends without error. Most accesses end in their first
+access cycle (no wait state). The exceptions are START and BOX_COMMIT (see
+Crossing delays) and a transfer just after an APB reset (see APB reset alone).
 
 ======= ================ ====== ========= ==========================================
 Offset  Name             Access Reset     Fields
@@ -150,22 +151,26 @@ Offset  Name             Access Reset     Fields
 ======= ================ ====== ========= ==========================================
 
 STATUS bits 1 to 4 are sticky. Each is cleared by writing 1 to it. ``irq`` is
-high while any of them is set together with its IRQ_ENABLE bit.
+high while any of them is set together with its IRQ_ENABLE bit, and it follows
+STATUS and IRQ_ENABLE one ``pclk`` cycle later.
 
 ========== ===================================================================
 Bit        Set when
 ========== ===================================================================
 BUSY       From the end of an accepted START until the frame is done or aborted
 DONE       The last beat of the frame has been accepted on the stream port
-AXI_ERROR  A read beat came with a response other than OKAY, or ``m_axi_rlast``
-           disagreed with the burst length
+AXI_ERROR  A read beat of an outstanding burst came with a response other than
+           OKAY, or its ``m_axi_rlast`` disagreed with the burst length
 STRAY_BEAT A read beat came while no burst was outstanding
 ABORTED    ``core_rst_n`` was asserted while BUSY was set
 ========== ===================================================================
 
 FRAME_RUNNING is 1 while a frame runs in the core domain, whether or not it was
 started since the last APB reset. It follows the core domain through a
-synchronizer, so it lags by a few ``pclk`` cycles.
+synchronizer (see Crossing delays). At the end of a frame it reads 0 no later
+than BUSY, so a START after a read of BUSY 0 is not refused for FRAME_RUNNING.
+While ``core_clk`` is stopped in a core reset, FRAME_RUNNING keeps its value
+until ``core_clk`` runs.
 
 FORMAT is present from release 1.2 on. Release 1.1 has no register at 0x054,
 so the offset reads 0 there and ignores writes. To find the feature, write 1 to
@@ -190,9 +195,8 @@ Writing a box
 A box descriptor has eight 32-bit words. You write them to BOX_WORD0 to
 BOX_WORD7 in any order, then write the entry number to BOX_COMMIT. The
 BOX_COMMIT transfer waits (``apb_pready`` low) until the descriptor is in the
-box store, which takes a few ``pclk`` cycles. The staged words keep all 32
-bits, which read back as written, and can be reused. A frame uses entries 0 to
-BOX_COUNT - 1.
+box store (see Crossing delays). The staged words keep all 32 bits, which read
+back as written, and can be reused. A frame uses entries 0 to BOX_COUNT - 1.
 
 ===== ========= ==============================================================
 Word  Bits      Field
@@ -211,10 +215,43 @@ Running a frame
 
 Write the frame registers, the means and scales and the boxes, then write 1 to
 CTRL.START. The START transfer waits until the core domain has taken the
-configuration, and then BUSY is set. The core domain keeps its own copy of
-every frame register for the whole frame. When the last beat of the frame has
-been accepted, BUSY clears and DONE is set. A frame with BOX_COUNT 0 sends
+configuration (see Crossing delays), and then BUSY is set. The core domain
+keeps its own copy of every frame register for the whole frame. When the last
+beat of the frame has been accepted, DONE is set. BUSY clears in the same
+``pclk`` cycle in which DONE or ABORTED is set. A frame with BOX_COUNT 0 sends
 nothing and sets DONE at once.
+
+Crossing delays
+~~~~~~~~~~~~~~~
+
+The APB side sees the core domain through synchronizers, so an event on one
+side reaches the other some cycles later. The table bounds these delays in
+rising edges of ``pclk`` after the event. The bounds hold with ``core_clk`` at
+the frequency of its grade, and they allow for any synchronizer that resolves
+one cycle late. A bound of n means that the register has its new value at the
+nth edge at the latest, so a read whose setup phase is at a later edge returns
+it.
+
+=================================== ===================================================
+Event                               Bound on the APB side
+=================================== ===================================================
+START or BOX_COMMIT, not refused    The transfer waits four or five cycles
+                                    (``apb_pready`` low). After a START, FRAME_RUNNING
+                                    is 1 by the end of the transfer unless the frame
+                                    has already ended.
+Last beat of a frame                DONE is set within 5 edges. FRAME_RUNNING reads
+                                    0 within 4.
+Read beat that sets AXI_ERROR or    The bit is set within 5 edges
+STRAY_BEAT
+DONE, AXI_ERROR or STRAY_BEAT event Set within 13 edges, as it can wait for the
+less than ten edges after the       handshake of the previous one
+previous event of its kind
+``core_rst_n`` falls                CORE_IN_RESET is set within 2 edges. If BUSY was
+                                    set, ABORTED is set within 3.
+                                    FRAME_RUNNING reads 0 within 3 after the first
+                                    rising edge of ``core_clk`` in the reset.
+``core_rst_n`` rises                CORE_IN_RESET clears within 4 edges
+=================================== ===================================================
 
 Computation
 -----------
@@ -323,7 +360,8 @@ A beat with a response other than OKAY sets AXI_ERROR, and its data is used as
 it came, so the frame still finishes. The block counts the beats of a burst
 from ``m_axi_arlen``. A beat whose ``m_axi_rlast`` disagrees with that count
 also sets AXI_ERROR, and its data is used in the same way. A beat that comes
-with no burst outstanding is taken and dropped, and sets STRAY_BEAT.
+with no burst outstanding is taken and dropped, and sets STRAY_BEAT alone,
+whatever its response.
 
 Pass-through
 ------------
@@ -349,13 +387,18 @@ protocol requires of an interface reset, so the NoC port and the NPU DMA port
 must share ``core_rst_n``. Read data of bursts issued before the reset is not
 expected after it.
 
-On the APB side, STATUS.CORE_IN_RESET is 1 while the core domain is in reset.
-If a frame was running, BUSY clears and ABORTED is set. A START or BOX_COMMIT
-transfer that is waiting, or that starts while the core domain is in reset,
-ends with ``apb_pslverr``. All other registers keep their values and work as
-usual. The first access after ``core_rst_n`` rises works normally, except
-that a START or BOX_COMMIT ends with ``apb_pslverr`` until CORE_IN_RESET reads
-0. The box store keeps its contents through a core reset.
+On the APB side, STATUS.CORE_IN_RESET is 1 while the core domain is in reset
+(see Crossing delays). If a frame was running, BUSY clears and ABORTED is set.
+A core reset drops a DONE, AXI_ERROR or STRAY_BEAT event that has not yet
+reached STATUS. A core reset that falls before the fourth rising edge of
+``pclk`` after a frame's last beat can therefore set ABORTED, with or without
+DONE, and a later one sets no ABORTED. A START or BOX_COMMIT transfer that
+starts while the core domain is in reset ends with ``apb_pslverr``, and one
+that is waiting when ``core_rst_n`` falls ends as given in Where requests meet.
+All other registers keep their values and work as usual. The first access after
+``core_rst_n`` rises works normally, except that a START or BOX_COMMIT ends
+with ``apb_pslverr`` until CORE_IN_RESET reads 0. The box store keeps its
+contents through a core reset.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -366,10 +409,17 @@ value, so STATUS reads 0, BUSY included, even while a frame still runs. The box
 store keeps its contents. A frame that is running in the core domain runs to
 its end, and its DONE, AXI_ERROR and STRAY_BEAT events are dropped. While it
 runs, FRAME_RUNNING reads 1 with BUSY at 0, and a START or BOX_COMMIT ends with
-``apb_pslverr`` and has no effect. The reset's release is synchronized, so a transfer that
-starts within two ``pclk`` cycles after ``presetn`` rises waits (``apb_pready``
-low) until the APB logic has left reset, and then ends normally. Every later
-transfer has no extra wait state.
+``apb_pslverr`` and has no effect. A beat with no burst outstanding is dropped
+without setting STRAY_BEAT if it arrives while ``presetn`` is low or at one of
+the first two rising edges of ``core_clk`` after it rises, and it can be
+dropped at the third.
+
+The reset's release is synchronized, so a transfer whose setup phase is at the
+first or second rising edge of ``pclk`` after ``presetn`` rises waits
+(``apb_pready`` low) until the APB logic has left reset, and then ends as it
+would at any later time. A transfer whose setup phase is at the third edge
+waits one cycle if the synchronizer resolves the release late, and no wait
+comes from the fourth edge on.
 
 Where requests meet
 -------------------
@@ -390,6 +440,11 @@ FRAME_RUNNING is 1 and BUSY is 0
 START while FRAME_WIDTH or         Ends with ``apb_pslverr``, no effect
 FRAME_HEIGHT is 0
 CTRL written with bit 0 at 0       No effect, no error, at any time
+START waiting when ``core_rst_n``  Ends with ``apb_pslverr``, no effect. A START
+falls                              that the core domain had already taken before
+                                   the reset can still end normally, up to three
+                                   ``pclk`` cycles after ``core_rst_n`` fell. BUSY
+                                   then clears and ABORTED is set.
 BOX_COMMIT waiting when            Ends with ``apb_pslverr``, and the entry holds
 ``core_rst_n`` falls               either its old or its new descriptor. A commit
                                    that the core domain had already written before

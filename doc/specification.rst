@@ -629,9 +629,9 @@ A receiver takes a request only after it has seen the request line low once
 while live, so a request that stayed high across a reset of the receiver is
 never taken twice. An event sets a pending flop in the core domain, and events
 that arrive during a handshake cause one more handshake after it, so none is
-lost. Two events close together may set the sticky bit once, which is what the
-bit means. The DONE receiver takes the event only while BUSY is set, so DONE
-never overtakes the START acknowledge.
+lost while both domains are out of reset. Two events close together may set
+the sticky bit once, which is what the bit means. The DONE receiver takes the
+event only while BUSY is set, so DONE never overtakes the START acknowledge.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -878,7 +878,9 @@ the pass-through (578), the box store's pin flops (397), the APB registers
 twice the planned count. The placed count at three lanes, with scan, clock and hold
 buffers, is measured in layout.
 
-Three lanes need 0.4 pixels per lane per cycle, 1.2 pixels a cycle. The first
+Three lanes need 0.4 pixels per lane per cycle, 1.2 pixels a cycle, on the
+workload (case ``workload`` under Verification) with a memory latency of 120
+``core_clk`` cycles, ``m_axis_tready`` high and ``pclk`` at 5 ns. The first
 bench run at three lanes (``signoff run --only lock,design,bench``) measured
 0.507 pixels per lane per cycle on the RTL, 49,152 pixels in 32,317 cycles
 (1.52 pixels a cycle). That is 83% of the three-lane bank rate.
@@ -1161,8 +1163,10 @@ tests against hand-worked numbers. ``make check-model`` runs both.
 =============== ==================================== ====== =======================================================
 Case            Frame                                Boxes  Contents
 =============== ==================================== ====== =======================================================
-``workload``    1920 x 1080                          48     The fixed workload, six clusters of eight, every box
-                                                            32 x 32, committed in random order
+``workload``    1920 x 1080                          48     Six clusters of eight boxes of 32 x 32 output pixels,
+                                                            each origin within 8 pixels of its cluster's centre,
+                                                            steps of 0.75 to 1.5 source pixels per output pixel,
+                                                            committed in random order
 ``random1``     128 x 161                            10     Random origins (some outside the frame), steps of 0.1
                                                             to 4.0, saturating means and scales
 ``random2``     496 x 30, base above 4 GB            12     As random1
