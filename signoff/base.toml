@@ -16,59 +16,59 @@ committed = "views/ulverston_crf.lef"
 built = "build/flow/views/ulverston_crf.lef"
 
 [[rebuilt]]
-committed = "views/1.5/ulverston_crf_spare_cells.tsv"
+committed = "views/1.5.1/ulverston_crf_spare_cells.tsv"
 built = "build/flow/views/ulverston_crf_spare_cells.tsv"
 
 [[rebuilt]]
-committed = "views/1.5/ulverston_crf_scan_chains.tsv"
+committed = "views/1.5.1/ulverston_crf_scan_chains.tsv"
 built = "build/flow/views/ulverston_crf_scan_chains.tsv"
 
 [[rebuilt]]
-committed = "views/1.5/1067/ulverston_crf_slow.lib"
+committed = "views/1.5.1/1067/ulverston_crf_slow.lib"
 built = "build/flow/views/1067/ulverston_crf_slow.lib"
 
 [[rebuilt]]
-committed = "views/1.5/1067/ulverston_crf_fast.lib"
+committed = "views/1.5.1/1067/ulverston_crf_fast.lib"
 built = "build/flow/views/1067/ulverston_crf_fast.lib"
 
 [[rebuilt]]
-committed = "views/1.5/1067/ulverston_crf_func_slow.sdc"
+committed = "views/1.5.1/1067/ulverston_crf_func_slow.sdc"
 built = "build/flow/views/1067/ulverston_crf_func_slow.sdc"
 
 [[rebuilt]]
-committed = "views/1.5/1067/ulverston_crf_func_fast.sdc"
+committed = "views/1.5.1/1067/ulverston_crf_func_fast.sdc"
 built = "build/flow/views/1067/ulverston_crf_func_fast.sdc"
 
 [[rebuilt]]
-committed = "views/1.5/1067/ulverston_crf_shift_slow.sdc"
+committed = "views/1.5.1/1067/ulverston_crf_shift_slow.sdc"
 built = "build/flow/views/1067/ulverston_crf_shift_slow.sdc"
 
 [[rebuilt]]
-committed = "views/1.5/1067/ulverston_crf_shift_fast.sdc"
+committed = "views/1.5.1/1067/ulverston_crf_shift_fast.sdc"
 built = "build/flow/views/1067/ulverston_crf_shift_fast.sdc"
 
 [[rebuilt]]
-committed = "views/1.5/1000/ulverston_crf_slow.lib"
+committed = "views/1.5.1/1000/ulverston_crf_slow.lib"
 built = "build/flow/views/1000/ulverston_crf_slow.lib"
 
 [[rebuilt]]
-committed = "views/1.5/1000/ulverston_crf_fast.lib"
+committed = "views/1.5.1/1000/ulverston_crf_fast.lib"
 built = "build/flow/views/1000/ulverston_crf_fast.lib"
 
 [[rebuilt]]
-committed = "views/1.5/1000/ulverston_crf_func_slow.sdc"
+committed = "views/1.5.1/1000/ulverston_crf_func_slow.sdc"
 built = "build/flow/views/1000/ulverston_crf_func_slow.sdc"
 
 [[rebuilt]]
-committed = "views/1.5/1000/ulverston_crf_func_fast.sdc"
+committed = "views/1.5.1/1000/ulverston_crf_func_fast.sdc"
 built = "build/flow/views/1000/ulverston_crf_func_fast.sdc"
 
 [[rebuilt]]
-committed = "views/1.5/1000/ulverston_crf_shift_slow.sdc"
+committed = "views/1.5.1/1000/ulverston_crf_shift_slow.sdc"
 built = "build/flow/views/1000/ulverston_crf_shift_slow.sdc"
 
 [[rebuilt]]
-committed = "views/1.5/1000/ulverston_crf_shift_fast.sdc"
+committed = "views/1.5.1/1000/ulverston_crf_shift_fast.sdc"
 built = "build/flow/views/1000/ulverston_crf_shift_fast.sdc"
 
 # Lane clock gates, checked from inside the lanes, which design.json's bench may not reach
