@@ -764,9 +764,8 @@ Release 1.4 review
      - low
      - With the ECO step gone, the README says what CI runs and for how
        long, with a margin of at least two minutes.
-     - The README's list of CI's steps and the time of CI on a clean clone
-       of ``6a19991``: 33.9 minutes, with the release run beside it on the
-       same machine. CI was not timed alone, so the margin is not shown;
+     - The README's list of CI's steps. The landing of release 1.5's
+       records (``148930e``) passed CI in 30.7 minutes, above the aim, so
        this finding stays open.
 
 Release 1.5 plan review

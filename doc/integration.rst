@@ -13,8 +13,10 @@ offset 0x054 makes the stream carry UINT8 samples with a zero point of 128, for
 an NPU that takes them. Software finds the register by writing 1 and reading it
 back, because release 1.1 reads 0 there.
 
-Release 1.5 is a new layout of release 1.4's function that clocks each SRAM
-only when it is accessed (see Release 1.5). Release 1.4 fills the bytes past
+Release 1.5.1 is a new layout of release 1.5 in which ``m_axi_arvalid`` and
+``m_axi_rready`` are low from the moment ``core_rst_n`` is asserted (see Release
+1.5.1). Release 1.5 is a new layout of release 1.4's function that clocks each
+SRAM only when it is accessed (see Release 1.5). Release 1.4 fills the bytes past
 the end of each stream row with the zero point of the output format, as a
 metal-only change of release 1.3's layout (see Release 1.4). Release 1.3 is a new layout of the block (run 44), in release
 1.2's outline and with its pins, and adds the 1066.7 MHz grade and spare cells
@@ -86,13 +88,13 @@ block's insertion delay:
 ============ ============ ============
 Clock        SS (ps)      FF (ps)
 ============ ============ ============
-``core_clk`` 280.5        161.7
-``pclk``     103.3        61.3
+``core_clk`` 296.8        173.0
+``pclk``     108.8        64.2
 ============ ============ ============
 
 The figures are the mean arrivals at the registers in the whole sign-off of run
-51 in the 937.5 ps configuration, whose tree has 36.7 ps of skew at SS. Both
-grades share the tree. The whole sign-off of run 51 in the 1.0 GHz configuration
+54 in the 937.5 ps configuration, whose tree has 41.1 ps of skew at SS. Both
+grades share the tree. The whole sign-off of run 54 in the 1.0 GHz configuration
 gives the same arrivals. The Liberty models carry the same delays inside their
 clock-to-output and setup and hold arcs. Balance the SoC's tree so that the
 registers at the far end of each port are clocked the insertion delay later than
@@ -100,10 +102,9 @@ the block's clock pin, at each corner. The SoC then sees the budgets in the
 table of Port budgets as they stand. A register clocked earlier or later moves
 the difference from one side of the path to the other.
 
-The tree of release 1.5 is new, so a floorplan balanced to release 1.3 or 1.4
-must be balanced again (see Release 1.5): ``core_clk`` arrives 38.9 ps later at
-SS and 20.6 ps later at FF than in release 1.4 (241.6 and 141.1 ps in run 44).
-Earlier trees are described in the integration notes of their releases.
+The tree of release 1.5.1 is new, so a floorplan balanced to an earlier release
+must be balanced again (see Release 1.5.1). Earlier trees are described in the
+integration notes of their releases.
 
 Resets
 ------
@@ -206,14 +207,14 @@ so every gate is open while a chain shifts. Only these two modes are timed.
 ======= ============ ======= ====== ===========================================
 Chain   Clock        Flops   Spares Ends at
 ======= ============ ======= ====== ===========================================
-0       ``core_clk`` 2,611   13     ``u_cdc.cfg_base[14]``
-1       ``core_clk`` 2,611   6      ``u_box_store.rd_q[20]``
-2       ``core_clk`` 2,611   10     ``u_seq.sort_after[39]``
-3       ``core_clk`` 2,611   6      ``u_seq.sort_after[7]``
-4       ``core_clk`` 2,611   6      ``u_norm.s3_high_q[5][18]``
-5       ``core_clk`` 2,611   12     ``u_out.table_q[1][41]``
-6       ``core_clk`` 2,611   10     ``u_stream.out_user_q[7]``
-7       ``pclk``     502     0      ``u_cdc.core_alive_q``
+0       ``core_clk`` 2,611   13     ``u_cdc.cfg_base[29]``
+1       ``core_clk`` 2,611   6      ``u_box_store.rd_q[60]``
+2       ``core_clk`` 2,611   10     ``u_seq.sort_after[54]``
+3       ``core_clk`` 2,611   6      ``u_seq.sort_key_q[4][12]``
+4       ``core_clk`` 2,611   6      ``u_seq.sort_key_q[12][17]``
+5       ``core_clk`` 2,611   12     ``u_out.table_q[0][241]``
+6       ``core_clk`` 2,611   10     ``u_stream.out_user_q[0]``
+7       ``pclk``     502     0      ``u_regs.prdata_q[9]``
 ======= ============ ======= ====== ===========================================
 
 The chains hold 18,779 flops: the 18,716 scan flops of the design and the 63
@@ -222,10 +223,10 @@ flop. The clock tree stage then reorders each chain by the flops' clock arrival,
 moving a flop at most 10 um from its place in the stitched order, and keeps each
 chain's first and last flop. The layout flow writes the chain list (chain, clock,
 position, instance) after the reorder, and the release gives it as
-views/1.5/ulverston_crf_scan_chains.tsv. The table is read from the chain list of
-run 51. A shift of every chain through the final netlist is one of the release's
-checks (``make scan-shift``). The chains of release 1.3 (run 44) had the same
-lengths in another order.
+views/1.5.1/ulverston_crf_scan_chains.tsv. The table is read from the chain list
+of run 54. A shift of every chain through the final netlist is one of the
+release's checks (``make scan-shift``). The chains of earlier releases had the
+same lengths in another order.
 
 Power
 -----
@@ -256,21 +257,22 @@ its own drop to those points within the rest of its budget.
 =========================== ========================= ========================= =====
 Figure                      1066.7 MHz                1.0 GHz                   Limit
 =========================== ========================= ========================= =====
-Static drop on ``VDD``      1.44% (10.1 mV)           1.35% (9.4 mV)               3%
-Static drop on ``VSS``      1.85% (13.0 mV)           1.74% (12.2 mV)               3%
-Power on the workload, TT   63.7 mW                   60.3 mW              none
+Static drop on ``VDD``      1.37% (9.6 mV)            1.29% (9.1 mV)               3%
+Static drop on ``VSS``      1.63% (11.4 mV)           1.53% (10.7 mV)              3%
+Power on the workload, TT   64.7 mW                   61.2 mW              none
 Of which in the SRAMs       36.1 mW                   34.2 mW              none
 Leakage at TT               1.33 mW                   1.33 mW             none
 =========================== ========================= ========================= =====
 
-The figures come from the whole sign-offs of run 51, one in each grade's
+The figures come from the whole sign-offs of run 54, one in each grade's
 configuration, with the workload run at that grade's clock. In both grades the
-worst drop on both rails lies at ``_082027_``, at (247.8, 84.5) um, east of the
-output buffer. The power is the workload's activity at TT. It counts the SRAMs
-both by their Liberty tables and at their full-clock figure above, so it is an
-upper estimate; each SRAM is now clocked only when it is accessed, so its Liberty
-part fell by half against release 1.4 (78.9 mW at 1066.7 MHz and 74.3 mW at 1.0
-GHz in run 44). Leakage was not measured at SS.
+worst drop on ``VDD`` lies at the bank ``u_bank[3].u_ram``, at (111.1, 126.5)
+um, and on ``VSS`` at the port buffer ``output895``, at (247.4, 84.8) um, by the
+east pins. The power is the workload's activity at TT. It counts the
+SRAMs both by their Liberty tables and at their full-clock figure above, so it
+is an upper estimate. Each SRAM is clocked only when it is accessed, so its
+Liberty part is half that of release 1.4, whose power was 78.9 mW at 1066.7 MHz
+and 74.3 mW at 1.0 GHz (run 44). Leakage was not measured at SS.
 
 Hand-off files
 --------------
@@ -281,24 +283,24 @@ SPEF and both lists serve both grades. The Liberty models and the SDCs are
 written for a ``core_clk`` period, so each grade has its own, committed as
 ``make views`` builds them:
 
-=============== ============================================================ ==========
-Folder          Files                                                        Grade
-=============== ============================================================ ==========
-views/1.5/1067  Liberty at SS and FF (``ulverston_crf_slow.lib``,            1066.7 MHz
-                ``ulverston_crf_fast.lib``) and the SDC of each mode and
-                corner (``ulverston_crf_func_slow.sdc`` and the like)
-views/1.5/1000  The same files                                               1.0 GHz
-views/1.5       The spare cell list, ``ulverston_crf_spare_cells.tsv``, and  both
-                the scan chain list, ``ulverston_crf_scan_chains.tsv``
-views           The LEF, ``ulverston_crf.lef``, unchanged from release 1.1   both
-=============== ============================================================ ==========
+================= ============================================================ ==========
+Folder            Files                                                        Grade
+================= ============================================================ ==========
+views/1.5.1/1067  Liberty at SS and FF (``ulverston_crf_slow.lib``,            1066.7 MHz
+                  ``ulverston_crf_fast.lib``) and the SDC of each mode and
+                  corner (``ulverston_crf_func_slow.sdc`` and the like)
+views/1.5.1/1000  The same files                                               1.0 GHz
+views/1.5.1       The spare cell list, ``ulverston_crf_spare_cells.tsv``, and  both
+                  the scan chain list, ``ulverston_crf_scan_chains.tsv``
+views             The LEF, ``ulverston_crf.lef``, unchanged from release 1.1   both
+================= ============================================================ ==========
 
 Every whole sign-off of either grade checks that the build gives the committed
-files again. The file list of release 1.5 (Ulverston-CRF release 1.5 files),
-which ``make release`` writes, gives each file of the release with its size,
-checksum, the check that covers it and that check's result, for each grade.
-Earlier releases have file lists of their own, and their committed Liberty
-models and SDCs stay in views/1.1 to views/1.4.
+files again. ``make release`` writes a file list that gives each file of the
+release with its size, checksum, the check that covers it and that check's
+result, for each grade. Release 1.5.1 has had no release run, so it has no file
+list yet. Earlier releases have file lists of their own, and their committed
+Liberty models and SDCs stay in views/1.1 to views/1.5.
 
 The SDCs stand alone, one for each grade, mode and corner. Each gives the
 clocks, uncertainties, derates, drivers and loads, the case analysis of its
@@ -322,7 +324,7 @@ arcs for the inputs that nothing reads (``apb_paddr[1:0]``, ``apb_penable``).
 Spare cells
 -----------
 
-Release 1.5's layout carries 812 spare cells in 71 groups for metal-only
+Release 1.5.1's layout carries 812 spare cells in 71 groups for metal-only
 changes, as release 1.3's did. 63 groups lie on a lattice of 11 columns by 7 rows over the
 standard-cell rows, 23.2 um apart east to west and 22.8 um north to south. Each
 of the four SRAM pin channels holds two more, at a third and two thirds of its
@@ -352,11 +354,10 @@ it shifts with the flops around it and holds 0 in functional mode. The chain
 list gives its position like any other flop's, and the table in Scan gives the
 count in each chain.
 
-In run 44 (release 1.3) every flop of the design lay within 17.8 um of the
-centre of a group, and every flop in a pin channel within 12.7 um (``make
-spare-cells``); these distances were not measured again on run 51. Distances
-run between cell centres, and a group's centre is the mean of its cells'
-centres.
+In run 54 every flop of the design lies within 17.5 um of the centre of a
+group, and every flop in a pin channel within 12.8 um (``make spare-cells``).
+Distances run between cell centres, and a group's centre is the mean of its
+cells' centres.
 
 To make a change on metal and via layers alone:
 
@@ -414,6 +415,38 @@ its other inputs on its group's tie cells. Each moved pin must be on its net,
 and each new net may join only pins that the change list puts on it. Every
 spare that the list does not name is checked as before. The list gets the
 ``drives`` column and a header line that counts the used spares in each group.
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 changes what the AXI4 read port does in a core reset. While
+``core_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are low from the
+moment it is asserted, with ``core_clk`` running or stopped, as ``m_axis_tvalid``
+already was (see Resets). In release 1.5 both stayed high until the next rising
+edge of ``core_clk``, or for as long as it was stopped, and a read beat at the
+first edge of the reset was taken at the port and dropped. Nothing else that
+software, the NoC or the NPU sees changes, and the throughput on the workload is
+release 1.5's.
+
+It is a new layout in the same die, core, pins and power grid, so every mask
+changes. The LEF is views/ulverston_crf.lef, unchanged byte for byte. Its views
+are in views/1.5.1 (see Hand-off files). The mean clock arrival at the
+registers, which is the block's insertion delay, moves later:
+
+============ ============ ============ ============================
+Clock        SS (ps)      FF (ps)      Against release 1.5 (SS, FF)
+============ ============ ============ ============================
+``core_clk`` 296.8        173.0        +16.3, +11.3
+``pclk``     108.8        64.2         +5.5, +2.9
+============ ============ ============ ============================
+
+The figures are those of the whole sign-offs of run 54. Clock the SoC's
+registers at the block's ports later by the same amounts, at both instances.
+The tree's skew at SS is 41.1 ps, against 36.7 ps in release 1.5. The scan
+chains keep their ports, clocks, lengths and spare flops, but their order
+changed, so generate the test patterns again from the chain list in
+views/1.5.1. The block has no revision register, so software cannot tell
+release 1.5.1 from 1.5 by a read.
 
 Release 1.5
 -----------
@@ -537,10 +570,16 @@ Known limits
   flops inside the block drive and capture every SRAM pin.
 - The kit gives one set of extraction rules, so the SS and FF parasitics, and
   the SPEF files of both corners, are the same extraction.
-- The block has 78,283 placed cells in run 51 (80,615 in release 1.3's run 44),
-  against the plan's estimate of about 50,000 and under the
-  specification's ceiling of 100,000. The outline was fixed at freeze, so
-  this costs utilization (54.1% with the SRAMs), not area.
+- The block has 77,959 placed cells in run 54, against the plan's estimate of
+  about 50,000. Synthesis gives 67,331 cells, buffers and ties aside, which the
+  sign-off's size check holds to 1.5 times the planned count, 75,000. The
+  outline was fixed at freeze, so the count costs utilization (53.7% with the
+  SRAMs), not area.
+- The Liberty models of release 1.5.1 give some output times up to 2.42 ps on
+  the optimistic side of flat timing at SS (the earliest clock-to-output of
+  ``pt_out_data``) and 2.04 ps at FF, where ``make liberty-check`` allows 2 ps.
+  Keep that much more hold margin at the far end of the pass-through and of the
+  AXI read port, or time those paths flat with the netlist and SPEF.
 - Only the ``func`` and ``shift`` modes are timed. Capture at speed is not.
 - A metal-only change can use only the spare cells (see Spare cells). A fix
   that needs more cells in one place than the nearby groups hold, or a cell

@@ -874,9 +874,10 @@ the 16 tags and the LRU order), the fill unit (2,849, with 1,536 bits of tile
 row buffer), the output unit (2,237, with 1,152 bits of packing and two row
 tables), the banks' pin flops (856), the stream (713), the normalizer (630),
 the pass-through (578), the box store's pin flops (397), the APB registers
-(480) and the crossing logic (215). The cell limit for sign-off is 100,000,
-twice the planned count. The placed count at three lanes, with scan, clock and hold
-buffers, is measured in layout.
+(480) and the crossing logic (215). The sign-off's size check allows 1.5 times
+the planned 50,000, which is 75,000 cells from synthesis, buffers and ties
+aside. The placed count at three lanes, with scan, clock and hold buffers, is
+measured in layout against the plan.
 
 Three lanes need 0.4 pixels per lane per cycle, 1.2 pixels a cycle, on the
 workload (case ``workload`` under Verification) with a memory latency of 120

@@ -66,6 +66,8 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 50    6_final      3      67,277  n/m    n/m   n/m   n/m      n/m   n/m    n/m       "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
 51    6_final      3      67,277  +22.6  0     +3.8  1        0     78,283 13,156    "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
 52    6_final      3      67,277  +22.6  0     +3.8  1        0     78,283 13,156    "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
+53    6_final      3      67,413  +20.8  0     +8.9  1        0     77,959 13,171    "Release 1.5.1: read port outputs low in a core reset (runs 53 and 54)"
+54    6_final      3      67,413  +20.9  0     +8.9  1        0     77,959 13,171    "Release 1.5.1: read port outputs low in a core reset (runs 53 and 54)"
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -115,3 +117,9 @@ the skew bound to 20 ps; its flow figures were not kept either, only its hold
 buffers. Run 51 repairs hold once, at global route, and is release 1.5's layout;
 both configurations were run whole on it, since the sign-off files changed. Run 52
 is run 51 rebuilt from a fresh clone of the release commit by ``make release``.
+Runs 53 and 54 are release 1.5.1, a new layout of release 1.5 with the read port's
+``m_axi_arvalid`` and ``m_axi_rready`` ANDed with the synchronized core reset
+(the record "Release 1.5.1: read port outputs low in a core reset (runs 53 and
+54)"). Run 53 failed the sign-off's slew check on one net of the ``scan_en`` tree;
+run 54 is run 53 with the post-route ECO stage that mends it, and is release
+1.5.1's layout.

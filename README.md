@@ -9,36 +9,36 @@ two cycles. It is one flat block, `ulverston_crf`, on ASAP7 at the slow corner
 (SS, 0.63 V, 100 C), with 10 SRAM macros, in two speed grades from one layout:
 1066.7 MHz (a 937.5 ps core clock, for the SoC's LPDDR5X-8533 bin) and 1.0 GHz.
 
-![Routed layout of release 1.5, run 51](doc/layout.png)
+![Routed layout of release 1.5.1, run 54](doc/layout.png)
 
-*Release 1.5's routed layout (run 51): the bank row along the north edge, the
+*Release 1.5.1's routed layout (run 54): the bank row along the north edge, the
 box store on the south edge and the output buffer on the east side.*
 
-![Clock tree of release 1.5, run 51](doc/clock_tree.png)
+![Clock tree of release 1.5.1, run 54](doc/clock_tree.png)
 
-*Release 1.5's routed clock tree (run 51), with the ten SRAM clock gates (red)
+*Release 1.5.1's routed clock tree (run 54), with the ten SRAM clock gates (red)
 beside their macros' clock pins.*
 
-**Release 1.5** lowers the power on a new layout, with release 1.4's function
-bit for bit, in release 1.3's die, core, pins and power grid (the
-specification's section "Release 1.5: SRAM clock gates"). Each SRAM is now
-clocked only in the cycles in which it is accessed, through a clock gate of its
-own in its wrapper, and the clock tree stage feeds each gate from the point of
-the tree that clocks the macro a little ahead of the flops at its pins. Before
-hold repair the stage reorders the scan chains by the flops' clock arrival,
-each flop within 10 um of its place. On the workload at TT the sign-off's power
-is 63.7 mW at 1066.7 MHz and 60.3 mW at 1.0 GHz, 19% below release 1.4 in
-both grades, and the ten SRAMs, counted once by their views, take half as
-much. The whole sign-off of each grade on run 51 gave **SIGNOFF PASS**, and
-`make release` from a fresh clone of `6a19991` (run 52) rebuilt the same final
-DEF and GDS, whose release runs, whole sign-offs with the release bars, gave
-**SIGNOFF PASS** in both grades with 31 checks each, `record` against the
-committed rows among them. Its own-check step was stopped and the own checks
-were run by hand on the same build to save time; every one passed but the
-hand-off SDC check, which fails in both grades by 2.9 ps, and the views'
-self-test that rests on it (see Open), and the
-record of the release files, doc/release-1.5.rst, was written by hand with the
-release script and says so.
+**Release 1.5.1** holds `m_axi_arvalid` and `m_axi_rready` low from the moment
+`core_rst_n` is asserted, with `core_clk` running or stopped, as the interface
+specification says (section "Core reset alone"). In release 1.5 both stayed high
+until the next edge of `core_clk`, and a read beat at that edge was taken at the
+port and dropped. Each is now its flop ANDed with the synchronized core reset,
+as `m_axis_tvalid` was, and a harness of the project's own shows the ports low
+throughout a reset (`make reset-ports`). Release 1.5.1 is a new layout (run 54)
+in release 1.3's die, core, pins and power grid, by release 1.5's flow, whose
+post-route ECO stage now also mends slew and capacitance misses. The whole
+sign-off of each grade on run 54 gave **SIGNOFF PASS**. No release run from a
+fresh clone was made.
+
+**Release 1.5** clocks each SRAM only in the cycles in which it is accessed,
+through a clock gate of its own in its wrapper, fed from the point of the tree
+that clocks the macro a little ahead of the flops at its pins, and reorders the
+scan chains by the flops' clock arrival before hold repair (the specification's
+section "Release 1.5: SRAM clock gates"). Release 1.5.1 keeps both. On the
+workload at TT the sign-off's power is 64.7 mW at 1066.7 MHz and 61.2 mW at
+1.0 GHz, 18% below release 1.4 in both grades.
+
 The tool that runs each step is listed in the tools notes in tools/ ("Tools",
 section "Steps").
 
@@ -46,6 +46,7 @@ section "Steps").
 
 | Release | Commit | Change | How to rebuild |
 |---|---|---|---|
+| 1.5.1 | the commit that adds this row (records in the commits after it) | The read port's `m_axi_arvalid` and `m_axi_rready` low from the moment `core_rst_n` is asserted, on a new layout; whole sign-offs at 937.5 ps and at 1.0 GHz, no release run | check out that commit, link `build/` to an empty folder, `make signoff` |
 | 1.5 | `6a19991` (records in the commits after it) | SRAM clock gates and a clock-aware scan order on a new layout, release 1.4's function, signed off at 937.5 ps and at 1.0 GHz | `git checkout 6a19991`, link `build/` to an empty folder, `make release` |
 | 1.4 | `fa2f375` (records in the commits after it) | Zero-point padding as a metal-only ECO on release 1.3's layout, signed off at 937.5 ps and at 1.0 GHz | `git checkout fa2f375`, link `build/` to an empty folder, `make release` |
 | 1.3 | `d0b36e1` (records in the commits after it) | A 1066.7 MHz speed grade on a new layout, signed off at 937.5 ps and at 1.0 GHz; FORMAT in the RTL; 812 spare cells | `git checkout d0b36e1`, link `build/` to an empty folder, `make release` |
@@ -56,9 +57,11 @@ section "Steps").
 Each release builds from its own commit with the tools listed in tools/. The
 sign-off's `lock` check compares the project with the locked testbench and
 limits: release 1.4's testbench, with the zero-point padding, and the limits of
-both speed grades. A release before 1.5 rebuilt at its own commit therefore
-fails `lock` alone (release 1.4 also because its configurations name the patched
-copy of the testbench), and every other check of that rebuild is its own. A
+both speed grades, whose planned size is 50,000 cells. A release before 1.5.1
+rebuilt at its own commit therefore fails `lock` alone (its limits files set
+100,000; releases before 1.5 also lack the padding, and release 1.4's
+configurations name the patched copy of the testbench), and every other check
+of that rebuild is its own. A
 rebuild of 1.0 gives its release's files, but for the GDS checksum, because 1.0
 wrote the build time into the GDS header; from 1.1 on the GDS carries a fixed
 date, and two builds give the same checksum (run record "GDS with a fixed
@@ -66,91 +69,100 @@ date").
 
 ## Targets and results
 
-Measured by the whole sign-offs of run 51 (run record "Release 1.5: SRAM clock
-gates and a clock-aware scan order (runs 49 to 52)", section "Sign-off"): the
+Measured by the whole sign-offs of run 54 (run record "Release 1.5.1: read port
+outputs low in a core reset (runs 53 and 54)", section "Sign-off"): the
 1066.7 MHz configuration (`signoff/ulverston_crf_1067.toml`) and the 1.0 GHz
 configuration (`signoff/ulverston_crf.toml`), which judge the same layout, each
-SIGNOFF PASS. Release 1.4's figure in that grade is in brackets.
+SIGNOFF PASS. Release 1.5's figure in that grade is in brackets.
 
 | Target | Limit | 937.5 ps | 1.0 GHz | State |
 |---|---|---|---|---|
-| Setup at SS, func | no negative slack, 5% OCV | +29.2 ps, TNS 0 [+32.2] | +91.7 ps, TNS 0 [+94.7] | met |
-| Setup at SS, shift | no negative slack | +653.0 ps [+632.8] | +653.0 ps [+632.8] | met |
-| Hold at SS, TT and FF | no negative slack | +5.9 ps worst, at FF [+7.3] | +5.9 ps worst, at FF [+7.3] | met |
-| Grant loop at SS, no exception | positive, reported alone | +276.0 ps [+322.1]; no clock gate enable reached from the loop (`make grant-loop`) | +338.5 ps [+384.6] | met |
+| Setup at SS, func | no negative slack, 5% OCV | +32.8 ps, TNS 0 [+29.2] | +95.3 ps, TNS 0 [+91.7] | met |
+| Setup at SS, shift | no negative slack | +648.2 ps [+653.0] | +648.2 ps [+653.0] | met |
+| Hold at SS, TT and FF | no negative slack | +8.8 ps worst, at FF [+5.9] | +8.8 ps worst, at FF [+5.9] | met |
+| Grant loop at SS, no exception | positive, reported alone | +231.8 ps [+276.0]; no clock gate enable reached from the loop (`make grant-loop`) | +294.3 ps [+338.5] | met |
 | Workload throughput | at least 0.4 pixels per lane per cycle | 0.5391 (30,390 cycles) [0.5391] | 0.5394 (30,375 cycles) [0.5394] | met |
 | Pass-through latency | exactly two cycles, on RTL and netlists | gatesim 24 of 24 | gatesim 24 of 24 | met |
-| Static IR drop | 3% per rail | 1.85% worst (SRAMs at 2.134 mW) [2.07%] | 1.74% worst (SRAMs at 2 mW) [1.94%] | met |
-| Power on the workload at TT | reported | 63.7 mW [78.9] | 60.3 mW [74.3] | met |
-| SLVT share | at most 25% of cells | 2.6% (`make vt-share`) [3.7%] | the same layout | met |
+| Static IR drop | 3% per rail | 1.63% worst (SRAMs at 2.134 mW) [1.85%] | 1.53% worst (SRAMs at 2 mW) [1.74%] | met |
+| Power on the workload at TT | reported | 64.7 mW [63.7] | 61.2 mW [60.3] | met |
+| SLVT share | at most 25% of cells | 2.1% (`make vt-share`) [2.6%] | the same layout | met |
 | Layers | signals M1 to M7, power M8 and M9 | routing check passes | the same layout | met |
 | Outline | release 1.3's die, core and pins | the LEF equals views/ulverston_crf.lef byte for byte (`rebuilt`) | the same layout | met |
 | DRC and LVS | no marker beyond a stock block's | pass | pass | met |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDCs | views/1.5/1067 | views/1.5/1000 | met |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDCs | views/1.5.1/1067; the Liberty models are up to 2.42 ps optimistic against flat timing, above the own check's 2 ps (`make liberty-check`) | views/1.5.1/1000; the same models' port times, up to 2.42 ps optimistic | built; Liberty check missed |
 | Mutants | 85% of 30 and 70% of 20 | 86.7% and 95.0% | 86.7% and 95.0% | met |
 | Coverage | 90% of lines and branches | 100% and 99.6% | the same RTL | met |
-| Size | about 50,000 placed cells | 78,283 placed; 67,277 in synthesis (limit 100,000) | the same layout | above plan |
+| Size | about 50,000 placed cells; the sign-off allows 1.5 times it, 75,000 cells from synthesis, buffers and ties aside | 77,959 placed [78,283]; 67,331 in synthesis, buffers and ties aside | the same layout | sign-off's bar met; placed count above plan |
 
 The project's own aims for release 1.5, against release 1.4 on the same
-workload:
+workload, measured on release 1.5.1's layout (release 1.5's figure in
+brackets):
 
 | Aim | Limit | Measured | State |
 |---|---|---|---|
-| The ten SRAMs' power, counted once by their views, TT | at least 25% lower; each macro's clock rate equal to its access rate | 14.76 mW against 30.11 at 937.5 ps (51% lower), 14.18 against 28.32 at 1.0 GHz; every clock rate equals its access rate (banks 0.511 to 0.532, output buffer 0.473, box store 0.005 at 937.5 ps; `make power-groups`) | met |
-| Sign-off power at TT | at most 71.0 mW at 1066.7 MHz and 66.9 mW at 1.0 GHz | 63.7 mW and 60.3 mW | met |
-| Hold buffers | at most 3,000, by class before and after | 3,768 against 5,720: scan inputs 1,337 [2,243], data inputs 1,767 [1,386], SRAM pins 652 [2,084], other 12 [7] (`make hold-buffers`) | missed |
-| Clock skew at SS | at most 30 ps, the macros' offsets stated apart | 36.7 ps [30.8]; the SRAMs 13.9 ps ahead of their input flops to 2.2 ps behind at SS, 5.2 to 15.9 ps ahead at FF (`make macro-clocks`) | missed |
-| Standard-cell area | not above release 1.4's 13,340 um2 | 13,156 um2 | met |
+| The ten SRAMs' power, counted once by their views, TT | at least 25% lower than release 1.4's; each macro's clock rate equal to its access rate | 14.75 mW [14.76] against 30.11 at 937.5 ps (51% lower), 14.17 mW [14.18] against 28.32 at 1.0 GHz (50% lower); every clock rate equals its access rate (banks 0.511 to 0.532, output buffer 0.473, box store 0.005 at 937.5 ps; `make power-groups`) | met |
+| Sign-off power at TT | at most 71.0 mW at 1066.7 MHz and 66.9 mW at 1.0 GHz | 64.7 mW [63.7] and 61.2 mW [60.3] | met |
+| Hold buffers | at most 3,000, by class before and after | 3,628 [3,768] against release 1.4's 5,720: scan inputs 1,218 [1,337], data inputs 1,918 [1,767], SRAM pins 481 [652], other 11 [12] (`make hold-buffers`) | missed |
+| Clock skew at SS | at most 30 ps, the macros' offsets stated apart | 41.1 ps [36.7]; the SRAMs 13.5 to 29.7 ps ahead of their input flops at SS, 13.0 to 22.4 ps ahead at FF (`make macro-clocks`) | missed |
+| Standard-cell area | not above release 1.4's 13,340 um2 | 13,171 um2 [13,156] | met |
 | Setup, hold, IR, SLVT share | every target met in both grades | see above | met |
 | Throughput | release 1.4's cycles | 30,390 and 30,375 | met |
 
-How each change contributes is measured apart at global route in the run
-record: the SRAM clock lead saves about 1,330 hold buffers, mostly on the SRAM
-pins, and the reorder about 600, on the scan inputs, with no loss of setup and
-no added overflow; the reorder adds 8,540 um (20%) of scan wire. The gates save
-the SRAMs' clock power.
+How each change of release 1.5 contributes was measured apart at global route
+on release 1.5's placement (run record "Release 1.5: SRAM clock gates and a
+clock-aware scan order (runs 49 to 52)"): the SRAM clock lead saves about 1,330
+hold buffers, mostly on the SRAM pins, and the reorder about 600, on the scan
+inputs, with no loss of setup and no added overflow; the reorder adds 8,540 um
+(20%) of scan wire. The gates save the SRAMs' clock power. Against release 1.5,
+run 54's clock tree takes 0.97 mW more at 937.5 ps (9.86 mW), and the sign-off's
+power rose by 1.0 mW; this was not looked into.
 
-Closed since release 1.4: in the FF timing view's session, which reads the
-constraints without the input drivers, the worst hold is now +3.8 ps, where
-release 1.4 had -0.46 ps at `pt_in_data[136]`.
+Closed since release 1.5: the read port's `m_axi_arvalid` and `m_axi_rready`
+in a core reset (above); the hand-off SDC check, which failed in both grades on
+release 1.5's layout by 2.9 ps, passes on run 54 (`func` at FF 0.6 ps apart at
+937.5 ps, 0.6 ps at 1.0 GHz, against a tolerance of 1.0 ps), and the views'
+self-test with it.
 
 Open:
 
-- Hold buffers: 3,768, above the aim of 3,000. Three attempts are in the run
-  record: placement's SRAM-pin hold buffers taken out before the tree (run 50),
-  the SRAM feed chosen for the lead at FF with the gate placed by its pin (run
-  50), and hold repaired once at global route (run 51). What limits it now is
-  the data-input class, 1,767 buffers, mostly on the paths from the
-  pass-through and AXI read data ports, which rose by 381 against release 1.4
-  and was not looked into further.
-- Clock skew at SS: 36.7 ps, above the 30 ps aim and above release 1.4's 30.8
-  ps. Three attempts: a skew bound of 20 ps (and 12) on the tree builder, which
-  gives 20.9 ps in the tree and 36.7 ps after routing; balancing the gated
-  branches' levels, which gave the same tree; clock nets held to M4 to M7 at
-  global route, which left the routes as they were. The latest registers sit
-  behind the fill unit's own clock gates. The bound of 20 ps raised the
-  insertion delay by 38.9 ps at SS (integration notes, Clocks).
-- The hand-off SDC check (`make handoff-sdc-check`) fails in both grades: in
-  a plain timer with the hand-off SDC of `func` at FF, the worst setup slack is
-  240.2 ps at 937.5 ps and 302.7 ps at 1.0 GHz, against the sign-off's 237.3
-  and 299.8 ps, 2.9 ps apart where the check allows 1.0 ps, on the path from
-  `m_axis_tready` to the enable of `clockgate$_592` (run 51). Every other mode and corner agrees exactly. The
-  hand-off SDCs take the arrival of the reference register (the register
-  nearest the mean arrival) from the views' own extraction, which is not the
-  sign-off's; the 2.9 ps were not traced further. The hand-off SDC is the more
-  optimistic by that much on a path with 237 ps of slack. The views' self-test
-  (`make views-selftest`) fails with it: its planted fault, `m_axis_tready`
-  2 ps later at FF, now brings the two within the tolerance instead of apart.
-- CI was timed only beside the release run (33.9 minutes), so its margin under
-  the 20-minute aim is not shown (design review R-16).
-- The block has no revision register, so software cannot tell release 1.5
-  from 1.4 or 1.3 by a read (the integration notes, section "Release 1.5").
-  Release 1.5 keeps release 1.4's function bit for bit, so it adds none.
-- The size is above the plan's 50,000 placed cells: 78,283 placed, under the
-  ceiling of 100,000.
+- The Liberty check (`make liberty-check`) fails in both grades. At SS the
+  models of run 54 give the pass-through outputs' earliest clock-to-output up
+  to 2.42 ps later than flat timing of the same netlist and SPEF at 937.5 ps
+  (`pt_out_data[234]`, 449.4 against 447.0 ps), and 418 port times at SS and
+  26 at FF are optimistic by more than the check's 2.0 ps. The 1.0 GHz models
+  give the same port times. Release 1.5's models stayed within it. The models are
+  written by the router's own timing model writer from the routed layout, and
+  the cause was not looked into. A top that times hold at the pass-through's
+  far end with these models may see up to 2.4 ps more hold slack than the
+  block gives. It stands in signoff/pending.
+- Hold buffers: 3,628, above the aim of 3,000. Three attempts are in the run
+  record of release 1.5: placement's SRAM-pin hold buffers taken out before the
+  tree, the SRAM feed chosen for the lead at FF with the gate placed by its pin,
+  and hold repaired once at global route. What limits it is the data-input
+  class, 1,918 buffers, mostly on the paths from the pass-through and AXI read
+  data ports, 532 more than in release 1.4, which was not looked into further.
+- Clock skew at SS: 41.1 ps, above the 30 ps aim and above release 1.5's 36.7
+  ps. Three attempts on release 1.5's layout: a skew bound of 20 ps (and 12) on
+  the tree builder, which gave 20.9 ps in the tree and 36.7 ps after routing;
+  balancing the gated branches' levels, which gave the same tree; clock nets
+  held to M4 to M7 at global route, which left the routes as they were. Run 54
+  was not looked into again. Its registers are clocked from 283.2 to 324.3 ps
+  at SS (mean 296.8 ps, `make macro-clocks`).
+- CI's time: the last landing's CI (the records of release 1.5) passed in
+  1,844 s (30.7 minutes), above the 20-minute aim (design review R-16). The
+  `function` step with the mutants takes about 10 minutes of it.
+- The block has no revision register, so software cannot tell release 1.5.1
+  from 1.5, 1.4 or 1.3 by a read (the integration notes, section "Release
+  1.5.1").
+- The size is above the plan's 50,000 placed cells: 77,959 placed. Synthesis
+  gives 67,331 cells, buffers and ties aside, under the sign-off's bar of
+  75,000.
 - The planted late read ends in the bench's watchdog, not at the ports, so a
   failing late-read run does not name the macro that was read late (testbench
   notes, Known weaknesses).
+- The core-reset port run checks the RTL only, from a waiting first burst, and
+  not a netlist, a full fill buffer or a reset in the middle of a burst
+  (testbench notes, "Ports in core reset").
 - Mutants 4, 12, 18 and 19 still survive, and the control draw's survivor 112;
   their notes are in the run record "Mutants on the three-lane RTL".
 - The bench's change of format between frames checks the frame's copy only
@@ -166,9 +178,9 @@ Open:
   at 1 in shift, OpenSTA passes no clock edge through the gates there, so it
   sees only part of the shift mode.
 
-The figures above are those of run 51, laid out by the flow of commit `60f172b`;
-run 52, from the release commit `6a19991`, gave the same final DEF and GDS and the
-same figures in its release runs.
+The figures above are those of run 54, laid out by the flow of commit
+`b2627f2` from the RTL of commit `5543e91`, and measured on a build of the
+files of release 1.5.1's commit.
 
 ## Layout of the repository
 
@@ -183,7 +195,7 @@ same figures in its release runs.
 | scripts/ | The project's own checks and reports |
 | tools/ | Everything that names the synthesis, layout, simulation and equivalence tools, with their notes ("Tools") |
 | signoff/ | Sign-off configurations of the layout in the two speed grades (`ulverston_crf.toml`, `ulverston_crf_1067.toml`), their shared parts (`common.toml`, `base.toml`), the specification's limits of each grade, and the open items (signoff/pending) |
-| views/ | The hand-off LEF, shared by releases 1.1 to 1.5; release 1.5's Liberty at SS and FF and SDCs of each grade in views/1.5/1067 and views/1.5/1000, and its spare cell and scan chain lists in views/1.5; the views of releases 1.4 to 1.1 in views/1.4 to views/1.1, as history |
+| views/ | The hand-off LEF, shared by releases 1.1 to 1.5.1; release 1.5.1's Liberty at SS and FF and SDCs of each grade in views/1.5.1/1067 and views/1.5.1/1000, and its spare cell and scan chain lists in views/1.5.1; the views of releases 1.5 to 1.1 in views/1.5 to views/1.1, as history |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Run table ("Layout runs"), run records, and the sign-off figures (runs/signoff.csv) |
 
@@ -198,16 +210,13 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 CI runs `.ci/run`, the project's test command: the reference model and its
 cases; `lock`, `design`, `bench`, `coverage` and `mutants` at 1.0 GHz and
 `lock`, `design` and `bench` at 1066.7 MHz; the four-state run after reset; the
-lane clock gates; the late-read run and its self-test; synthesis; the layout
-through placement with the equivalence check, the scan shift and the four-state
-run of the placed netlist; the early sign-off at 1066.7 MHz; and the self-test of
-each own check on the placed layout. On a clean clone of `6a19991` with an
-empty HOME, CI passed its 13 steps in 33.9 minutes, with release 1.5's release
-run on the same machine beside it (the `function` step, with the mutants, took
-10.2 minutes of that). CI of release 1.4's last records, alone on the machine,
-took 11.4 minutes with the ECO step that CI no longer runs; CI of this release
-was not timed alone, so the margin of two minutes under its 20-minute aim is
-not shown.
+lane clock gates; the late-read run and its self-test; the core-reset port run
+and its self-test; synthesis; the layout through placement with the equivalence
+check, the scan shift and the four-state run of the placed netlist; the early
+sign-off at 1066.7 MHz; and the self-test of each own check on the placed
+layout. The landing of release 1.5's records (commit `148930e`) passed CI in
+1,844 s (30.7 minutes), above the 20-minute aim. The core-reset port run adds
+about a second.
 
 | Command | What it does |
 |---|---|
@@ -232,7 +241,7 @@ not shown.
 | `make lane-clock` | The bench with the lane clock gate checker, on the RTL |
 | `make power-groups` | Power at TT on the workload of a whole sign-off (`POWER_OUT`) by flops, clock tree, logic and SRAMs, the SRAMs counted once (run record "Power by group") |
 | `make power-selftest` | The power groups on four wrong inputs, each of which must fail |
-| `make own-checks` | SLVT share, layout check, four-state runs of the RTL and the final netlist, lane clock gates, late reads, spare cells, SRAM access rates, hold buffers, scan shift, and for each grade the grant loop, gating slack, view checks, power groups against the access rates and SRAM clocks, on the routed layout |
+| `make own-checks` | SLVT share, layout check, four-state runs of the RTL and the final netlist, lane clock gates, late reads, ports in core reset, spare cells, SRAM access rates, hold buffers, scan shift, and for each grade the grant loop, gating slack, view checks, power groups against the access rates and SRAM clocks, on the routed layout |
 | `make spare-cells`, `spare-cells-selftest` | The spare cell list from the final layout, with its checks, and the same on four broken layouts, each of which must fail. With `SPARE_CHANGES`, an ECO's change list, the spares it names must be wired as it says, and the list marks them; the self-test also passes a two-spare ECO copy and fails three copies that break its change list |
 | `make period-paths` | Paths of a routed layout at the core period from its sign-off parasitics: failing endpoints by unit, the twenty worst, the port paths and the grant loop (run record "Release 1.2's layout at the 1066.7 MHz grade's period") |
 | `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout, written to runs/ungated-groups.rst ("Register groups left on hold multiplexers") |
@@ -245,4 +254,4 @@ not shown.
 | `make picture` | doc/layout.png and doc/clock_tree.png from the routed layout |
 | `make signoff` | Everything to GDS, then the whole sign-off of each grade (`signoff-1067`, `signoff-1000`) and the project's own checks |
 | `make worst-paths` | The worst setup and hold path of each mode and corner of a whole sign-off (`SIGNOFF_OUT`) |
-| `make release` | The layout and its views, `signoff run --release` on both configurations, the own checks, and the release record, doc/release-1.5.rst |
+| `make release` | The layout and its views, `signoff run --release` on both configurations, the own checks, and the release record, doc/release-1.5.1.rst |
