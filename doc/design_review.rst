@@ -764,9 +764,9 @@ Release 1.4 review
      - low
      - With the ECO step gone, the README says what CI runs and for how
        long, with a margin of at least two minutes.
-     - The README's list of CI's steps. The landing of release 1.5's
-       records (``148930e``) passed CI in 30.7 minutes, above the aim, so
-       this finding stays open.
+     - The README's list of CI's steps. CI on a clean clone of ``9f22b9d``,
+       alone on the machine, passed in 27.9 minutes, above the aim, so this
+       finding stays open.
 
 Release 1.5 plan review
 -----------------------

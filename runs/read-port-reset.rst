@@ -197,3 +197,8 @@ no record of its files, and the release bars were not applied. The aims of
 release 1.5 that were missed stay missed: hold buffers (3,628, aim 3,000) and
 clock skew at SS (41.1 ps, aim 30 ps), which rose by 4.4 ps with the new tree,
 and neither was looked into again.
+
+CI on a clean clone of ``9f22b9d`` (the release commit), with an empty HOME and
+alone on the machine, passed its 14 steps in 27.9 minutes, the new
+``reset_ports`` step in 3 s. The aim of 20 minutes is missed (design review,
+R-16).

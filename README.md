@@ -46,7 +46,7 @@ section "Steps").
 
 | Release | Commit | Change | How to rebuild |
 |---|---|---|---|
-| 1.5.1 | the commit that adds this row (records in the commits after it) | The read port's `m_axi_arvalid` and `m_axi_rready` low from the moment `core_rst_n` is asserted, on a new layout; whole sign-offs at 937.5 ps and at 1.0 GHz, no release run | check out that commit, link `build/` to an empty folder, `make signoff` |
+| 1.5.1 | `9f22b9d` (records in the commits after it) | The read port's `m_axi_arvalid` and `m_axi_rready` low from the moment `core_rst_n` is asserted, on a new layout; whole sign-offs at 937.5 ps and at 1.0 GHz, no release run | `git checkout 9f22b9d`, link `build/` to an empty folder, `make signoff` |
 | 1.5 | `6a19991` (records in the commits after it) | SRAM clock gates and a clock-aware scan order on a new layout, release 1.4's function, signed off at 937.5 ps and at 1.0 GHz | `git checkout 6a19991`, link `build/` to an empty folder, `make release` |
 | 1.4 | `fa2f375` (records in the commits after it) | Zero-point padding as a metal-only ECO on release 1.3's layout, signed off at 937.5 ps and at 1.0 GHz | `git checkout fa2f375`, link `build/` to an empty folder, `make release` |
 | 1.3 | `d0b36e1` (records in the commits after it) | A 1066.7 MHz speed grade on a new layout, signed off at 937.5 ps and at 1.0 GHz; FORMAT in the RTL; 812 spare cells | `git checkout d0b36e1`, link `build/` to an empty folder, `make release` |
@@ -148,9 +148,9 @@ Open:
   held to M4 to M7 at global route, which left the routes as they were. Run 54
   was not looked into again. Its registers are clocked from 283.2 to 324.3 ps
   at SS (mean 296.8 ps, `make macro-clocks`).
-- CI's time: the last landing's CI (the records of release 1.5) passed in
-  1,844 s (30.7 minutes), above the 20-minute aim (design review R-16). The
-  `function` step with the mutants takes about 10 minutes of it.
+- CI's time: 27.9 minutes on a clean clone of `9f22b9d`, alone on the
+  machine, above the 20-minute aim (design review R-16). The `function` step
+  with the mutants takes 10.5 minutes of it.
 - The block has no revision register, so software cannot tell release 1.5.1
   from 1.5, 1.4 or 1.3 by a read (the integration notes, section "Release
   1.5.1").
@@ -179,8 +179,8 @@ Open:
   sees only part of the shift mode.
 
 The figures above are those of run 54, laid out by the flow of commit
-`b2627f2` from the RTL of commit `5543e91`, and measured on a build of the
-files of release 1.5.1's commit.
+`b2627f2` from the RTL of commit `5543e91`, and measured on a build whose
+files equal those of release 1.5.1's commit `9f22b9d`.
 
 ## Layout of the repository
 
@@ -214,9 +214,10 @@ lane clock gates; the late-read run and its self-test; the core-reset port run
 and its self-test; synthesis; the layout through placement with the equivalence
 check, the scan shift and the four-state run of the placed netlist; the early
 sign-off at 1066.7 MHz; and the self-test of each own check on the placed
-layout. The landing of release 1.5's records (commit `148930e`) passed CI in
-1,844 s (30.7 minutes), above the 20-minute aim. The core-reset port run adds
-about a second.
+layout. On a clean clone of `9f22b9d` with an empty HOME, alone on the machine,
+CI passed its 14 steps in 27.9 minutes, above its 20-minute aim; the `function`
+step with the mutants took 10.5 minutes of it, the early sign-off 5.3 and the
+self-tests 5.1. The landing of release 1.5's records took 30.7 minutes.
 
 | Command | What it does |
 |---|---|
