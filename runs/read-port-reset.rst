@@ -186,8 +186,23 @@ The Liberty check at 937.5 ps::
 
 The 1.0 GHz models give the same port times, with the same result. Both sides of the check read the views' own netlist and SPEF, so
 the difference lies in the models that the router's timing model writer made,
-not in the extraction. Release 1.5's models stayed within 2 ps. The cause was
-not looked into, and the miss stands in signoff/pending.
+not in the extraction. Release 1.5's models stayed within 2 ps. The worst port
+was timed once more in each session, with the hand-off SDC's BUFx8 driving the
+clock port (ps, SS, earliest):
+
+=============================== ========= =========
+Part of the path                Flat      Model
+=============================== ========= =========
+Driving cell into ``core_clk``  15.5      11.0
+``core_clk`` to the output      431.5     438.4
+Total                           447.0     449.4
+=============================== ========= =========
+
+The model shows the clock pin to the driver as a lumped 11.1 fF, where flat
+timing sees the block's clock input wire to ``clkbuf_0_core_clk``, and its arc
+does not give back the difference. The output buffer of this port drives 28 ps
+of wire to its pin (114 to 141 ps of slew), which the model carries in its
+table. No fix was tried, and the miss stands in signoff/pending.
 
 What was not done
 -----------------

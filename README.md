@@ -130,9 +130,12 @@ Open:
   to 2.42 ps later than flat timing of the same netlist and SPEF at 937.5 ps
   (`pt_out_data[234]`, 449.4 against 447.0 ps), and 418 port times at SS and
   26 at FF are optimistic by more than the check's 2.0 ps. The 1.0 GHz models
-  give the same port times. Release 1.5's models stayed within it. The models are
-  written by the router's own timing model writer from the routed layout, and
-  the cause was not looked into. A top that times hold at the pass-through's
+  give the same port times. Release 1.5's models stayed within it. On
+  `pt_out_data[234]` at SS the top's clock driver is 4.5 ps faster into the
+  model, which shows the clock pin as a lumped load, than into the block's own
+  clock input wire, and the model's arc from the clock pin is 6.9 ps longer than
+  the flat path from it (run record "Release 1.5.1: read port outputs low in a
+  core reset (runs 53 and 54)", section "Own checks"); no fix was tried. A top that times hold at the pass-through's
   far end with these models may see up to 2.4 ps more hold slack than the
   block gives. It stands in signoff/pending.
 - Hold buffers: 3,628, above the aim of 3,000. Three attempts are in the run
