@@ -241,17 +241,29 @@ START or BOX_COMMIT, not refused    The transfer waits four or five cycles
                                     has already ended.
 Last beat of a frame                DONE is set within 5 edges. FRAME_RUNNING reads
                                     0 within 4.
-Read beat that sets AXI_ERROR or    The bit is set within 5 edges
-STRAY_BEAT
+Read beat that sets AXI_ERROR or    The bit is set within 5 edges, except for the
+STRAY_BEAT                          two cases after a reset below
 DONE, AXI_ERROR or STRAY_BEAT event Set within 13 edges, as it can wait for the
 less than ten edges after the       handshake of the previous one
 previous event of its kind
+Read beat that sets STRAY_BEAT      The bit is set within 4 edges after
+before CORE_IN_RESET has cleared    CORE_IN_RESET clears, or within 12 if the event
+after a core reset                  waits for the handshake of an earlier one
+Read beat that sets STRAY_BEAT      The bit is set within 7 edges after ``presetn``
+after ``presetn`` rises and before  rises, or within 15 if the event waits for the
+the third edge after it             handshake of an earlier one
 ``core_rst_n`` falls                CORE_IN_RESET is set within 2 edges. If BUSY was
                                     set, ABORTED is set within 3.
                                     FRAME_RUNNING reads 0 within 3 after the first
                                     rising edge of ``core_clk`` in the reset.
 ``core_rst_n`` rises                CORE_IN_RESET clears within 4 edges
 =================================== ===================================================
+
+In the two cases after a reset, the beat comes before the ``pclk`` side of the
+event handshake is live, and the handshake starts only when it is. If both
+resets were asserted, the later of the two bounds holds. Only STRAY_BEAT has
+these cases: DONE and AXI_ERROR come from a frame, which needs a START after
+both resets.
 
 Computation
 -----------

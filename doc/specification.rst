@@ -731,7 +731,9 @@ both released. Either reset therefore returns both halves of every handshake
 to idle, and a handshake never resumes half done. The receiving synchronizer
 of each event handshake (DONE, AXI_ERROR, STRAY_BEAT) is held cleared while the
 ``pclk`` side is not live, so that an event raised in the first core cycles
-after a core reset is taken once the ``pclk`` side is live (DR-17).
+after a core reset is taken once the ``pclk`` side is live (DR-17). The
+interface specification, Crossing delays, bounds when such an event reaches
+STATUS.
 
 The core domain keeps ``frame_active_q``, set by the START fire and cleared by
 the end of the frame, and ``frame_owner_q``, which an APB reset also clears. The
