@@ -67,10 +67,15 @@ GRADE_CONFIG_1000 := $(CONFIG)
 GRADE_ARGS = VIEW_GRADE=$(1) CORE_PERIOD_PS=$(PERIOD_PS_$(1)) SIGNOFF_OUT=$(SIGNOFF_OUT_$(1))
 
 .PHONY: signoff signoff-1067 signoff-1000 own-checks grade-checks grant-loop vt-share layout-check
-signoff: signoff-1067 signoff-1000
+# One whole sign-off at a time, then the own checks, which read the sign-offs' parasitics.
+# The grades' targets are phony, so they have a static pattern rule: make looks for no
+# implicit rule for a phony target.
+signoff:
+	$(MAKE) signoff-1067
+	$(MAKE) signoff-1000
 	$(MAKE) own-checks
 
-signoff-%: flow-final views
+signoff-1067 signoff-1000: signoff-%: flow-final views
 	$(SIGNOFF) run $(GRADE_CONFIG_$*) -j 15 --out $(SIGNOFF_OUT_$*)
 
 # The power groups of each grade compare each SRAM's clock rate with its access rate, so

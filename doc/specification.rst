@@ -1049,13 +1049,14 @@ keep bit.
 
 Release 1.4 is a metal-only ECO on release 1.3's routed database (run 44). Only
 spare cells placed in release 1.3 are connected. No cell is added, removed,
-moved or resized, and the base layers stay. One ECO database is signed off in
-both speed grades, by ``signoff/ulverston_crf_1067_eco.toml`` and
-``signoff/ulverston_crf_eco.toml``. Both freeze release 1.3's ports, pins,
+moved or resized, and the base layers stay. Release 1.4's commit signs off its
+one ECO database in both speed grades, by ``signoff/ulverston_crf_1067_eco.toml``
+and ``signoff/ulverston_crf_eco.toml``, and holds their figures in
+runs/signoff.csv. Both configurations freeze release 1.3's ports, pins,
 outline, placement, clock tree and base layers, allow no added, removed, moved
 or resized cell and at most 150 rerouted nets, and let the setup and hold
 slack of each mode and corner fall at most 5 ps below release 1.3's in that
-grade.
+grade. Neither is in the later releases, which sign off their own layout.
 
 In release 1.4, rtl/, model/ and tb/ stayed release 1.3's, so that the layout
 flow still built release 1.3, and the change was a patch applied to a copy of

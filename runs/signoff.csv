@@ -29,33 +29,3 @@ ulverston_crf_1067,setup_slack_ns,0.032774
 ulverston_crf_1067,synth_cells,67403
 ulverston_crf_1067,timed_endpoints,81364
 ulverston_crf_1067,wire_length_um,571342
-ulverston_crf_1067_eco,bench_cycles,30390
-ulverston_crf_1067_eco,bench_pixels_per_lane_cycle,0.5391
-ulverston_crf_1067_eco,cell_area_um2,13340
-ulverston_crf_1067_eco,core_area_um2,40835
-ulverston_crf_1067_eco,die_area_um2,41736.7
-ulverston_crf_1067_eco,excepted_endpoints,7866
-ulverston_crf_1067_eco,exceptions,18
-ulverston_crf_1067_eco,hold_slack_ns,0.007346
-ulverston_crf_1067_eco,max_delays_ns,16.9375
-ulverston_crf_1067_eco,period_ns,0.9375
-ulverston_crf_1067_eco,power_mw,78.9117
-ulverston_crf_1067_eco,setup_slack_ns,0.032242
-ulverston_crf_1067_eco,synth_cells,67679
-ulverston_crf_1067_eco,timed_endpoints,81344
-ulverston_crf_1067_eco,wire_length_um,567806
-ulverston_crf_eco,bench_cycles,30375
-ulverston_crf_eco,bench_pixels_per_lane_cycle,0.5394
-ulverston_crf_eco,cell_area_um2,13340
-ulverston_crf_eco,core_area_um2,40835
-ulverston_crf_eco,die_area_um2,41736.7
-ulverston_crf_eco,excepted_endpoints,7866
-ulverston_crf_eco,exceptions,18
-ulverston_crf_eco,hold_slack_ns,0.007346
-ulverston_crf_eco,max_delays_ns,16
-ulverston_crf_eco,period_ns,1
-ulverston_crf_eco,power_mw,74.3343
-ulverston_crf_eco,setup_slack_ns,0.094742
-ulverston_crf_eco,synth_cells,67679
-ulverston_crf_eco,timed_endpoints,81344
-ulverston_crf_eco,wire_length_um,567806
