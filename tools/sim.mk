@@ -229,3 +229,54 @@ reset-ports-selftest:
 # second top, and the kit's clock gate model
 ACCESS_RATES_SIM = $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -v $(LANE_CLOCK_CELLS) \
 	-f {sources} --top crf_tb --top sram_access_monitor {plusargs}
+
+# Prefetch victims: every bench run on the RTL with the checker in tests/prefetch_victim
+# bound into the sequencer. A probe that misses may take only a free slot or one whose
+# need is below the candidate's. The run fails on a bench failure, on a victim of no lower
+# need, or on a run in which the checker did not report.
+PREFETCH_VICTIM_WORK ?= $(SIM_WORK)/prefetch_victim
+PREFETCH_VICTIM_CHECK := tests/prefetch_victim/prefetch_victim_check.sv
+PREFETCH_VICTIM_SOURCES = $(RTL_FILES) $(sort $(wildcard model/macros/*.sv)) \
+	$(addprefix $(TB_DIR)/,crf_tb_pkg.sv crf_tb_apb_driver.sv crf_tb_axi_memory.sv crf_tb_stream_sink.sv \
+	crf_tb_passthrough.sv crf_tb.sv) $(PREFETCH_VICTIM_CHECK)
+PREFETCH_VICTIM_RUNS := $(LATE_READ_RUNS)
+
+.PHONY: prefetch-victim prefetch-victim-selftest
+prefetch-victim:
+	@rm -rf $(PREFETCH_VICTIM_WORK) && mkdir -p $(PREFETCH_VICTIM_WORK)
+	@printf "%s\n" $(PREFETCH_VICTIM_SOURCES) > $(PREFETCH_VICTIM_WORK)/sources.f
+	@failed=0; for run in $(PREFETCH_VICTIM_RUNS); do \
+	  log=$(PREFETCH_VICTIM_WORK)/$$run.log; \
+	  $(LATE_READ_SIM) -f $(PREFETCH_VICTIM_WORK)/sources.f $$(echo +$$run | sed "s/,/ +/g") > $$log 2>&1; \
+	  status=$$?; echo "prefetch victims, $$run: $$(grep -E '^prefetch victims: ' $$log | sed 's/^[^:]*: [^:]*: //')"; \
+	  grep -E "^(ERROR|%Error)|[Ee]rror:" $$log | head -3; \
+	  if grep -q "^prefetch victims: .*, [1-9][0-9]* of no lower need$$" $$log; then \
+	    echo "FAIL: prefetch victims, $$run: a victim of no lower need"; failed=1; \
+	  elif [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log; then \
+	    echo "FAIL: prefetch victims, $$run: bench failed (exit $$status)"; failed=1; \
+	  elif [ $$(grep -c "^prefetch victims: .*, 0 of no lower need$$" $$log) -ne 1 ]; then \
+	    echo "FAIL: prefetch victims, $$run: no report of the checker"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi
+	@echo "PASS: no prefetch took a slot of no lower need in $(words $(PREFETCH_VICTIM_RUNS)) runs"
+
+# With a prefetch allowed to take a slot of the same need, the run must fail on the checker
+# while the bench itself passes
+PREFETCH_VICTIM_FAULT := tests/prefetch_victim/equal_need.patch
+PREFETCH_VICTIM_FAULT_WORK := $(SIM_WORK)/prefetch_victim_fault
+PREFETCH_VICTIM_FAULT_RTL = $(addprefix $(PREFETCH_VICTIM_FAULT_WORK)/design/,$(RTL_FILES))
+
+prefetch-victim-selftest:
+	@rm -rf $(PREFETCH_VICTIM_FAULT_WORK) && mkdir -p $(PREFETCH_VICTIM_FAULT_WORK)/design
+	@tar -cf - $(RTL_FILES) | tar -xf - -C $(PREFETCH_VICTIM_FAULT_WORK)/design
+	@patch -p1 -s -d $(PREFETCH_VICTIM_FAULT_WORK)/design < $(PREFETCH_VICTIM_FAULT)
+	@echo "selftest: prefetch victims with $(PREFETCH_VICTIM_FAULT)"
+	@$(MAKE) --no-print-directory prefetch-victim PREFETCH_VICTIM_WORK=$(PREFETCH_VICTIM_FAULT_WORK)/run \
+	  RTL_FILES="$(PREFETCH_VICTIM_FAULT_RTL)" > $(PREFETCH_VICTIM_FAULT_WORK)/run.log 2>&1; status=$$?; \
+	  grep -E "^FAIL" $(PREFETCH_VICTIM_FAULT_WORK)/run.log; \
+	  if [ $$status -eq 0 ]; then echo "selftest: the prefetch victim run passed the fault"; exit 1; fi; \
+	  if ! grep -q "^FAIL: prefetch victims, .*: a victim of no lower need" \
+	    $(PREFETCH_VICTIM_FAULT_WORK)/run.log; then \
+	    echo "selftest: the prefetch victim run failed, but not on a victim"; exit 1; fi
+	@echo "selftest: the prefetch victim run failed on a prefetch that takes a slot of the same need"
