@@ -192,7 +192,7 @@ files equal those of release 1.5.1's commit `9f22b9d`.
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | Self-checking testbench, with its notes ("Testbench") |
 | model/ | Python reference model, case generator, Murphi models of tile residency, macro and cell simulation models |
-| tests/ | Generated cases (tests/cases/), planted faults (tests/faults/), the late-read macro models (tests/late_read/), scan shift and four-state harnesses |
+| tests/ | Generated cases (tests/cases/), planted faults (tests/faults/), the late-read macro models (tests/late_read/), the prefetch victim checker (tests/prefetch_victim/), scan shift and four-state harnesses |
 | constraints/ | One SDC for each mode (`func`, `shift`); the func SDC takes the core period from `CORE_PERIOD_PS` |
 | flow/ | Layout settings and hook scripts: floorplan, macros, pins, power grid, spare cells, scan, clock tree, repair, routing, post-route ECO, views |
 | scripts/ | The project's own checks and reports |
@@ -250,12 +250,13 @@ self-tests 5.1. The landing of release 1.5's records took 30.7 minutes.
 | `make period-paths` | Paths of a routed layout at the core period from its sign-off parasitics: failing endpoints by unit, the twenty worst, the port paths and the grant loop (run record "Release 1.2's layout at the 1066.7 MHz grade's period") |
 | `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout, written to runs/ungated-groups.rst ("Register groups left on hold multiplexers") |
 | `make late-read`, `late-read-selftest` | The twelve bench runs on the RTL with SRAM models whose `rd_out` turns unknown from the second cycle after an access; the self-test plants a late read of the box store, which the bench passes and this run fails (testbench notes, "Late macro reads") |
+| `make prefetch-victim`, `prefetch-victim-selftest` | The twelve bench runs on the RTL with a checker bound into the sequencer that fails a run in which a prefetch takes a resident slot whose need is not below its tile's (specification, Box preparation and prefetch); the self-test plants tests/prefetch_victim/equal_need.patch, which the bench passes bit-exact and this run fails in 8 of 12 runs |
 | `make reset-ports`, `reset-ports-selftest` | A harness on the RTL that asserts `core_rst_n` with `core_clk` running and stopped, and requires `m_axi_arvalid`, `m_axi_rready` and `m_axis_tvalid` to be low from 1 ps after it and throughout the reset, at both core periods; the self-test plants the bare address and ready flops, each of which must fail (testbench notes, "Ports in core reset") |
 | `make access-rates`, `access-rates-selftest` | Each SRAM's access rate on the workload at both periods, the cycles with its `ce_q` high over all core cycles (run record "Release 1.5 baseline: release 1.4 measured") |
 | `make hold-buffers`, `hold-buffers-selftest` | Hold buffers of a DEF or netlist (`HOLD_LAYOUT`, the final DEF unless named) by what their chains end at: scan inputs, data inputs, logic or SRAM pins |
 | `make macro-clocks`, `macro-clocks-selftest` | Each SRAM's clock arrival against its input and capture flops at SS and FF, with its input hold and read setup, from a sign-off run's parasitics |
 | `make clock-report` | Register clock arrivals by kind, port registers, SRAM clocks with their gates' delay and edge, clock gates and hold buffers, at SS and FF, at a stage of the layout (`CLOCK_STAGE`, `CLOCK_SPEF`) |
 | `make picture` | doc/layout.png and doc/clock_tree.png from the routed layout |
-| `make signoff` | Everything to GDS, then the whole sign-off of each grade (`signoff-1067`, `signoff-1000`) and the project's own checks |
+| `make signoff` | Everything to GDS, then the whole sign-off of each grade in turn (`signoff-1067`, `signoff-1000`) and the project's own checks. From a clean clone of f115193 both whole sign-offs gave SIGNOFF PASS (30 passed each); the own checks then stopped at `liberty-check`, the listed miss (2.42 ps against 2.0), so the command exits 2 and the checks after it did not run |
 | `make worst-paths` | The worst setup and hold path of each mode and corner of a whole sign-off (`SIGNOFF_OUT`) |
 | `make release` | The layout and its views, `signoff run --release` on both configurations, the own checks, and the release record, doc/release-1.5.1.rst |
