@@ -158,10 +158,11 @@ record Planted faults for the review findings).
        there are more tiles than slots.
      - medium
      - The specification states the rule SLOTS > LANES x (MAX_HELD - 1). DR-16
-       showed it too weak for the RTL, which caps ``LANES`` at 4.
+       showed it too weak for the RTL, which takes ``LANES`` = 3 alone.
      - Murphi configurations ``residency_oversized`` (must deadlock) and
-       ``residency`` (passes), shown. An elaboration-time check of the rule
-       in the RTL (16 >= 4 x ``LANES``, see DR-16), shown.
+       ``residency`` (passes), shown. An elaboration-time check in the RTL
+       that refuses any ``LANES`` but 3, so 16 >= 4 x ``LANES`` holds (see
+       DR-16), shown.
    * - DR-13
      - Case ``random3`` deadlocked when lanes took their output entries at
        the grant. Lanes whose queued fetches waited for output room waited for an
@@ -210,11 +211,12 @@ record Planted faults for the review findings).
        the other lanes stalled for output room behind V's open row. No lane
        could release a slot. The slot rule of DR-12 allowed this size.
      - medium
-     - The RTL's rule is SLOTS >= LANES x MAX_HELD, so ``LANES`` is 3 or 4 with
-       16 slots. Five lanes would need 20 slots and already reopen the plan
-       for bank rate.
-     - An elaboration-time check of 16 >= 4 x ``LANES`` in the top, shown
-       (a five-lane build stops at elaboration).
+     - The RTL's rule is SLOTS >= LANES x MAX_HELD, which allows at most four
+       lanes with 16 slots. Five lanes would need 20 slots and already reopen
+       the plan for bank rate. The top takes three lanes alone, because four
+       miss the throughput goal (specification, Sizing).
+     - An elaboration-time check in the top that refuses any ``LANES`` but 3,
+       shown (``make lane-count``: four and five lanes stop at elaboration).
    * - DR-17
      - ``core_rst_n`` rose just after a ``pclk`` edge. A stray beat came in the
        first core cycle after the release, and its request was high before
@@ -276,7 +278,7 @@ record Planted faults for the review findings).
      - The interface gave ``LANES`` as 4 while the design is built with 3, so
        a testbench written from it expected the ID 0x43524604.
      - low
-     - The interface gives 3, and the range 3 to 4.
+     - The interface gives 3, the only count that the top takes.
      - Every bench run reads ID and accepts the lanes it gives, shown.
    * - DR-23
      - DR-11 was marked as covered by a model with forwarding, but the RTL

@@ -14,7 +14,7 @@ Parameters
 ========= ======= ==================================================
 Name      Value   Meaning
 ========= ======= ==================================================
-``LANES`` 3       Resize lanes, 3 or 4 (16 tile slots hold the tiles of at most four lanes)
+``LANES`` 3       Resize lanes, 3 only: any other count stops at elaboration (specification, Sizing)
 ========= ======= ==================================================
 
 Ports

@@ -355,8 +355,9 @@ The modelling forced these decisions, and each item says how the RTL meets it:
 * In the models, requests cannot deadlock while SLOTS > LANES x
   (MAX_HELD - 1). In the RTL a lane that holds all its tiles can still stall
   for output room behind another lane's open row, so the RTL needs
-  SLOTS >= LANES x MAX_HELD. With 16 slots and four tiles a lane, ``LANES`` is
-  3 or 4 (design review, DR-16).
+  SLOTS >= LANES x MAX_HELD. With 16 slots and four tiles a lane, that allows
+  at most four lanes (design review, DR-16); throughput allows three alone
+  (Sizing).
 
 Each counterexample is a test:
 
@@ -372,7 +373,7 @@ Each counterexample is a test:
      - Case ``scattered`` (16 boxes that share no tile, so every request competes with the prefetch for slots) must finish bit-exact within the testbench's watchdog (DR-4).
    * - ``residency_oversized``
      - Lane 0 gets tile 0 and lane 1 tile 1, one slot each. Each keeps its tile and requests tile 2. Both slots are reserved, no victim exists, and both lanes wait for ever.
-     - No simulation applies at three lanes. The RTL checks 16 >= 4 x ``LANES`` at elaboration (DR-12, DR-16).
+     - No simulation applies at three lanes. The RTL refuses any ``LANES`` but 3 at elaboration, and 16 >= 4 x 3 (DR-12, DR-16).
    * - ``pipeline_unforwarded``
      - In cycle 1 a prefetch of tile 0 finds slot 0 free and picks it. In cycle 2 that write lands, but a second prefetch of tile 0 read the array before it and also picked slot 0. In cycle 3 the second write evicts a filling tile.
      - Two lanes start boxes on the same origin tiles while the prefetch runs. Case ``small`` (its box 5 starts on box 0's origin) and the workload's clusters do this, bit-exact (DR-11).
@@ -888,6 +889,19 @@ bench run at three lanes (``signoff run --only lock,design,bench``) measured
 0.507 pixels per lane per cycle on the RTL, 49,152 pixels in 32,317 cycles
 (1.52 pixels a cycle). That is 83% of the three-lane bank rate.
 
+``LANES`` is 3 alone, and the top stops at elaboration at any other count
+(``make lane-count``). Four lanes miss 0.4 pixels per lane per cycle on frames
+that the workload's draw gives. Need 3 covers a lane's current tile rows over up
+to four tile columns (Box preparation and prefetch), so four lanes on boxes of
+up to 48 source pixels can need more tiles than the 16 slots hold. A prefetch
+then finds no victim of lower need, the lane misses at its own request, and the
+request, which takes its victim from every need class (Tile tags and
+reservations), evicts another lane's tile of need 3, which that lane then
+misses in turn. On one such frame of 48 boxes, drawn as case ``workload`` is, the bench
+at four lanes gave 0.385 pixels per lane per cycle (31,927 cycles), and at three
+lanes 0.470 (34,890 cycles) (run record "Lane count: four lanes refused").
+Five lanes are bank-limited and can deadlock (DR-16).
+
 Floorplan
 ---------
 
@@ -1247,8 +1261,6 @@ The bench does not exercise these:
   back)
 * the bits of BOX_WORD0 to BOX_WORD7 outside the descriptor fields on read-back,
   reads of CTRL and BOX_COMMIT, and AXI_ERROR after a stray beat
-* ``LANES`` other than 3 (the bench runs the design's default, and five lanes
-  have passed lint only)
 * DR-2 directly, because the bench does not look inside the design to show
   that a fill landed while all lanes fetched (the workload shows it only by
   being bit-exact with all lanes busy)

@@ -59,10 +59,10 @@ module ulverston_crf #(
 
   localparam int LANE_BITS = $clog2(LANES);
 
-  // Stop at elaboration beyond four lanes. Each lane reserves up to four of the 16 tile slots, and a
-  // lane that holds its tiles can still wait for output room, so more lanes can deadlock.
-  if (LANES < 3 || LANES > 4) begin : g_lanes_check
-    $error("LANES must be 3 or 4");
+  // Stop at elaboration at any lane count but three. The 16 tile slots do not hold the tiles that four
+  // lanes need next, so four lanes miss the throughput goal, and five can deadlock (specification, Sizing).
+  if (LANES != 3) begin : g_lanes_check
+    $error("LANES must be 3");
   end
 
   logic rst_n;
