@@ -280,3 +280,47 @@ prefetch-victim-selftest:
 	    $(PREFETCH_VICTIM_FAULT_WORK)/run.log; then \
 	    echo "selftest: the prefetch victim run failed, but not on a victim"; exit 1; fi
 	@echo "selftest: the prefetch victim run failed on a prefetch that takes a slot of the same need"
+
+# Lane count: the top elaborates at LANES = 3 and is refused at 4 and 5 by its own lane
+# check. A count above three that elaborates, a refusal with another message, or three
+# refused fails.
+LANE_COUNT_WORK ?= $(SIM_WORK)/lane_count
+LANE_COUNT_SOURCES = $(RTL_FILES) $(sort $(wildcard model/macros/*.sv)) $(sort $(wildcard model/cells/*.sv))
+LANE_COUNT_ELAB = $(POPPY) elab --timescale 1ns/1ps --top $(TOP)
+
+.PHONY: lane-count lane-count-selftest
+lane-count:
+	@rm -rf $(LANE_COUNT_WORK) && mkdir -p $(LANE_COUNT_WORK)
+	@printf "%s\n" $(LANE_COUNT_SOURCES) > $(LANE_COUNT_WORK)/sources.f
+	@failed=0; for lanes in 3 4 5; do \
+	  log=$(LANE_COUNT_WORK)/lanes_$$lanes.log; \
+	  $(LANE_COUNT_ELAB) -G LANES=$$lanes -f $(LANE_COUNT_WORK)/sources.f > $$log 2>&1; status=$$?; \
+	  refused=$$(grep -c "error: \$$error: LANES must be 3$$" $$log); \
+	  if [ $$lanes -eq 3 ]; then \
+	    if [ $$status -ne 0 ]; then echo "FAIL: lane count 3 did not elaborate (exit $$status)"; failed=1; \
+	    else echo "lane count 3: elaborated"; fi; \
+	  elif [ $$status -eq 0 ]; then echo "FAIL: lane count $$lanes elaborated"; failed=1; \
+	  elif [ $$refused -ne 1 ]; then echo "FAIL: lane count $$lanes: refused (exit $$status), but not by the lane check"; failed=1; \
+	  else echo "lane count $$lanes: refused, LANES must be 3"; fi; \
+	  grep -iE "error" $$log | head -3; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi
+	@echo "PASS: the top elaborates at three lanes only"
+
+# With the lane check of the top letting four lanes through, the run must fail on four lanes
+LANE_COUNT_FAULT := tests/lane_count/three_or_four.patch
+LANE_COUNT_FAULT_WORK := $(SIM_WORK)/lane_count_fault
+LANE_COUNT_FAULT_RTL = $(addprefix $(LANE_COUNT_FAULT_WORK)/design/,$(RTL_FILES))
+
+lane-count-selftest:
+	@rm -rf $(LANE_COUNT_FAULT_WORK) && mkdir -p $(LANE_COUNT_FAULT_WORK)/design
+	@tar -cf - $(RTL_FILES) | tar -xf - -C $(LANE_COUNT_FAULT_WORK)/design
+	@patch -p1 -s -d $(LANE_COUNT_FAULT_WORK)/design < $(LANE_COUNT_FAULT)
+	@echo "selftest: lane count with $(LANE_COUNT_FAULT)"
+	@$(MAKE) --no-print-directory lane-count LANE_COUNT_WORK=$(LANE_COUNT_FAULT_WORK)/run \
+	  RTL_FILES="$(LANE_COUNT_FAULT_RTL)" > $(LANE_COUNT_FAULT_WORK)/run.log 2>&1; status=$$?; \
+	  grep -E "^FAIL" $(LANE_COUNT_FAULT_WORK)/run.log; \
+	  if [ $$status -eq 0 ]; then echo "selftest: the lane count run passed the fault"; exit 1; fi; \
+	  if ! grep -q "^FAIL: lane count 4 elaborated" $(LANE_COUNT_FAULT_WORK)/run.log; then \
+	    echo "selftest: the lane count run failed, but not on four lanes elaborating"; exit 1; fi
+	@echo "selftest: the lane count run failed on a lane check that lets four lanes elaborate"
