@@ -81,10 +81,10 @@ signoff-1067 signoff-1000: signoff-%: flow-final views
 # The power groups of each grade compare each SRAM's clock rate with its access rate, so
 # the access rates run first.
 GRADE_CHECKS := grant-loop gating-slack handoff-sdc-check liberty-check power-groups macro-clocks
-OWN_CHECKS := vt-share layout-check four-state four-state-netlist lane-clock late-read reset-ports prefetch-victim scan-shift \
+OWN_CHECKS := vt-share layout-check lane-count four-state four-state-netlist lane-clock late-read reset-ports prefetch-victim scan-shift \
 	spare-cells access-rates hold-buffers $(foreach grade,$(VIEW_GRADES),$(addsuffix @$(grade),$(GRADE_CHECKS)))
 
-own-checks: vt-share layout-check four-state four-state-netlist lane-clock late-read late-read-selftest \
+own-checks: vt-share layout-check lane-count lane-count-selftest four-state four-state-netlist lane-clock late-read late-read-selftest \
 	reset-ports reset-ports-selftest prefetch-victim prefetch-victim-selftest spare-cells spare-cells-selftest \
 	access-rates access-rates-selftest \
 	hold-buffers hold-buffers-selftest
