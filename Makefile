@@ -150,7 +150,7 @@ release:
 	$(MAKE) own-checks
 	$(PYTHON3) scripts/release_manifest.py --views $(VIEWS) \
 	  $(foreach grade,$(VIEW_GRADES),--grade $(grade):$(grade):$(SIGNOFF_OUT_$(grade))/report.json) \
-	  $(foreach check,$(OWN_CHECKS),--passed $(check)) --title "Ulverston-CRF release 1.5.1 files" -o doc/release-1.5.1.rst
+	  $(foreach check,$(OWN_CHECKS),--passed $(check)) --title "Ulverston-CRF release 1.5.2 files" -o doc/release-1.5.2.rst
 
 # Worst setup and hold paths by mode and corner, from a whole sign-off's report
 .PHONY: worst-paths

@@ -13,7 +13,8 @@ offset 0x054 makes the stream carry UINT8 samples with a zero point of 128, for
 an NPU that takes them. Software finds the register by writing 1 and reading it
 back, because release 1.1 reads 0 there.
 
-Release 1.5.1 is a new layout of release 1.5 in which ``m_axi_arvalid`` and
+Release 1.5.2 takes ``LANES`` = 3 alone, with release 1.5.1's netlist and
+views (see Release 1.5.2). Release 1.5.1 is a new layout of release 1.5 in which ``m_axi_arvalid`` and
 ``m_axi_rready`` are low from the moment ``core_rst_n`` is asserted (see Release
 1.5.1). Release 1.5 is a new layout of release 1.4's function that clocks each
 SRAM only when it is accessed (see Release 1.5). Release 1.4 fills the bytes past
@@ -298,8 +299,8 @@ views             The LEF, ``ulverston_crf.lef``, unchanged from release 1.1   b
 Every whole sign-off of either grade checks that the build gives the committed
 files again. ``make release`` writes a file list that gives each file of the
 release with its size, checksum, the check that covers it and that check's
-result, for each grade. Release 1.5.1 has had no release run, so it has no file
-list yet. Earlier releases have file lists of their own, and their committed
+result, for each grade. Releases 1.5.1 and 1.5.2 have had no release run, so
+they have no file list yet. Earlier releases have file lists of their own, and their committed
 Liberty models and SDCs stay in views/1.1 to views/1.5.
 
 The SDCs stand alone, one for each grade, mode and corner. Each gives the
@@ -415,6 +416,18 @@ its other inputs on its group's tie cells. Each moved pin must be on its net,
 and each new net may join only pins that the change list puts on it. Every
 spare that the list does not name is checked as before. The list gets the
 ``drives`` column and a header line that counts the used spares in each group.
+
+Release 1.5.2
+-------------
+
+Release 1.5.2 refuses any ``LANES`` but 3 at elaboration, where release 1.5.1
+also took 4. Four lanes missed the throughput of 0.4 pixels per lane per cycle
+on frames that the workload's draw gives (specification, Sizing). The block is
+built with three lanes, and synthesis gives release 1.5.1's netlist byte for
+byte. Its layout (run 55) gives release 1.5.1's LEF, Liberty models, SDCs, spare
+cell list and scan chain list byte for byte, so the views in views/1.5.1 serve
+it, and the ID register reads 0x43524603 as before. A top or testbench that sets
+``LANES`` to 4 must set it to 3, or leave it at its default.
 
 Release 1.5.1
 -------------

@@ -394,7 +394,7 @@ check-selftest: $(CI_DEF) $(CI_ODB) $(FLOW_WORK)/2_floorplan.def
 
 # Pictures of the routed layout and of its clock tree for the README, at half the
 # flow's size; PICTURE_TITLE names the release and the run in the clock tree's caption
-PICTURE_TITLE ?= Release 1.5.1, run 54.
+PICTURE_TITLE ?= Release 1.5.2, run 55.
 .PHONY: picture
 picture: $(FLOW_WORK)/final.png $(FLOW_WORK)/final.def scripts/clock_picture.py
 	convert $< -resize 50% -colors 256 doc/layout.png
