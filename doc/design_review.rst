@@ -766,9 +766,10 @@ Release 1.4 review
      - low
      - With the ECO step gone, the README says what CI runs and for how
        long, with a margin of at least two minutes.
-     - The README's list of CI's steps. CI on a clean clone of ``9f22b9d``,
-       alone on the machine, passed in 27.9 minutes, above the aim, so this
-       finding stays open.
+     - The README's list of CI's steps. CI on a clean clone of ``629b008``,
+       alone on the machine, passed its 16 steps in 14.8 minutes, more than
+       two minutes within the aim. An earlier run, on a clean clone of
+       ``9f22b9d``, took 27.9 minutes.
 
 Release 1.5 plan review
 -----------------------

@@ -120,3 +120,74 @@ and on the planted check (the RTL as it was at ``fca2418``)::
     selftest: the lane count run failed on a lane check that lets four lanes elaborate
 
 Both run in CI (step ``lane_count``) and in the own checks.
+
+Run 55: the layout
+------------------
+
+``make flow-final views`` from an empty build folder, at commit ``fd6fb0a``'s
+RTL, took 14.6 minutes at eight threads. Synthesis gave the netlist of commit
+``fca2418`` byte for byte (the same RTL but for the lane check), so the layout
+repeats run 54. Its flow figures are run 54's: +20.86 ps of setup at SS and
++8.86 ps of hold at FF after the post-route ECO stage, which again made its one
+change (``rebuffer1178`` to ``INVx2_ASAP7_75t_R``). The built LEF, Liberty
+models and SDCs of both grades, and the spare cell and scan chain lists, equal
+views/ulverston_crf.lef and views/1.5.1 byte for byte, and the layout picture
+has run 54's pixels. The final DEF's SHA-256 is ``dbdf01c6308f…``.
+
+Sign-off
+--------
+
+Both configurations were run whole on run 55, one after the other, with
+``--record``, the 937.5 ps run at commit ``8c77c2f`` and the 1.0 GHz run at
+``629b008``, which adds only documents, the picture's title and the release
+record's name::
+
+    signoff run signoff/ulverston_crf_1067.toml -j 15 --record --out build/signoff/ulverston_crf_1067
+    SIGNOFF PASS ulverston_crf_1067: 30 passed; not applicable: frozen, antenna, levels, record
+    signoff run signoff/ulverston_crf.toml -j 15 --record --out build/signoff/ulverston_crf
+    SIGNOFF PASS ulverston_crf: 30 passed; not applicable: frozen, antenna, levels, record
+
+The 937.5 ps run took 25.7 minutes and the 1.0 GHz run 23.4. Every figure that
+they wrote to runs/signoff.csv equals run 54's, so the file is unchanged: setup
+at SS +32.8 ps at 937.5 ps and +95.3 ps at 1.0 GHz, hold +8.8 ps at FF, power on
+the workload at TT 64.66 and 61.22 mW, 30,390 and 30,375 cycles, 13,171 um2 of
+cells. Static IR drop is 1.37% / 1.63% (VDD / VSS) at 937.5 ps and 1.29% /
+1.53% at 1.0 GHz, 77,959 cells are placed, and the skew of the port registers
+at SS is 27.5 ps, as on run 54. The ``equiv`` check proves the netlist equal to
+this RTL.
+
+The mutants check drew another set from this RTL than from release 1.5.1's, and
+scores the same, 26 of 30 (86.7%) and 19 of 20 of the control draw (95.0%), in
+both grades. Its survivors are the same four changes and the same control
+survivor, numbered anew: 4 (the need order, ``crf_seq.sv:1085``), 12 (``scan_en``
+at a lane's clock gate), 19 (the busy slot mask bit 3, ``ulverston_crf.sv:338``,
+18 before) and 20 (the tile wait compare, ``crf_lane.sv:452``, 19 before), and
+control survivor 112 (``crf_seq.sv:150``). The new mutant 18,
+``crf_reset_sync.sv:14``, is caught.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``629b008`` with an empty HOME, alone on the
+machine, passed 16 of 16 steps in 14.8 minutes (889 s): ``function`` 378 s,
+``function_1067`` 56 s, ``lane_count`` 1 s, ``early`` 164 s, ``selftest`` 135
+s, the others 1 to 49 s each. An earlier run of 14 steps on a clean clone of
+``9f22b9d`` took 27.9 minutes (``function`` 630 s); the difference, mostly in
+the sign-off's steps, was not looked into.
+
+Own checks
+----------
+
+``make -k own-checks`` on the build of run 55 after both sign-offs, then the
+1.0 GHz grade's checks and the power and macro clock self-tests by hand, since
+make stops the own checks' recipe at the first grade's failed check. Every check
+passed but ``liberty-check`` in both grades, the listed miss, with run 54's
+figures: the lane count check and its self-test (above), SLVT 2.1%, the layout
+check, both four-state runs (18,787 registers), lane clock gates, late reads,
+ports in core reset, prefetch victims, spare cells (812 in 71 groups), access
+rates, 3,628 hold buffers, scan shift (8 chains, 18,779 flops), the grant loop
+at +231.8 ps (937.5 ps) and +294.3 ps (1.0 GHz), gating slack, the hand-off
+SDCs, the views' self-test, the power groups (every SRAM's clock rate equal to
+its access rate) and the macro clocks (register spread 41.1 ps at SS), each with
+its self-test. ``liberty-check`` gave 2.423 ps optimistic at
+``pt_out_data[234]`` at SS, against its 2.0 ps tolerance, in both grades.

@@ -68,6 +68,7 @@ Run   Stage        LANES  Synth   WNS    TNS   Hold  Overflow DRC   Cells  Cell 
 52    6_final      3      67,277  +22.6  0     +3.8  1        0     78,283 13,156    "Release 1.5: SRAM clock gates and a clock-aware scan order (runs 49 to 52)"
 53    6_final      3      67,413  +20.8  0     +8.9  1        0     77,959 13,171    "Release 1.5.1: read port outputs low in a core reset (runs 53 and 54)"
 54    6_final      3      67,413  +20.9  0     +8.9  1        0     77,959 13,171    "Release 1.5.1: read port outputs low in a core reset (runs 53 and 54)"
+55    6_final      3      67,413  +20.9  0     +8.9  1        0     77,959 13,171    "Lane count: four lanes refused (run 55)"
 ===== ============ ====== ======= ====== ===== ===== ======== ===== ====== ========= ===========================
 
 n/j: not judged at that stage. n/r: not reached. n/m: not measured. n/a: spoiled by a
@@ -122,4 +123,7 @@ Runs 53 and 54 are release 1.5.1, a new layout of release 1.5 with the read port
 (the record "Release 1.5.1: read port outputs low in a core reset (runs 53 and
 54)"). Run 53 failed the sign-off's slew check on one net of the ``scan_en`` tree;
 run 54 is run 53 with the post-route ECO stage that mends it, and is release
-1.5.1's layout.
+1.5.1's layout. Run 55 is release 1.5.2's layout, built from an empty build folder
+from RTL whose only change is the top's lane check; synthesis gave run 54's
+netlist byte for byte, and the layout gave release 1.5.1's views byte for byte
+(the record "Lane count: four lanes refused (run 55)").

@@ -9,15 +9,27 @@ two cycles. It is one flat block, `ulverston_crf`, on ASAP7 at the slow corner
 (SS, 0.63 V, 100 C), with 10 SRAM macros, in two speed grades from one layout:
 1066.7 MHz (a 937.5 ps core clock, for the SoC's LPDDR5X-8533 bin) and 1.0 GHz.
 
-![Routed layout of release 1.5.1, run 54](doc/layout.png)
+![Routed layout of release 1.5.2, run 55](doc/layout.png)
 
-*Release 1.5.1's routed layout (run 54): the bank row along the north edge, the
-box store on the south edge and the output buffer on the east side.*
+*Release 1.5.2's routed layout (run 55, whose picture has the same pixels as
+release 1.5.1's run 54): the bank row along the north edge, the box store on the
+south edge and the output buffer on the east side.*
 
-![Clock tree of release 1.5.1, run 54](doc/clock_tree.png)
+![Clock tree of release 1.5.2, run 55](doc/clock_tree.png)
 
-*Release 1.5.1's routed clock tree (run 54), with the ten SRAM clock gates (red)
+*Release 1.5.2's routed clock tree (run 55), with the ten SRAM clock gates (red)
 beside their macros' clock pins.*
+
+**Release 1.5.2** takes `LANES` = 3 alone: the top stops at elaboration at any
+other count (`make lane-count`, in CI). With four lanes the 16 tile slots do not
+hold the tiles that the lanes need next, and on a frame drawn as the workload is
+the bench gave 0.385 pixels per lane per cycle, below the 0.4 goal, where three
+lanes gave 0.470 (run record "Lane count: four lanes refused (run 55)"). The
+requirements accept three lanes, and the block is built with three. Synthesis
+gives release 1.5.1's netlist byte for byte, and its layout, run 55, gives
+release 1.5.1's LEF, Liberty models, SDCs, spare cell and scan chain lists byte
+for byte, so views/1.5.1 serves it. The whole sign-off of each grade on run 55
+gave **SIGNOFF PASS**. No release run from a fresh clone was made.
 
 **Release 1.5.1** holds `m_axi_arvalid` and `m_axi_rready` low from the moment
 `core_rst_n` is asserted, with `core_clk` running or stopped, as the interface
@@ -46,6 +58,7 @@ section "Steps").
 
 | Release | Commit | Change | How to rebuild |
 |---|---|---|---|
+| 1.5.2 | `629b008` (records in the commits after it) | `LANES` = 3 alone, the top refusing any other count at elaboration; release 1.5.1's netlist and views, laid out again as run 55; whole sign-offs at 937.5 ps and at 1.0 GHz, no release run | `git checkout 629b008`, link `build/` to an empty folder, `make signoff` |
 | 1.5.1 | `9f22b9d` (records in the commits after it) | The read port's `m_axi_arvalid` and `m_axi_rready` low from the moment `core_rst_n` is asserted, on a new layout; whole sign-offs at 937.5 ps and at 1.0 GHz, no release run | `git checkout 9f22b9d`, link `build/` to an empty folder, `make signoff` |
 | 1.5 | `6a19991` (records in the commits after it) | SRAM clock gates and a clock-aware scan order on a new layout, release 1.4's function, signed off at 937.5 ps and at 1.0 GHz | `git checkout 6a19991`, link `build/` to an empty folder, `make release` |
 | 1.4 | `fa2f375` (records in the commits after it) | Zero-point padding as a metal-only ECO on release 1.3's layout, signed off at 937.5 ps and at 1.0 GHz | `git checkout fa2f375`, link `build/` to an empty folder, `make release` |
@@ -69,8 +82,8 @@ date").
 
 ## Targets and results
 
-Measured by the whole sign-offs of run 54 (run record "Release 1.5.1: read port
-outputs low in a core reset (runs 53 and 54)", section "Sign-off"): the
+Measured by the whole sign-offs of run 55 (run record "Lane count: four lanes
+refused (run 55)", section "Sign-off"), whose every figure equals run 54's: the
 1066.7 MHz configuration (`signoff/ulverston_crf_1067.toml`) and the 1.0 GHz
 configuration (`signoff/ulverston_crf.toml`), which judge the same layout, each
 SIGNOFF PASS. Release 1.5's figure in that grade is in brackets.
@@ -95,8 +108,8 @@ SIGNOFF PASS. Release 1.5's figure in that grade is in brackets.
 | Size | about 50,000 placed cells; the sign-off allows 1.5 times it, 75,000 cells from synthesis, buffers and ties aside | 77,959 placed [78,283]; 67,331 in synthesis, buffers and ties aside | the same layout | sign-off's bar met; placed count above plan |
 
 The project's own aims for release 1.5, against release 1.4 on the same
-workload, measured on release 1.5.1's layout (release 1.5's figure in
-brackets):
+workload, measured by the own checks on run 55, release 1.5.2's layout, which
+gave run 54's figures (release 1.5's figure in brackets):
 
 | Aim | Limit | Measured | State |
 |---|---|---|---|
@@ -117,16 +130,20 @@ inputs, with no loss of setup and no added overflow; the reorder adds 8,540 um
 run 54's clock tree takes 0.97 mW more at 937.5 ps (9.86 mW), and the sign-off's
 power rose by 1.0 mW; this was not looked into.
 
-Closed since release 1.5: the read port's `m_axi_arvalid` and `m_axi_rready`
+Closed in release 1.5.2: `LANES` = 4, which missed the throughput goal on
+frames of the workload's draw, is refused at elaboration (above); CI's time,
+14.8 minutes on a clean clone of `629b008`, is within its 20-minute aim (see
+Use), where an earlier run took 27.9. Closed since
+release 1.5: the read port's `m_axi_arvalid` and `m_axi_rready`
 in a core reset (above); the hand-off SDC check, which failed in both grades on
-release 1.5's layout by 2.9 ps, passes on run 54 (`func` at FF 0.6 ps apart at
+release 1.5's layout by 2.9 ps, passes on runs 54 and 55 (`func` at FF 0.6 ps apart at
 937.5 ps, 0.6 ps at 1.0 GHz, against a tolerance of 1.0 ps), and the views'
 self-test with it.
 
 Open:
 
 - The Liberty check (`make liberty-check`) fails in both grades. At SS the
-  models of run 54 give the pass-through outputs' earliest clock-to-output up
+  models of runs 54 and 55 (the same files) give the pass-through outputs' earliest clock-to-output up
   to 2.42 ps later than flat timing of the same netlist and SPEF at 937.5 ps
   (`pt_out_data[234]`, 449.4 against 447.0 ps), and 418 port times at SS and
   26 at FF are optimistic by more than the check's 2.0 ps. The 1.0 GHz models
@@ -151,11 +168,8 @@ Open:
   held to M4 to M7 at global route, which left the routes as they were. Run 54
   was not looked into again. Its registers are clocked from 283.2 to 324.3 ps
   at SS (mean 296.8 ps, `make macro-clocks`).
-- CI's time: 27.9 minutes on a clean clone of `9f22b9d`, alone on the
-  machine, above the 20-minute aim (design review R-16). The `function` step
-  with the mutants takes 10.5 minutes of it.
-- The block has no revision register, so software cannot tell release 1.5.1
-  from 1.5, 1.4 or 1.3 by a read (the integration notes, section "Release
+- The block has no revision register, so software cannot tell release 1.5.2
+  or 1.5.1 from 1.5, 1.4 or 1.3 by a read (the integration notes, section "Release
   1.5.1").
 - The size is above the plan's 50,000 placed cells: 77,959 placed. Synthesis
   gives 67,331 cells, buffers and ties aside, under the sign-off's bar of
@@ -166,8 +180,10 @@ Open:
 - The core-reset port run checks the RTL only, from a waiting first burst, and
   not a netlist, a full fill buffer or a reset in the middle of a burst
   (testbench notes, "Ports in core reset").
-- Mutants 4, 12, 18 and 19 still survive, and the control draw's survivor 112;
-  their notes are in the run record "Mutants on the three-lane RTL".
+- Mutants 4, 12, 19 and 20 still survive, and the control draw's survivor 112;
+  their notes are in the run record "Mutants on the three-lane RTL", where 19
+  and 20 are numbered 18 and 19 (release 1.5.2's RTL draws a new mutant 18,
+  which is caught; run record "Lane count: four lanes refused (run 55)").
 - The bench's change of format between frames checks the frame's copy only
   through the APB reset run: a core reset that leaves the core copy set is not
   seen at the ports.
@@ -181,9 +197,11 @@ Open:
   at 1 in shift, OpenSTA passes no clock edge through the gates there, so it
   sees only part of the shift mode.
 
-The figures above are those of run 54, laid out by the flow of commit
-`b2627f2` from the RTL of commit `5543e91`, and measured on a build whose
-files equal those of release 1.5.1's commit `9f22b9d`.
+The figures above are those of run 55, laid out from an empty build folder by
+the flow of commit `b2627f2` (unchanged since but for the picture's title) from
+the RTL of commit `fd6fb0a`, and signed off at commits `8c77c2f` (937.5 ps) and
+`629b008` (1.0 GHz), whose sign-off inputs are the same. Run 55 repeats run 54,
+release 1.5.1's layout, figure for figure.
 
 ## Layout of the repository
 
@@ -192,13 +210,13 @@ files equal those of release 1.5.1's commit `9f22b9d`.
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | Self-checking testbench, with its notes ("Testbench") |
 | model/ | Python reference model, case generator, Murphi models of tile residency, macro and cell simulation models |
-| tests/ | Generated cases (tests/cases/), planted faults (tests/faults/), the late-read macro models (tests/late_read/), the prefetch victim checker (tests/prefetch_victim/), scan shift and four-state harnesses |
+| tests/ | Generated cases (tests/cases/), planted faults (tests/faults/), the late-read macro models (tests/late_read/), the prefetch victim checker (tests/prefetch_victim/), the planted lane check (tests/lane_count/), scan shift and four-state harnesses |
 | constraints/ | One SDC for each mode (`func`, `shift`); the func SDC takes the core period from `CORE_PERIOD_PS` |
 | flow/ | Layout settings and hook scripts: floorplan, macros, pins, power grid, spare cells, scan, clock tree, repair, routing, post-route ECO, views |
 | scripts/ | The project's own checks and reports |
 | tools/ | Everything that names the synthesis, layout, simulation and equivalence tools, with their notes ("Tools") |
 | signoff/ | Sign-off configurations of the layout in the two speed grades (`ulverston_crf.toml`, `ulverston_crf_1067.toml`), their shared parts (`common.toml`, `base.toml`), the specification's limits of each grade, and the open items (signoff/pending) |
-| views/ | The hand-off LEF, shared by releases 1.1 to 1.5.1; release 1.5.1's Liberty at SS and FF and SDCs of each grade in views/1.5.1/1067 and views/1.5.1/1000, and its spare cell and scan chain lists in views/1.5.1; the views of releases 1.5 to 1.1 in views/1.5 to views/1.1, as history |
+| views/ | The hand-off LEF, shared by releases 1.1 to 1.5.2; release 1.5.1's Liberty at SS and FF and SDCs of each grade in views/1.5.1/1067 and views/1.5.1/1000, and its spare cell and scan chain lists in views/1.5.1, which serve release 1.5.2 unchanged; the views of releases 1.5 to 1.1 in views/1.5 to views/1.1, as history |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Run table ("Layout runs"), run records, and the sign-off figures (runs/signoff.csv) |
 
@@ -212,15 +230,18 @@ off. Make `build/` a link to a folder outside the checkout (for example under
 
 CI runs `.ci/run`, the project's test command: the reference model and its
 cases; `lock`, `design`, `bench`, `coverage` and `mutants` at 1.0 GHz and
-`lock`, `design` and `bench` at 1066.7 MHz; the four-state run after reset; the
-lane clock gates; the late-read run and its self-test; the core-reset port run
-and its self-test; synthesis; the layout through placement with the equivalence
+`lock`, `design` and `bench` at 1066.7 MHz; the lane count check and its
+self-test; the four-state run after reset; the lane clock gates; the late-read
+run and its self-test; the prefetch victim run and its self-test; the
+core-reset port run and its self-test; synthesis; the layout through placement with the equivalence
 check, the scan shift and the four-state run of the placed netlist; the early
 sign-off at 1066.7 MHz; and the self-test of each own check on the placed
-layout. On a clean clone of `9f22b9d` with an empty HOME, alone on the machine,
-CI passed its 14 steps in 27.9 minutes, above its 20-minute aim; the `function`
-step with the mutants took 10.5 minutes of it, the early sign-off 5.3 and the
-self-tests 5.1. The landing of release 1.5's records took 30.7 minutes.
+layout. On a clean clone of `629b008` with an empty HOME, alone on the machine,
+CI passed its 16 steps in 14.8 minutes, within its 20-minute aim (design review
+R-16); the `function` step with the mutants took 6.3 minutes of it, the early
+sign-off 2.7 and the self-tests 2.3. An earlier run, on a clean clone of
+`9f22b9d` with 14 steps, took 27.9 minutes (the `function` step 10.5); the
+difference, mostly in the sign-off's steps, was not looked into.
 
 | Command | What it does |
 |---|---|
@@ -245,11 +266,12 @@ self-tests 5.1. The landing of release 1.5's records took 30.7 minutes.
 | `make lane-clock` | The bench with the lane clock gate checker, on the RTL |
 | `make power-groups` | Power at TT on the workload of a whole sign-off (`POWER_OUT`) by flops, clock tree, logic and SRAMs, the SRAMs counted once (run record "Power by group") |
 | `make power-selftest` | The power groups on four wrong inputs, each of which must fail |
-| `make own-checks` | SLVT share, layout check, four-state runs of the RTL and the final netlist, lane clock gates, late reads, ports in core reset, spare cells, SRAM access rates, hold buffers, scan shift, and for each grade the grant loop, gating slack, view checks, power groups against the access rates and SRAM clocks, on the routed layout |
+| `make own-checks` | SLVT share, layout check, lane count, four-state runs of the RTL and the final netlist, lane clock gates, late reads, ports in core reset, spare cells, SRAM access rates, hold buffers, scan shift, and for each grade the grant loop, gating slack, view checks, power groups against the access rates and SRAM clocks, on the routed layout |
 | `make spare-cells`, `spare-cells-selftest` | The spare cell list from the final layout, with its checks, and the same on four broken layouts, each of which must fail. With `SPARE_CHANGES`, an ECO's change list, the spares it names must be wired as it says, and the list marks them; the self-test also passes a two-spare ECO copy and fails three copies that break its change list |
 | `make period-paths` | Paths of a routed layout at the core period from its sign-off parasitics: failing endpoints by unit, the twenty worst, the port paths and the grant loop (run record "Release 1.2's layout at the 1066.7 MHz grade's period") |
 | `make ungated-groups` | Register groups that clock gating leaves on hold multiplexers, each with its reason and its worst setup slack at SS on the routed layout, written to runs/ungated-groups.rst ("Register groups left on hold multiplexers") |
 | `make late-read`, `late-read-selftest` | The twelve bench runs on the RTL with SRAM models whose `rd_out` turns unknown from the second cycle after an access; the self-test plants a late read of the box store, which the bench passes and this run fails (testbench notes, "Late macro reads") |
+| `make lane-count`, `lane-count-selftest` | The top elaborated in the simulator at `LANES` 3, 4 and 5: three must elaborate, four and five must stop at the lane check; the self-test plants tests/lane_count/three_or_four.patch, the check that lets four lanes through, and must fail on four lanes elaborating |
 | `make prefetch-victim`, `prefetch-victim-selftest` | The twelve bench runs on the RTL with a checker bound into the sequencer that fails a run in which a prefetch takes a resident slot whose need is not below its tile's (specification, Box preparation and prefetch); the self-test plants tests/prefetch_victim/equal_need.patch, which the bench passes bit-exact and this run fails in 8 of 12 runs |
 | `make reset-ports`, `reset-ports-selftest` | A harness on the RTL that asserts `core_rst_n` with `core_clk` running and stopped, and requires `m_axi_arvalid`, `m_axi_rready` and `m_axis_tvalid` to be low from 1 ps after it and throughout the reset, at both core periods; the self-test plants the bare address and ready flops, each of which must fail (testbench notes, "Ports in core reset") |
 | `make access-rates`, `access-rates-selftest` | Each SRAM's access rate on the workload at both periods, the cycles with its `ce_q` high over all core cycles (run record "Release 1.5 baseline: release 1.4 measured") |
@@ -259,4 +281,4 @@ self-tests 5.1. The landing of release 1.5's records took 30.7 minutes.
 | `make picture` | doc/layout.png and doc/clock_tree.png from the routed layout |
 | `make signoff` | Everything to GDS, then the whole sign-off of each grade in turn (`signoff-1067`, `signoff-1000`) and the project's own checks. From a clean clone of f115193 both whole sign-offs gave SIGNOFF PASS (30 passed each); the own checks then stopped at `liberty-check`, the listed miss (2.42 ps against 2.0), so the command exits 2 and the checks after it did not run |
 | `make worst-paths` | The worst setup and hold path of each mode and corner of a whole sign-off (`SIGNOFF_OUT`) |
-| `make release` | The layout and its views, `signoff run --release` on both configurations, the own checks, and the release record, doc/release-1.5.1.rst |
+| `make release` | The layout and its views, `signoff run --release` on both configurations, the own checks, and the release record, doc/release-1.5.2.rst |
