@@ -899,7 +899,7 @@ request, which takes its victim from every need class (Tile tags and
 reservations), evicts another lane's tile of need 3, which that lane then
 misses in turn. On one such frame of 48 boxes, drawn as case ``workload`` is, the bench
 at four lanes gave 0.385 pixels per lane per cycle (31,927 cycles), and at three
-lanes 0.470 (34,890 cycles) (run record "Lane count: four lanes refused").
+lanes 0.470 (34,890 cycles) (run record "Lane count: four lanes refused (run 55)").
 Five lanes are bank-limited and can deadlock (DR-16).
 
 Floorplan
